@@ -1,0 +1,137 @@
+module rx_capture (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [63:0] rx_data,
+  input  logic        rx_valid,
+  input  logic        fifo_full,
+  output logic        fifo_write,
+  output logic [63:0] fifo_data,
+  output logic        fifo_start,
+  output logic        fifo_abort
+);
+
+  localparam logic [15:0] MAGIC = 16'h7CC1;
+  localparam logic [15:0] PAYLOAD_WORDS = 16'd384;
+
+  typedef enum logic [1:0] {
+    WAIT_LOW,
+    LOOK,
+    PAYLOAD
+  } state_t;
+
+  state_t      state;
+  logic        capture_valid;
+  logic [63:0] capture_data;
+  logic [8:0]  word_count;
+  logic [63:0] held_data;
+  logic        held_start;
+  logic        abort_pending;
+  logic        notice_pending;
+
+  logic        header_good;
+  logic        held_valid;
+  logic        frame_complete;
+  logic        word_in;
+  logic        frame_end;
+  logic        held_blocked;
+  logic        held_write;
+  logic        held_abort;
+  logic        overflow;
+  logic        entry_write;
+
+  // capture at the PHY face
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_data <= rx_data;
+  end
+
+  // frame checks
+  assign header_good = (capture_data[63:48] == MAGIC) && (capture_data[47:32] == PAYLOAD_WORDS);
+  assign held_valid = (state == PAYLOAD) && (word_count != 9'd0);
+  assign frame_complete = (word_count == PAYLOAD_WORDS[8:0]);
+  assign word_in = (state == PAYLOAD) && capture_valid && !frame_complete;
+  assign frame_end = (state == PAYLOAD) && (!capture_valid || frame_complete);
+
+  // the held word is written one cycle after capture, tagged abort when the frame proves short or long;
+  // a first word that is also the last loses its start tag, since start with abort marks a rejected header
+  assign held_blocked = fifo_full || abort_pending || notice_pending;
+  assign held_write = held_valid && !held_blocked;
+  assign held_abort = frame_end && (capture_valid || !frame_complete);
+  assign overflow = held_valid && held_blocked;
+  assign entry_write = !held_valid && !fifo_full && (abort_pending || notice_pending);
+
+  // frame state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAIT_LOW;
+      word_count <= 9'd0;
+    end else begin
+      case (state)
+        WAIT_LOW: begin
+          if (!capture_valid) begin
+            state <= LOOK;
+          end
+        end
+        LOOK: begin
+          if (capture_valid && header_good) begin
+            state <= PAYLOAD;
+          end else if (capture_valid) begin
+            state <= WAIT_LOW;
+          end
+        end
+        default: begin
+          if (overflow || frame_end) begin
+            state <= capture_valid ? WAIT_LOW : LOOK;
+          end
+        end
+      endcase
+
+      if (state != PAYLOAD) begin
+        word_count <= 9'd0;
+      end else if (word_in) begin
+        word_count <= word_count + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_in) begin
+      held_data <= capture_data;
+      held_start <= (word_count == 9'd0);
+    end
+  end
+
+  // pending entries, written when the FIFO has room
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_pending <= 1'b0;
+      notice_pending <= 1'b0;
+    end else begin
+      if (overflow || (frame_end && !held_valid)) begin
+        abort_pending <= 1'b1;
+      end else if (entry_write) begin
+        abort_pending <= 1'b0;
+      end
+
+      if ((state == LOOK) && capture_valid && !header_good) begin
+        notice_pending <= 1'b1;
+      end else if (entry_write && !abort_pending) begin
+        notice_pending <= 1'b0;
+      end
+    end
+  end
+
+  // FIFO write port
+  assign fifo_write = held_write || entry_write;
+  assign fifo_data = held_valid ? held_data : 64'd0;
+  assign fifo_start = held_valid ? (held_start && !held_abort) : !abort_pending;
+  assign fifo_abort = held_valid ? held_abort : 1'b1;
+
+endmodule
