@@ -1,0 +1,561 @@
+=========================
+Fuling-TCC specification
+=========================
+
+Fuling-TCC renders the partially coherent aerial image of a 32 x 32 mask-transmission tile for the image computer of a
+die-to-database reticle inspector. Each tile arrives over a receive PHY as its spectrum, 1,024 complex coefficients
+M(k). For every intensity frequency f the design forms the Hopkins sum
+
+    I(f) = sum over f' of TCC(f + f', f') M(f + f') M*(f')
+
+over a term list of 8,192 precomputed transmission cross-coefficients, then inverse-transforms I(f) to 1,024 pixels of
+16 bits. It is built in ASAP7 for a 1.0 GHz core clock as one top level, ``fuling_tcc``, around four copies of one
+hardened partition, ``tcc_part``. The target throughput is one tile every 1,400 core cycles with all 8,192 terms.
+
+Data flow
+=========
+
+A tile arrives as a frame of 385 words of 64 bits at 500 MHz: a header and 384 payload words that carry the 1,024
+coefficients at 12 bits per part. ``rx_capture`` registers the words beside the PHY, checks the header and the frame
+length and writes the payload into a 64-entry two-clock FIFO with two tag bits per word (frame start, abort). On the
+core clock ``rx_unpack`` turns every three words into four 48-bit beats of two coefficients, and ``broadcast`` writes
+each beat into the free spectrum slot of all four partitions.
+
+Each partition holds a quarter of the term list, 1,024 term words of two terms. When a tile is complete in every
+partition and an intensity buffer is free, ``tile_sched`` starts all four. Each of a partition's two lanes takes one
+term a cycle, gathers the operands M(a) and M(b) from the spectrum banks, forms TCC x M(a) x conj(M(b)) and accumulates
+until the last term of its group. The group's sum, shifted and saturated to 16 bits, returns to the top as a result for
+the output index f = a - b, and ``intensity_acc`` adds it into the tile's intensity buffer by read-modify-write.
+
+When all four partitions have finished and their results are written, the buffer passes to the row engine of ``ifft``,
+which transforms the rows inside the band limit, and then to the column engine, which transforms the 32 columns, clears
+each word behind its read and streams the pixels to ``pix_out``. Receive of tile N+1, compute of tile N, the row pass of
+tile N-1 and the column pass of tile N-2 overlap.
+
+Units
+=====
+
+=================  =========  =====================  ==========================================================
+Unit               Level      Clock                  Function
+=================  =========  =====================  ==========================================================
+``rx_capture``     top        ``rx_clk``             capture registers at the PHY, header and length check,
+                                                     FIFO write, drop of the rest of a bad frame
+``rx_fifo``        top        ``rx_clk``, ``clk``    64 x 64 two-clock SRAM, 64 x 2 tag flops, Gray pointers
+``rx_unpack``      top        ``clk``                three words into four beats, slot and beat address,
+                                                     resynchronization on the start tag, discard of an aborted
+                                                     tile
+``broadcast``      top        ``clk``                the ``bc_`` bus to the four partitions
+``tile_sched``     top        ``clk``                slot and buffer states, tile start and done, copied
+                                                     configuration, partition clock enable
+``apb_regs``       top        ``pclk``               APB slave, ``pclk`` registers, PHY configuration
+``apb_bridge``     top        ``pclk``, ``clk``      request and acknowledge handshake to the ``clk`` registers
+                                                     and the term load
+``spec_store``     partition  ``clk``                eight 128 x 64 banks holding two tile slots
+``term_store``     partition  ``clk``                four 256 x 128 banks holding 1,024 term words
+``gather``         partition  ``clk``                four operand requests a cycle, bank arbitration, bank read
+                                                     and mux
+``lane`` (x 2)     partition  ``clk``                complex triple product and group accumulation
+``result_port``    partition  ``clk``                a result FIFO per lane, round robin onto ``res_``
+``intensity_acc``  top        ``clk``                a result FIFO per partition, read-modify-write into the
+                                                     intensity buffer, clear of all four banks after a core reset
+``ifft``           top        ``clk``                row engine at two samples a cycle, column engine at one
+                                                     sample a cycle
+``pix_out``        top        ``clk``                pixel registers and a four-entry skid buffer at the east edge
+=================  =========  =====================  ==========================================================
+
+The partition has one parameter, ``LANES`` = 2, which is never overridden.
+
+Memories
+--------
+
+===============  ======================  =====  ==========================================================
+Role             Macro                   Count  Use
+===============  ======================  =====  ==========================================================
+Receive FIFO     ``fakeregfile_64x64``   1      written on ``rx_clk``, read on ``clk``
+Spectrum banks   ``fakeregfile_128x64``  32     8 a partition, written by the broadcast, read by the gather
+Term banks       ``fakeram_256x128``     16     4 a partition, written over APB while idle, read by the lanes
+Intensity banks  ``fakeram_256x64``      4      two banks a tile buffer, one port
+===============  ======================  =====  ==========================================================
+
+Every macro sits behind a wrapper (``rx_fifo_ram``, ``spec_bank``, ``term_bank``, ``intensity_bank``). The kit's
+macro views are abstract and typical only, so every timing, area and power figure that rests on them is an estimate.
+
+Number formats
+==============
+
+A coefficient index is k = 32 v + u, where u is the column frequency and v the row frequency, both modulo 32. The
+signed view of an axis value x is x for x < 16 and x - 32 otherwise. Every value below is two's complement unless it is
+marked unsigned.
+
+====================  =======  ====================================================================================
+Item                  Bits     Layout
+====================  =======  ====================================================================================
+Spectrum coefficient  24       {im[11:0], re[11:0]}
+Spectrum word m       48       m = 16 v + j with j = u >> 1; coefficient u = 2j in [23:0], u = 2j + 1 in [47:24]
+Term                  64       [9:0] a, [19:10] b, [35:20] TCC real, [51:36] TCC imaginary, [52] last,
+                               [63:53] zero
+Term word             128      [63:0] lane 0's term, [127:64] lane 1's term
+Result                10 + 32  ``res_index`` = f, ``res_data`` = {imaginary[15:0], real[15:0]}
+Intensity word        64       [15:0] re(u even), [31:16] im(u even), [47:32] re(u odd), [63:48] im(u odd)
+Pixel                 16       unsigned
+====================  =======  ====================================================================================
+
+The spectrum bank of word m is j[2:0] ^ v[2:0], and its row in the bank is {slot, v[4:0], j[3]}. A term word's address
+w (0 to 1,023) selects term bank w[9:8] and row w[7:0]. In an intensity buffer (A = banks 0 and 1, B = banks 2 and 3)
+the bank is v[0] and the row is {v[4:1], j[3:0]}.
+
+Arithmetic
+==========
+
+The model in ``model/tcc_model.py`` and the RTL agree on every bit of the following.
+
+Lane
+----
+
+For each term (a, b, T) with A = M(a) and B = M(b):
+
+- pr = Ar Br + Ai Bi and pi = Ai Br - Ar Bi, exact in 25 bits;
+- qr = Tr pr - Ti pi and qi = Tr pi + Ti pr, exact in 41 bits;
+- acc, 52 bits for each part, is the exact sum of q over the group, starting from zero at the group's first term. A
+  group is the run of a lane's terms up to and including one with last = 1. The sum of 1,024 terms cannot overflow.
+
+On the last term of a group the lane emits one result. Its index comes from that term, with each axis subtracted on its
+own: u_f = (u_a - u_b) mod 32, v_f = (v_a - v_b) mod 32 and f = 32 v_f + u_f. Subtracting the packed indices instead
+would borrow from v whenever u_a < u_b (a = 32, b = 1 gives 31 instead of 63). Each result part is
+saturate16(acc >>> SHIFT), an arithmetic right shift (floor) followed by saturation to -32,768 to 32,767.
+
+A lane takes the terms of words 0 to N - 1 in order, with N = ``ctl_term_words`` (1 to 1,024), and both lanes advance
+together. Terms after the final last = 1 of a lane are dropped without a result. Generated lists end every lane with
+last = 1 on its word N - 1.
+
+Top accumulation
+----------------
+
+``intensity_acc`` adds each result into I[f] modulo 2^16, for the real and imaginary parts separately. The sum is then
+independent of the order in which partitions and lanes deliver their results. Software chooses SHIFT so that every
+result and every complete sum of one f stays within 16 bits, and the modulo sum then equals the exact sum of the shifted
+results. A saturated result or a complete sum beyond 16 bits gives a defined but wrong intensity.
+
+Inverse transform
+-----------------
+
+Both passes compute the 32-point sum X[n] = sum over k of x[k] e^{+2 pi i n k / 32}, without 1/N, as a radix-2
+decimation in time. The input is read in bit-reversed order (x'[i] = x[bitrev5(i)]). Stage s (1 to 5) has h = 2^(s-1),
+and for every block start g (a multiple of 2h) and i = 0 to h - 1 it takes p = g + i, q = p + h and the twiddle index
+t = 16 i / h. The twiddle W = (wr, wi) is the nearest integer of 16,384 cos(2 pi t / 32) and of 16,384 sin(2 pi t / 32),
+which gives (16384, 0) at t = 0, (11585, 11585) at t = 4 and (0, 16384) at t = 8. Then
+
+- yr = (xr wr - xi wi + 8192) >>> 14 and yi = (xr wi + xi wr + 8192) >>> 14 with x = x'[q];
+- x'[p] becomes x'[p] + y and x'[q] becomes x'[p] - y, both from the old x'[p].
+
+After stage 5, x' holds X in natural order.
+
+Row pass
+  For each in-band row v the pass runs along u and writes its output back to the same row of the buffer, at index x
+  in place of u. Every stage output is shifted right by one (floor), so the internal values fit 17 bits, and the final
+  values are saturated to 16 bits. The output is the exact sum divided by 32, with an error of a few units from the
+  floors and twiddle roundings.
+
+Column pass
+  For each x the pass runs along v over all 32 rows, with out-of-band rows read as zero, and has no scaling. Internal
+  values are 22 bits and cannot overflow (32 x 46,341 < 2^21). Pixel (x, y) is output n = y of column x, and
+  pixel = clamp(re >>> PIX_SHIFT, 0, 65535).
+
+Band
+  Row v is in band when min(v, 32 - v) <= BAND (BAND 0 to 16), so BAND = 10 selects 21 rows and BAND = 16 all 32. Rows
+  outside the band are not transformed, are read as zero by the column pass whatever the buffer holds, and are cleared
+  like the rest.
+
+Pixels leave column by column, n = 32 x + y, x = 0 to 31 outer and y = 0 to 31 inner. For a buffer that holds I(f),
+pixel (x, y) is close to Re(sum over f of I(f) e^{+2 pi i (u x + v y) / 32}) / 32 / 2^PIX_SHIFT. On spectra whose parts
+are within +-20,000 the column output stays within 64 of that value (45 is the largest difference in the self-test).
+
+Ranges on the workload
+----------------------
+
+The workload case (8,192 terms, eight tiles) runs with SHIFT = 21, BAND = 10 and PIX_SHIFT = 0, the smallest shifts at
+which no value saturates. Its peaks are:
+
+=============================================  ================  ============
+Value                                          Peak              Limit
+=============================================  ================  ============
+lane accumulator                               4.2 x 10^10       2^51
+result after SHIFT = 21                        20,165            32,767
+complete intensity sum I(f) (the DC term)      25,931            32,767
+row pass output                                2,209             32,767
+column pass real part                          -52 to 4,243      0 to 65,535
+pixel                                          4,243             65,535
+=============================================  ================  ============
+
+A brighter tile than the workload's brightest (47% clear lines) raises the DC term in proportion, and a fully clear
+tile needs SHIFT = 22. The row pass divides by 32, so the pixels use about 13 of their 16 bits even at PIX_SHIFT = 0.
+Small negative values of the column pass, down to -52, come from the truncation of the term list to 8,192 terms and are
+clamped to 0.
+
+Term list
+=========
+
+Format and order
+----------------
+
+Each partition holds term words 0 to 1,023, each with one term for lane 0 and one for lane 1. Software loads them over
+APB as 32-bit quarters: TERM_ADDR holds {partition[1:0], word[9:0], quarter[1:0]} and each TERM_DATA write stores bits
+[32q + 31:32q] of the word and then increments TERM_ADDR. Quarters of one word must arrive in the order 0, 1, 2, 3,
+because the partition writes the 128-bit word when quarter 3 arrives. Writing TERM_ADDR = 0 and then 16,384 values loads
+all four partitions in order partition 0 to 3, word 0 to 1,023, quarter 0 to 3.
+
+A group is one output index f, and its terms must be contiguous in one lane. Any order inside a group and between
+groups gives the same pixels, and a group may be split over lanes and partitions, since the top adds modulo 2^16. The
+order only changes the gather stalls and the result traffic. A term with T = 0 can pad a group.
+
+Optical setup
+-------------
+
+The workload's term list is made by ``model/optics.py`` for this setup, in units of one frequency bin (1 / 32 of the
+inverse pixel pitch):
+
+=============  ====================================================================================================
+Item           Value
+=============  ====================================================================================================
+Pupil          circular, cutoff 7.0 bins, defocus 0.1 wave at the pupil edge (phase 2 pi x 0.1 x rho^2)
+Source         conventional, partial coherence sigma = 0.3 (radius 2.1 bins), 221 points of equal weight on a
+               0.25-bin grid, weights summing to 1
+TCC            TCC(f1, f2) = sum over s of J(s) P(f1 + s) P*(f2 + s)
+Selection      the 8,192 pairs with the largest quantized abs(TCC) out of 57,433 non-zero pairs, (f1, f2) and
+               (f2, f1) kept or dropped together
+Quantization   Tr = round(32767 Re TCC), Ti = round(32767 Im TCC); kept magnitudes lie between 28,022 and 32,767
+Term           a = f1 = f + f', b = f2 = f'
+=============  ====================================================================================================
+
+The kept pairs reach u_f and v_f of up to 10 in magnitude, so the intensity spectrum fills 21 rows and the
+workload runs at BAND = 10. They form 325 groups of 1 to 98 terms, 98 of the terms have a = b, and the operands a and b lie within +-5 bins on each
+axis. Keeping Hermitian pairs together keeps the term list Hermitian, so that the image is real apart from rounding.
+
+The wideband case uses a pupil of cutoff 8.3 bins with a central obscuration of 0.8, a source of sigma = 0.1 and a
+defocus of 0.05 wave. Its 8,192 largest terms reach v_f = 16 in 811 groups and it runs at BAND = 16.
+
+Assignment and order
+--------------------
+
+``model/schedule.py`` builds the lane lists in three steps.
+
+1. Every group f is set beside its mirror group -f, term (a, b) beside term (b, a). The pair of terms forms one term
+   word, lane 0 taking group f and lane 1 group -f, so that the four requests of the word touch only the two words of
+   M(a) and M(b) and share their reads. Groups that are their own mirror (f = 0 and f with both axes 0 or 16) are paired
+   within themselves, choosing partners whose words fall in different banks.
+2. These word pairs are placed on the four partitions, those with the most stall cycles first, each into the
+   partition with the fewest stalls that still has room. A group that fits nowhere is split over the partitions with
+   the most room, and each piece ends with last = 1.
+3. Each partition's pieces are laid end to end from word 0, and every lane ends on word 1,023 with last = 1.
+
+Bank hash and conflicts
+-----------------------
+
+The gather serves four requests a cycle (two lanes, two operands) from eight banks. Requests for the same spectrum word
+share one read. Requests for different words in one bank are served one a cycle while the term stream is held, so a term
+word costs (largest number of different words requested from one bank) - 1 extra cycles. A term whose own two operands
+fall in one bank but in different words costs one extra cycle whatever it is paired with. On the workload 910 of the
+8,192 terms (11.1%) are of that kind. Mirror pairing puts two of them in each such word, which is the least possible.
+
+========================================  ============  =====================
+Order of the workload                     Extra cycles  Extra cycles per word
+========================================  ============  =====================
+groups in f order, lanes cut every 1,024  516 to 659    0.50 to 0.64
+mirror pairing, balanced partitions       113 to 114    0.111
+========================================  ============  =====================
+
+The wideband list costs 137 to 138 extra cycles per partition in the same order. These figures count stall cycles by
+the rule above. They are properties of the term list and the hash and do not rest on the SRAM models.
+
+Cycle budget
+============
+
+Receive of tile N+1, compute of tile N, the row pass of tile N-1 and the column pass of tile N-2 overlap, because the
+row and column engines each work on their own intensity buffer. For an interval of T cycles each stage must fit in T,
+and one intensity buffer's cycle must fit in two intervals.
+
+=================================================  ======  ================================================
+Stage                                              Symbol  Cycles for one tile
+=================================================  ======  ================================================
+link receive, 385 words at 500 MHz                         770
+unpack and broadcast, paced by the link                    about 770
+compute: words, gather stalls, fill, result drain  C       1,024 + 114 + about 20 = 1,158 (estimate)
+row pass, 16 cycles a row and about 30 of latency  R       16 x 21 + 30 = 366 at BAND = 10
+column pass and pixel output, one pixel a cycle    L       1,024 + about 50 = 1,074
+=================================================  ======  ================================================
+
+The conditions are C, R, L <= T and C + R + L <= 2T. At BAND = 10 the sum is 2,598 cycles, so the interval is bounded
+by the buffer cycle at about 1,299 cycles against the target of 1,400. The fill and drain of C assume 4 cycles of term
+fetch, 6 in the lane, 4 in the result port and boundary registers and 6 in the top's read-modify-write. The budget for C
+is 1,300 cycles. The measured figure is the bench's ``tile_cycles``.
+
+A wider band adds 16 cycles a row to R. With n in-band rows (2 BAND + 1 below 16, and 32 at BAND = 16) the interval is
+T = max(C, L, (C + 16 n + 1,104) / 2).
+
+====  ====  ================  ================
+BAND  Rows  T at C = 1,158    T at C = 1,300
+====  ====  ================  ================
+10    21    1,299             1,370
+11    23    1,315             1,386
+12    25    1,331             1,402
+16    32    1,387             1,458
+====  ====  ================  ================
+
+The 1,400-cycle interval therefore holds for every band at the estimated C, and up to BAND = 11 at the full budget for
+C. The wideband case's list (C estimated at 1,182) gives 1,399 cycles at BAND = 16.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+==========  =====================  ==============  ==============  ========================================
+Clock       Source                 Period (func)   Period (shift)  Domain
+==========  =====================  ==============  ==============  ========================================
+``clk``     port                   1.0 ns          10 ns           core and partitions
+``pclk``    port                   10 ns           ``clk``         APB slave and ``pclk`` registers
+``rx_clk``  pin ``u_phy/rx_clk``   2.0 ns          ``clk``         capture and the FIFO write side
+==========  =====================  ==============  ==============  ========================================
+
+The three clocks are asynchronous. The crossings are the receive FIFO (Gray pointers through two-flop synchronizers,
+data read from the SRAM), the APB bridge (a toggle request and acknowledge with held address and data) and the PHY
+configuration, which changes only while the receive domain is held in reset.
+
+Modes
+-----
+
+``func`` is the normal mode. In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every register is clocked from ``clk`` at
+10 ns: the ``pclk`` and ``rx_clk`` domains through the ``clock_mux`` test muxes, and every clock gate through its test
+enable. Reset synchronizer outputs are forced inactive while ``test_mode`` = 1. The scan ports ``scan_in[3:0]`` and
+``scan_out[3:0]`` exist at both levels, and the top joins each partition's chain k with its own chain k. ``test_mode``
+and ``scan_en`` are constant in ``func``.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a two-flop reset synchronizer in its own
+domain. Registers use synchronous resets, because no ASAP7 scan flop has an asynchronous one, and only the reset
+synchronizers use asynchronous flops. Every clock gate is forced open while its domain's reset is in effect. The
+partition gate stays open for 4 cycles after it, so that the boundary registers of the partitions see the reset.
+
+============  ==========================================================================================
+Reset         Logic held in reset
+============  ==========================================================================================
+``rst_n``     the whole core: partitions, ``tile_sched``, ``rx_unpack``, ``broadcast``, ``intensity_acc``,
+              ``ifft``, ``pix_out``, the ``clk`` registers and counters, the ``clk`` end of the bridge;
+              also the receive domain, and the ``pclk`` end of the bridge through a synchronizer in ``pclk``
+``presetn``   the APB slave and the ``pclk`` registers (ID, CTRL, PHY_CFG), and the ``clk`` end of the
+              bridge through a synchronizer in ``clk``; CTRL.RX_EN returns to 0, so the receive domain
+              follows
+``rx_rst_n``  the receive domain: ``rx_capture`` and the FIFO write side, and through a synchronizer in
+              ``clk`` the FIFO read side and the frame state of ``rx_unpack``
+============  ==========================================================================================
+
+The receive-domain reset is ``!rx_rst_n || !RX_EN || core reset``. The minimum assertion of every reset, alone or
+together, is 50 ns. That is five periods of the slowest clock (``pclk`` in ``func``, every clock in ``shift``), which
+covers the two-flop release of each synchronizer, the crossing of a reset into the other domain of each crossing and the
+four cycles of the partition gate. A shorter reset is not specified.
+
+Effect of each reset alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``rst_n`` alone
+  Every tile in flight is lost: frames being received, full slots, computing partitions and both intensity buffers.
+  SHIFT, TERM_WORDS, BAND, PIX_SHIFT and TERM_ADDR return to their reset values and RX_GOOD, RX_ERRORS, RELEASED and
+  TILES_OUT to zero. After the release ``intensity_acc`` clears all four banks in 256 cycles, and STATUS.READY stays 0
+  and no slot is offered until that is done. The term banks keep their contents, since SRAMs are not cleared. ID, CTRL
+  and PHY_CFG keep their values. A ``clk``-register access in progress, or made while the core is in reset, ends with
+  ``apb_pready`` = 1 and ``apb_pslverr`` = 1 and is not reissued. Whether an interrupted TERM_DATA or configuration
+  write took effect is not defined, so software repeats it after the reset.
+
+``presetn`` alone
+  The APB slave restarts, CTRL.RX_EN returns to 0 and PHY_CFG to its reset value, which is safe because the receive
+  domain is then in reset. A frame being received is lost. If its tile had started to fill a slot, the slot is freed and
+  RELEASED increments, while RX_ERRORS does not. Tiles already in a slot, computing or in the transform continue and
+  leave with their copied configuration. The ``clk`` registers keep their values. A ``clk``-register write that was
+  crossing the bridge when ``presetn`` fell may or may not take effect.
+
+``rx_rst_n`` alone
+  The capture stops, the FIFO is emptied, and a tile being received is discarded as above. Everything behind the slots
+  continues. After the release the capture waits for ``rx_valid`` low before it accepts a header.
+
+After any reset a sender waits for STATUS.READY = 1 and STATUS.IDLE = 1 and takes RELEASED as its count of released
+frames.
+
+Ports while the logic behind them is in reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No port accepts a transfer while the logic behind it is in reset.
+
+===============================  ===============  ==============================================================
+Ports                            Reset in effect  State
+===============================  ===============  ==============================================================
+``pix_valid``, ``pix_last``      core             0; ``pix_data`` has no meaning; ``pix_ready`` is ignored
+``apb_pready``, ``apb_pslverr``  APB              0; an access is not started
+``apb_*``, ``clk`` registers     core             the access ends with ``apb_pready`` 1 and ``apb_pslverr`` 1
+``apb_*``, ``pclk`` registers    core             normal, no wait state
+``rx_data``, ``rx_valid``        receive (any)    ignored; no header is accepted until ``rx_valid`` has been low
+``cfg_eq`` and the others        APB              reset values of PHY_CFG
+``res_valid``, ``ctl_done``      core             0 (partition outputs)
+``res_ready``                    core             0 (top output to the partitions)
+``scan_out``                     any              0 in RTL
+===============================  ===============  ==============================================================
+
+Floorplan and clocking
+======================
+
+Sizes
+-----
+
+The sizes below are first estimates, derived from the cell counts planned before synthesis and the kit's macro
+outlines. The flow's floorplan settings carry the outline in use.
+
+====================================  ==========================================================================
+Item                                  Derivation
+====================================  ==========================================================================
+partition cells                       22,000 cells with scan, about 3,000 um2
+partition macros                      8 x 8.36 x 33.6 + 4 x 16.72 x 84 = 2,247 + 5,618 = 7,865 um2
+partition outline at 52%              (3,000 + 7,865) / 0.52 = 20,894 um2, so 160 x 131 um
+top cells                             16,000 cells, about 2,400 um2
+top macros                            4 x 16.72 x 42 + 8.36 x 28 + 48 x 96 = 2,809 + 234 + 4,608 = 7,651 um2
+top area at 52%                       (2,400 + 7,651) / 0.52 = 19,329 um2
+die height                            2 x 131 + 12 (channel) + 2 x 3 (edge) = 280 um
+west column                           19,329 um2 / 280 um = 69 um, rounded up to 72 um
+die width                             72 + 2 x 160 + 12 + 6 = 410 um, so 410 x 280 um (1.46:1)
+====================================  ==========================================================================
+
+Utilization counts standard cells, taps and macros over the core. At the top it counts the top's own cells and macros
+over the core area outside the partitions and the channels.
+
+Placement
+---------
+
+The die is a west column of 72 um and a 2 x 2 array of partitions east of it, with plain channels of 12 um between
+the partitions. The channels hold cell rows for repeaters and for two groups of registers: the clock root at the centre
+of the array and the pixel output registers with the ``pix_ready`` skid buffer at the east end of the horizontal
+channel, beside the ``pix_`` pins.
+
+The PHY (48 x 96 um) is centred on the west edge with a 10 um placement halo and no routing on M1 to M7 over it. With its
+halo it takes 58 um of the column's width and 116 um of its height. The capture registers and the FIFO sit just east of
+the halo at the mouth of the horizontal channel, with ``rx_unpack``, ``broadcast`` and ``intensity_acc``. North of the
+PHY are the APB block (pins on the north edge above the column, with the resets and test ports), the bridge, the term
+loader, ``tile_sched`` and tile buffer A, two intensity banks as a facing MY and R0 pair around a pin channel of at least
+10 um (2 x 16.72 + 10 = 43.4 um wide, 42 um tall). South of it are tile buffer B and ``ifft``, which reaches the northern
+pair through one register stage. Two banks stacked (84 um) would not fit beside the PHY band, and four in a row
+(66.9 um plus pin channels) would leave no pin channel in the column.
+
+The partitions are placed R0 (``u_part0``, north-west), MY (``u_part1``, north-east), MX (``u_part2``, south-west) and
+R180 (``u_part3``, south-east), so that every partition's port corner (south-east in R0) faces the centre of the array.
+The broadcast, term load, control and result wires run along the horizontal channel, about 170 um for every copy.
+Inside a partition the eight spectrum banks stand as two groups of four near the port corner, each a facing pair of
+columns two banks high (67.2 um), around the gather, because the bank read and its 8:1 mux share one cycle. The four term
+banks stand side by side along the far edge (4 x 16.72 = 66.9 um plus channels), since their output is registered
+before the gather. Macro pins face the logic (R0 or MY) and macros are never turned by 90 degrees.
+
+Pixel output budget
+-------------------
+
+The pixel outputs and ``pix_ready`` have 550 ps outside the die. Of the 1,000 ps period, 550 ps and the 30 ps setup
+uncertainty leave 420 ps inside, counted from the mean clock arrival, as every port budget is. Launched from ``ifft`` in
+the west column, 390 um from the east pins, with the column's clock balanced to the partitions, an output would need 610
+to 630 ps. The output registers therefore stand at the east end of the horizontal channel, where clock to output and
+the last few micrometres of wire take about 130 ps, leaving about 290 ps. The stream reaches them from ``ifft`` through
+one register stage that crosses about 350 um in a full cycle (about 250 ps with repeaters at SS). ``pix_ready`` is
+captured at the same registers with the same margin, and the four-entry skid buffer absorbs its round trip. These
+delays are estimates until routed timing replaces them.
+
+Clock tree
+----------
+
+``clk`` enters on the north edge at the vertical channel, runs down that channel to a root at the centre of the array
+and feeds four branches there: the west column along the horizontal channel, the pixel output registers at its east end,
+and, through one clock gate, four equal stubs to the partitions' clock pins at their port corners. The gate stops all
+four partitions between swaths, upstream of them, and their insertion delays match by symmetry. The top's registers are
+balanced against the partitions' latency from their timing views. Partition port budgets (400 ps in, 300 ps out in the
+first plan) count from the mean clock arrival at the registers, not from the partition clock pin. Lane and gather
+registers have their own gates inside the partition, and ``ifft`` and the top datapath have theirs.
+
+The partition gate is enabled while any reset is in effect and for 4 cycles after, while a tile computes (from
+``ctl_start`` until all done pulses are seen), and from one cycle ahead of any broadcast beat or term-load word.
+
+``rx_clk`` comes from the PHY pin and drives a short, balanced branch to the capture registers beside the halo. Data
+changes 60 to 240 ps after ``rx_clk``, so setup is timed at 240 ps and hold at 60 ps at both corners. After the 5% early
+derate 57 ps remain for hold, which is met with delay cells on the data, since setup has more than 1.7 ns to spare. The
+capture has no timing exception.
+
+Power
+=====
+
+Partitions route and strap power on M1 to M6 with their supply pins on M6. The top routes signals up to M7, straps M7
+over the partitions down to their M6 pins, and meshes M8 and M9. Bumps sit on a 40 um pitch over the die, VDD and VSS
+alternating, and those over the PHY carry VDDPHY and VSS. VDDPHY is the PHY's own supply at core voltage, never joined
+to VDD, and VSS is shared. The PHY's supply pins are on M8, above the routing keep-out.
+
+Static IR drop is limited to 3% on each rail, shared as 2.2% at the top and 0.8% inside the partition, because the
+drops of the two levels add. The analysis feeds each rail at its bump positions and uses these macro powers:
+
+========================  =======  =====  =====
+Macro                     Power    Count  Total
+========================  =======  =====  =====
+``fakeregfile_128x64``    1.5 mW   32     48 mW
+``fakeram_256x128``       3 mW     16     48 mW
+``fakeram_256x64``        2 mW     4      8 mW
+``fakeregfile_64x64``     1 mW     1      1 mW
+``rx_phy`` (VDDPHY)       15 mW    1      15 mW
+========================  =======  =====  =====
+
+Between swaths no tile is in flight and ``rx_clk`` keeps running. Standard-cell power in that state must be at most
+15% of its value at full load. It is met by the partition gate upstream of all four partitions, the gates of ``ifft``
+and the top datapath, and the small size of the receive domain. The workload run prints the windows that the power
+analysis uses (``busy_from_ns``, ``busy_to_ns``, ``idle_from_ns``, ``idle_to_ns``).
+
+Reference model and test vectors
+================================
+
+``model/`` holds the bit-accurate model (``tcc_model.py``), the optical term generator (``optics.py``), the assignment
+and ordering of terms (``schedule.py``), the mask tiles (``tiles.py``) and the case generator (``make_cases.py``).
+``python3 model/make_cases.py`` writes ``tests/cases/`` and ``python3 model/make_cases.py --check`` regenerates into a
+scratch folder and exits with 1 when any file differs. ``python3 -m unittest discover -s model`` runs the self-tests.
+
+Mask tiles are 32 x 32 transmissions t[y, x] with clear = 1, chrome = 0 and an attenuated phase-shift background of
+-0.245. Their spectra are the discrete Fourier transform scaled by 2047 / 1024 (a fully clear tile reaches 2,047),
+rounded to 12 bits per part. The tiles are lines, contacts, corners and rectangles, binary and attenuated, from fixed
+seeds.
+
+Each case folder holds the files below. Every hex file starts with the line ``// generated by model/make_cases.py``
+and has one value a line; ``// tile N`` lines separate the tiles and are comments to ``$readmemh``.
+
+===========================  ===================================================================================
+File                         Content
+===========================  ===================================================================================
+``params.txt``               ``NAME value`` lines: SHIFT, TERM_WORDS, BAND, PIX_SHIFT, TILES and RESULTS_P<p>_L<l>
+                             (results a lane gives per tile); ``#`` lines are notes
+``terms.hex``                TERM_DATA values, 8 hex digits: for partition p = 0 to 3, words 0 to N - 1, quarters
+                             0 to 3 (4 N values a partition, written from TERM_ADDR = p << 12)
+``frames.hex``               per tile 385 frame words of 16 hex digits, header tag = tile number
+``pixels.hex``               per tile 1,024 pixels of 4 hex digits in stream order n = 32 x + y
+``results_p<p>_l<l>.hex``    per tile the lane's results in output order, 11 hex digits =
+                             {f[9:0], imaginary[15:0], real[15:0]}
+``intensity.hex``            per tile the 512 intensity words (16 hex digits) in word order m = 16 v + j, after all
+                             results are added
+``rowpass.hex``              the same after the row pass, rows outside the band as accumulated
+===========================  ===================================================================================
+
+================  =====  ==========  ====  =====  =========  ===================================================
+Case              Tiles  TERM_WORDS  BAND  SHIFT  PIX_SHIFT  Content
+================  =====  ==========  ====  =====  =========  ===================================================
+``workload``      8      1,024       10    21     0          8,192 terms of the optical setup above
+``small``         3      64          10    21     0          512 largest terms of the same setup
+``wideband``      4      1,024       16    17     0          8,192 terms of the wideband setup
+``short_groups``  3      256         8     14     0          random one- and two-term groups, u_f and v_f
+                                                             within +-12, so rows 9 to 12 are out of band
+``index``         2      16          12    16     0          directed terms with u_a < u_b and v_a < v_b, sums
+                                                             that wrap modulo 2^16, saturated results, results
+                                                             in rows 13, 16 and 19 outside the band
+================  =====  ==========  ====  =====  =========  ===================================================
+
+The index case uses random full-scale spectra rather than mask tiles. On its tile 0, f = (5, 2) receives about
+30,000, 10,000 and -20,000 from three lanes (about 20,000 in any order), f = (7, 1) receives about 30,000 twice (about
+-5,536 after wrapping), and f = (4, 4) receives one result with its real part saturated to 32,767 and one with its
+imaginary part saturated to -32,768.
