@@ -72,6 +72,8 @@ def select_terms(setup, count, scale=32767):
         if len(chosen) == count:
             break
     if len(chosen) < count:
+        if spare_diagonal is None:
+            raise ValueError("no diagonal term left to complete the list")
         chosen.append(spare_diagonal)
 
     terms = []

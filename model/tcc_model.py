@@ -2,7 +2,6 @@ import math
 
 import numpy as np
 
-WORDS_PER_LANE = 1024
 PARTITIONS = 4
 LANES = 2
 HEADER_MAGIC = 0x7CC1
