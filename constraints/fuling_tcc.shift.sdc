@@ -1,0 +1,51 @@
+# times in ps, capacitances in fF
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# pclk and rx_clk are not created: the test clock muxes give their registers clk, and the PHY outputs that the capture
+# registers take on D are timed in functional mode.
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The FIFO and intensity SRAM views are typical only, so their arcs carry twice the derate of the kit cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+
+# Shift mode: every flop takes SI and every clock gate is open, and the test clock muxes give the APB and receive
+# registers clk.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers. In shift every register runs on clk, and each port
+# keeps half the period outside.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+# pixels and APB
+set_input_delay {*}$core_outside -max 5000 [get_ports {pix_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {pix_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$core_outside -max 5000 [get_ports {pix_valid pix_data[*] pix_last apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$core_outside -min 0 [get_ports {pix_valid pix_data[*] pix_last apb_prdata[*] apb_pready apb_pslverr}]
+
+# scan chains
+set_input_delay {*}$core_outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# The resets stay asynchronous inputs in shift, bounded as in functional mode, with no hold check for an input that
+# has no clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn rx_rst_n}]
+set_false_path -hold -from [get_ports {rst_n presetn rx_rst_n}]
+
