@@ -183,7 +183,7 @@ Offset  Name        Access  Domain  Fields                                      
 0x014   SHIFT       RW      clk     [4:0] result shift                                                     0
 0x018   TERM_WORDS  RW      clk     [10:0] words per lane, 1 to 1,024                                      1024
 0x01C   BAND        RW      clk     [4:0] band limit, 0 to 16                                              10
-0x020   PIX_SHIFT   RW      clk     [2:0] pixel shift                                                      0
+0x020   PIX_SHIFT   RW      clk     [2:0] pixel shift, pixel = clamp((re <<< 4) >>> PIX_SHIFT)            4
 0x030   TERM_ADDR   RW      clk     [13:0] {partition[1:0], word[9:0], quarter[1:0]}                       0
 0x034   TERM_DATA   WO      clk     [31:0] quarter written at TERM_ADDR, then TERM_ADDR increments         none
 0x040   RX_GOOD     RO      clk     [15:0] tiles accepted into a slot                                      0

@@ -159,7 +159,8 @@ Row pass
 Column pass
   For each x the pass runs along v over all 32 rows, with out-of-band rows read as zero, and has no scaling. Internal
   values are 22 bits and cannot overflow (32 x 46,341 < 2^21). Pixel (x, y) is output n = y of column x, and
-  pixel = clamp(re >>> PIX_SHIFT, 0, 65535).
+  pixel = clamp((re <<< 4) >>> PIX_SHIFT, 0, 65535). The fixed gain of 16 makes up for the row pass's division by 32,
+  so that PIX_SHIFT = 4 (its reset value) gives unity gain and the pixels of a bright tile can use the whole 16 bits.
 
 Band
   Row v is in band when min(v, 32 - v) <= BAND (BAND 0 to 16), so BAND = 10 selects 21 rows and BAND = 16 all 32. Rows
@@ -167,13 +168,13 @@ Band
   like the rest.
 
 Pixels leave column by column, n = 32 x + y, x = 0 to 31 outer and y = 0 to 31 inner. For a buffer that holds I(f),
-pixel (x, y) is close to Re(sum over f of I(f) e^{+2 pi i (u x + v y) / 32}) / 32 / 2^PIX_SHIFT. On spectra whose parts
+pixel (x, y) is close to Re(sum over f of I(f) e^{+2 pi i (u x + v y) / 32}) x 16 / 32 / 2^PIX_SHIFT. On spectra whose parts
 are within +-20,000 the column output stays within 64 of that value (45 is the largest difference in the self-test).
 
 Ranges on the workload
 ----------------------
 
-The workload case (8,192 terms, eight tiles) runs with SHIFT = 21, BAND = 10 and PIX_SHIFT = 0, the smallest shifts at
+The workload case (8,192 terms, eight tiles) runs with SHIFT = 21, BAND = 10 and PIX_SHIFT = 1, the smallest shifts at
 which no value saturates. Its peaks are:
 
 =============================================  ================  ============
@@ -184,11 +185,12 @@ result after SHIFT = 21                        20,165            32,767
 complete intensity sum I(f) (the DC term)      25,931            32,767
 row pass output                                2,209             32,767
 column pass real part                          -52 to 4,243      0 to 65,535
-pixel                                          4,243             65,535
+pixel                                          33,944            65,535
 =============================================  ================  ============
 
 A brighter tile than the workload's brightest (47% clear lines) raises the DC term in proportion, and a fully clear
-tile needs SHIFT = 22. The row pass divides by 32, so the pixels use about 13 of their 16 bits even at PIX_SHIFT = 0.
+tile needs SHIFT = 22. The row pass divides by 32, so the column pass values carry about 13 bits, and the gain of 16
+before PIX_SHIFT spreads them over the pixel range.
 Small negative values of the column pass, down to -52, come from the truncation of the term list to 8,192 terms and are
 clamped to 0.
 
@@ -545,7 +547,7 @@ File                         Content
 ================  =====  ==========  ====  =====  =========  ===================================================
 Case              Tiles  TERM_WORDS  BAND  SHIFT  PIX_SHIFT  Content
 ================  =====  ==========  ====  =====  =========  ===================================================
-``workload``      8      1,024       10    21     0          8,192 terms of the optical setup above
+``workload``      8      1,024       10    21     1          8,192 terms of the optical setup above
 ``small``         3      64          10    21     0          512 largest terms of the same setup
 ``wideband``      4      1,024       16    17     0          8,192 terms of the wideband setup
 ``short_groups``  3      256         8     14     0          random one- and two-term groups, u_f and v_f

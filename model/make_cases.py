@@ -54,7 +54,7 @@ def choose_pix_shift(partitions, spectra, words, band, shift):
     peak = max(int(compute_tile(partitions, re, im, shift, words, band, 0)["column_re"].max())
                for re, im in spectra)
     for pix_shift in range(8):
-        if peak >> pix_shift <= 65535:
+        if (peak << 4) >> pix_shift <= 65535:
             return pix_shift
     raise ValueError("pixels exceed 16 bits at every PIX_SHIFT")
 

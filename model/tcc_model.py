@@ -227,12 +227,15 @@ def row_pass(intensity_re, intensity_im, band):
     return re, im, peak
 
 
+PIXEL_GAIN_BITS = 4
+
+
 def column_pass(row_re, row_im, band, pix_shift):
     rows = band_rows(band)
     re = np.where(rows[:, None], row_re, 0).T.copy()
     im = np.where(rows[:, None], row_im, 0).T.copy()
     xr, xi = butterfly_pass(re, im, False, 22)
-    pixels = np.clip(xr >> pix_shift, 0, 65535)
+    pixels = np.clip((xr << PIXEL_GAIN_BITS) >> pix_shift, 0, 65535)
     return pixels.reshape(-1), xr.reshape(-1)
 
 

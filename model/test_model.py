@@ -115,7 +115,7 @@ class Transform(unittest.TestCase):
     def test_constant_image(self):
         # 32001 / 32 is not whole, so each stage's floor shows
         re, im = spectrum_with({0: 32001 + 0j})
-        pixels, _, _, column = render(re, im, 0, 0)
+        pixels, _, _, column = render(re, im, 0, 4)
         self.assertTrue(np.all(column == 1000))
         self.assertTrue(np.all(pixels == 1000))
 
@@ -155,8 +155,8 @@ class Transform(unittest.TestCase):
         self.assertLess(int(column.min()), 0)
         pixels, column = column_pass(row_re * 0 + 32767, row_im * 0, 16, 0)
         self.assertEqual(int(pixels[0]), 65535)
-        pixels, column = column_pass(row_re * 0 + 32767, row_im * 0, 16, 7)
-        self.assertEqual(int(pixels[0]), (32767 * 32) >> 7)
+        pixels, column = column_pass(row_re * 0 + 4000, row_im * 0, 16, 7)
+        self.assertEqual(int(pixels[0]), (4000 * 32 << 4) >> 7)
 
 
 class Formats(unittest.TestCase):

@@ -196,7 +196,7 @@ module apb_bridge (
       shift <= 5'd0;
       term_words <= 11'd1024;
       band <= 5'd10;
-      pix_shift <= 3'd0;
+      pix_shift <= 3'd4;
       term_address <= 14'd0;
     end else begin
       if (access && held_write && !range_error) begin
