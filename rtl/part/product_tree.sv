@@ -1,0 +1,135 @@
+module product_tree #(
+  parameter int MULTIPLICAND_WIDTH = 12,
+  parameter int MULTIPLIER_WIDTH = 12,
+  parameter int WIDTH = 25,
+  parameter bit SUBTRACT = 1'b0
+) (
+  input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand_0,
+  input  logic [MULTIPLIER_WIDTH-1:0]   multiplier_0,
+  input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand_1,
+  input  logic [MULTIPLIER_WIDTH-1:0]   multiplier_1,
+  output logic [WIDTH-1:0]              sum,
+  output logic [WIDTH-1:0]              carry
+);
+
+  function automatic int rows_after(input int rows);
+    return 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int rows_at(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = rows_after(count);
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_for(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 2) begin
+      count = rows_after(count);
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] sign_bias(input int digits, input int row_width);
+    logic [WIDTH-1:0] bias;
+    bias = '0;
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < digits; i++) begin
+        bias = bias - (WIDTH'(1) << (row_width - 1 + 2 * i));
+      end
+    end
+    return bias;
+  endfunction
+
+  localparam int DIGITS = MULTIPLIER_WIDTH / 2;
+  localparam int ROW_WIDTH = MULTIPLICAND_WIDTH + 2;
+  localparam int ROWS = 2 * DIGITS + 2;
+  localparam int LEVELS = levels_for(ROWS);
+  localparam logic [WIDTH-1:0] BIAS = sign_bias(DIGITS, ROW_WIDTH);
+
+  logic [1:0][MULTIPLICAND_WIDTH-1:0] multiplicand;
+  logic [1:0][MULTIPLIER_WIDTH:0]     multiplier;
+  logic [1:0][WIDTH-1:0]              correction;
+  logic [WIDTH-1:0]                   booth_rows [ROWS];
+
+  assign multiplicand[0] = multiplicand_0;
+  assign multiplicand[1] = multiplicand_1;
+  assign multiplier[0] = {multiplier_0, 1'b0};
+  assign multiplier[1] = {multiplier_1, 1'b0};
+
+  // radix-4 booth rows, both products side by side
+  // A negative digit inverts its row and adds one at the row's LSB through a
+  // correction row. A zero digit with the sign set gives all ones plus one, which
+  // is zero modulo 2^WIDTH, so the sign needs no zero check. Each row carries its
+  // sign bit inverted instead of extended, and BIAS takes back the 2^(ROW_WIDTH-1)
+  // that this adds to every row.
+  for (genvar t = 0; t < 2; t++) begin : g_product
+    for (genvar i = 0; i < DIGITS; i++) begin : g_digit
+      logic [2:0]                  triple;
+      logic                        single;
+      logic                        double;
+      logic                        negative;
+      logic [MULTIPLICAND_WIDTH:0] magnitude;
+      logic [ROW_WIDTH-1:0]        signed_row;
+
+      assign triple = multiplier[t][2*i +: 3];
+      assign single = triple[1] ^ triple[0];
+      assign double = triple[2] ? !(triple[1] || triple[0]) : (triple[1] && triple[0]);
+      assign negative = triple[2] ^ (SUBTRACT && (t == 1));
+      assign magnitude = single ? {multiplicand[t][MULTIPLICAND_WIDTH-1], multiplicand[t]} : (double ? {multiplicand[t], 1'b0} : '0);
+      assign signed_row = {magnitude[MULTIPLICAND_WIDTH], magnitude} ^ {ROW_WIDTH{negative}};
+      assign booth_rows[t * DIGITS + i] = WIDTH'({!signed_row[ROW_WIDTH-1], signed_row[ROW_WIDTH-2:0]}) << (2 * i);
+      assign correction[t][2*i] = negative;
+      assign correction[t][2*i+1] = 1'b0;
+    end
+  end
+
+  // the bias starts above the last correction bit, so both share row 0
+  assign correction[0][WIDTH-1:2*DIGITS] = BIAS[WIDTH-1:2*DIGITS];
+  assign correction[1][WIDTH-1:2*DIGITS] = '0;
+  assign booth_rows[2 * DIGITS] = correction[0];
+  assign booth_rows[2 * DIGITS + 1] = correction[1];
+
+  // carry-save reduction, three rows into two per group at every level
+  for (genvar l = 0; l <= LEVELS; l++) begin : g_level
+    localparam int COUNT = rows_at(ROWS, l);
+
+    logic [WIDTH-1:0] rows [COUNT];
+
+    if (l == 0) begin : g_first
+      assign rows = booth_rows;
+    end else begin : g_reduce
+      localparam int GROUPS = rows_at(ROWS, l - 1) / 3;
+      localparam int PASSED = rows_at(ROWS, l - 1) % 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+        logic [WIDTH-2:0] majority;
+
+        assign a = g_level[l-1].rows[3*g];
+        assign b = g_level[l-1].rows[3*g+1];
+        assign c = g_level[l-1].rows[3*g+2];
+        assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+        assign rows[2*g] = a ^ b ^ c;
+        assign rows[2*g+1] = {majority, 1'b0};
+      end
+
+      for (genvar r = 0; r < PASSED; r++) begin : g_pass
+        assign rows[2*GROUPS+r] = g_level[l-1].rows[3*GROUPS+r];
+      end
+    end
+  end
+
+  assign sum = g_level[LEVELS].rows[0];
+  assign carry = g_level[LEVELS].rows[1];
+
+endmodule
