@@ -64,8 +64,9 @@ module apb_bridge (
   logic        range_error;
   logic [31:0] read_data;
 
-  // pclk end: an access that finds the core in reset waits out the synchronizer before it gives up,
-  // so that an access just after rst_n rises is served; a core reset drops the handshake
+  // pclk end
+  // An access that finds the core in reset waits out the synchronizer before it ends with an error, so that an
+  // access just after rst_n rises is served. A core reset drops the handshake, which ends the access with an error.
   assign pclk_link_rst_n = pclk_rst_n && pclk_core_up;
   assign acknowledged = (acknowledge_synced == request);
   assign issue = (start && pclk_core_up) || (defer_count == 2'd1 && pclk_core_up);

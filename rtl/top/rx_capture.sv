@@ -59,8 +59,8 @@ module rx_capture (
   assign word_in = (state == PAYLOAD) && capture_valid && !frame_complete;
   assign frame_end = (state == PAYLOAD) && (!capture_valid || frame_complete);
 
-  // the held word is written one cycle after capture, tagged abort when the frame proves short or long;
-  // a first word that is also the last loses its start tag, since start with abort marks a rejected header
+  // The held word is written one cycle after capture, tagged abort when the frame proves short or long. A first
+  // word that is also the last loses its start tag, since start with abort marks a rejected header.
   assign held_blocked = fifo_full || abort_pending || notice_pending;
   assign held_write = held_valid && !held_blocked;
   assign held_abort = frame_end && (capture_valid || !frame_complete);
@@ -87,8 +87,10 @@ module rx_capture (
           end
         end
         default: begin
-          if (overflow || frame_end) begin
-            state <= capture_valid ? WAIT_LOW : LOOK;
+          if ((overflow || frame_end) && capture_valid) begin
+            state <= WAIT_LOW;
+          end else if (overflow || frame_end) begin
+            state <= LOOK;
           end
         end
       endcase

@@ -128,7 +128,9 @@ module tile_sched (
     end
   end
 
-  // status; every frame closed by the receive path counts once in released
+  // status
+  // Every frame that the receive path closes counts once in released, rejected headers included, so that a sender
+  // keeps an exact count of frames in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released <= 8'd0;
