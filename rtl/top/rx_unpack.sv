@@ -51,7 +51,7 @@ module rx_unpack (
 
   assign tile_claim = open_tile;
   assign tile_discard = close_tile;
-  assign frame_dropped = word_take && word_abort && !tile_active;
+  assign frame_dropped = word_take && word_abort && !word_start && !tile_active;
   assign tile_complete = extra_pending && last_beat;
 
   // three words make four beats
@@ -135,10 +135,10 @@ module rx_unpack (
       if (tile_good) begin
         rx_good <= rx_good + 16'd1;
       end
-      if (close_tile || (frame_dropped && !word_start)) begin
+      if (close_tile || frame_dropped) begin
         rx_aborted <= rx_aborted + 16'd1;
       end
-      if (frame_dropped && word_start) begin
+      if (word_take && word_abort && word_start) begin
         rx_rejected <= rx_rejected + 16'd1;
       end
     end

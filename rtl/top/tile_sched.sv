@@ -129,8 +129,8 @@ module tile_sched (
   end
 
   // status
-  // Every frame that the receive path closes counts once in released, rejected headers included, so that a sender
-  // keeps an exact count of frames in flight.
+  // An aborted frame that left no word in a slot still counts once in released, so that the sender's count of
+  // frames in flight stays exact. A rejected header is not a frame and does not count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released <= 8'd0;
