@@ -1,0 +1,91 @@
+{
+  "top": "tcc_part",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/part/gather.sv",
+    "rtl/part/lane.sv",
+    "rtl/part/product_tree.sv",
+    "rtl/part/result_fifo.sv",
+    "rtl/part/result_port.sv",
+    "rtl/part/spec_bank.sv",
+    "rtl/part/spec_store.sv",
+    "rtl/part/tcc_part.sv",
+    "rtl/part/term_bank.sv",
+    "rtl/part/term_store.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fuling_tcc_tb",
+    "files": [
+      "rtl/common/clock_mux.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/rx_fifo_ram.sv",
+      "rtl/common/sync_bit.sv",
+      "rtl/top/apb_bridge.sv",
+      "rtl/top/apb_regs.sv",
+      "rtl/top/broadcast.sv",
+      "rtl/top/fuling_tcc.sv",
+      "rtl/top/rx_capture.sv",
+      "rtl/top/rx_fifo.sv",
+      "rtl/top/rx_unpack.sv",
+      "rtl/top/tile_sched.sv",
+      "rtl/phy/rx_phy.sv",
+      "tb/phy_feed_pkg.sv",
+      "tb/fuling_tcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_random +seed=1",
+      "+test=frames",
+      "+test=overflow",
+      "+test=stalls",
+      "+test=terms",
+      "+test=apb_reset",
+      "+test=wideband",
+      "+test=short_groups",
+      "+test=index",
+      "+test=core_reset_apb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tcc_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tcc_part/settings.mk",
+    "sdc": [
+      "constraints/tcc_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

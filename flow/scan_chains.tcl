@@ -1,0 +1,75 @@
+# Scan flops are ordered in a snake over rows of the core, 10 um high, and cut into equal chains, so that each link
+# is short. Chain k runs from scan_in[k] to scan_out[k], QN to SI, and so inverts at every flop.
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {10 * $dbu}]
+set located {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $row_height}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend located [list $row $along [$inst getName] $inst]
+}
+set ordered {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $located]] {
+  lappend ordered [lindex $entry 3]
+}
+
+set chains $::env(SCAN_CHAINS)
+set total [llength $ordered]
+if {$total < $chains} {
+  error "$total scan flops for $chains chains"
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set members [lrange $ordered $first $last]
+
+  # A synchronizer's first stage must not drive a scan output, so such a flop moves off the end of the chain.
+  set end [expr {[llength $members] - 1}]
+  while {$end > 0 && [string match $::env(SCAN_NOT_LAST) [[lindex $members end] getName]]} {
+    set members [lreplace $members $end-1 $end [lindex $members end] [lindex $members end-1]]
+    incr end -1
+  }
+
+  # scan input
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $net
+  }
+  [[lindex $members 0] findITerm SI] connect $net
+
+  # links
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    set previous [[lindex $members $i-1] findITerm QN]
+    if {[$previous getNet] eq "NULL"} {
+      $previous connect [odb::dbNet_create $block "scan_link_${chain}_$i"]
+    }
+    [[lindex $members $i] findITerm SI] connect [$previous getNet]
+  }
+
+  # scan output, which the RTL ties low
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$output getNet]
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    $output disconnect
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  set tail [[lindex $members end] findITerm QN]
+  if {[$tail getNet] eq "NULL"} {
+    $tail connect [odb::dbNet_create $block "scan_tail_$chain"]
+  }
+  $output connect [$tail getNet]
+  puts "scan chain $chain: [llength $members] flops"
+}

@@ -1,0 +1,60 @@
+yosys -import
+
+set top $::env(DESIGN_TOP)
+set out $::env(OUT)
+
+# libraries
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+set dont_use {}
+foreach cell $::env(DONT_USE) {
+  lappend dont_use -dont_use $cell
+}
+
+set cell_libs {}
+set all_libs {}
+foreach lib $::env(LIBS_SLOW) {
+  lappend all_libs -liberty $lib
+  if {[string match asap7sc7p5t_* [file tail $lib]]} {
+    lappend cell_libs -liberty $lib
+  }
+}
+
+# read the design, with macros and kit cells as black boxes from their Liberty
+set blackboxes {}
+foreach name $::env(SYNTH_BLACKBOXES) {
+  lappend blackboxes --blackboxed-module $name
+}
+read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# generic synthesis, flat below the top
+synth -top $top -flatten -noabc
+opt_clean -purge
+
+# register names kept for the equivalence proofs
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# flops to plain rising-edge cells that have a scan twin
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
+opt -purge
+setundef -zero
+
+# logic mapped for delay at the slow corner
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $constraints "set_load 3.9"
+close $constraints
+abc -D $::env(SYNTH_CLOCK_PS) -constr $out/abc.constr {*}$cell_libs {*}$dont_use
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+
+# reports
+tee -o $out/reports/synth_check.txt check -assert -mapped
+tee -o $out/reports/synth_stat.txt stat {*}$all_libs
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
