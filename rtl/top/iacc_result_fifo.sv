@@ -1,0 +1,80 @@
+module iacc_result_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        res_valid,
+  input  logic [9:0]  res_index,
+  input  logic [31:0] res_data,
+  output logic        res_ready,
+  input  logic        buffer,
+  output logic        arrival,
+  output logic        arrival_buffer,
+  output logic        head_valid,
+  output logic [9:0]  head_index,
+  output logic [31:0] head_data,
+  output logic        head_buffer,
+  input  logic        pop
+);
+
+  localparam int DEPTH = 8;
+
+  logic [9:0]  arrival_index;
+  logic [31:0] arrival_data;
+  logic [42:0] entry [DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  filled;
+  logic [3:0]  filled_next;
+
+  // boundary register: every cycle with res_valid high is a result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival <= 1'b0;
+    end else begin
+      arrival <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_index <= res_index;
+    arrival_data <= res_data;
+    arrival_buffer <= buffer;
+  end
+
+  assign filled_next = filled + {3'd0, arrival} - {3'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      filled <= '0;
+    end else begin
+      filled <= filled_next;
+      if (arrival) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival) begin
+      entry[write_pointer] <= {arrival_buffer, arrival_index, arrival_data};
+    end
+  end
+
+  assign head_valid = (filled != 4'd0);
+  assign {head_buffer, head_index, head_data} = entry[read_pointer];
+
+  // The partition may send three more results after res_ready falls, and one more may already be on the wires, so
+  // permission is withdrawn while fewer than five entries would be free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_ready <= 1'b0;
+    end else begin
+      res_ready <= (filled_next <= 4'd3);
+    end
+  end
+
+endmodule
