@@ -27,14 +27,10 @@ module lane (
   logic [9:0]  a_index;
   logic [15:0] a_tcc_re;
   logic [15:0] a_tcc_im;
-  logic [24:0] a_re_sum;
-  logic [24:0] a_re_carry;
-  logic [24:0] a_im_sum;
-  logic [24:0] a_im_carry;
-  logic [24:0] pair_re_sum;
-  logic [24:0] pair_re_carry;
-  logic [24:0] pair_im_sum;
-  logic [24:0] pair_im_carry;
+  logic [1:0][24:0] a_re;
+  logic [1:0][24:0] a_im;
+  logic [1:0][24:0] pair_re;
+  logic [1:0][24:0] pair_im;
 
   logic        b_valid;
   logic        b_first;
@@ -45,26 +41,29 @@ module lane (
   logic [24:0] b_pair_re;
   logic [24:0] b_pair_im;
 
-  logic        c_valid;
-  logic        c_first;
-  logic        c_last;
-  logic [9:0]  c_index;
-  logic [51:0] c_re_sum;
-  logic [51:0] c_re_carry;
-  logic [51:0] c_im_sum;
-  logic [51:0] c_im_carry;
-  logic [51:0] weighted_re_sum;
-  logic [51:0] weighted_re_carry;
-  logic [51:0] weighted_im_sum;
-  logic [51:0] weighted_im_carry;
+  logic             c_valid;
+  logic             c_first;
+  logic             c_last;
+  logic [9:0]       c_index;
+  logic [2:0][51:0] c_re;
+  logic [2:0][51:0] c_im;
+  logic [2:0][51:0] weighted_re;
+  logic [2:0][51:0] weighted_im;
 
-  logic        d_valid;
-  logic        d_last;
-  logic [9:0]  d_index;
-  logic        group_closed;
-  logic        restart;
-  logic [51:0] sum_re;
-  logic [51:0] sum_im;
+  logic             d_valid;
+  logic             d_last;
+  logic [9:0]       d_index;
+  logic             group_closed;
+  logic             restart;
+  logic [1:0][51:0] sum_re;
+  logic [1:0][51:0] sum_im;
+  logic [1:0][51:0] next_re;
+  logic [1:0][51:0] next_im;
+
+  logic        e_valid;
+  logic [9:0]  e_index;
+  logic [51:0] total_re;
+  logic [51:0] total_im;
 
   logic [15:0] scaled_re;
   logic [15:0] scaled_im;
@@ -77,7 +76,7 @@ module lane (
     .gated_clk   (gated_clk)
   );
 
-  assign busy = a_valid || b_valid || c_valid || d_valid;
+  assign busy = a_valid || b_valid || c_valid || d_valid || e_valid;
 
   // stage a: M(a) conj(M(b)) as carry-save pairs
   product_tree #(
@@ -90,8 +89,7 @@ module lane (
     .multiplier_0   (operand_b[11:0]),
     .multiplicand_1 (operand_a[23:12]),
     .multiplier_1   (operand_b[23:12]),
-    .sum            (pair_re_sum),
-    .carry          (pair_re_carry)
+    .rows_out       (pair_re)
   );
 
   product_tree #(
@@ -104,8 +102,7 @@ module lane (
     .multiplier_0   (operand_b[11:0]),
     .multiplicand_1 (operand_a[11:0]),
     .multiplier_1   (operand_b[23:12]),
-    .sum            (pair_im_sum),
-    .carry          (pair_im_carry)
+    .rows_out       (pair_im)
   );
 
   always_ff @(posedge gated_clk) begin
@@ -122,10 +119,8 @@ module lane (
     a_index <= term_index;
     a_tcc_re <= tcc_re;
     a_tcc_im <= tcc_im;
-    a_re_sum <= pair_re_sum;
-    a_re_carry <= pair_re_carry;
-    a_im_sum <= pair_im_sum;
-    a_im_carry <= pair_im_carry;
+    a_re <= pair_re;
+    a_im <= pair_im;
   end
 
   // stage b: resolve the pair product
@@ -143,37 +138,37 @@ module lane (
     b_index <= a_index;
     b_tcc_re <= a_tcc_re;
     b_tcc_im <= a_tcc_im;
-    b_pair_re <= a_re_sum + a_re_carry;
-    b_pair_im <= a_im_sum + a_im_carry;
+    b_pair_re <= a_re[0] + a_re[1];
+    b_pair_im <= a_im[0] + a_im[1];
   end
 
-  // stage c: TCC times the pair product, carry-save at accumulator width
+  // stage c: TCC times the pair product, three rows at accumulator width
   product_tree #(
     .MULTIPLICAND_WIDTH (25),
     .MULTIPLIER_WIDTH   (16),
     .WIDTH              (52),
-    .SUBTRACT           (1'b1)
+    .SUBTRACT           (1'b1),
+    .OUTPUT_ROWS        (3)
   ) u_weighted_re (
     .multiplicand_0 (b_pair_re),
     .multiplier_0   (b_tcc_re),
     .multiplicand_1 (b_pair_im),
     .multiplier_1   (b_tcc_im),
-    .sum            (weighted_re_sum),
-    .carry          (weighted_re_carry)
+    .rows_out       (weighted_re)
   );
 
   product_tree #(
     .MULTIPLICAND_WIDTH (25),
     .MULTIPLIER_WIDTH   (16),
     .WIDTH              (52),
-    .SUBTRACT           (1'b0)
+    .SUBTRACT           (1'b0),
+    .OUTPUT_ROWS        (3)
   ) u_weighted_im (
     .multiplicand_0 (b_pair_im),
     .multiplier_0   (b_tcc_re),
     .multiplicand_1 (b_pair_re),
     .multiplier_1   (b_tcc_im),
-    .sum            (weighted_im_sum),
-    .carry          (weighted_im_carry)
+    .rows_out       (weighted_im)
   );
 
   always_ff @(posedge gated_clk) begin
@@ -188,14 +183,14 @@ module lane (
     c_first <= b_first;
     c_last <= b_last;
     c_index <= b_index;
-    c_re_sum <= weighted_re_sum;
-    c_re_carry <= weighted_re_carry;
-    c_im_sum <= weighted_im_sum;
-    c_im_carry <= weighted_im_carry;
+    c_re <= weighted_re;
+    c_im <= weighted_im;
   end
 
-  // stage d: group accumulation
+  // stage d: group accumulation, kept as sum and carry
   assign restart = c_first || group_closed;
+  assign next_re = accumulate(restart ? '0 : sum_re, c_re);
+  assign next_im = accumulate(restart ? '0 : sum_im, c_im);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -210,14 +205,31 @@ module lane (
       group_closed <= c_last;
       d_last <= c_last;
       d_index <= c_index;
-      sum_re <= (restart ? 52'd0 : sum_re) + c_re_sum + c_re_carry;
-      sum_im <= (restart ? 52'd0 : sum_im) + c_im_sum + c_im_carry;
+      sum_re <= next_re;
+      sum_im <= next_im;
     end
   end
 
-  // stage e: shift, saturate and queue the group's result
-  assign scaled_re = scale(sum_re, shift);
-  assign scaled_im = scale(sum_im, shift);
+  // stage e: resolve the group's sum
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_valid <= d_valid && d_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (d_valid && d_last) begin
+      e_index <= d_index;
+      total_re <= sum_re[0] + sum_re[1];
+      total_im <= sum_im[0] + sum_im[1];
+    end
+  end
+
+  // stage f: shift, saturate and queue the result
+  assign scaled_re = scale(total_re, shift);
+  assign scaled_im = scale(total_im, shift);
 
   result_fifo #(
     .DEPTH (4),
@@ -227,20 +239,38 @@ module lane (
     .rst_n      (rst_n),
     .reserve    (reserve),
     .room       (room),
-    .write      (d_valid && d_last),
-    .write_data ({d_index, scaled_im, scaled_re}),
+    .write      (e_valid),
+    .write_data ({e_index, scaled_im, scaled_re}),
     .read       (result_read),
     .not_empty  (result_ready),
     .read_data  (result)
   );
 
+  function automatic logic [1:0][51:0] accumulate(input logic [1:0][51:0] sum, input logic [2:0][51:0] term);
+    logic [51:0] first_sum;
+    logic [51:0] first_carry;
+    logic [51:0] second_sum;
+    logic [51:0] second_carry;
+    first_sum = sum[0] ^ sum[1] ^ term[0];
+    first_carry = ((sum[0] & sum[1]) | (sum[0] & term[0]) | (sum[1] & term[0])) << 1;
+    second_sum = first_sum ^ first_carry ^ term[1];
+    second_carry = ((first_sum & first_carry) | (first_sum & term[1]) | (first_carry & term[1])) << 1;
+    accumulate[0] = second_sum ^ second_carry ^ term[2];
+    accumulate[1] = ((second_sum & second_carry) | (second_sum & term[2]) | (second_carry & term[2])) << 1;
+  endfunction
+
+  // saturation looks at the bits that the shift keeps above bit 15
   function automatic logic [15:0] scale(input logic [51:0] value, input logic [4:0] amount);
-    logic [51:0] shifted;
-    shifted = $signed(value) >>> amount;
-    if ((&shifted[51:15]) || !(|shifted[51:15])) begin
-      return shifted[15:0];
+    logic [15:0] shifted;
+    logic [36:0] differs;
+    logic [36:0] kept;
+    shifted = 16'($signed(value) >>> amount);
+    differs = value[51:15] ^ {37{value[51]}};
+    kept = {37{1'b1}} << amount;
+    if (|(differs & kept)) begin
+      return value[51] ? 16'h8000 : 16'h7fff;
     end
-    return shifted[51] ? 16'h8000 : 16'h7fff;
+    return shifted;
   endfunction
 
 endmodule

@@ -2,14 +2,14 @@ module product_tree #(
   parameter int MULTIPLICAND_WIDTH = 12,
   parameter int MULTIPLIER_WIDTH = 12,
   parameter int WIDTH = 25,
-  parameter bit SUBTRACT = 1'b0
+  parameter bit SUBTRACT = 1'b0,
+  parameter int OUTPUT_ROWS = 2
 ) (
-  input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand_0,
-  input  logic [MULTIPLIER_WIDTH-1:0]   multiplier_0,
-  input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand_1,
-  input  logic [MULTIPLIER_WIDTH-1:0]   multiplier_1,
-  output logic [WIDTH-1:0]              sum,
-  output logic [WIDTH-1:0]              carry
+  input  logic [MULTIPLICAND_WIDTH-1:0]       multiplicand_0,
+  input  logic [MULTIPLIER_WIDTH-1:0]         multiplier_0,
+  input  logic [MULTIPLICAND_WIDTH-1:0]       multiplicand_1,
+  input  logic [MULTIPLIER_WIDTH-1:0]         multiplier_1,
+  output logic [OUTPUT_ROWS-1:0][WIDTH-1:0]   rows_out
 );
 
   function automatic int rows_after(input int rows);
@@ -30,7 +30,7 @@ module product_tree #(
     int levels;
     count = rows;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUTPUT_ROWS) begin
       count = rows_after(count);
       levels++;
     end
@@ -50,13 +50,13 @@ module product_tree #(
 
   localparam int DIGITS = MULTIPLIER_WIDTH / 2;
   localparam int ROW_WIDTH = MULTIPLICAND_WIDTH + 2;
-  localparam int ROWS = 2 * DIGITS + 2;
+  localparam int ROWS = 2 * DIGITS + 1;
   localparam int LEVELS = levels_for(ROWS);
   localparam logic [WIDTH-1:0] BIAS = sign_bias(DIGITS, ROW_WIDTH);
 
   logic [1:0][MULTIPLICAND_WIDTH-1:0] multiplicand;
   logic [1:0][MULTIPLIER_WIDTH:0]     multiplier;
-  logic [1:0][WIDTH-1:0]              correction;
+  logic [1:0][DIGITS-1:0]             negative;
   logic [WIDTH-1:0]                   booth_rows [ROWS];
 
   assign multiplicand[0] = multiplicand_0;
@@ -65,37 +65,38 @@ module product_tree #(
   assign multiplier[1] = {multiplier_1, 1'b0};
 
   // radix-4 booth rows, both products side by side
-  // A negative digit inverts its row and adds one at the row's LSB through a
-  // correction row. A zero digit with the sign set gives all ones plus one, which
-  // is zero modulo 2^WIDTH, so the sign needs no zero check. Each row carries its
-  // sign bit inverted instead of extended, and BIAS takes back the 2^(ROW_WIDTH-1)
-  // that this adds to every row.
+  // A negative digit inverts its row, and the one that completes the negation
+  // sits at the row's LSB in the free low bits of the next row. A zero digit with
+  // the sign set gives all ones plus one, which is zero modulo 2^WIDTH, so the sign
+  // needs no zero check. Each row carries its sign bit inverted instead of
+  // extended, and BIAS takes back the 2^(ROW_WIDTH-1) this adds to every row.
   for (genvar t = 0; t < 2; t++) begin : g_product
     for (genvar i = 0; i < DIGITS; i++) begin : g_digit
       logic [2:0]                  triple;
       logic                        single;
       logic                        double;
-      logic                        negative;
       logic [MULTIPLICAND_WIDTH:0] magnitude;
       logic [ROW_WIDTH-1:0]        signed_row;
+      logic [WIDTH-1:0]            row;
 
       assign triple = multiplier[t][2*i +: 3];
       assign single = triple[1] ^ triple[0];
       assign double = triple[2] ? !(triple[1] || triple[0]) : (triple[1] && triple[0]);
-      assign negative = triple[2] ^ (SUBTRACT && (t == 1));
+      assign negative[t][i] = triple[2] ^ (SUBTRACT && (t == 1));
       assign magnitude = single ? {multiplicand[t][MULTIPLICAND_WIDTH-1], multiplicand[t]} : (double ? {multiplicand[t], 1'b0} : '0);
-      assign signed_row = {magnitude[MULTIPLICAND_WIDTH], magnitude} ^ {ROW_WIDTH{negative}};
-      assign booth_rows[t * DIGITS + i] = WIDTH'({!signed_row[ROW_WIDTH-1], signed_row[ROW_WIDTH-2:0]}) << (2 * i);
-      assign correction[t][2*i] = negative;
-      assign correction[t][2*i+1] = 1'b0;
+      assign signed_row = {magnitude[MULTIPLICAND_WIDTH], magnitude} ^ {ROW_WIDTH{negative[t][i]}};
+      assign row = WIDTH'({!signed_row[ROW_WIDTH-1], signed_row[ROW_WIDTH-2:0]}) << (2 * i);
+
+      if (i == 0) begin : g_lowest
+        assign booth_rows[t * DIGITS] = row;
+      end else begin : g_above
+        assign booth_rows[t * DIGITS + i] = row | (WIDTH'(negative[t][i-1]) << (2 * i - 2));
+      end
     end
   end
 
-  // the bias starts above the last correction bit, so both share row 0
-  assign correction[0][WIDTH-1:2*DIGITS] = BIAS[WIDTH-1:2*DIGITS];
-  assign correction[1][WIDTH-1:2*DIGITS] = '0;
-  assign booth_rows[2 * DIGITS] = correction[0];
-  assign booth_rows[2 * DIGITS + 1] = correction[1];
+  // the two top digits' ones share a position, so they enter as their sum
+  assign booth_rows[2 * DIGITS] = BIAS | (WIDTH'(negative[0][DIGITS-1] ^ negative[1][DIGITS-1]) << (2 * DIGITS - 2)) | (WIDTH'(negative[0][DIGITS-1] && negative[1][DIGITS-1]) << (2 * DIGITS - 1));
 
   // carry-save reduction, three rows into two per group at every level
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
@@ -129,7 +130,8 @@ module product_tree #(
     end
   end
 
-  assign sum = g_level[LEVELS].rows[0];
-  assign carry = g_level[LEVELS].rows[1];
+  for (genvar r = 0; r < OUTPUT_ROWS; r++) begin : g_output
+    assign rows_out[r] = g_level[LEVELS].rows[r];
+  end
 
 endmodule
