@@ -46,7 +46,12 @@ module gather #(
   logic [REQUESTS-1:0][7:0]            fetched_bank;
   logic [REQUESTS-1:0][REQUESTS-1:0]   fetched_same_bank;
   logic [REQUESTS-1:0][REQUESTS-1:0]   fetched_same_word;
+  logic [REQUESTS-1:0][5:0]            fetched_row;
+  logic [REQUESTS-1:0]                 fetched_half;
   logic [LANES-1:0][9:0]               fetched_index;
+  logic [LANES-1:0][15:0]              fetched_tcc_re;
+  logic [LANES-1:0][15:0]              fetched_tcc_im;
+  logic [LANES-1:0]                    fetched_last;
 
   logic                                term_valid;
   logic                                term_first;
@@ -67,6 +72,9 @@ module gather #(
   logic [REQUESTS-1:0]                 winner;
   logic [REQUESTS-1:0]                 served;
   logic                                advance;
+  logic [7:0][REQUESTS-1:0]            bank_winner;
+  logic [7:0][REQUESTS-1:0][6:0]       bank_row;
+  logic [REQUESTS-1:0][15:0]           next_select;
 
   logic                                read_valid;
   logic                                read_first;
@@ -132,22 +140,29 @@ module gather #(
   // request decode
   // index k = 32 v + u reads word {v, u[4:1]} in bank u[3:1] ^ v[2:0] at row
   // {slot, v, u[4]}, half u[0]
-  always_comb begin
-    for (int i = 0; i < REQUESTS; i++) begin
-      fetched_request[i] = term_data[64 * (i / 2) + 10 * (i % 2) +: 10];
-      fetched_bank_number[i] = fetched_request[i][3:1] ^ fetched_request[i][7:5];
-      fetched_bank[i] = 8'b1 << fetched_bank_number[i];
-    end
-    for (int i = 0; i < REQUESTS; i++) begin
-      for (int j = 0; j < REQUESTS; j++) begin
-        fetched_same_bank[i][j] = (j < i) && (fetched_bank_number[i] == fetched_bank_number[j]);
-        fetched_same_word[i][j] = (j < i) && (fetched_request[i][9:1] == fetched_request[j][9:1]);
+  for (genvar i = 0; i < REQUESTS; i++) begin : g_request
+    assign fetched_request[i] = term_data[64 * (i / 2) + 10 * (i % 2) +: 10];
+    assign fetched_bank_number[i] = fetched_request[i][3:1] ^ fetched_request[i][7:5];
+    assign fetched_bank[i] = 8'b1 << fetched_bank_number[i];
+    assign fetched_row[i] = fetched_request[i][9:4];
+    assign fetched_half[i] = fetched_request[i][0];
+
+    for (genvar j = 0; j < REQUESTS; j++) begin : g_earlier
+      if (j < i) begin : g_compare
+        assign fetched_same_bank[i][j] = (fetched_bank_number[i] == fetched_bank_number[j]);
+        assign fetched_same_word[i][j] = (fetched_request[i][9:1] == fetched_request[j][9:1]);
+      end else begin : g_none
+        assign fetched_same_bank[i][j] = 1'b0;
+        assign fetched_same_word[i][j] = 1'b0;
       end
     end
-    for (int l = 0; l < LANES; l++) begin
-      fetched_index[l][9:5] = term_data[64 * l + 9 -: 5] - term_data[64 * l + 19 -: 5];
-      fetched_index[l][4:0] = term_data[64 * l + 4 -: 5] - term_data[64 * l + 14 -: 5];
-    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_term
+    assign fetched_index[l] = {term_data[64 * l + 9 -: 5] - term_data[64 * l + 19 -: 5], term_data[64 * l + 4 -: 5] - term_data[64 * l + 14 -: 5]};
+    assign fetched_tcc_re[l] = term_data[64 * l + 20 +: 16];
+    assign fetched_tcc_im[l] = term_data[64 * l + 36 +: 16];
+    assign fetched_last[l] = term_data[64 * l + 52];
   end
 
   // held term
@@ -165,17 +180,13 @@ module gather #(
       request_done <= '0;
       same_bank <= fetched_same_bank;
       same_word <= fetched_same_word;
+      request_bank <= fetched_bank;
+      request_row <= fetched_row;
+      request_half <= fetched_half;
       held_index <= fetched_index;
-      for (int i = 0; i < REQUESTS; i++) begin
-        request_bank[i] <= fetched_bank[i];
-        request_row[i] <= fetched_request[i][9:4];
-        request_half[i] <= fetched_request[i][0];
-      end
-      for (int l = 0; l < LANES; l++) begin
-        held_tcc_re[l] <= term_data[64 * l + 20 +: 16];
-        held_tcc_im[l] <= term_data[64 * l + 36 +: 16];
-        held_last[l] <= term_data[64 * l + 52];
-      end
+      held_tcc_re <= fetched_tcc_re;
+      held_tcc_im <= fetched_tcc_im;
+      held_last <= fetched_last;
     end else begin
       request_done <= request_done | served;
     end
@@ -187,36 +198,25 @@ module gather #(
   // waits until its lane's result queue has room.
   assign go = term_valid && (&(room | ~held_last));
 
-  always_comb begin
-    for (int i = 0; i < REQUESTS; i++) begin
-      pending[i] = go && !request_done[i];
+  for (genvar i = 0; i < REQUESTS; i++) begin : g_arbiter
+    assign pending[i] = go && !request_done[i];
+    assign winner[i] = pending[i] && !(|(pending & same_bank[i]));
+    assign served[i] = winner[i] || (|(winner & same_word[i]));
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign bank_winner[b][i] = winner[i] && request_bank[i][b];
+      assign bank_row[b][i] = {7{bank_winner[b][i]}} & {tile_slot, request_row[i]};
     end
-    for (int i = 0; i < REQUESTS; i++) begin
-      winner[i] = pending[i];
-      for (int j = 0; j < i; j++) begin
-        winner[i] &= !(pending[j] && same_bank[i][j]);
-      end
-    end
-    for (int i = 0; i < REQUESTS; i++) begin
-      served[i] = winner[i];
-      for (int j = 0; j < i; j++) begin
-        served[i] |= winner[j] && same_word[i][j];
-      end
-    end
+
+    assign next_select[i] = {request_bank[i] & {8{request_half[i]}}, request_bank[i] & {8{!request_half[i]}}};
   end
 
   assign advance = go && (&(request_done | served));
   assign reserve = {LANES{advance}} & held_last;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      spec_read[b] = 1'b0;
-      spec_row[b] = '0;
-      for (int i = 0; i < REQUESTS; i++) begin
-        spec_read[b] |= winner[i] && request_bank[i][b];
-        spec_row[b] |= {7{winner[i] && request_bank[i][b]}} & {tile_slot, request_row[i]};
-      end
-    end
+  for (genvar b = 0; b < 8; b++) begin : g_read
+    assign spec_read[b] = |bank_winner[b];
+    assign spec_row[b] = or_rows(bank_row[b]);
   end
 
   // spectrum read and bank mux
@@ -230,9 +230,7 @@ module gather #(
 
   always_ff @(posedge gated_clk) begin
     read_load <= served;
-    for (int i = 0; i < REQUESTS; i++) begin
-      read_select[i] <= {request_bank[i] & {8{request_half[i]}}, request_bank[i] & {8{!request_half[i]}}};
-    end
+    read_select <= next_select;
     if (advance) begin
       read_first <= term_first;
       read_tcc_re <= held_tcc_re;
@@ -242,14 +240,8 @@ module gather #(
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < REQUESTS; i++) begin
-      selected[i] = '0;
-      for (int b = 0; b < 8; b++) begin
-        selected[i] |= {24{read_select[i][b]}} & spec_data[b][23:0];
-        selected[i] |= {24{read_select[i][8 + b]}} & spec_data[b][47:24];
-      end
-    end
+  for (genvar i = 0; i < REQUESTS; i++) begin : g_select
+    assign selected[i] = bank_mux(read_select[i], spec_data);
   end
 
   // operand registers
@@ -261,12 +253,15 @@ module gather #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < REQUESTS; i++) begin
+  for (genvar i = 0; i < REQUESTS; i++) begin : g_operand
+    always_ff @(posedge gated_clk) begin
       if (read_load[i]) begin
         operand[i] <= selected[i];
       end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (read_valid) begin
       operand_first <= read_first;
       tcc_re <= read_tcc_re;
@@ -276,11 +271,30 @@ module gather #(
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      operand_a[l] = operand[2 * l];
-      operand_b[l] = operand[2 * l + 1];
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign operand_a[l] = operand[2 * l];
+    assign operand_b[l] = operand[2 * l + 1];
   end
+
+  function automatic logic [23:0] bank_mux(input logic [15:0] select, input logic [7:0][47:0] data);
+    logic [47:0] word;
+    logic [23:0] merged;
+    merged = '0;
+    for (int b = 0; b < 8; b++) begin
+      word = data[b];
+      merged |= {24{select[b]}} & word[23:0];
+      merged |= {24{select[8 + b]}} & word[47:24];
+    end
+    return merged;
+  endfunction
+
+  function automatic logic [6:0] or_rows(input logic [REQUESTS-1:0][6:0] rows);
+    logic [6:0] merged;
+    merged = '0;
+    for (int i = 0; i < REQUESTS; i++) begin
+      merged |= rows[i];
+    end
+    return merged;
+  endfunction
 
 endmodule

@@ -22,6 +22,7 @@ module result_port #(
   logic                 found;
   logic                 send;
   logic                 tile_active;
+  logic [41:0]          chosen;
 
   // round robin from the lane after the last one served
   always_comb begin
@@ -56,10 +57,12 @@ module result_port #(
     end
   end
 
+  assign chosen = lane_result[choice];
+
   always_ff @(posedge clk) begin
     if (send) begin
-      res_index <= lane_result[choice][41:32];
-      res_data <= lane_result[choice][31:0];
+      res_index <= chosen[41:32];
+      res_data <= chosen[31:0];
     end
   end
 
