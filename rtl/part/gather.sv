@@ -18,7 +18,7 @@ module gather #(
   output logic                   operand_valid,
   output logic                   operand_first,
   output logic [LANES-1:0][23:0] operand_a,
-  output logic [LANES-1:0][23:0] operand_b,
+  output logic [LANES-1:0][35:0] operand_b,
   output logic [LANES-1:0][15:0] tcc_re,
   output logic [LANES-1:0][15:0] tcc_im,
   output logic [LANES-1:0]       term_last,
@@ -85,7 +85,6 @@ module gather #(
   logic [LANES-1:0]                    read_last;
   logic [LANES-1:0][9:0]               read_index;
   logic [REQUESTS-1:0][23:0]           selected;
-  logic [REQUESTS-1:0][23:0]           operand;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -253,10 +252,31 @@ module gather #(
     end
   end
 
-  for (genvar i = 0; i < REQUESTS; i++) begin : g_operand
+  // operand b leaves booth recoded for the lane's first multiply
+  for (genvar l = 0; l < LANES; l++) begin : g_operand
+    logic [17:0] re_recoded;
+    logic [17:0] im_recoded;
+
+    booth_encode #(
+      .WIDTH (12)
+    ) u_re_encode (
+      .value   (selected[2 * l + 1][11:0]),
+      .recoded (re_recoded)
+    );
+
+    booth_encode #(
+      .WIDTH (12)
+    ) u_im_encode (
+      .value   (selected[2 * l + 1][23:12]),
+      .recoded (im_recoded)
+    );
+
     always_ff @(posedge gated_clk) begin
-      if (read_load[i]) begin
-        operand[i] <= selected[i];
+      if (read_load[2 * l]) begin
+        operand_a[l] <= selected[2 * l];
+      end
+      if (read_load[2 * l + 1]) begin
+        operand_b[l] <= {im_recoded, re_recoded};
       end
     end
   end
@@ -269,11 +289,6 @@ module gather #(
       term_last <= read_last;
       term_index <= read_index;
     end
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign operand_a[l] = operand[2 * l];
-    assign operand_b[l] = operand[2 * l + 1];
   end
 
   function automatic logic [23:0] bank_mux(input logic [15:0] select, input logic [7:0][47:0] data);

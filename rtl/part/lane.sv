@@ -5,7 +5,7 @@ module lane (
   input  logic        operand_valid,
   input  logic        operand_first,
   input  logic [23:0] operand_a,
-  input  logic [23:0] operand_b,
+  input  logic [35:0] operand_b,
   input  logic [15:0] tcc_re,
   input  logic [15:0] tcc_im,
   input  logic        term_last,
@@ -36,8 +36,10 @@ module lane (
   logic        b_first;
   logic        b_last;
   logic [9:0]  b_index;
-  logic [15:0] b_tcc_re;
-  logic [15:0] b_tcc_im;
+  logic [23:0] tcc_re_recoded;
+  logic [23:0] tcc_im_recoded;
+  logic [23:0] b_tcc_re;
+  logic [23:0] b_tcc_im;
   logic [24:0] b_pair_re;
   logic [24:0] b_pair_im;
 
@@ -78,7 +80,7 @@ module lane (
 
   assign busy = a_valid || b_valid || c_valid || d_valid || e_valid;
 
-  // stage a: M(a) conj(M(b)) as carry-save pairs
+  // stage a: M(a) conj(M(b)) as carry-save pairs, M(b) arrives booth recoded
   product_tree #(
     .MULTIPLICAND_WIDTH (12),
     .MULTIPLIER_WIDTH   (12),
@@ -86,9 +88,9 @@ module lane (
     .SUBTRACT           (1'b0)
   ) u_pair_re (
     .multiplicand_0 (operand_a[11:0]),
-    .multiplier_0   (operand_b[11:0]),
+    .recoded_0      (operand_b[17:0]),
     .multiplicand_1 (operand_a[23:12]),
-    .multiplier_1   (operand_b[23:12]),
+    .recoded_1      (operand_b[35:18]),
     .rows_out       (pair_re)
   );
 
@@ -99,9 +101,9 @@ module lane (
     .SUBTRACT           (1'b1)
   ) u_pair_im (
     .multiplicand_0 (operand_a[23:12]),
-    .multiplier_0   (operand_b[11:0]),
+    .recoded_0      (operand_b[17:0]),
     .multiplicand_1 (operand_a[11:0]),
-    .multiplier_1   (operand_b[23:12]),
+    .recoded_1      (operand_b[35:18]),
     .rows_out       (pair_im)
   );
 
@@ -123,7 +125,21 @@ module lane (
     a_im <= pair_im;
   end
 
-  // stage b: resolve the pair product
+  // stage b: resolve the pair product and recode the TCC
+  booth_encode #(
+    .WIDTH (16)
+  ) u_tcc_re_encode (
+    .value   (a_tcc_re),
+    .recoded (tcc_re_recoded)
+  );
+
+  booth_encode #(
+    .WIDTH (16)
+  ) u_tcc_im_encode (
+    .value   (a_tcc_im),
+    .recoded (tcc_im_recoded)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
@@ -136,8 +152,8 @@ module lane (
     b_first <= a_first;
     b_last <= a_last;
     b_index <= a_index;
-    b_tcc_re <= a_tcc_re;
-    b_tcc_im <= a_tcc_im;
+    b_tcc_re <= tcc_re_recoded;
+    b_tcc_im <= tcc_im_recoded;
     b_pair_re <= a_re[0] + a_re[1];
     b_pair_im <= a_im[0] + a_im[1];
   end
@@ -151,9 +167,9 @@ module lane (
     .OUTPUT_ROWS        (3)
   ) u_weighted_re (
     .multiplicand_0 (b_pair_re),
-    .multiplier_0   (b_tcc_re),
+    .recoded_0      (b_tcc_re),
     .multiplicand_1 (b_pair_im),
-    .multiplier_1   (b_tcc_im),
+    .recoded_1      (b_tcc_im),
     .rows_out       (weighted_re)
   );
 
@@ -165,9 +181,9 @@ module lane (
     .OUTPUT_ROWS        (3)
   ) u_weighted_im (
     .multiplicand_0 (b_pair_im),
-    .multiplier_0   (b_tcc_re),
+    .recoded_0      (b_tcc_re),
     .multiplicand_1 (b_pair_re),
-    .multiplier_1   (b_tcc_im),
+    .recoded_1      (b_tcc_im),
     .rows_out       (weighted_im)
   );
 

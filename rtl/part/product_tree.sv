@@ -6,9 +6,9 @@ module product_tree #(
   parameter int OUTPUT_ROWS = 2
 ) (
   input  logic [MULTIPLICAND_WIDTH-1:0]       multiplicand_0,
-  input  logic [MULTIPLIER_WIDTH-1:0]         multiplier_0,
+  input  logic [3*(MULTIPLIER_WIDTH/2)-1:0]   recoded_0,
   input  logic [MULTIPLICAND_WIDTH-1:0]       multiplicand_1,
-  input  logic [MULTIPLIER_WIDTH-1:0]         multiplier_1,
+  input  logic [3*(MULTIPLIER_WIDTH/2)-1:0]   recoded_1,
   output logic [OUTPUT_ROWS-1:0][WIDTH-1:0]   rows_out
 );
 
@@ -55,16 +55,16 @@ module product_tree #(
   localparam logic [WIDTH-1:0] BIAS = sign_bias(DIGITS, ROW_WIDTH);
 
   logic [1:0][MULTIPLICAND_WIDTH-1:0] multiplicand;
-  logic [1:0][MULTIPLIER_WIDTH:0]     multiplier;
+  logic [1:0][3*DIGITS-1:0]           recoded;
   logic [1:0][DIGITS-1:0]             negative;
   logic [WIDTH-1:0]                   booth_rows [ROWS];
 
   assign multiplicand[0] = multiplicand_0;
   assign multiplicand[1] = multiplicand_1;
-  assign multiplier[0] = {multiplier_0, 1'b0};
-  assign multiplier[1] = {multiplier_1, 1'b0};
+  assign recoded[0] = recoded_0;
+  assign recoded[1] = recoded_1;
 
-  // radix-4 booth rows, both products side by side
+  // radix-4 booth rows from recoded multipliers, both products side by side
   // A negative digit inverts its row, and the one that completes the negation
   // sits at the row's LSB in the free low bits of the next row. A zero digit with
   // the sign set gives all ones plus one, which is zero modulo 2^WIDTH, so the sign
@@ -72,17 +72,15 @@ module product_tree #(
   // extended, and BIAS takes back the 2^(ROW_WIDTH-1) this adds to every row.
   for (genvar t = 0; t < 2; t++) begin : g_product
     for (genvar i = 0; i < DIGITS; i++) begin : g_digit
-      logic [2:0]                  triple;
       logic                        single;
       logic                        double;
       logic [MULTIPLICAND_WIDTH:0] magnitude;
       logic [ROW_WIDTH-1:0]        signed_row;
       logic [WIDTH-1:0]            row;
 
-      assign triple = multiplier[t][2*i +: 3];
-      assign single = triple[1] ^ triple[0];
-      assign double = triple[2] ? !(triple[1] || triple[0]) : (triple[1] && triple[0]);
-      assign negative[t][i] = triple[2] ^ (SUBTRACT && (t == 1));
+      assign single = recoded[t][i];
+      assign double = recoded[t][DIGITS + i];
+      assign negative[t][i] = recoded[t][2 * DIGITS + i] ^ (SUBTRACT && (t == 1));
       assign magnitude = single ? {multiplicand[t][MULTIPLICAND_WIDTH-1], multiplicand[t]} : (double ? {multiplicand[t], 1'b0} : '0);
       assign signed_row = {magnitude[MULTIPLICAND_WIDTH], magnitude} ^ {ROW_WIDTH{negative[t][i]}};
       assign row = WIDTH'({!signed_row[ROW_WIDTH-1], signed_row[ROW_WIDTH-2:0]}) << (2 * i);

@@ -50,7 +50,7 @@ module tcc_part #(
   logic                   operand_valid;
   logic                   operand_first;
   logic [LANES-1:0][23:0] operand_a;
-  logic [LANES-1:0][23:0] operand_b;
+  logic [LANES-1:0][35:0] operand_b;
   logic [LANES-1:0][15:0] tcc_re;
   logic [LANES-1:0][15:0] tcc_im;
   logic [LANES-1:0]       term_last;
