@@ -1,0 +1,44 @@
+`timescale 1ns/1ps
+
+package phy_feed_pkg;
+
+  // one entry per rx_clk cycle: {valid, data}
+  logic [64:0] beats[$];
+
+  int unsigned rx_period_ps = 2000;
+  bit idle_noise;
+
+  // progress reported by the model at each rx_clk edge
+  int unsigned cycles_sent;
+  int unsigned words_sent;
+  int unsigned frames_ended;
+  realtime frame_end_time[$];
+  bit in_frame;
+  int unsigned frame_words;
+  logic [6:0] cfg_seen;
+
+  function automatic void send_idle(int unsigned cycles);
+    repeat (cycles) beats.push_back({1'b0, 64'd0});
+  endfunction
+
+  function automatic void send_word(logic [63:0] data);
+    beats.push_back({1'b1, data});
+  endfunction
+
+  // drop everything queued behind the frame now on the wire
+  function automatic void flush_after_frame();
+    int keep;
+    keep = 0;
+    while (keep < beats.size() && beats[keep][64])
+      keep++;
+    if (!in_frame)
+      keep = 0;
+    while (beats.size() > keep)
+      void'(beats.pop_back());
+  endfunction
+
+  function automatic int unsigned pending();
+    return beats.size();
+  endfunction
+
+endpackage
