@@ -22,7 +22,7 @@ PIN_DEPTH = 0.240
 DATA_TRACKS = 22
 CFG_TRACKS = 24
 SUPPLY_WIDTH = 1.6
-SUPPLY_PITCH = 12.0
+SUPPLY_PITCH = 6.0
 
 # own choices for the output drivers and input loads
 OUTPUT_LOADS_FF = (1.0, 40.0)

@@ -1,0 +1,127 @@
+include = "signoff/fuling_tcc.limits.toml"
+design = "designs/fuling_tcc.json"
+patience = 3
+
+[vars]
+build = "build/fuling_tcc"
+part = "build/tcc_part"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fuling_tcc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fuling_tcc.shift.sdc"]
+
+# partitions
+[[macro]]
+name = "tcc_part"
+lef = "$part/tcc_part.lef"
+gds = "$part/final.gds"
+lib = { slow = "$part/tcc_part_slow.lib", typical = "$part/tcc_part_typical.lib", fast = "$part/tcc_part_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+# receive PHY
+[[macro]]
+name = "rx_phy"
+lef = "views/rx_phy.lef"
+lib = { slow = "views/rx_phy_SS.lib", typical = "views/rx_phy_TT.lib", fast = "views/rx_phy_FF.lib" }
+model = ["tb/rx_phy_model.sv"]
+
+# top-level SRAMs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, asserted at once and released through a two-flop reset synchronizer in each domain that they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_core_up.meta*"]
+modes = ["func"]
+reason = "the core reset level is data at the APB end of the bridge and passes a two-flop synchronizer into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.rx_enable*", "rx_enable*"]
+modes = ["func"]
+reason = "RX_EN is static configuration that holds the receive domain in reset, asserted at once and released through the receive reset synchronizers in rx_clk and clk"
+
+# receive FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray*", "u_rx_fifo.u_write_gray_sync.d*"]
+reason = "Gray-coded write pointer into clk, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_gray*"]
+reason = "Gray-coded read pointer into rx_clk, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.tags*"]
+reason = "tag flops of a FIFO entry, read on clk only once the write pointer that covers the entry has been synchronized"
+
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request*"]
+reason = "request toggle into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge*"]
+reason = "acknowledge toggle into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_*"]
+reason = "write flag, address and data held in pclk from the request toggle until the acknowledge returns, read on clk after the request has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_*"]
+reason = "response flag and read data held in clk from before the acknowledge toggle until the next request, read on pclk after the acknowledge has been synchronized"
+
+# PHY configuration
+[[crossing]]
+scheme = "static"
+from = ["phy_eq*", "phy_cdr_bw*", "phy_term_en*", "u_apb_regs.phy_*"]
+reason = "PHY_CFG changes only while RX_EN is 0, when the receive domain is held in reset"
+
+# test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "rx_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizer outputs are forced inactive by test_mode, so the raw resets reach their flops only as scan data"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low"
