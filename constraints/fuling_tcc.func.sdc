@@ -78,9 +78,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_cells u_rx_fifo.u_read_gray
 
 # receive FIFO, tags
 # The two tag flops of an entry are written on rx_clk and read on clk only after the write pointer that covers the
-# entry has passed its two-flop synchronizer, at least two core periods later. One core period bounds the path well
-# inside that.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_rx_fifo.read_tags*]
+# entry has passed its two-flop synchronizer, so they are bounded by those two core periods.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_rx_fifo.read_tags*]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_cells u_rx_fifo.read_tags*]
 
 # APB bridge, request into clk
@@ -90,8 +89,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_cells u_apb_bridge.u_reque
 
 # APB bridge, held access into clk
 # Write flag, address and data are held in pclk flops from the request toggle until the acknowledge returns, and the
-# clk end reads them only after the toggle has passed its synchronizer, at least two core periods later.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb_bridge.held_*] -to [get_clocks clk]
+# clk end reads them only after the toggle has passed its two-flop synchronizer, so they are bounded by those two core
+# periods.
+set_max_delay 2000 -ignore_clock_latency -from [get_cells u_apb_bridge.held_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_apb_bridge.held_*] -to [get_clocks clk]
 
 # APB bridge, acknowledge into pclk

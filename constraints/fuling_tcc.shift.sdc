@@ -33,10 +33,12 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 
 # pixels and APB
-set_input_delay {*}$core_outside -max 5000 [get_ports {pix_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {pix_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
-set_output_delay {*}$core_outside -max 5000 [get_ports {pix_valid pix_data[*] pix_last apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay {*}$core_outside -min 0 [get_ports {pix_valid pix_data[*] pix_last apb_prdata[*] apb_pready apb_pslverr}]
+set functional_inputs [get_ports {pix_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set functional_outputs [get_ports {pix_valid pix_data[*] pix_last apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$core_outside -max 5000 $functional_inputs
+set_input_delay {*}$core_outside -min 0 $functional_inputs
+set_output_delay {*}$core_outside -max 5000 $functional_outputs
+set_output_delay {*}$core_outside -min 0 $functional_outputs
 
 # scan chains
 set_input_delay {*}$core_outside -max 5000 [get_ports {scan_in[*]}]

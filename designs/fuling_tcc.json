@@ -6,6 +6,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/rx_fifo_ram.sv",
     "rtl/common/sync_bit.sv",
+    "rtl/part/booth_encode.sv",
     "rtl/part/gather.sv",
     "rtl/part/lane.sv",
     "rtl/part/product_tree.sv",
@@ -28,6 +29,7 @@
     "rtl/top/ifft_column.sv",
     "rtl/top/ifft_csa.sv",
     "rtl/top/ifft_delay.sv",
+    "rtl/top/ifft_product.sv",
     "rtl/top/ifft_row.sv",
     "rtl/top/ifft_tree.sv",
     "rtl/top/ifft_twiddle.sv",

@@ -1,0 +1,92 @@
+# Bump pins on M9, each the piece of the strap of its net that lies under the pad beside the bump centre. The same
+# points, three to a bump, are the supply sources of the drop analysis.
+proc strap_under {net x bottom top} {
+  global block dbu
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set low [expr {max($bottom, [$wire yMin] / double($dbu))}]
+      set high [expr {min($top, [$wire yMax] / double($dbu))}]
+      if {[$wire xMin] <= $x * $dbu && [$wire xMax] >= $x * $dbu && $high - $low > 1.0} {
+        return [list [expr {[$wire xMin] / double($dbu)}] $low [expr {[$wire xMax] / double($dbu)}] $high]
+      }
+    }
+  }
+  error "no M9 strap of $net under the bump at $x"
+}
+
+# The VSS straps over the PHY belong to its own grid and stop at its pins. Each is joined in M9 to the core strap on
+# the same track south and north of the macro, so that the shared ground is one net in metal.
+set phy_box [[$block findInst u_phy] getBBox]
+set ground [$block findNet VSS]
+set ground_wires {}
+foreach swire [$ground getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+      lappend ground_wires $wire
+    }
+  }
+}
+set bridges 0
+foreach wire $ground_wires {
+  if {[$wire yMin] < [$phy_box yMin] || [$wire yMax] > [$phy_box yMax]} {
+    continue
+  }
+  set swire [lindex [$ground getSWires] 0]
+  foreach other $ground_wires {
+    if {[$other xMin] != [$wire xMin]} {
+      continue
+    }
+    set right [expr {min([$other xMax], [$wire xMax])}]
+    if {[$other yMax] <= [$wire yMin]} {
+      odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] [$other yMax] $right [$wire yMin] STRIPE
+      incr bridges
+    } elseif {[$other yMin] >= [$wire yMax]} {
+      odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] [$wire yMax] $right [$other yMin] STRIPE
+      incr bridges
+    }
+  }
+}
+puts "ground bridges $bridges"
+
+set m9 [[ord::get_db_tech] findLayer M9]
+set sources {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set power [expr {($column + $row) % 2 == 0}]
+    set net [expr {$power ? "VDD" : "VSS"}]
+    set over_phy [expr {$x * $dbu > [$phy_box xMin] && $x * $dbu < [$phy_box xMax] && $y * $dbu > [$phy_box yMin] \
+      && $y * $dbu < [$phy_box yMax]}]
+    if {$power && $over_phy} {
+      set net VDDPHY
+    }
+    set strap_x [expr {$power ? $x - $mesh_half_gap : $x + $mesh_half_gap}]
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+      $bterm setSigType [expr {$net eq "VSS" ? "GROUND" : "POWER"}]
+      $bterm setIoType INOUT
+      $bterm setSpecial
+    }
+    lassign [strap_under $net $strap_x [expr {$y - $bump_size / 2}] [expr {$y + $bump_size / 2}]] x0 y0 x1 y1
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m9 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+      [expr {round($y1 * $dbu)}]
+    $pin setPlacementStatus FIRM
+    foreach share {0.1 0.5 0.9} {
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+  }
+}
+
+# sources for the sign-off configuration
+set report [open $::env(OUT)/reports/bump_sources.toml w]
+dict for {net points} $sources {
+  puts $report "sources.$net = \[[join $points {, }]\]"
+}
+close $report
+puts "bumps: [dict map {net points} $sources {expr {[llength $points] / 3}}]"

@@ -1,0 +1,60 @@
+# partition views, written from the partition database by part-views (rules.mk)
+PART_VIEWS ?= build/fuling_tcc/part
+PART_LEF := $(PART_VIEWS)/tcc_part.lef
+PART_LIB_SLOW := $(wildcard $(PART_VIEWS)/tcc_part_slow.lib)
+PART_LIB_FAST := $(wildcard $(PART_VIEWS)/tcc_part_fast.lib)
+
+# macros
+# The partition's SRAMs are read too, so that its RTL resolves while the partition itself stays a black box.
+KIT_MACROS := fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64 fakeram_256x128
+MACRO_NAMES := $(KIT_MACROS) rx_phy tcc_part
+MACRO_LEFS := $(foreach name,fakeregfile_64x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LEFS += views/rx_phy.lef $(PART_LEF)
+# the kit SRAMs have typical views only, so every corner reads them
+KIT_MACRO_LIBS := $(foreach name,$(KIT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+MACRO_LIBS_SLOW := $(KIT_MACRO_LIBS) views/rx_phy_SS.lib $(PART_LIB_SLOW)
+MACRO_LIBS_FAST := $(KIT_MACRO_LIBS) views/rx_phy_FF.lib $(PART_LIB_FAST)
+
+# cells left out of mapping and repair; DFFHQx4 has no scan twin
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# synth
+# mapped as the partition is: ABC keeps the adders' form, and SLVT is left to timing repair
+export SYNTH_CLOCK_PS := 1000
+export SYNTH_ABC_SCRIPT := flow/synth.abc
+export SYNTH_ABC_DONT_USE := *_ASAP7_75t_SL
+export SYNTH_BLACKBOXES := $(MACRO_NAMES)
+
+# floorplan
+# The die is a west column and a 2 x 2 array of partitions with channels between them, sized from the partition's
+# abstract (or, before there is one, from its floorplan settings). The first synthesis gave 6,650 um2 of top cells,
+# which with the PHY, the FIFO and the intensity banks (7,590 um2) fill 52% of the core outside the partition array
+# when the column is 96 um wide.
+export FLOOR_UTILIZATION := 52
+PART_SIZE := $(or $(shell awk '/^ *SIZE /{print $$2, $$4; exit}' $(PART_LEF) 2>/dev/null),\
+  $(wordlist 3,4,$(shell sed -n 's/^export FLOOR_DIE := //p' flow/tcc_part/settings.mk)))
+export FLOOR_COLUMN := 96
+export FLOOR_CHANNEL := 12
+export FLOOR_EDGE := 2.16
+export FLOOR_DIE := $(shell echo $(PART_SIZE) | awk '{ printf "0 0 %.3f %.3f", \
+  $(FLOOR_COLUMN) + 2 * $$1 + $(FLOOR_CHANNEL) + $(FLOOR_EDGE), 2 * $$2 + $(FLOOR_CHANNEL) + 2 * $(FLOOR_EDGE) }')
+export FLOOR_CORE := $(shell echo $(FLOOR_DIE) | awk '{ printf "1.08 1.08 %.3f %.3f", $$3 - 1.08, $$4 - 1.08 }')
+export FLOOR_HALO := 2
+export FLOOR_PHY_HALO := 10
+export FLOOR_BANK_CHANNEL := 10
+export FLOOR_PINS_NORTH := pclk presetn apb_* rst_n rx_rst_n test_mode scan_en scan_in* scan_out*
+export FLOOR_PINS_CLOCK := clk
+export FLOOR_PINS_EAST := pix_*
+export FLOOR_MAX_LAYER := M7
+
+# scan
+export SCAN_CHAINS := 4
+export SCAN_NOT_LAST := *meta*
+
+# pdn
+export PDN_PIN_LAYER := M9
+export PDN_BUMP_PITCH := 40
+export PDN_BUMP_SIZE := 16
+
+# place
+export PLACE_DENSITY := 0.60
