@@ -51,12 +51,10 @@ module iacc_rmw (
   logic [15:0] sum_re;
   logic [15:0] sum_im;
 
-  // A result may not read the bank that the result in the add stage will write in the same cycle. Any other head may go, so
-  // a run in one bank still moves one result every two cycles.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      eligible[p] = head_valid[p] && !(add_valid && (add_buffer == head_buffer[p]) && (add_index[5] == head_index[p][5]));
-    end
+  // A result may not read the bank that the result in the add stage will write in the same cycle. Any other head
+  // may go, so a run in one bank still moves one result every two cycles.
+  for (genvar p = 0; p < 4; p++) begin : g_eligible
+    assign eligible[p] = head_valid[p] && !(add_valid && (add_buffer == head_buffer[p]) && (add_index[5] == head_index[p][5]));
   end
 
   // round robin from the partition after the last one served

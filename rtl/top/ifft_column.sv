@@ -21,12 +21,13 @@ module ifft_column (
   // Timing in cycles of count, which stops while the pixel port holds: column x = 2 j + e reads word j of row
   // v = bitrev5(i) at count 64 j + 32 e + i, so every word is read once for each of its two columns. A word is
   // cleared 16 cycles after its second read, when its bank is idle. Pixel n = 32 x + y leaves stage 5 at count n + 46.
-  localparam int INPUT = 3;
-  localparam int STAGE3 = INPUT + 5;
-  localparam int STAGE4 = STAGE3 + 8;
-  localparam int STAGE5 = STAGE4 + 11;
-  localparam int OUTPUT = STAGE5 + 19;
-  localparam int LAST = OUTPUT + 1023;
+  localparam logic [10:0] INPUT = 11'd3;
+  localparam logic [10:0] STAGE2 = INPUT + 11'd2;
+  localparam logic [10:0] STAGE3 = STAGE2 + 11'd3;
+  localparam logic [10:0] STAGE4 = STAGE3 + 11'd8;
+  localparam logic [10:0] STAGE5 = STAGE4 + 11'd11;
+  localparam logic [10:0] OUTPUT = STAGE5 + 11'd19;
+  localparam logic [10:0] LAST = OUTPUT + 11'd1023;
 
   logic [10:0] count;
   logic [10:0] clear_slot;
@@ -42,40 +43,37 @@ module ifft_column (
   logic        word_in_band;
   logic [31:0] sample;
   logic [31:0] sample_word;
+  logic [63:0] returned;
 
-  logic signed [17:0] s1_re;
-  logic signed [17:0] s1_im;
-  logic signed [18:0] s2_re;
-  logic signed [18:0] s2_im;
-  logic signed [19:0] s3y_re;
-  logic signed [19:0] s3y_im;
-  logic signed [19:0] s3_re;
-  logic signed [19:0] s3_im;
-  logic signed [20:0] s4y_re;
-  logic signed [20:0] s4y_im;
-  logic signed [20:0] s4_re;
-  logic signed [20:0] s4_im;
-  logic signed [21:0] s5y_re;
-  logic signed [21:0] s5y_unused;
-  logic signed [21:0] s5_re;
-  logic signed [21:0] s5_unused;
+  logic [35:0] s1;
+  logic        rotate;
+  logic        q1;
+  logic        q2;
+  logic        q3;
+  logic        q4;
+  logic        q5;
+  logic [37:0] s2_in;
+  logic [37:0] s2;
+  logic [39:0] s3_y;
+  logic [39:0] s3;
+  logic [41:0] s4_y;
+  logic [41:0] s4;
+  logic [21:0] s5_y;
+  logic [21:0] s5;
   logic signed [25:0] gained;
   logic signed [25:0] shifted;
 
-  logic [4:0] s1_position;
-  logic [4:0] s2_position;
-  logic [4:0] s3_ahead;
-  logic [4:0] s3_position;
-  logic [4:0] s4_ahead;
-  logic [4:0] s4_position;
-  logic [4:0] s5_ahead;
-  logic [4:0] s5_position;
-  logic [1:0] s3_eighth;
-  logic [3:0] s4_index;
-  logic [3:0] s5_index;
-
   function automatic logic [4:0] reverse(input logic [4:0] i);
     return {i[0], i[1], i[2], i[3], i[4]};
+  endfunction
+
+  // position, and bit k of the position, of the sample that entered a stage at count - offset
+  function automatic logic [4:0] position(input logic [10:0] offset);
+    return 5'(count - offset);
+  endfunction
+
+  function automatic logic phase(input logic [10:0] offset, input int k);
+    return 1'((count - offset) >> k);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -88,7 +86,7 @@ module ifft_column (
     end
   end
 
-  assign done = run && (count == 11'(LAST));
+  assign done = run && (count == LAST);
   assign release_buffer = run && (count == 11'd1040);
 
   // reads, skipped for rows outside the band
@@ -124,112 +122,99 @@ module ifft_column (
   end
 
   // the column's coefficient of the word, zero outside the band
-  assign sample_word = return_half ? read_data[return_select][63:32] : read_data[return_select][31:0];
+  assign returned = read_data[return_select];
+  assign sample_word = return_half ? returned[63:32] : returned[31:0];
 
   always_ff @(posedge clk) begin
     sample <= return_in_band ? sample_word : '0;
   end
 
-  assign s1_position = 5'(count - 11'(INPUT));
-  assign s2_position = 5'(count - 11'(INPUT + 2));
-  assign s3_ahead = 5'(count + 11'd1 - 11'(STAGE3));
-  assign s3_position = 5'(count - 11'(STAGE3 + 3));
-  assign s4_ahead = 5'(count + 11'd1 - 11'(STAGE4));
-  assign s4_position = 5'(count - 11'(STAGE4 + 2));
-  assign s5_ahead = 5'(count + 11'd1 - 11'(STAGE5));
-  assign s5_position = 5'(count - 11'(STAGE5 + 2));
-
-  assign s3_eighth = s3_ahead[2] ? s3_ahead[1:0] : 2'd0;
-  assign s4_index = s4_ahead[3] ? {s4_ahead[2:0], 1'b0} : 4'd0;
-  assign s5_index = s5_ahead[4] ? s5_ahead[3:0] : 4'd0;
+  // stage controls, registered a cycle ahead from the count
+  always_ff @(posedge clk) begin
+    q1 <= phase(INPUT - 11'd1, 0);
+    q2 <= phase(STAGE2 - 11'd1, 1);
+    rotate <= phase(STAGE2 - 11'd1, 1) && phase(STAGE2 - 11'd1, 0);
+    q3 <= phase(STAGE3 + 11'd2, 2);
+    q4 <= phase(STAGE4 + 11'd1, 3);
+    q5 <= phase(STAGE5 + 11'd1, 4);
+  end
 
   // stage 1
   ifft_butterfly #(.WIDTH(18), .DELAY(1), .SCALED(1'b0)) u_stage1 (
     .clk     (clk),
-    .q_phase (s1_position[0]),
-    .rotate  (1'b0),
-    .x_re    (18'($signed(sample[15:0]))),
-    .x_im    (18'($signed(sample[31:16]))),
-    .out_re  (s1_re),
-    .out_im  (s1_im)
+    .q_phase (q1),
+    .negate  (2'b00),
+    .x       ({18'($signed(sample[31:16])), 18'($signed(sample[15:0]))}),
+    .out     (s1)
   );
 
-  // stage 2, twiddles 1 and i
-  ifft_butterfly #(.WIDTH(19), .DELAY(2), .SCALED(1'b0), .ROTATE(1'b1)) u_stage2 (
+  // stage 2, twiddles 1 and i, with i x = (-x_im, x_re)
+  assign s2_in = rotate ? {19'($signed(s1[17:0])), 19'($signed(s1[35:18]))} : {19'($signed(s1[35:18])), 19'($signed(s1[17:0]))};
+
+  ifft_butterfly #(.WIDTH(19), .DELAY(2), .SCALED(1'b0)) u_stage2 (
     .clk     (clk),
-    .q_phase (s2_position[1]),
-    .rotate  (s2_position[0]),
-    .x_re    (19'(s1_re)),
-    .x_im    (19'(s1_im)),
-    .out_re  (s2_re),
-    .out_im  (s2_im)
+    .q_phase (q2),
+    .negate  ({1'b0, rotate}),
+    .x       (s2_in),
+    .out     (s2)
   );
 
-  // stage 3
-  ifft_twiddle_eighth #(.WIDTH(19)) u_stage3_twiddle (
+  // stage 3, the p half passes with twiddle 1
+  ifft_twiddle_eighth #(.WIDTH(19)) u_twiddle3 (
     .clk          (clk),
-    .eighth_ahead (s3_eighth),
-    .x_re         (s2_re),
-    .x_im         (s2_im),
-    .y_re         (s3y_re),
-    .y_im         (s3y_im)
+    .eighth_ahead (phase(STAGE3 - 11'd1, 2) ? 2'(position(STAGE3 - 11'd1)) : 2'd0),
+    .x_re         (s2[18:0]),
+    .x_im         (s2[37:19]),
+    .y            (s3_y)
   );
 
   ifft_butterfly #(.WIDTH(20), .DELAY(4), .SCALED(1'b0)) u_stage3 (
     .clk     (clk),
-    .q_phase (s3_position[2]),
-    .rotate  (1'b0),
-    .x_re    (s3y_re),
-    .x_im    (s3y_im),
-    .out_re  (s3_re),
-    .out_im  (s3_im)
+    .q_phase (q3),
+    .negate  (2'b00),
+    .x       (s3_y),
+    .out     (s3)
   );
 
   // stage 4
-  ifft_twiddle #(.WIDTH(20)) u_stage4_twiddle (
+  ifft_twiddle #(.WIDTH(20)) u_twiddle4 (
     .clk         (clk),
-    .index_ahead (s4_index),
-    .x_re        (s3_re),
-    .x_im        (s3_im),
-    .y_re        (s4y_re),
-    .y_im        (s4y_im)
+    .index_ahead (phase(STAGE4 - 11'd1, 3) ? {3'(position(STAGE4 - 11'd1)), 1'b0} : 4'd0),
+    .x_re        (s3[19:0]),
+    .x_im        (s3[39:20]),
+    .y           (s4_y)
   );
 
   ifft_butterfly #(.WIDTH(21), .DELAY(8), .SCALED(1'b0)) u_stage4 (
     .clk     (clk),
-    .q_phase (s4_position[3]),
-    .rotate  (1'b0),
-    .x_re    (s4y_re),
-    .x_im    (s4y_im),
-    .out_re  (s4_re),
-    .out_im  (s4_im)
+    .q_phase (q4),
+    .negate  (2'b00),
+    .x       (s4_y),
+    .out     (s4)
   );
 
-  // stage 5, real part only since only the real part becomes a pixel
-  ifft_twiddle #(.WIDTH(21), .IMAG(1'b0)) u_stage5_twiddle (
+  // stage 5, the real part alone, since only it becomes a pixel
+  ifft_twiddle #(.WIDTH(21), .PARTS(1)) u_twiddle5 (
     .clk         (clk),
-    .index_ahead (s5_index),
-    .x_re        (s4_re),
-    .x_im        (s4_im),
-    .y_re        (s5y_re),
-    .y_im        (s5y_unused)
+    .index_ahead (phase(STAGE5 - 11'd1, 4) ? 4'(position(STAGE5 - 11'd1)) : 4'd0),
+    .x_re        (s4[20:0]),
+    .x_im        (s4[41:21]),
+    .y           (s5_y)
   );
 
-  ifft_butterfly #(.WIDTH(22), .DELAY(16), .SCALED(1'b0), .IMAG(1'b0)) u_stage5 (
+  ifft_butterfly #(.WIDTH(22), .DELAY(16), .PARTS(1), .SCALED(1'b0)) u_stage5 (
     .clk     (clk),
-    .q_phase (s5_position[4]),
-    .rotate  (1'b0),
-    .x_re    (s5y_re),
-    .x_im    (22'd0),
-    .out_re  (s5_re),
-    .out_im  (s5_unused)
+    .q_phase (q5),
+    .negate  (1'b0),
+    .x       (s5_y),
+    .out     (s5)
   );
 
   // pixel = clamp((re << 4) >>> PIX_SHIFT, 0, 65535)
-  assign gained = {s5_re, 4'd0};
+  assign gained = {s5, 4'd0};
   assign shifted = gained >>> pix_shift;
   assign pixel = shifted[25] ? 16'd0 : ((shifted[24:16] != 9'd0) ? 16'hFFFF : shifted[15:0]);
-  assign pixel_valid = run && (count >= 11'(OUTPUT)) && (count <= 11'(LAST));
-  assign pixel_last = (count == 11'(LAST));
+  assign pixel_valid = run && (count >= OUTPUT) && (count <= LAST);
+  assign pixel_last = (count == LAST);
 
 endmodule

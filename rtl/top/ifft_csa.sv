@@ -8,10 +8,7 @@ module ifft_csa #(
   output logic [WIDTH-1:0] carry
 );
 
-  logic [WIDTH-1:0] majority;
-
   assign sum = a ^ b ^ c;
-  assign majority = (a & b) | (a & c) | (b & c);
-  assign carry = {majority[WIDTH-2:0], 1'b0};
+  assign carry = ((a & b) | (a & c) | (b & c)) << 1;
 
 endmodule

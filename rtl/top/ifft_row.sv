@@ -1,126 +1,110 @@
 module ifft_row (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        run,
-  input  logic [4:0]  band,
-  output logic        done,
-  output logic        read_valid,
-  output logic        read_bank,
-  output logic [7:0]  read_address,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             run,
+  input  logic [4:0]       band,
+  output logic             done,
+  output logic             read_valid,
+  output logic             read_bank,
+  output logic [7:0]       read_address,
   input  logic [1:0][63:0] read_data,
-  output logic        write_valid,
-  output logic        write_bank,
-  output logic [7:0]  write_address,
-  output logic [63:0] write_data
+  output logic             write_valid,
+  output logic             write_bank,
+  output logic [7:0]       write_address,
+  output logic [63:0]      write_data
 );
 
-  // Timing of one row, in cycles of count: its words are read from count 16 i, enter the datapath at 16 i + 3 and
-  // are written from count 16 i + 49. The write lands 48 cycles after the read, while the other bank reads row i + 3,
-  // because every cycle reads one bank and writes the other.
-  localparam int INPUT = 3;
-  localparam int PAD = 9;
-  localparam int LAG = 8;
-  localparam int A_STAGE1 = INPUT + PAD;
-  localparam int B_STAGE1 = A_STAGE1 + LAG;
-  localparam int B_STAGE5 = B_STAGE1 + 24;
-  localparam int WRITE = B_STAGE5 + 4;
+  // Row i is read from count 16 i, and its words enter the datapath at 16 i + 3. They are written back from count
+  // 16 i + 49, 48 cycles after the read, while the other bank reads row i + 3: every cycle reads one bank and writes
+  // the other. Stream a carries x'[m] and stream b x'[m + 16]. Stream b runs four cycles behind a at stage 3 and
+  // eight at stage 4, so that one twiddle unit serves the q half of both streams in each of these stages.
   localparam int W = 17;
+  localparam int PAD = 9;
+  localparam logic [9:0] A1 = 10'(3 + PAD);
+  localparam logic [9:0] A2 = A1 + 10'd2;
+  localparam logic [9:0] B1 = A1 + 10'd4;
+  localparam logic [9:0] B2 = B1 + 10'd2;
+  localparam logic [9:0] STAGE3 = A1 + 10'd5;
+  localparam logic [9:0] BUTTERFLY3 = STAGE3 + 10'd3;
+  localparam logic [9:0] STAGE4 = BUTTERFLY3 + 10'd5;
+  localparam logic [9:0] BUTTERFLY4 = STAGE4 + 10'd2;
+  localparam logic [9:0] STAGE5 = BUTTERFLY4 + 10'd17;
+  localparam logic [9:0] OUTPUT = STAGE5 + 10'd3;
+  localparam logic [9:0] WRITE = OUTPUT + 10'd1;
 
-  logic [9:0]  count;
-  logic [5:0]  rows;
-  logic [9:0]  last_count;
-  logic [9:0]  read_slot;
-  logic [4:0]  read_row;
-  logic [9:0]  write_slot;
-  logic [4:0]  write_row;
-  logic [3:0]  write_word;
-  logic        read_on;
-  logic        write_on;
-  logic        read_select;
+  logic [9:0]     count;
+  logic [5:0]     rows;
+  logic [4:0]     read_row;
+  logic [9:0]     write_slot;
+  logic [4:0]     write_row;
+  logic           read_select;
+  logic [63:0]    word_in;
+  logic [31:0]    a_padded;
+  logic [31:0]    b_padded;
 
-  logic [63:0]         word_in;
-  logic [31:0]         a_padded;
-  logic [31:0]         b_padded;
-  logic signed [W-1:0] a1_re;
-  logic signed [W-1:0] a1_im;
-  logic signed [W-1:0] b1_re;
-  logic signed [W-1:0] b1_im;
-  logic signed [W-1:0] a2_re;
-  logic signed [W-1:0] a2_im;
-  logic signed [W-1:0] b2_re;
-  logic signed [W-1:0] b2_im;
-  logic signed [W:0]   a3y_re;
-  logic signed [W:0]   a3y_im;
-  logic signed [W:0]   b3y_re;
-  logic signed [W:0]   b3y_im;
-  logic signed [W-1:0] a3_re;
-  logic signed [W-1:0] a3_im;
-  logic signed [W-1:0] b3_re;
-  logic signed [W-1:0] b3_im;
-  logic signed [W-1:0] shared_re;
-  logic signed [W-1:0] shared_im;
-  logic signed [W:0]   shared_y_re;
-  logic signed [W:0]   shared_y_im;
-  logic [2*W-1:0]      bypass;
-  logic signed [W-1:0] bypass_re;
-  logic signed [W-1:0] bypass_im;
-  logic signed [W-1:0] a4x_re;
-  logic signed [W-1:0] a4x_im;
-  logic signed [W-1:0] b4x_re;
-  logic signed [W-1:0] b4x_im;
-  logic signed [W-1:0] a4_re;
-  logic signed [W-1:0] a4_im;
-  logic signed [W-1:0] b4_re;
-  logic signed [W-1:0] b4_im;
-  logic [2*W-1:0]      a5;
-  logic signed [W-1:0] a5_re;
-  logic signed [W-1:0] a5_im;
-  logic signed [W:0]   b5y_re;
-  logic signed [W:0]   b5y_im;
-  logic signed [W:0]   sum_re;
-  logic signed [W:0]   sum_im;
-  logic signed [W:0]   difference_re;
-  logic signed [W:0]   difference_im;
-  logic [15:0]         x_low_re;
-  logic [15:0]         x_low_im;
-  logic [15:0]         x_high_re;
-  logic [15:0]         x_high_im;
-  logic [31:0]         low_before;
-  logic [31:0]         high_pair_low;
-  logic [63:0]         high_word;
+  logic           a1_q;
+  logic           b1_q;
+  logic           a2_q;
+  logic           b2_q;
+  logic [2*W-1:0] a1;
+  logic [2*W-1:0] b1;
+  logic           a_rotate;
+  logic           b_rotate;
+  logic [2*W-1:0] a2;
+  logic [2*W-1:0] b2;
+  logic           a_q3;
+  logic           a_q3_out;
+  logic [2*W-1:0] shared3_y;
+  logic [2*W-1:0] bypass3;
+  logic [2*W-1:0] a3;
+  logic [2*W-1:0] b3;
+  logic [2*W-1:0] b3_late;
+  logic           a_q4;
+  logic           a_q4_out;
+  logic [2*W-1:0] shared4;
+  logic [2*W-1:0] shared4_y;
+  logic [2*W-1:0] bypass4;
+  logic [2*W-1:0] a4;
+  logic [2*W-1:0] b4;
+  logic [2*W-1:0] a5;
+  logic [2*W-1:0] b5_y;
+  logic [63:0]    x_pair;
+  logic           output_odd;
+  logic [63:0]    x_before;
+  logic [31:0]    high_two_before;
 
-  logic [3:0] a1_position;
-  logic [3:0] b1_position;
-  logic [3:0] a2_position;
-  logic [3:0] b2_position;
-  logic [3:0] a3_ahead;
-  logic [3:0] b3_ahead;
-  logic [3:0] a3_position;
-  logic [3:0] b3_position;
-  logic [3:0] shared_ahead;
-  logic [3:0] a4_unit_position;
-  logic [3:0] a4_position;
-  logic [3:0] b5_ahead;
-  logic [3:0] write_position;
-  logic [1:0] a3_eighth;
-  logic [1:0] b3_eighth;
-  logic [3:0] shared_index;
+  // position, and bit k of the position, of the sample that entered a stage at count - offset
+  function automatic logic [3:0] position(input logic [9:0] offset);
+    return 4'(count - offset);
+  endfunction
 
-  function automatic logic signed [15:0] saturate(input logic signed [W:0] value);
+  function automatic logic phase(input logic [9:0] offset, input int k);
+    return 1'((count - offset) >> k);
+  endfunction
+
+  function automatic logic [2*W-1:0] widen(input logic [31:0] pair);
+    return {W'($signed(pair[31:16])), W'($signed(pair[15:0]))};
+  endfunction
+
+  // the stage 2 twiddle i: y = (-x_im, x_re)
+  function automatic logic [2*W-1:0] swap(input logic [2*W-1:0] value, input logic turn);
+    return turn ? {value[W-1:0], value[2*W-1:W]} : value;
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [W:0] value);
     logic signed [W-1:0] half;
-    half = value[W:1];
+    half = W'(value >>> 1);
     if (half > 17'sd32767) begin
-      return 16'sd32767;
+      return 16'h7FFF;
     end
     if (half < -17'sd32768) begin
-      return -16'sd32768;
+      return 16'h8000;
     end
     return half[15:0];
   endfunction
 
-  // rows B, B - 1, ... down to 0, then 31, 30, ... so that consecutive rows alternate between the two banks
+  // rows B, B - 1, ... 0, 31, 30, ... alternate between the two banks
   assign rows = (band >= 5'd16) ? 6'd32 : {band, 1'b1};
-  assign last_count = {rows, 4'd0} + 10'(WRITE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,30 +116,39 @@ module ifft_row (
     end
   end
 
-  assign done = run && (count == last_count);
+  assign done = run && (count == {rows, 4'd0} + WRITE);
 
-  // read requests
-  assign read_slot = count;
-  assign read_on = run && (read_slot < {rows, 4'd0});
-  assign read_row = band - read_slot[8:4];
+  // reads of word bitrev4(m), which holds x'[m] and x'[m + 16]
+  assign read_row = band - count[8:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= read_on;
+      read_valid <= run && (count < {rows, 4'd0});
     end
   end
 
   always_ff @(posedge clk) begin
     read_bank <= read_row[0];
-    read_address <= {read_row[4:1], read_slot[0], read_slot[1], read_slot[2], read_slot[3]};
+    read_address <= {read_row[4:1], count[0], count[1], count[2], count[3]};
     read_select <= read_bank;
+    word_in <= read_data[read_select];
   end
 
-  // input words: u even to stream a (x'[m]), u odd to stream b (x'[m + 16])
+  // stage controls, registered a cycle ahead from the count
   always_ff @(posedge clk) begin
-    word_in <= read_data[read_select];
+    a1_q <= phase(A1 - 10'd1, 0);
+    b1_q <= phase(B1 - 10'd1, 0);
+    a2_q <= phase(A2 - 10'd1, 1);
+    b2_q <= phase(B2 - 10'd1, 1);
+    a_rotate <= phase(A2 - 10'd1, 1) && phase(A2 - 10'd1, 0);
+    b_rotate <= phase(B2 - 10'd1, 1) && phase(B2 - 10'd1, 0);
+    a_q3 <= phase(STAGE3 - 10'd1, 2);
+    a_q3_out <= phase(BUTTERFLY3 - 10'd1, 2);
+    a_q4 <= phase(STAGE4 - 10'd1, 3);
+    a_q4_out <= phase(BUTTERFLY4 - 10'd1, 3);
+    output_odd <= phase(OUTPUT - 10'd1, 0);
   end
 
   ifft_delay #(.WIDTH(32), .DEPTH(PAD)) u_pad_a (
@@ -164,217 +157,161 @@ module ifft_row (
     .q   (a_padded)
   );
 
-  ifft_delay #(.WIDTH(32), .DEPTH(PAD + LAG)) u_pad_b (
+  ifft_delay #(.WIDTH(32), .DEPTH(PAD + 4)) u_pad_b (
     .clk (clk),
     .d   (word_in[63:32]),
     .q   (b_padded)
   );
 
-  // positions of each stream at each stage input
-  assign a1_position = 4'(count - 10'(A_STAGE1));
-  assign b1_position = 4'(count - 10'(B_STAGE1));
-  assign a2_position = 4'(count - 10'(A_STAGE1 + 2));
-  assign b2_position = 4'(count - 10'(B_STAGE1 + 2));
-  assign a3_ahead = 4'(count + 10'd1 - 10'(A_STAGE1 + 5));
-  assign b3_ahead = 4'(count + 10'd1 - 10'(B_STAGE1 + 5));
-  assign a3_position = 4'(count - 10'(A_STAGE1 + 8));
-  assign b3_position = 4'(count - 10'(B_STAGE1 + 8));
-  assign shared_ahead = 4'(count + 10'd1 - 10'(A_STAGE1 + 13));
-  assign a4_unit_position = 4'(count - 10'(A_STAGE1 + 13));
-  assign a4_position = 4'(count - 10'(A_STAGE1 + 15));
-  assign b5_ahead = 4'(count + 10'd1 - 10'(B_STAGE5));
-  assign write_position = 4'(count - 10'(B_STAGE5 + 3));
-
-  assign a3_eighth = a3_ahead[2] ? a3_ahead[1:0] : 2'd0;
-  assign b3_eighth = b3_ahead[2] ? b3_ahead[1:0] : 2'd0;
-
   // stage 1
   ifft_butterfly #(.WIDTH(W), .DELAY(1)) u_a1 (
     .clk     (clk),
-    .q_phase (a1_position[0]),
-    .rotate  (1'b0),
-    .x_re    (W'($signed(a_padded[15:0]))),
-    .x_im    (W'($signed(a_padded[31:16]))),
-    .out_re  (a1_re),
-    .out_im  (a1_im)
+    .q_phase (a1_q),
+    .negate  (2'b00),
+    .x       (widen(a_padded)),
+    .out     (a1)
   );
 
   ifft_butterfly #(.WIDTH(W), .DELAY(1)) u_b1 (
     .clk     (clk),
-    .q_phase (b1_position[0]),
-    .rotate  (1'b0),
-    .x_re    (W'($signed(b_padded[15:0]))),
-    .x_im    (W'($signed(b_padded[31:16]))),
-    .out_re  (b1_re),
-    .out_im  (b1_im)
+    .q_phase (b1_q),
+    .negate  (2'b00),
+    .x       (widen(b_padded)),
+    .out     (b1)
   );
 
   // stage 2, twiddles 1 and i
-  ifft_butterfly #(.WIDTH(W), .DELAY(2), .ROTATE(1'b1)) u_a2 (
+
+  ifft_butterfly #(.WIDTH(W), .DELAY(2)) u_a2 (
     .clk     (clk),
-    .q_phase (a2_position[1]),
-    .rotate  (a2_position[0]),
-    .x_re    (a1_re),
-    .x_im    (a1_im),
-    .out_re  (a2_re),
-    .out_im  (a2_im)
+    .q_phase (a2_q),
+    .negate  ({1'b0, a_rotate}),
+    .x       (swap(a1, a_rotate)),
+    .out     (a2)
   );
 
-  ifft_butterfly #(.WIDTH(W), .DELAY(2), .ROTATE(1'b1)) u_b2 (
+  ifft_butterfly #(.WIDTH(W), .DELAY(2)) u_b2 (
     .clk     (clk),
-    .q_phase (b2_position[1]),
-    .rotate  (b2_position[0]),
-    .x_re    (b1_re),
-    .x_im    (b1_im),
-    .out_re  (b2_re),
-    .out_im  (b2_im)
+    .q_phase (b2_q),
+    .negate  ({1'b0, b_rotate}),
+    .x       (swap(b1, b_rotate)),
+    .out     (b2)
   );
 
-  // stage 3, twiddles at multiples of an eighth turn
-  ifft_twiddle_eighth #(.WIDTH(W)) u_a3_twiddle (
+  // stage 3: one unit takes the q half of both streams while the p half waits in the bypass
+  ifft_twiddle_eighth #(.WIDTH(W), .OUT_WIDTH(W)) u_twiddle3 (
     .clk          (clk),
-    .eighth_ahead (a3_eighth),
-    .x_re         (a2_re),
-    .x_im         (a2_im),
-    .y_re         (a3y_re),
-    .y_im         (a3y_im)
+    .eighth_ahead (2'(position(STAGE3 - 10'd1))),
+    .x_re         (a_q3 ? a2[W-1:0] : b2[W-1:0]),
+    .x_im         (a_q3 ? a2[2*W-1:W] : b2[2*W-1:W]),
+    .y            (shared3_y)
   );
 
-  ifft_twiddle_eighth #(.WIDTH(W)) u_b3_twiddle (
-    .clk          (clk),
-    .eighth_ahead (b3_eighth),
-    .x_re         (b2_re),
-    .x_im         (b2_im),
-    .y_re         (b3y_re),
-    .y_im         (b3y_im)
+  ifft_delay #(.WIDTH(2*W), .DEPTH(3)) u_bypass3 (
+    .clk (clk),
+    .d   (a_q3 ? b2 : a2),
+    .q   (bypass3)
   );
 
   ifft_butterfly #(.WIDTH(W), .DELAY(4)) u_a3 (
     .clk     (clk),
-    .q_phase (a3_position[2]),
-    .rotate  (1'b0),
-    .x_re    (a3y_re[W-1:0]),
-    .x_im    (a3y_im[W-1:0]),
-    .out_re  (a3_re),
-    .out_im  (a3_im)
+    .q_phase (a_q3_out),
+    .negate  (2'b00),
+    .x       (a_q3_out ? shared3_y : bypass3),
+    .out     (a3)
   );
 
   ifft_butterfly #(.WIDTH(W), .DELAY(4)) u_b3 (
     .clk     (clk),
-    .q_phase (b3_position[2]),
-    .rotate  (1'b0),
-    .x_re    (b3y_re[W-1:0]),
-    .x_im    (b3y_im[W-1:0]),
-    .out_re  (b3_re),
-    .out_im  (b3_im)
+    .q_phase (!a_q3_out),
+    .negate  (2'b00),
+    .x       (a_q3_out ? bypass3 : shared3_y),
+    .out     (b3)
   );
 
-  // stage 4: stream b runs eight cycles behind a, so one multiplier serves the q half of both streams while the
-  // other stream's p waits in the bypass
-  assign shared_index = {shared_ahead[2:0], 1'b0};
-  assign shared_re = a4_unit_position[3] ? a3_re : b3_re;
-  assign shared_im = a4_unit_position[3] ? a3_im : b3_im;
-
-  ifft_twiddle #(.WIDTH(W)) u_shared_twiddle (
-    .clk         (clk),
-    .index_ahead (shared_index),
-    .x_re        (shared_re),
-    .x_im        (shared_im),
-    .y_re        (shared_y_re),
-    .y_im        (shared_y_im)
-  );
-
-  ifft_delay #(.WIDTH(2*W), .DEPTH(2)) u_bypass (
+  ifft_delay #(.WIDTH(2*W), .DEPTH(4)) u_lag (
     .clk (clk),
-    .d   (a4_unit_position[3] ? {b3_im, b3_re} : {a3_im, a3_re}),
-    .q   (bypass)
+    .d   (b3),
+    .q   (b3_late)
   );
 
-  assign bypass_re = bypass[W-1:0];
-  assign bypass_im = bypass[2*W-1:W];
-  assign a4x_re = a4_position[3] ? shared_y_re[W-1:0] : bypass_re;
-  assign a4x_im = a4_position[3] ? shared_y_im[W-1:0] : bypass_im;
-  assign b4x_re = a4_position[3] ? bypass_re : shared_y_re[W-1:0];
-  assign b4x_im = a4_position[3] ? bypass_im : shared_y_im[W-1:0];
+  // stage 4, shared the same way with b eight cycles behind
+  assign shared4 = a_q4 ? a3 : b3_late;
+
+  ifft_twiddle #(.WIDTH(W), .OUT_WIDTH(W)) u_twiddle4 (
+    .clk         (clk),
+    .index_ahead ({3'(position(STAGE4 - 10'd1)), 1'b0}),
+    .x_re        (shared4[W-1:0]),
+    .x_im        (shared4[2*W-1:W]),
+    .y           (shared4_y)
+  );
+
+  ifft_delay #(.WIDTH(2*W), .DEPTH(2)) u_bypass4 (
+    .clk (clk),
+    .d   (a_q4 ? b3_late : a3),
+    .q   (bypass4)
+  );
 
   ifft_butterfly #(.WIDTH(W), .DELAY(8)) u_a4 (
     .clk     (clk),
-    .q_phase (a4_position[3]),
-    .rotate  (1'b0),
-    .x_re    (a4x_re),
-    .x_im    (a4x_im),
-    .out_re  (a4_re),
-    .out_im  (a4_im)
+    .q_phase (a_q4_out),
+    .negate  (2'b00),
+    .x       (a_q4_out ? shared4_y : bypass4),
+    .out     (a4)
   );
 
   ifft_butterfly #(.WIDTH(W), .DELAY(8)) u_b4 (
     .clk     (clk),
-    .q_phase (~a4_position[3]),
-    .rotate  (1'b0),
-    .x_re    (b4x_re),
-    .x_im    (b4x_im),
-    .out_re  (b4_re),
-    .out_im  (b4_im)
+    .q_phase (!a_q4_out),
+    .negate  (2'b00),
+    .x       (a_q4_out ? bypass4 : shared4_y),
+    .out     (b4)
   );
 
-  // stage 5: a realigned with b, x'[m] and x'[m + 16] meet
-  ifft_delay #(.WIDTH(2*W), .DEPTH(LAG + 2)) u_realign (
+  // stage 5: a waits for b, then x'[m] and x'[m + 16] meet
+  ifft_delay #(.WIDTH(2*W), .DEPTH(10)) u_realign (
     .clk (clk),
-    .d   ({a4_im, a4_re}),
+    .d   (a4),
     .q   (a5)
   );
 
-  assign a5_re = a5[W-1:0];
-  assign a5_im = a5[2*W-1:W];
-
-  ifft_twiddle #(.WIDTH(W)) u_b5_twiddle (
+  ifft_twiddle #(.WIDTH(W), .OUT_WIDTH(W)) u_twiddle5 (
     .clk         (clk),
-    .index_ahead (b5_ahead),
-    .x_re        (b4_re),
-    .x_im        (b4_im),
-    .y_re        (b5y_re),
-    .y_im        (b5y_im)
+    .index_ahead (position(STAGE5 - 10'd1)),
+    .x_re        (b4[W-1:0]),
+    .x_im        (b4[2*W-1:W]),
+    .y           (b5_y)
   );
 
-  assign sum_re = a5_re + $signed(b5y_re[W-1:0]);
-  assign sum_im = a5_im + $signed(b5y_im[W-1:0]);
-  assign difference_re = a5_re - $signed(b5y_re[W-1:0]);
-  assign difference_im = a5_im - $signed(b5y_im[W-1:0]);
-
+  // X[m] and X[m + 16], each {im, re}, saturated to 16 bits
   always_ff @(posedge clk) begin
-    x_low_re <= saturate(sum_re);
-    x_low_im <= saturate(sum_im);
-    x_high_re <= saturate(difference_re);
-    x_high_im <= saturate(difference_im);
+    x_pair[15:0] <= saturate($signed(a5[W-1:0]) + $signed(b5_y[W-1:0]));
+    x_pair[31:16] <= saturate($signed(a5[2*W-1:W]) + $signed(b5_y[2*W-1:W]));
+    x_pair[47:32] <= saturate($signed(a5[W-1:0]) - $signed(b5_y[W-1:0]));
+    x_pair[63:48] <= saturate($signed(a5[2*W-1:W]) - $signed(b5_y[2*W-1:W]));
   end
 
-  // words of X[2j], X[2j + 1]: the low half's words at odd positions, the high half's a cycle later
-  assign write_slot = count - 10'(WRITE);
-  assign write_on = run && (write_slot < {rows, 4'd0});
+  // words X[2j], X[2j + 1]: a word of the low half at odd m, a word of the high half at the next even m
+  always_ff @(posedge clk) begin
+    x_before <= x_pair;
+    high_two_before <= x_before[63:32];
+  end
+
+  assign write_slot = count - WRITE;
   assign write_row = band - write_slot[8:4];
-  assign write_word = {write_slot[0], write_slot[3:1]};
-
-  always_ff @(posedge clk) begin
-    if (!write_position[0]) begin
-      low_before <= {x_low_im, x_low_re};
-      high_pair_low <= {x_high_im, x_high_re};
-    end else begin
-      high_word <= {x_high_im, x_high_re, high_pair_low};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= write_on;
+      write_valid <= run && (write_slot < {rows, 4'd0});
     end
   end
 
   always_ff @(posedge clk) begin
     write_bank <= write_row[0];
-    write_address <= {write_row[4:1], write_word};
-    write_data <= write_position[0] ? {x_low_im, x_low_re, low_before} : high_word;
+    write_address <= {write_row[4:1], write_slot[0], write_slot[3:1]};
+    write_data <= output_odd ? {x_pair[31:0], x_before[31:0]} : {x_before[63:32], high_two_before};
   end
 
 endmodule

@@ -1,6 +1,6 @@
 module ifft_tree #(
-  parameter int ROWS  = 19,
-  parameter int WIDTH = 36
+  parameter int ROWS  = 9,
+  parameter int WIDTH = 33
 ) (
   input  logic [WIDTH-1:0] rows [ROWS],
   output logic [WIDTH-1:0] sum,
@@ -30,31 +30,39 @@ module ifft_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] level [LEVELS+1][ROWS];
-
-  for (genvar r = 0; r < ROWS; r++) begin : g_input
-    assign level[0][r] = rows[r];
-  end
-
   // wallace reduction, three rows into two at each level
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int GROUPS = rows_at(l) / 3;
-    localparam int REST = rows_at(l) % 3;
+    localparam int IN = rows_at(l);
+    localparam int GROUPS = IN / 3;
+    localparam int REST = IN % 3;
+
+    logic [WIDTH-1:0] in [IN];
+    logic [WIDTH-1:0] out [rows_at(l + 1)];
+
+    for (genvar r = 0; r < IN; r++) begin : g_in
+      if (l == 0) begin : g_first
+        assign in[r] = rows[r];
+      end else begin : g_next
+        assign in[r] = g_level[l-1].out[r];
+      end
+    end
+
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       ifft_csa #(.WIDTH(WIDTH)) u_csa (
-        .a     (level[l][3*g]),
-        .b     (level[l][3*g+1]),
-        .c     (level[l][3*g+2]),
-        .sum   (level[l+1][2*g]),
-        .carry (level[l+1][2*g+1])
+        .a     (in[3*g]),
+        .b     (in[3*g+1]),
+        .c     (in[3*g+2]),
+        .sum   (out[2*g]),
+        .carry (out[2*g+1])
       );
     end
+
     for (genvar r = 0; r < REST; r++) begin : g_pass
-      assign level[l+1][2*GROUPS+r] = level[l][3*GROUPS+r];
+      assign out[2*GROUPS+r] = in[3*GROUPS+r];
     end
   end
 
-  assign sum = level[LEVELS][0];
-  assign carry = level[LEVELS][1];
+  assign sum = g_level[LEVELS-1].out[0];
+  assign carry = g_level[LEVELS-1].out[1];
 
 endmodule

@@ -1,41 +1,27 @@
 module ifft_twiddle #(
-  parameter int WIDTH = 17,
-  parameter bit IMAG  = 1'b1
+  parameter int WIDTH     = 17,
+  parameter int PARTS     = 2,
+  parameter int OUT_WIDTH = WIDTH + 1
 ) (
-  input  logic                    clk,
-  input  logic [3:0]              index_ahead,
-  input  logic signed [WIDTH-1:0] x_re,
-  input  logic signed [WIDTH-1:0] x_im,
-  output logic signed [WIDTH:0]   y_re,
-  output logic signed [WIDTH:0]   y_im
+  input  logic                       clk,
+  input  logic [3:0]                 index_ahead,
+  input  logic [WIDTH-1:0]           x_re,
+  input  logic [WIDTH-1:0]           x_im,
+  output logic [PARTS*OUT_WIDTH-1:0] y
 );
 
-  localparam int SPAN = WIDTH + 1;
-  localparam int PW = WIDTH + 17;
-  localparam int ROWS = 19;
+  localparam int PW = WIDTH + 16;
 
-  logic [7:0]    re_neg;
-  logic [7:0]    re_one;
-  logic [7:0]    re_two;
-  logic [7:0]    im_neg;
-  logic [7:0]    im_one;
-  logic [7:0]    im_two;
-  logic [15:0]   w_re;
-  logic [15:0]   w_im;
-  logic [PW-1:0] rows_re [ROWS];
-  logic [PW-1:0] rows_im [ROWS];
-  logic [PW-1:0] tree_re_sum;
-  logic [PW-1:0] tree_re_carry;
-  logic [PW-1:0] tree_im_sum;
-  logic [PW-1:0] tree_im_carry;
-  logic [PW-1:0] re_sum;
-  logic [PW-1:0] re_carry;
-  logic [PW-1:0] im_sum;
-  logic [PW-1:0] im_carry;
-  logic [PW-1:0] re_total;
-  logic [PW-1:0] im_total;
+  logic [15:0] w_re;
+  logic [15:0] w_im;
+  logic [7:0]  re_negative;
+  logic [7:0]  re_one;
+  logic [7:0]  re_two;
+  logic [7:0]  im_negative;
+  logic [7:0]  im_one;
+  logic [7:0]  im_two;
 
-  // nearest integers of 16384 cos and sin of 2 pi t / 32
+  // nearest integers of 16384 cos and sin of 2 pi t / 32, as {sin, cos}
   function automatic logic [31:0] twiddle(input logic [3:0] t);
     case (t)
       4'd0:    return {16'sd0, 16'sd16384};
@@ -57,7 +43,7 @@ module ifft_twiddle #(
     endcase
   endfunction
 
-  // radix-4 booth digit from bits 2k+1, 2k, 2k-1 as {negative, two, one}
+  // radix-4 booth digit of bits 2k+1, 2k, 2k-1 as {negative, two, one}
   function automatic logic [2:0] booth(input logic [2:0] bits);
     case (bits)
       3'b001:  return 3'b001;
@@ -70,103 +56,74 @@ module ifft_twiddle #(
     endcase
   endfunction
 
-  // partial product d x << 2k with its sign bit inverted, so that one constant row carries every sign extension
-  function automatic logic [PW-1:0] partial(input logic [WIDTH-1:0] x, input logic negative, input logic one,
-                                            input logic two, input int k);
-    logic [SPAN-1:0] magnitude;
-    logic [SPAN-1:0] row;
-    magnitude = two ? {x, 1'b0} : (one ? {x[WIDTH-1], x} : '0);
-    row = negative ? ~magnitude : magnitude;
-    return PW'({~row[SPAN-1], row[SPAN-2:0]}) << (2 * k);
-  endfunction
-
-  function automatic logic [PW-1:0] negation_row(input logic [7:0] negative);
-    logic [PW-1:0] row;
-    row = '0;
-    for (int k = 0; k < 8; k++) begin
-      row[2*k] = negative[k];
-    end
-    return row;
-  endfunction
-
-  // rounding constant and the sign extensions of sixteen rows
-  function automatic logic [PW-1:0] constant_row();
-    logic [PW-1:0] row;
-    row = PW'(8192);
-    for (int k = 0; k < 8; k++) begin
-      row = row - (PW'(2) << (SPAN - 1 + 2 * k));
-    end
-    return row;
-  endfunction
-
   assign {w_im, w_re} = twiddle(index_ahead);
 
-  // booth digits, one cycle ahead of the data
+  // digits, one cycle ahead of the data
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      {re_neg[k], re_two[k], re_one[k]} <= booth({w_re[2*k+1], w_re[2*k], (k == 0) ? 1'b0 : w_re[2*k-1]});
-      {im_neg[k], im_two[k], im_one[k]} <= booth({w_im[2*k+1], w_im[2*k], (k == 0) ? 1'b0 : w_im[2*k-1]});
+      {re_negative[k], re_two[k], re_one[k]} <= booth({w_re[2*k+1], w_re[2*k], (k == 0) ? 1'b0 : w_re[2*k-1]});
+      {im_negative[k], im_two[k], im_one[k]} <= booth({w_im[2*k+1], w_im[2*k], (k == 0) ? 1'b0 : w_im[2*k-1]});
     end
   end
 
-  // real part: xr wr - xi wi
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      rows_re[k] = partial(x_re, re_neg[k], re_one[k], re_two[k], k);
-      rows_re[k+8] = partial(x_im, ~im_neg[k], im_one[k], im_two[k], k);
-    end
-    rows_re[16] = negation_row(re_neg);
-    rows_re[17] = negation_row(~im_neg);
-    rows_re[18] = constant_row();
-  end
+  // Part 0 is xr wr - xi wi, part 1 is xr wi + xi wr. Each product is reduced to two rows, registered, and the
+  // four rows are added in the next cycle.
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    logic [PW-1:0] first_sum;
+    logic [PW-1:0] first_carry;
+    logic [PW-1:0] second_sum;
+    logic [PW-1:0] second_carry;
+    logic [PW-1:0] rows [4];
+    logic [PW-1:0] three_sum;
+    logic [PW-1:0] three_carry;
+    logic [PW-1:0] two_sum;
+    logic [PW-1:0] two_carry;
 
-  ifft_tree #(.ROWS(ROWS), .WIDTH(PW)) u_tree_re (
-    .rows  (rows_re),
-    .sum   (tree_re_sum),
-    .carry (tree_re_carry)
-  );
+    ifft_product #(.WIDTH(WIDTH), .ROUND(1'b1)) u_first (
+      .x        (x_re),
+      .negative ((p == 0) ? re_negative : im_negative),
+      .one      ((p == 0) ? re_one : im_one),
+      .two      ((p == 0) ? re_two : im_two),
+      .sum      (first_sum),
+      .carry    (first_carry)
+    );
 
-  always_ff @(posedge clk) begin
-    re_sum <= tree_re_sum;
-    re_carry <= tree_re_carry;
-  end
-
-  assign re_total = re_sum + re_carry;
-
-  always_ff @(posedge clk) begin
-    y_re <= re_total[WIDTH+14:14];
-  end
-
-  // imaginary part: xr wi + xi wr
-  if (IMAG) begin : g_imag
-    always_comb begin
-      for (int k = 0; k < 8; k++) begin
-        rows_im[k] = partial(x_re, im_neg[k], im_one[k], im_two[k], k);
-        rows_im[k+8] = partial(x_im, re_neg[k], re_one[k], re_two[k], k);
-      end
-      rows_im[16] = negation_row(im_neg);
-      rows_im[17] = negation_row(re_neg);
-      rows_im[18] = constant_row();
-    end
-
-    ifft_tree #(.ROWS(ROWS), .WIDTH(PW)) u_tree_im (
-      .rows  (rows_im),
-      .sum   (tree_im_sum),
-      .carry (tree_im_carry)
+    // -xi wi takes the digits of wi with their signs flipped
+    ifft_product #(.WIDTH(WIDTH), .ROUND(1'b0)) u_second (
+      .x        (x_im),
+      .negative ((p == 0) ? ~im_negative : re_negative),
+      .one      ((p == 0) ? im_one : re_one),
+      .two      ((p == 0) ? im_two : re_two),
+      .sum      (second_sum),
+      .carry    (second_carry)
     );
 
     always_ff @(posedge clk) begin
-      im_sum <= tree_im_sum;
-      im_carry <= tree_im_carry;
+      rows[0] <= first_sum;
+      rows[1] <= first_carry;
+      rows[2] <= second_sum;
+      rows[3] <= second_carry;
     end
 
-    assign im_total = im_sum + im_carry;
+    ifft_csa #(.WIDTH(PW)) u_three (
+      .a     (rows[0]),
+      .b     (rows[1]),
+      .c     (rows[2]),
+      .sum   (three_sum),
+      .carry (three_carry)
+    );
+
+    ifft_csa #(.WIDTH(PW)) u_two (
+      .a     (three_sum),
+      .b     (three_carry),
+      .c     (rows[3]),
+      .sum   (two_sum),
+      .carry (two_carry)
+    );
 
     always_ff @(posedge clk) begin
-      y_im <= im_total[WIDTH+14:14];
+      y[p*OUT_WIDTH +: OUT_WIDTH] <= OUT_WIDTH'((two_sum + two_carry) >> 14);
     end
-  end else begin : g_real
-    assign y_im = '0;
   end
 
 endmodule

@@ -1,130 +1,103 @@
 module ifft_twiddle_eighth #(
-  parameter int WIDTH = 17
+  parameter int WIDTH     = 17,
+  parameter int OUT_WIDTH = WIDTH + 1
 ) (
-  input  logic                    clk,
-  input  logic [1:0]              eighth_ahead,
-  input  logic signed [WIDTH-1:0] x_re,
-  input  logic signed [WIDTH-1:0] x_im,
-  output logic signed [WIDTH:0]   y_re,
-  output logic signed [WIDTH:0]   y_im
+  input  logic                   clk,
+  input  logic [1:0]             eighth_ahead,
+  input  logic [WIDTH-1:0]       x_re,
+  input  logic [WIDTH-1:0]       x_im,
+  output logic [2*OUT_WIDTH-1:0] y
 );
 
+  localparam int AW = WIDTH + 1;
   localparam int PW = WIDTH + 16;
-  localparam logic [PW-1:0] HALF = PW'(8192);
 
-  logic [1:0]            eighth;
-  logic signed [WIDTH+1:0] re_first;
-  logic signed [WIDTH+1:0] re_second;
-  logic signed [WIDTH+1:0] im_first;
-  logic signed [WIDTH+1:0] im_second;
-  logic [WIDTH+1:0]      re_carry_in;
-  logic [WIDTH+1:0]      im_carry_in;
-  logic signed [WIDTH+1:0] a_re;
-  logic signed [WIDTH+1:0] a_im;
-  logic                  diagonal;
-  logic [PW-1:0]         rows_re [7];
-  logic [PW-1:0]         rows_im [7];
-  logic [PW-1:0]         tree_re_sum;
-  logic [PW-1:0]         tree_re_carry;
-  logic [PW-1:0]         tree_im_sum;
-  logic [PW-1:0]         tree_im_carry;
-  logic [PW-1:0]         re_sum;
-  logic [PW-1:0]         re_carry;
-  logic [PW-1:0]         im_sum;
-  logic [PW-1:0]         im_carry;
-  logic [PW-1:0]         re_total;
-  logic [PW-1:0]         im_total;
+  logic [1:0]    eighth;
+  logic [AW-1:0] difference;
+  logic [AW-1:0] total;
+  logic [AW-1:0] operand [2];
+  logic [1:0]    negative;
+  logic          diagonal;
 
-  // x a, with 16384 a = 11585 (1 + i) x at t = 4, i x at t = 8 and 11585 (-1 + i) x at t = 12
-  function automatic logic [6*PW-1:0] scaled_rows(input logic [WIDTH+1:0] a, input logic diagonal_step);
-    logic [PW-1:0] wide;
-    wide = PW'($signed(a));
-    if (diagonal_step) begin
-      return {wide << 13, wide << 11, wide << 10, wide << 8, wide << 6, wide};
-    end
-    return {wide << 14, {(5 * PW){1'b0}}};
-  endfunction
+  // multiplier operands and signs: y = (16384 a) at t = 0 and 8, (11585 a) at t = 4 and 12, with
+  // re = xr, xr - xi, -xi, -(xr + xi) and im = xi, xr + xi, xr, xr - xi for t = 0, 4, 8, 12
+  assign difference = AW'($signed(x_re)) - AW'($signed(x_im));
+  assign total = AW'($signed(x_re)) + AW'($signed(x_im));
 
   always_ff @(posedge clk) begin
     eighth <= eighth_ahead;
   end
 
-  // operands, with negation as inversion plus a carry in
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (eighth)
       2'd0: begin
-        re_first = (WIDTH+2)'(x_re);
-        re_second = '0;
-        re_carry_in = '0;
-        im_first = '0;
-        im_second = (WIDTH+2)'(x_im);
-        im_carry_in = '0;
+        operand[0] <= AW'($signed(x_re));
+        operand[1] <= AW'($signed(x_im));
       end
       2'd1: begin
-        re_first = (WIDTH+2)'(x_re);
-        re_second = ~(WIDTH+2)'(x_im);
-        re_carry_in = (WIDTH+2)'(1);
-        im_first = (WIDTH+2)'(x_re);
-        im_second = (WIDTH+2)'(x_im);
-        im_carry_in = '0;
+        operand[0] <= difference;
+        operand[1] <= total;
       end
       2'd2: begin
-        re_first = '0;
-        re_second = ~(WIDTH+2)'(x_im);
-        re_carry_in = (WIDTH+2)'(1);
-        im_first = (WIDTH+2)'(x_re);
-        im_second = '0;
-        im_carry_in = '0;
+        operand[0] <= AW'($signed(x_im));
+        operand[1] <= AW'($signed(x_re));
       end
       default: begin
-        re_first = ~(WIDTH+2)'(x_re);
-        re_second = ~(WIDTH+2)'(x_im);
-        re_carry_in = (WIDTH+2)'(2);
-        im_first = (WIDTH+2)'(x_re);
-        im_second = ~(WIDTH+2)'(x_im);
-        im_carry_in = (WIDTH+2)'(1);
+        operand[0] <= total;
+        operand[1] <= difference;
       end
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    a_re <= re_first + re_second + re_carry_in;
-    a_im <= im_first + im_second + im_carry_in;
+    negative <= {1'b0, eighth[1]};
     diagonal <= eighth[0];
   end
 
-  always_comb begin
-    {rows_re[5], rows_re[4], rows_re[3], rows_re[2], rows_re[1], rows_re[0]} = scaled_rows(a_re, diagonal);
-    {rows_im[5], rows_im[4], rows_im[3], rows_im[2], rows_im[1], rows_im[0]} = scaled_rows(a_im, diagonal);
-    rows_re[6] = HALF;
-    rows_im[6] = HALF;
-  end
+  for (genvar p = 0; p < 2; p++) begin : g_part
+    logic [PW-1:0] wide;
+    logic [PW-1:0] flip;
+    logic [PW-1:0] rows [7];
+    logic [PW-1:0] tree_sum;
+    logic [PW-1:0] tree_carry;
+    logic [PW-1:0] sum;
+    logic [PW-1:0] carry;
 
-  ifft_tree #(.ROWS(7), .WIDTH(PW)) u_tree_re (
-    .rows  (rows_re),
-    .sum   (tree_re_sum),
-    .carry (tree_re_carry)
-  );
+    assign wide = PW'($signed(operand[p]));
+    assign flip = {PW{negative[p]}};
 
-  ifft_tree #(.ROWS(7), .WIDTH(PW)) u_tree_im (
-    .rows  (rows_im),
-    .sum   (tree_im_sum),
-    .carry (tree_im_carry)
-  );
+    // 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1; a negated row adds its +1 to the rounding row
+    always_comb begin
+      if (diagonal) begin
+        rows[0] = (wide << 13) ^ flip;
+        rows[1] = (wide << 11) ^ flip;
+        rows[2] = (wide << 10) ^ flip;
+        rows[3] = (wide << 8) ^ flip;
+        rows[4] = (wide << 6) ^ flip;
+        rows[5] = wide ^ flip;
+        rows[6] = PW'(8192) + (negative[p] ? PW'(6) : '0);
+      end else begin
+        rows[0] = (wide << 14) ^ flip;
+        rows[1] = '0;
+        rows[2] = '0;
+        rows[3] = '0;
+        rows[4] = '0;
+        rows[5] = '0;
+        rows[6] = PW'(8192) + (negative[p] ? PW'(1) : '0);
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    re_sum <= tree_re_sum;
-    re_carry <= tree_re_carry;
-    im_sum <= tree_im_sum;
-    im_carry <= tree_im_carry;
-  end
+    ifft_tree #(.ROWS(7), .WIDTH(PW)) u_tree (
+      .rows  (rows),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
 
-  assign re_total = re_sum + re_carry;
-  assign im_total = im_sum + im_carry;
+    always_ff @(posedge clk) begin
+      sum <= tree_sum;
+      carry <= tree_carry;
+    end
 
-  always_ff @(posedge clk) begin
-    y_re <= re_total[WIDTH+14:14];
-    y_im <= im_total[WIDTH+14:14];
+    always_ff @(posedge clk) begin
+      y[p*OUT_WIDTH +: OUT_WIDTH] <= OUT_WIDTH'((sum + carry) >> 14);
+    end
   end
 
 endmodule

@@ -113,6 +113,7 @@ module intensity_acc (
     iacc_result_fifo u_fifo (
       .clk            (datapath_clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .res_valid      (res_valid[p]),
       .res_index      (res_index[p]),
       .res_data       (res_data[p]),
