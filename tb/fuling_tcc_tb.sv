@@ -31,7 +31,7 @@ module fuling_tcc_tb;
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  longint unsigned cycle;
+  longint unsigned cycle = 0;
 
   // design
   logic        rst_n = 1'b0;
@@ -88,7 +88,7 @@ module fuling_tcc_tb;
   );
 
   // errors
-  int errors;
+  int errors = 0;
   string test_name;
 
   // watchdog
@@ -110,29 +110,29 @@ module fuling_tcc_tb;
   logic [63:0] frame_memory [FRAME_MEMORY];
   logic [15:0] pixel_memory [PIXEL_MEMORY];
   logic [31:0] term_memory [TERM_MEMORY];
-  int frame_next;
-  int pixel_next;
-  int term_next;
+  int frame_next = 0;
+  int pixel_next = 0;
+  int term_next = 0;
 
   // apb master
   // The master drives 1 ns after a pclk edge and samples at the falling edge before the next one, so that the
   // order of events inside one time step never matters.
-  logic apb_busy;
+  logic apb_busy = 0;
   realtime apb_last_end = -1.0;
-  logic sampled_pready;
-  logic sampled_pslverr;
-  logic [31:0] sampled_prdata;
+  logic sampled_pready = 0;
+  logic sampled_pslverr = 0;
+  logic [31:0] sampled_prdata = 0;
   int apb_wait_limit = 4000;
-  int apb_presetn_low;
+  int apb_presetn_low = 0;
 
   // result of the last transfer
-  logic [31:0] apb_rdata;
-  logic apb_error;
-  logic apb_aborted;
-  int apb_waits;
+  logic [31:0] apb_rdata = 0;
+  logic apb_error = 0;
+  logic apb_aborted = 0;
+  int apb_waits = 0;
 
   // status
-  logic [31:0] status;
+  logic [31:0] status = 0;
 
   // pixel port
   typedef struct {
@@ -145,51 +145,51 @@ module fuling_tcc_tb;
 
   expect_t expected[$];
   logic [15:0] collected [TILE_PIXELS];
-  int collected_count;
-  int tiles_matched;
+  int collected_count = 0;
+  int tiles_matched = 0;
   longint unsigned first_pixel_cycle[$];
   realtime first_pixel_time[$];
-  int core_reset_cycles;
-  logic stall_pending;
-  logic [15:0] stall_data;
-  logic stall_last;
+  int core_reset_cycles = 0;
+  logic stall_pending = 0;
+  logic [15:0] stall_data = 0;
+  logic stall_last = 0;
 
   // pix_ready: 0 high, 1 low, 2 random with ready_percent, 3 random bursts
-  int ready_mode;
+  int ready_mode = 0;
   int ready_percent = 50;
-  int burst_left;
+  int burst_left = 0;
 
   // phy cfg pins follow PHY_CFG
   logic [31:0] phy_cfg_model = PHY_CFG_RESET;
-  logic rx_enable_model;
+  logic rx_enable_model = 0;
 
   // sender
-  logic [7:0] frames_started;
-  int wire_frames;
+  logic [7:0] frames_started = 0;
+  int wire_frames = 0;
   int gap_cycles = 1;
-  int sender_stop;
-  int sender_busy;
+  int sender_stop = 0;
+  int sender_busy = 0;
 
   // background traffic through tiles next_tile, next_tile + 1, ... until stopped
-  int next_tile;
+  int next_tile = 0;
 
   // counters
-  logic [15:0] base_good;
-  logic [15:0] base_aborted;
-  logic [15:0] base_rejected;
-  logic [7:0] base_released;
-  logic [15:0] base_tiles_out;
-  int base_matched;
-  int count_good;
-  int count_aborted;
-  int count_rejected;
+  logic [15:0] base_good = 0;
+  logic [15:0] base_aborted = 0;
+  logic [15:0] base_rejected = 0;
+  logic [7:0] base_released = 0;
+  logic [15:0] base_tiles_out = 0;
+  int base_matched = 0;
+  int count_good = 0;
+  int count_aborted = 0;
+  int count_rejected = 0;
 
   // configuration
-  logic [31:0] shift_model;
-  logic [31:0] term_words_model;
-  logic [31:0] band_model;
-  logic [31:0] pix_shift_model;
-  logic [31:0] term_addr_model;
+  logic [31:0] shift_model = 0;
+  logic [31:0] term_words_model = 0;
+  logic [31:0] band_model = 0;
+  logic [31:0] pix_shift_model = 0;
+  logic [31:0] term_addr_model = 0;
 
   class bench;
 
@@ -421,7 +421,9 @@ module fuling_tcc_tb;
     static task automatic match_tile();
       int first_bad;
       int bad;
+      string skipped;
       expect_t e;
+      skipped = "";
       while (expected.size() > 0) begin
         e = expected[0];
         first_bad = -1;
@@ -439,6 +441,8 @@ module fuling_tcc_tb;
           return;
         end
         if (e.optional) begin
+          skipped = {skipped, $sformatf(", %0d pixels off %s from x %0d y %0d (%04h, expected %04h)", bad, e.label,
+                                        first_bad / 32, first_bad % 32, collected[first_bad], expected_pixel(e, first_bad))};
           void'(expected.pop_front());
           continue;
         end
@@ -450,7 +454,7 @@ module fuling_tcc_tb;
         void'(expected.pop_front());
         return;
       end
-      error("a tile came out with none expected");
+      error({"a tile came out with none expected", skipped});
     endtask
 
     static task automatic take_pixel(input logic [15:0] data, input logic last);
@@ -1392,7 +1396,8 @@ module fuling_tcc_tb;
         if (!apb_error && apb_last_end - asserted > 45.0)
           error($sformatf("access ended %0.1f ns after rst_n fell, with no pslverr", apb_last_end - asserted));
         if (!apb_error && offset < 9.0)
-          error($sformatf("access made %0.1f ns after rst_n fell ended with no pslverr", 9.0 - offset));
+          error($sformatf("rst_n fell %0.1f ns before the access phase, yet the access ended with no pslverr",
+                          9.0 - offset));
         if (apb_error)
           refused++;
         if (read && !apb_error && apb_rdata !== 32'd7)
@@ -1507,9 +1512,10 @@ module fuling_tcc_tb;
       logic [31:0] data;
       bit room;
       bit completed;
+      int marked;
       int unsigned last_word;
       time_limit_us = 600.0;
-      load_case("small", c);
+      load_case("index", c);
       phy_feed_pkg::rx_period_ps = 2001;
       power_on_random();
       check_reset_values();
@@ -1560,22 +1566,28 @@ module fuling_tcc_tb;
       enable_receive();
       check_clk_registers(" after the presetn sweep");
 
-      // rx_rst_n at each point of the last words' way through the FIFO
-      for (int trial = 0; trial < 20; trial++) begin
+      // rx_rst_n at each point of the last words' way through the FIFO, with a tile whose last beat is not zero so
+      // that a lost beat shows in the pixels
+      marked = -1;
+      for (int t = 0; t < c.tiles; t++)
+        if (frame_memory[c.frame_base + t * FRAME_WORDS + FRAME_WORDS - 1][63:16] != 48'd0)
+          marked = t;
+      if (marked < 0)
+        fatal("no tile of the index case has a non-zero last beat");
+      for (int trial = 0; trial < 56; trial++) begin
         sender_resync();
         take_snapshot();
         wait_sender_room(room);
-        queue_frame(c, next_tile % c.tiles, gap_cycles);
-        next_tile++;
+        queue_frame(c, marked, gap_cycles);
         frames_started++;
-        expect_tile(c, (next_tile - 1) % c.tiles);
+        expect_tile(c, marked);
         last_word = words_sent;
         foreach (beats[i])
           if (beats[i][64])
             last_word++;
-        while (words_sent < last_word - 3)
-          #0.5;
-        #(trial * 1.3 + $urandom_range(999, 0) / 1000.0);
+        while (words_sent < last_word - 6)
+          #0.1;
+        #(trial * 0.45 + $urandom_range(449, 0) / 1000.0);
         reset_pulse(0, 0, 1, 50.0, 0);
         drain("rx_rst_n over the FIFO", 60.0, 1);
       end
@@ -1700,12 +1712,10 @@ module fuling_tcc_tb;
 
   initial begin
     int seed;
-    process self;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    self = process::self();
     if ($value$plusargs("seed=%d", seed))
-      self.srandom(seed);
+      void'($urandom(seed));
     bench::note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
     case (test_name)
       "workload": bench::run_workload();
