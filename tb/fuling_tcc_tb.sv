@@ -703,6 +703,10 @@ module fuling_tcc_tb;
     endtask
 
     static task automatic enable_receive();
+      if (!clock_on) begin
+        clock_on = 1'b1;
+        #100;
+      end
       reg_write(CTRL, 32'd1);
       rx_enable_model = 1'b1;
       reg_check(CTRL, 32'd1);

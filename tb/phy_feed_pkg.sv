@@ -6,16 +6,19 @@ package phy_feed_pkg;
   logic [64:0] beats[$];
 
   int unsigned rx_period_ps = 2000;
-  bit idle_noise;
+  bit idle_noise = 1'b0;
+
+  // the recovered clock starts once the link is up
+  bit clock_on = 1'b0;
 
   // progress reported by the model at each rx_clk edge
-  int unsigned cycles_sent;
-  int unsigned words_sent;
-  int unsigned frames_ended;
+  int unsigned cycles_sent = 0;
+  int unsigned words_sent = 0;
+  int unsigned frames_ended = 0;
   realtime frame_end_time[$];
-  bit in_frame;
-  int unsigned frame_words;
-  logic [6:0] cfg_seen;
+  bit in_frame = 1'b0;
+  int unsigned frame_words = 0;
+  logic [6:0] cfg_seen = 7'd0;
 
   function automatic void send_idle(int unsigned cycles);
     repeat (cycles) beats.push_back({1'b0, 64'd0});

@@ -9,13 +9,15 @@ module rx_phy (
   input  logic        cfg_term_en
 );
 
-  logic [64:0] beat;
-  int unsigned delay_ps;
+  logic [64:0] beat = 65'd0;
+  int unsigned delay_ps = 0;
 
   initial begin
     rx_clk = 1'b0;
     rx_data = 64'd0;
     rx_valid = 1'b0;
+    while (!phy_feed_pkg::clock_on)
+      #10;
     #($urandom_range(1999, 0) * 1ps);
     forever begin
       #((phy_feed_pkg::rx_period_ps / 2) * 1ps);
