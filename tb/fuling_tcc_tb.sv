@@ -400,6 +400,8 @@ module fuling_tcc_tb;
 
     static task automatic read_status();
       reg_read(STATUS, status);
+      if (status[7:2] !== 6'd0)
+        error($sformatf("STATUS %08h has bits set outside its fields", status));
     endtask
 
     static task automatic wait_ready_idle(input real limit_us = 40.0);
@@ -607,7 +609,7 @@ module fuling_tcc_tb;
       end
       expected.delete();
       if (counts == 0) begin
-        note($sformatf("%s: %0d tiles out, all pixels right so far", where, tiles_matched - base_matched));
+        note($sformatf("%s: %0d tiles out and matched", where, tiles_matched - base_matched));
         return;
       end
       if (counts == 1) begin
@@ -622,10 +624,12 @@ module fuling_tcc_tb;
         if (data !== {base_rejected, base_aborted})
           error($sformatf("%s: RX_ERRORS %08h, a receive-path reset must leave it at %08h", where, data,
                           {base_rejected, base_aborted}));
-        note($sformatf("%s: %0d tiles out, all pixels right so far", where, tiles_matched - base_matched));
+        note($sformatf("%s: %0d tiles out and matched", where, tiles_matched - base_matched));
         return;
       end
       reg_read(RX_GOOD, data);
+      if (data[31:16] !== 16'd0)
+        error($sformatf("RX_GOOD %08h has bits set outside its field", data));
       if (data[15:0] - base_good != 16'(count_good))
         error($sformatf("%s: RX_GOOD rose by %0d, %0d good tiles sent", where, 16'(data[15:0] - base_good), count_good));
       reg_read(RX_ERRORS, data);
@@ -643,7 +647,7 @@ module fuling_tcc_tb;
                         16'(status_tiles_out(status) - base_tiles_out), tiles_matched - base_matched));
       if (status_released(status) != frames_started)
         error($sformatf("%s: RELEASED %0d, %0d frames started", where, status_released(status), frames_started));
-      note($sformatf("%s: %0d tiles out, all pixels right so far", where, tiles_matched - base_matched));
+      note($sformatf("%s: %0d tiles out and matched", where, tiles_matched - base_matched));
     endtask
 
     // count a good tile whose outcome is known
@@ -905,7 +909,7 @@ module fuling_tcc_tb;
       check_unmapped();
     endtask
 
-    static task automatic print_interval(input string figure, input int first, input int last);
+    static task automatic print_interval(input string figure, input int first, input int last, input real limit = 0.0);
       real mean;
       if (last >= first_pixel_cycle.size() || last - first < 1) begin
         error($sformatf("%s: only %0d tiles came out", figure, first_pixel_cycle.size()));
@@ -913,6 +917,8 @@ module fuling_tcc_tb;
       end
       mean = real'(first_pixel_cycle[last] - first_pixel_cycle[first]) / real'(last - first);
       $display("FIGURE %s %0d", figure, longint'(mean + 0.5));
+      if (limit > 0.0 && mean > limit)
+        error($sformatf("%s %0.1f is above the target of %0.0f cycles", figure, mean, limit));
       for (int n = first + 1; n <= last; n++)
         note($sformatf("tile %0d first pixel %0d cycles after tile %0d", n, first_pixel_cycle[n] - first_pixel_cycle[n - 1],
                        n - 1));
@@ -927,7 +933,7 @@ module fuling_tcc_tb;
       bring_up(c);
       send_goods(c, c.tiles);
       drain("workload", 100.0);
-      print_interval("tile_cycles", 1, c.tiles - 1);
+      print_interval("tile_cycles", 1, c.tiles - 1, 1400.0);
       $display("FIGURE busy_from_ns %0d", longint'(first_pixel_time[1]));
       $display("FIGURE busy_to_ns %0d", longint'(first_pixel_time[c.tiles - 1]));
 
@@ -1670,11 +1676,15 @@ module fuling_tcc_tb;
       apb_presetn_low = 0;
     if (apb_presetn_low >= 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       bench::error($sformatf("apb_pready %b apb_pslverr %b while presetn is asserted", apb_pready, apb_pslverr));
+    if (apb_presetn_low == 0 && apb_pready === 1'b0 && apb_pslverr !== 1'b0)
+      bench::error("apb_pslverr high without apb_pready");
   end
 
   // Outputs are judged at the falling edge, where they are stable. A transfer is a rising edge with both pix_valid
   // and pix_ready high.
   always @(negedge clk) begin
+    if (scan_out !== 4'd0 && core_reset_cycles == 0)
+      bench::error($sformatf("scan_out %h in func mode", scan_out));
     if (!rst_n) begin
       core_reset_cycles++;
       if (core_reset_cycles > 3 && (pix_valid !== 1'b0 || pix_last !== 1'b0))
