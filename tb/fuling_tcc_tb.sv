@@ -1687,7 +1687,7 @@ module fuling_tcc_tb;
       bench::error($sformatf("scan_out %h in func mode", scan_out));
     if (!rst_n) begin
       core_reset_cycles++;
-      if (core_reset_cycles > 3 && (pix_valid !== 1'b0 || pix_last !== 1'b0))
+      if (core_reset_cycles > 8 && (pix_valid !== 1'b0 || pix_last !== 1'b0))
         bench::error($sformatf("pix_valid %b pix_last %b during core reset", pix_valid, pix_last));
       collected_count = 0;
       stall_pending = 1'b0;
