@@ -111,7 +111,6 @@ module ifft (
   ifft_row u_row (
     .clk           (row_clk),
     .rst_n         (rst_n),
-    .run           (row_run),
     .band          (row_band_copy),
     .done          (row_done),
     .read_valid    (row_read_valid),
@@ -127,7 +126,6 @@ module ifft (
   ifft_column u_column (
     .clk            (column_clk),
     .rst_n          (rst_n),
-    .run            (column_run),
     .band           (column_band_copy),
     .pix_shift      (column_shift_copy),
     .done           (column_finished),

@@ -1,7 +1,6 @@
 module ifft_column (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             run,
   input  logic [4:0]       band,
   input  logic [2:0]       pix_shift,
   output logic             done,
@@ -18,9 +17,10 @@ module ifft_column (
   output logic             pixel_last
 );
 
-  // Timing in cycles of count, which stops while the pixel port holds: column x = 2 j + e reads word j of row
-  // v = bitrev5(i) at count 64 j + 32 e + i, so every word is read once for each of its two columns. A word is
-  // cleared 16 cycles after its second read, when its bank is idle. Pixel n = 32 x + y leaves stage 5 at count n + 46.
+  // Column x = 2 j + e reads word j of row v = bitrev5(i) at count 64 j + 32 e + i, so every word is read once for
+  // each of its two columns. A word is cleared 16 cycles after its second read, when its bank is idle. Pixel
+  // n = 32 x + y leaves stage 5 at count n + 46. The clock runs only while the engine has a tile and the pixel port
+  // does not hold, so the count needs no enable.
   localparam logic [10:0] INPUT = 11'd3;
   localparam logic [10:0] STAGE2 = INPUT + 11'd2;
   localparam logic [10:0] STAGE3 = STAGE2 + 11'd3;
@@ -62,6 +62,7 @@ module ifft_column (
   logic [21:0] s5;
   logic signed [25:0] gained;
   logic signed [25:0] shifted;
+  logic        high;
 
   function automatic logic [4:0] reverse(input logic [4:0] i);
     return {i[0], i[1], i[2], i[3], i[4]};
@@ -81,23 +82,23 @@ module ifft_column (
       count <= '0;
     end else if (done) begin
       count <= '0;
-    end else if (run) begin
+    end else begin
       count <= count + 11'd1;
     end
   end
 
-  assign done = run && (count == LAST);
-  assign release_buffer = run && (count == 11'd1040);
+  assign done = (count == LAST);
+  assign release_buffer = (count == 11'd1040);
 
   // reads, skipped for rows outside the band
   assign read_row = reverse(count[4:0]);
   assign row_in_band = (read_row <= band) || ((6'd32 - {1'b0, read_row}) <= {1'b0, band});
-  assign read_on = run && !count[10] && row_in_band;
+  assign read_on = !count[10] && row_in_band;
 
   // clears, sixteen cycles behind the second read of a word
   assign clear_slot = count - 11'd16;
   assign clear_row = reverse(clear_slot[4:0]);
-  assign clear_on = run && (count >= 11'd16) && (clear_slot < 11'd1024) && clear_slot[5];
+  assign clear_on = (count >= 11'd16) && (clear_slot < 11'd1024) && clear_slot[5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,8 +214,9 @@ module ifft_column (
   // pixel = clamp((re << 4) >>> PIX_SHIFT, 0, 65535)
   assign gained = {s5, 4'd0};
   assign shifted = gained >>> pix_shift;
-  assign pixel = shifted[25] ? 16'd0 : ((shifted[24:16] != 9'd0) ? 16'hFFFF : shifted[15:0]);
-  assign pixel_valid = run && (count >= OUTPUT) && (count <= LAST);
+  assign high = (shifted[24:16] != 9'd0);
+  assign pixel = {16{!shifted[25]}} & ({16{high}} | shifted[15:0]);
+  assign pixel_valid = (count >= OUTPUT);
   assign pixel_last = (count == LAST);
 
 endmodule

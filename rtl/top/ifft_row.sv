@@ -1,7 +1,6 @@
 module ifft_row (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             run,
   input  logic [4:0]       band,
   output logic             done,
   output logic             read_valid,
@@ -17,7 +16,8 @@ module ifft_row (
   // Row i is read from count 16 i, and its words enter the datapath at 16 i + 3. They are written back from count
   // 16 i + 49, 48 cycles after the read, while the other bank reads row i + 3: every cycle reads one bank and writes
   // the other. Stream a carries x'[m] and stream b x'[m + 16]. Stream b runs four cycles behind a at stage 3 and
-  // eight at stage 4, so that one twiddle unit serves the q half of both streams in each of these stages.
+  // eight at stage 4, so that one twiddle unit serves the q half of both streams in each of these stages. The clock
+  // runs only while the engine has a buffer, so the count needs no enable.
   localparam int W = 17;
   localparam int PAD = 9;
   localparam logic [9:0] A1 = 10'(3 + PAD);
@@ -91,16 +91,11 @@ module ifft_row (
     return turn ? {value[W-1:0], value[2*W-1:W]} : value;
   endfunction
 
-  function automatic logic [15:0] saturate(input logic signed [W:0] value);
-    logic signed [W-1:0] half;
-    half = W'(value >>> 1);
-    if (half > 17'sd32767) begin
-      return 16'h7FFF;
-    end
-    if (half < -17'sd32768) begin
-      return 16'h8000;
-    end
-    return half[15:0];
+  // (value >>> 1) saturated to 16 bits: bits W and W - 1 of value differ on overflow
+  function automatic logic [15:0] saturate(input logic [W:0] value);
+    logic overflow;
+    overflow = value[W] ^ value[W-1];
+    return ({16{overflow}} & {value[W], {15{!value[W]}}}) | ({16{!overflow}} & value[16:1]);
   endfunction
 
   // rows B, B - 1, ... 0, 31, 30, ... alternate between the two banks
@@ -111,12 +106,12 @@ module ifft_row (
       count <= '0;
     end else if (done) begin
       count <= '0;
-    end else if (run) begin
+    end else begin
       count <= count + 10'd1;
     end
   end
 
-  assign done = run && (count == {rows, 4'd0} + WRITE);
+  assign done = (count == {rows, 4'd0} + WRITE);
 
   // reads of word bitrev4(m), which holds x'[m] and x'[m + 16]
   assign read_row = band - count[8:4];
@@ -125,7 +120,7 @@ module ifft_row (
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= run && (count < {rows, 4'd0});
+      read_valid <= (count < {rows, 4'd0});
     end
   end
 
@@ -304,7 +299,7 @@ module ifft_row (
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= run && (write_slot < {rows, 4'd0});
+      write_valid <= (write_slot < {rows, 4'd0});
     end
   end
 
