@@ -5,8 +5,14 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# pclk and rx_clk are not created: the test clock muxes give their registers clk, and the PHY outputs that the capture
-# registers take on D are timed in functional mode.
+# rx_clk
+# The PHY's receive clock keeps running in shift and leaves it on this macro pin, as in functional mode. The test clock
+# mux gives the receive registers clk, so rx_clk reaches only the PHY's own outputs.
+create_clock -name rx_clk -period 10000 [get_pins u_phy/rx_clk]
+set_clock_uncertainty -setup 30 [get_clocks rx_clk]
+set_clock_uncertainty -hold 10 [get_clocks rx_clk]
+
+# pclk is not created: the test clock mux gives the APB registers clk, and the pclk port then reaches no register.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -45,6 +51,12 @@ set_input_delay {*}$core_outside -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# PHY data into the capture registers
+# In shift the capture registers take SI, and what the PHY drives onto their D inputs is not captured. The path is
+# bounded like a crossing, with no hold check between the unrelated receive and scan clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_rx_capture.capture_*]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_cells u_rx_capture.capture_*]
 
 # The resets stay asynchronous inputs in shift, bounded as in functional mode, with no hold check for an input that
 # has no clock.

@@ -19,6 +19,25 @@ sdc = ["constraints/fuling_tcc.func.sdc"]
 name = "shift"
 sdc = ["constraints/fuling_tcc.shift.sdc"]
 
+# Port budgets beside the specification's: the scan ports in functional mode, and every port in shift, where each
+# keeps half the period outside. All ports have the same driver and load.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # partitions
 [[macro]]
 name = "tcc_part"

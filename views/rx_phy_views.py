@@ -24,17 +24,18 @@ CFG_TRACKS = 24
 SUPPLY_WIDTH = 1.6
 SUPPLY_PITCH = 6.0
 
-# own choices for the output drivers and input loads
-OUTPUT_LOADS_FF = (1.0, 40.0)
-OUTPUT_SLEW_PS = (15.0, 75.0)
+# Own choices for the output drivers and input loads. The data window holds at the pin with no load, and each corner's
+# driver adds its own delay and edge time for the load (ps per fF).
+OUTPUT_LOADS_FF = (0.0, 40.0)
 OUTPUT_MAX_CAP_FF = 40.0
 INPUT_CAP_FF = 0.6
 INPUT_MAX_SLEW_PS = 320.0
 
 CORNERS = (
-    ("SS", 0.63, 100),
-    ("TT", 0.70, 25),
-    ("FF", 0.77, 0),
+    # name, supply (V), temperature (C), drive (ps/fF), edge at no load (ps), edge (ps/fF)
+    ("SS", 0.63, 100, 0.6, 18.0, 2.0),
+    ("TT", 0.70, 25, 0.5, 15.0, 1.6),
+    ("FF", 0.77, 0, 0.4, 12.0, 1.3),
 )
 
 CFG_PINS = (("cfg_eq", 4), ("cfg_cdr_bw", 2), ("cfg_term_en", 1))
@@ -129,9 +130,10 @@ def write_lef(path):
     path.write_text("\n".join(lines))
 
 
-def output_timing(edge_delay, bound):
-    delay = f"{edge_delay:.1f}, {edge_delay:.1f}"
-    slew = ", ".join(f"{value:.1f}" for value in OUTPUT_SLEW_PS)
+def output_timing(edge_delay, bound, drive):
+    ps_per_ff, edge, edge_per_ff = drive
+    delay = ", ".join(f"{edge_delay + ps_per_ff * load:.1f}" for load in OUTPUT_LOADS_FF)
+    slew = ", ".join(f"{edge + edge_per_ff * load:.1f}" for load in OUTPUT_LOADS_FF)
     return [
         "      timing () {",
         '        related_pin : "rx_clk" ;',
@@ -145,7 +147,7 @@ def output_timing(edge_delay, bound):
     ]
 
 
-def output_pin(keyword, name, timed):
+def output_pin(keyword, name, timed, drive):
     body = [
         f"    {keyword} ({name}) {{",
     ]
@@ -159,8 +161,8 @@ def output_pin(keyword, name, timed):
     ]
     if timed:
         # one arc for each end of the data window, told apart by mode so that the reader keeps both
-        body += output_timing(DELAY_MAX_PS, "latest")
-        body += output_timing(DELAY_MIN_PS, "earliest")
+        body += output_timing(DELAY_MAX_PS, "latest", drive)
+        body += output_timing(DELAY_MIN_PS, "earliest", drive)
     body.append("    }")
     return body
 
@@ -180,7 +182,7 @@ def input_pin(name, width):
     return body
 
 
-def write_liberty(path, corner, volts, celsius):
+def write_liberty(path, corner, volts, celsius, drive):
     loads = ", ".join(f"{value:.1f}" for value in OUTPUT_LOADS_FF)
     condition = f"PVT_{str(volts).replace('.', 'P')}V_{celsius}C"
     lines = [
@@ -263,9 +265,9 @@ def write_liberty(path, corner, volts, celsius):
     ]
 
     # recovered clock: a source clock, created on this pin by the SDC
-    lines += output_pin("pin", "rx_clk", False)
-    lines += output_pin("bus", "rx_data", True)
-    lines += output_pin("pin", "rx_valid", True)
+    lines += output_pin("pin", "rx_clk", False, drive)
+    lines += output_pin("bus", "rx_data", True, drive)
+    lines += output_pin("pin", "rx_valid", True, drive)
     for name, width in CFG_PINS:
         lines += input_pin(name, width)
     lines += ["  }", "}", ""]
@@ -276,8 +278,8 @@ def main():
     folder = Path(sys.argv[1] if len(sys.argv) > 1 else "views")
     folder.mkdir(parents=True, exist_ok=True)
     write_lef(folder / "rx_phy.lef")
-    for corner, volts, celsius in CORNERS:
-        write_liberty(folder / f"rx_phy_{corner}.lib", corner, volts, celsius)
+    for corner, volts, celsius, *drive in CORNERS:
+        write_liberty(folder / f"rx_phy_{corner}.lib", corner, volts, celsius, drive)
 
 
 if __name__ == "__main__":

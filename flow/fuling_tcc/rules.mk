@@ -2,10 +2,11 @@
 PART_DB ?= build/tcc_part/place.odb
 PART_SRAM_LIBS = $(foreach name,fakeregfile_128x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 PART_LIBS_slow = $(call kit_libs,SS) $(PART_SRAM_LIBS)
+PART_LIBS_typical = $(call kit_libs,TT) $(PART_SRAM_LIBS)
 PART_LIBS_fast = $(call kit_libs,FF) $(PART_SRAM_LIBS)
 
 .PHONY: part-views phy-views
-part-views: $(PART_VIEWS)/tcc_part_slow.lib $(PART_VIEWS)/tcc_part_fast.lib
+part-views: $(foreach corner,slow typical fast,$(PART_VIEWS)/tcc_part_$(corner).lib)
 
 $(PART_VIEWS)/tcc_part_%.lib: $(PART_DB) flow/fuling_tcc/part_views.tcl
 	@mkdir -p $(@D) $(OUT)/logs
