@@ -1103,6 +1103,25 @@ module fuling_tcc_tb;
       send_goods(c, 2);
       drain("gap inside a frame");
 
+      // a header alone is a short frame that reaches no slot, and still counts once in RELEASED
+      wait_sender_room(room);
+      send_idle(gap_cycles);
+      queue_words(c, 0, 0, 1);
+      wire_frames++;
+      frames_started++;
+      count_aborted++;
+      send_goods(c, 1);
+      drain("header alone");
+
+      // two frames with no idle cycle between them make one long frame
+      wait_sender_room(room);
+      queue_frame(c, 1, gap_cycles);
+      queue_words(c, 2, 0, FRAME_WORDS);
+      frames_started++;
+      count_aborted++;
+      send_goods(c, 1);
+      drain("two frames without a gap");
+
       // back to back after all of them
       send_goods(c, 3);
       drain("good frames after the errors");
@@ -1196,9 +1215,8 @@ module fuling_tcc_tb;
       load_terms(groups);
       configure(groups);
 
-      // TERM_DATA while a tile computes waits for the partitions, beyond the words in use so that results hold
-      reg_write(TERM_ADDR, 3 << 12 | 1023 << 2);
-      term_addr_model = 3 << 12 | 1023 << 2;
+      // TERM_ADDR while a tile computes takes effect at once, and TERM_DATA waits for the partitions; the word
+      // written lies beyond the words in use, so results hold
       wait_sender_room(room);
       queue_frame(groups, 0, gap_cycles);
       frames_started++;
@@ -1207,6 +1225,12 @@ module fuling_tcc_tb;
       while (frames_ended < wire_frames)
         #1;
       #100;
+      write_start = $realtime;
+      reg_write(TERM_ADDR, 3 << 12 | 1023 << 2);
+      term_addr_model = 3 << 12 | 1023 << 2;
+      reg_check(TERM_ADDR, term_addr_model, " during compute");
+      if ($realtime - write_start > 300.0)
+        error($sformatf("TERM_ADDR write and read during compute took %0.1f ns", $realtime - write_start));
       write_start = $realtime;
       reg_write(TERM_DATA, 32'hFFFF_FFFF);
       read_status();
