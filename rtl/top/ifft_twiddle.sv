@@ -21,42 +21,33 @@ module ifft_twiddle #(
   logic [7:0]  im_one;
   logic [7:0]  im_two;
 
-  // nearest integers of 16384 cos and sin of 2 pi t / 32, as {sin, cos}
-  function automatic logic [31:0] twiddle(input logic [3:0] t);
-    case (t)
-      4'd0:    return {16'sd0, 16'sd16384};
-      4'd1:    return {16'sd3196, 16'sd16069};
-      4'd2:    return {16'sd6270, 16'sd15137};
-      4'd3:    return {16'sd9102, 16'sd13623};
-      4'd4:    return {16'sd11585, 16'sd11585};
-      4'd5:    return {16'sd13623, 16'sd9102};
-      4'd6:    return {16'sd15137, 16'sd6270};
-      4'd7:    return {16'sd16069, 16'sd3196};
-      4'd8:    return {16'sd16384, 16'sd0};
-      4'd9:    return {16'sd16069, -16'sd3196};
-      4'd10:   return {16'sd15137, -16'sd6270};
-      4'd11:   return {16'sd13623, -16'sd9102};
-      4'd12:   return {16'sd11585, -16'sd11585};
-      4'd13:   return {16'sd9102, -16'sd13623};
-      4'd14:   return {16'sd6270, -16'sd15137};
-      default: return {16'sd3196, -16'sd16069};
+  // nearest integers of 16384 cos and sin of 2 pi t / 32
+  always_comb begin
+    case (index_ahead)
+      4'd0:    {w_im, w_re} = {16'sd0, 16'sd16384};
+      4'd1:    {w_im, w_re} = {16'sd3196, 16'sd16069};
+      4'd2:    {w_im, w_re} = {16'sd6270, 16'sd15137};
+      4'd3:    {w_im, w_re} = {16'sd9102, 16'sd13623};
+      4'd4:    {w_im, w_re} = {16'sd11585, 16'sd11585};
+      4'd5:    {w_im, w_re} = {16'sd13623, 16'sd9102};
+      4'd6:    {w_im, w_re} = {16'sd15137, 16'sd6270};
+      4'd7:    {w_im, w_re} = {16'sd16069, 16'sd3196};
+      4'd8:    {w_im, w_re} = {16'sd16384, 16'sd0};
+      4'd9:    {w_im, w_re} = {16'sd16069, -16'sd3196};
+      4'd10:   {w_im, w_re} = {16'sd15137, -16'sd6270};
+      4'd11:   {w_im, w_re} = {16'sd13623, -16'sd9102};
+      4'd12:   {w_im, w_re} = {16'sd11585, -16'sd11585};
+      4'd13:   {w_im, w_re} = {16'sd9102, -16'sd13623};
+      4'd14:   {w_im, w_re} = {16'sd6270, -16'sd15137};
+      default: {w_im, w_re} = {16'sd3196, -16'sd16069};
     endcase
-  endfunction
+  end
 
-  // radix-4 booth digit of bits 2k+1, 2k, 2k-1 as {negative, two, one}
+  // radix-4 booth digit -2 b2 + b1 + b0 of bits 2k+1, 2k, 2k-1, as {negative, two, one}
   function automatic logic [2:0] booth(input logic [2:0] bits);
-    case (bits)
-      3'b001:  return 3'b001;
-      3'b010:  return 3'b001;
-      3'b011:  return 3'b010;
-      3'b100:  return 3'b110;
-      3'b101:  return 3'b101;
-      3'b110:  return 3'b101;
-      default: return 3'b000;
-    endcase
+    return {bits[2] && !(bits[1] && bits[0]), (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]),
+            bits[1] ^ bits[0]};
   endfunction
-
-  assign {w_im, w_re} = twiddle(index_ahead);
 
   // digits, one cycle ahead of the data
   always_ff @(posedge clk) begin
