@@ -15,7 +15,7 @@ export OUT := build/$(LEVEL)
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE synth floorplan scan pdn place check-floorplan run-script early ci ci-part clean-level
+.PHONY: FORCE synth floorplan scan pdn place image check-floorplan run-script early ci ci-part clean-level
 
 # design
 design_key = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' designs/$(LEVEL).json $(1))
@@ -61,7 +61,7 @@ OPEN_SCRIPTS := flow/open.tcl
 # synth
 synth: $(OUT)/synth.v
 $(STAMPS)/synth: FORCE
-	$(call stamp,flow/synth.tcl designs/$(LEVEL).json $(RTL_FILES),$(call stage_vars,SYNTH) MACRO_LIBS_SLOW)
+	$(call stamp,flow/synth.tcl $(SYNTH_ABC_SCRIPT) designs/$(LEVEL).json $(RTL_FILES),$(call stage_vars,SYNTH) MACRO_LIBS_SLOW)
 $(OUT)/synth.v: $(STAMPS)/synth
 	$(YOSYS) -l $(OUT)/logs/synth.log -c flow/synth.tcl
 
@@ -89,7 +89,7 @@ $(OUT)/pdn.odb: $(STAMPS)/pdn
 # place
 place: $(OUT)/place.odb
 $(STAMPS)/place: $(OUT)/pdn.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl flow/scan_chains.tcl $(SDC_FUNC),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl flow/scan_chains.tcl flow/check_constraints.tcl $(SDC_FUNC),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
 $(OUT)/place.odb: $(STAMPS)/place
 	STAGE_IN=$(OUT)/pdn.odb $(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
 
@@ -97,6 +97,11 @@ $(OUT)/place.odb: $(STAMPS)/place
 CHECK_DB ?= $(OUT)/place.odb
 check-floorplan: $(CHECK_DB)
 	STAGE_IN=$< $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# picture of the placed level, copied to doc/images for the documents
+image: $(OUT)/place.png
+$(OUT)/place.png: $(OUT)/place.odb flow/image.py
+	STAGE_IN=$< IMAGE=$@ openroad -python -no_splash -exit flow/image.py
 
 # any OpenROAD script on a stage's database, with the level's settings
 run-script:

@@ -2,6 +2,7 @@
   "top": "tcc_part",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/part/booth_encode.sv",
     "rtl/part/gather.sv",
     "rtl/part/lane.sv",
     "rtl/part/product_tree.sv",
@@ -37,6 +38,21 @@
       "rtl/top/apb_regs.sv",
       "rtl/top/broadcast.sv",
       "rtl/top/fuling_tcc.sv",
+      "rtl/top/iacc_result_fifo.sv",
+      "rtl/top/iacc_rmw.sv",
+      "rtl/top/iacc_sequencer.sv",
+      "rtl/top/ifft.sv",
+      "rtl/top/ifft_butterfly.sv",
+      "rtl/top/ifft_column.sv",
+      "rtl/top/ifft_csa.sv",
+      "rtl/top/ifft_delay.sv",
+      "rtl/top/ifft_row.sv",
+      "rtl/top/ifft_tree.sv",
+      "rtl/top/ifft_twiddle.sv",
+      "rtl/top/ifft_twiddle_eighth.sv",
+      "rtl/top/intensity_acc.sv",
+      "rtl/top/intensity_bank.sv",
+      "rtl/top/pix_out.sv",
       "rtl/top/rx_capture.sv",
       "rtl/top/rx_fifo.sv",
       "rtl/top/rx_unpack.sv",

@@ -1,23 +1,13 @@
 source flow/open.tcl
-
-# Every name in the constraints must match an object of the design.
-with_output_to_variable messages { read_sdc $::env(SDC_FUNC) }
-puts -nonewline $messages
-if {[string match "*not found*" $messages]} {
-  error "a constraint matches nothing"
-}
 set_dont_use $::env(DONT_USE)
 
 # A coarse placement without the ports gives the flop locations for the scan chains.
 global_placement -skip_io -overflow 0.3 -density $::env(PLACE_DENSITY)
 source flow/scan_chains.tcl
+source flow/check_constraints.tcl
 
-# The partition's constraints must cover every endpoint once the chains exist.
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
-if {$unconstrained ne ""} {
-  puts $unconstrained
-  error "unconstrained endpoints"
-}
+# The test ports are left free from here on, so that scan_en gets its buffers and repair sees the shift paths too.
+unset_case_analysis [get_ports $::env(PLACE_FREE_PORTS)]
 
 # port buffers, timing-driven placement, electrical repair
 buffer_ports
@@ -36,7 +26,8 @@ global_connect
 check_power_grid -net VDD -error_file $::env(OUT)/reports/grid_VDD.rpt
 check_power_grid -net VSS -error_file $::env(OUT)/reports/grid_VSS.rpt
 
-# reports
+# reports in functional mode
+set_case_analysis 0 [get_ports $::env(PLACE_FREE_PORTS)]
 set reports $::env(OUT)/reports
 report_design_area
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \

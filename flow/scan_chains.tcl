@@ -27,6 +27,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set members [lrange $ordered $first $last]
 
+  # the chain runs towards its scan output pin
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set pin [[lindex [$output getBPins] 0] getBBox]
+  set distance {}
+  foreach member [list [lindex $members 0] [lindex $members end]] {
+    lassign [$member getLocation] x y
+    lappend distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+  }
+  if {[lindex $distance 0] < [lindex $distance 1]} {
+    set members [lreverse $members]
+  }
+
   # A synchronizer's first stage must not drive a scan output, so such a flop moves off the end of the chain.
   set end [expr {[llength $members] - 1}]
   while {$end > 0 && [string match $::env(SCAN_NOT_LAST) [[lindex $members end] getName]]} {
@@ -53,7 +65,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # scan output, which the RTL ties low
-  set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   if {$tied ne "NULL"} {
     foreach iterm [$tied getITerms] {

@@ -12,6 +12,10 @@ set dont_use {}
 foreach cell $::env(DONT_USE) {
   lappend dont_use -dont_use $cell
 }
+set map_dont_use $dont_use
+foreach cell $::env(SYNTH_ABC_DONT_USE) {
+  lappend map_dont_use -dont_use $cell
+}
 
 set cell_libs {}
 set all_libs {}
@@ -44,12 +48,12 @@ dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
 opt -purge
 setundef -zero
 
-# logic mapped for delay at the slow corner
+# logic mapped for delay at the slow corner, in LVT and RVT
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $constraints "set_load 3.9"
 close $constraints
-abc -D $::env(SYNTH_CLOCK_PS) -constr $out/abc.constr {*}$cell_libs {*}$dont_use
+abc -script [file normalize $::env(SYNTH_ABC_SCRIPT)] -constr $out/abc.constr {*}$cell_libs {*}$map_dont_use
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)

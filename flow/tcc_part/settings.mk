@@ -9,15 +9,18 @@ MACRO_LIBS_FAST := $(MACRO_LIBS_SLOW)
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # synth
-export SYNTH_CLOCK_PS := 1000
+# ABC maps the generic netlist as it stands, so that the adders keep their parallel prefix form; its own
+# restructuring turned a 52-bit adder into a ripple carry 1.8 ns long. SLVT is left to timing repair.
+export SYNTH_ABC_SCRIPT := flow/synth.abc
+export SYNTH_ABC_DONT_USE := *_ASAP7_75t_SL
 export SYNTH_BLACKBOXES := $(MACRO_NAMES)
 
 # floorplan
-# The first synthesis gave 3,658 um2 of cells and the macros take 7,865 um2, which fill 52% of this core. Its width
-# holds the term banks, the spectrum groups and a column of cells between them.
+# The first synthesis gave 4,124 um2 of cells, which with the macros' 7,865 um2 and the taps fill 52% of this core.
+# Its width holds the term banks, the spectrum groups and a column of cells between them.
 export FLOOR_UTILIZATION := 52
-export FLOOR_DIE := 0 0 174.42 131.76
-export FLOOR_CORE := 1.08 1.08 173.34 130.68
+export FLOOR_DIE := 0 0 182.142 131.76
+export FLOOR_CORE := 1.08 1.08 181.062 130.68
 export FLOOR_HALO := 2
 export FLOOR_PINS_SOUTH := clk rst_n test_mode scan_en scan_in* scan_out* bc_* tl_*
 export FLOOR_PINS_EAST := ctl_* res_*
@@ -32,3 +35,4 @@ export PDN_PIN_LAYER := M6
 
 # place
 export PLACE_DENSITY := 0.60
+export PLACE_FREE_PORTS := scan_en

@@ -1,0 +1,8 @@
+strash
+&get -n
+&nf
+&put
+buffer -c
+upsize -c
+dnsize -c
+stime -p
