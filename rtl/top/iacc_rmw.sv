@@ -54,7 +54,8 @@ module iacc_rmw (
   // A result may not read the bank that the result in the add stage will write in the same cycle. Any other head
   // may go, so a run in one bank still moves one result every two cycles.
   for (genvar p = 0; p < 4; p++) begin : g_eligible
-    assign eligible[p] = head_valid[p] && !(add_valid && (add_buffer == head_buffer[p]) && (add_index[5] == head_index[p][5]));
+    assign eligible[p] = head_valid[p]
+                         && !(add_valid && (add_buffer == head_buffer[p]) && (add_index[5] == head_index[p][5]));
   end
 
   // round robin from the partition after the last one served

@@ -150,7 +150,8 @@ module ifft_column (
   );
 
   // stage 2, twiddles 1 and i, with i x = (-x_im, x_re)
-  assign s2_in = rotate ? {19'($signed(s1[17:0])), 19'($signed(s1[35:18]))} : {19'($signed(s1[35:18])), 19'($signed(s1[17:0]))};
+  assign s2_in = rotate ? {19'($signed(s1[17:0])), 19'($signed(s1[35:18]))}
+                        : {19'($signed(s1[35:18])), 19'($signed(s1[17:0]))};
 
   ifft_butterfly #(.WIDTH(19), .DELAY(2), .SCALED(1'b0)) u_stage2 (
     .clk     (clk),

@@ -16,7 +16,7 @@ module ifft_twiddle_eighth #(
   logic [AW-1:0] difference;
   logic [AW-1:0] total;
   logic [AW-1:0] operand [2];
-  logic [1:0]    negative;
+  logic          negative;
   logic          diagonal;
 
   // multiplier operands and signs: y = (16384 a) at t = 0 and 8, (11585 a) at t = 4 and 12, with
@@ -47,7 +47,7 @@ module ifft_twiddle_eighth #(
         operand[1] <= difference;
       end
     endcase
-    negative <= {1'b0, eighth[1]};
+    negative <= eighth[1];
     diagonal <= eighth[0];
   end
 
@@ -61,7 +61,13 @@ module ifft_twiddle_eighth #(
     logic [PW-1:0] carry;
 
     assign wide = PW'($signed(operand[p]));
-    assign flip = {PW{negative[p]}};
+
+    // only the real part at t = 8 and 12 is negated
+    if (p == 0) begin : g_negated
+      assign flip = {PW{negative}};
+    end else begin : g_positive
+      assign flip = '0;
+    end
 
     // 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1; a negated row adds its +1 to the rounding row
     always_comb begin
@@ -72,7 +78,7 @@ module ifft_twiddle_eighth #(
         rows[3] = (wide << 8) ^ flip;
         rows[4] = (wide << 6) ^ flip;
         rows[5] = wide ^ flip;
-        rows[6] = PW'(8192) + (negative[p] ? PW'(6) : '0);
+        rows[6] = PW'(8192) + (flip & PW'(6));
       end else begin
         rows[0] = (wide << 14) ^ flip;
         rows[1] = '0;
@@ -80,7 +86,7 @@ module ifft_twiddle_eighth #(
         rows[3] = '0;
         rows[4] = '0;
         rows[5] = '0;
-        rows[6] = PW'(8192) + (negative[p] ? PW'(1) : '0);
+        rows[6] = PW'(8192) + (flip & PW'(1));
       end
     end
 

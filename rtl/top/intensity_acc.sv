@@ -193,17 +193,20 @@ module intensity_acc (
         bank_write[n] = 1'b1;
         bank_address[n] = clear_address;
       end else if (owned_by_rmw[n/2]) begin
-        bank_enable[n] = (rmw_read_valid && (rmw_read_bank == 2'(n))) || (rmw_write_valid && (rmw_write_bank == 2'(n)));
+        bank_enable[n] = (rmw_read_valid && (rmw_read_bank == 2'(n)))
+                         || (rmw_write_valid && (rmw_write_bank == 2'(n)));
         bank_write[n] = rmw_write_valid && (rmw_write_bank == 2'(n));
         bank_address[n] = bank_write[n] ? rmw_write_address : rmw_read_address;
         bank_write_data[n] = rmw_write_data;
       end else if (owned_by_row[n/2]) begin
-        bank_enable[n] = (row_read_valid && (row_read_bank == 1'(n))) || (row_write_valid && (row_write_bank == 1'(n)));
+        bank_enable[n] = (row_read_valid && (row_read_bank == 1'(n)))
+                         || (row_write_valid && (row_write_bank == 1'(n)));
         bank_write[n] = row_write_valid && (row_write_bank == 1'(n));
         bank_address[n] = bank_write[n] ? row_write_address : row_read_address;
         bank_write_data[n] = row_write_data;
       end else if (owned_by_column[n/2]) begin
-        bank_enable[n] = (column_read_valid && (column_read_bank == 1'(n))) || (column_clear_valid && (column_clear_bank == 1'(n)));
+        bank_enable[n] = (column_read_valid && (column_read_bank == 1'(n)))
+                         || (column_clear_valid && (column_clear_bank == 1'(n)));
         bank_write[n] = column_clear_valid && (column_clear_bank == 1'(n));
         bank_address[n] = bank_write[n] ? column_clear_address : column_read_address;
       end
