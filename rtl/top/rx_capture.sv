@@ -40,9 +40,11 @@ module rx_capture (
   logic        entry_write;
 
   // capture at the PHY face
+  // capture_valid resets high, so that WAIT_LOW leaves only on a low rx_valid captured after the reset and a
+  // reset in mid-frame never takes a payload word for a header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_valid <= 1'b0;
+      capture_valid <= 1'b1;
     end else begin
       capture_valid <= rx_valid;
     end
