@@ -65,8 +65,10 @@ module apb_bridge (
   logic [31:0] read_data;
 
   // pclk end
-  // An access that finds the core in reset waits out the synchronizer before it ends with an error, so that an
-  // access just after rst_n rises is served. A core reset drops the handshake, which ends the access with an error.
+  // An access that finds the core in reset waits for the release to pass the synchronizer and is issued only if
+  // rst_n was already high when it started, so that an access just after rst_n rises is served. A core reset drops
+  // the handshake and keeps the response, which the clk end may already have cleared, from being taken, so the
+  // access ends with an error.
   assign pclk_link_rst_n = pclk_rst_n && pclk_core_up;
   assign acknowledged = (acknowledge_synced == request);
   assign issue = (start && pclk_core_up) || (defer_count == 2'd1 && pclk_core_up);
@@ -75,7 +77,7 @@ module apb_bridge (
     if (!pclk_rst_n) begin
       defer_count <= 2'd0;
     end else if (start && !pclk_core_up) begin
-      defer_count <= 2'd3;
+      defer_count <= 2'd2;
     end else if (defer_count != 2'd0) begin
       defer_count <= defer_count - 2'd1;
     end
@@ -101,7 +103,7 @@ module apb_bridge (
       rdata <= 32'd0;
     end else if (start) begin
       ok <= 1'b0;
-    end else if (request_busy && acknowledged) begin
+    end else if (request_busy && acknowledged && pclk_core_up) begin
       ok <= !response_error;
       rdata <= response_data;
     end

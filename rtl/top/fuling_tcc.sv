@@ -155,12 +155,13 @@ module fuling_tcc (
     .rst_n     (apb_rst_n)
   );
 
-  // the core reset level is data at the APB end, so it is synchronized in both directions
-  sync_bit u_apb_core_up (
-    .clk   (pclk_tree),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (pclk_core_up)
+  // The core reset reaches the bridge's pclk end at once, like its clk end, so that the pclk end stops before the
+  // reset of the acknowledge toggle can pass its synchronizer.
+  reset_sync u_apb_core_up (
+    .clk       (pclk_tree),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (pclk_core_up)
   );
 
   reset_sync u_bridge_reset (
