@@ -246,9 +246,11 @@ module fuling_tcc (
     .rx_rejected    (rx_rejected)
   );
 
+  // A receive reset must not cut a beat that rx_unpack has already counted into a full slot, so the broadcast
+  // register takes the core reset alone.
   broadcast u_broadcast (
     .clk          (clk),
-    .rst_n        (frame_rst_n),
+    .rst_n        (core_rst_n),
     .beat_valid   (beat_valid),
     .beat_slot    (beat_slot),
     .beat_address (beat_address),
