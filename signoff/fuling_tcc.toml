@@ -74,25 +74,18 @@ model = ["rtl/macros/fakeram_256x64.v"]
 scheme = "reset"
 from = ["rst_n", "presetn", "rx_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, asserted at once and released through a two-flop reset synchronizer in each domain that they reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_apb_core_up.meta*"]
-modes = ["func"]
-reason = "the core reset level is data at the APB end of the bridge and passes a two-flop synchronizer into pclk"
+reason = "asynchronous reset inputs, asserted at once and released through a two-flop reset synchronizer in each domain that they reset; the core reset level also passes a two-flop synchronizer into pclk as data for the APB end of the bridge"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_regs.rx_enable*", "rx_enable*"]
+from = ["rx_enable*"]
 modes = ["func"]
 reason = "RX_EN is static configuration that holds the receive domain in reset, asserted at once and released through the receive reset synchronizers in rx_clk and clk"
 
 # receive FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray*", "u_rx_fifo.u_write_gray_sync.d*"]
+from = ["u_rx_fifo.u_write_gray_sync.d*"]
 reason = "Gray-coded write pointer into clk, one bit changing at a time"
 
 [[crossing]]
@@ -126,11 +119,8 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_*"]
 reason = "response flag and read data held in clk from before the acknowledge toggle until the next request, read on pclk after the acknowledge has been synchronized"
 
-# PHY configuration
-[[crossing]]
-scheme = "static"
-from = ["phy_eq*", "phy_cdr_bw*", "phy_term_en*", "u_apb_regs.phy_*"]
-reason = "PHY_CFG changes only while RX_EN is 0, when the receive domain is held in reset"
+# PHY_CFG reaches only the PHY's cfg pins, which its Liberty leaves untimed, so it is no crossing here. It changes only
+# while RX_EN is 0, when the receive domain is held in reset.
 
 # test modes
 [[crossing]]
