@@ -193,7 +193,8 @@ module ifft_row (
     .out     (b2)
   );
 
-  // stage 3: one unit takes the q half of both streams while the p half waits in the bypass
+  // Stage 3: one unit takes the q half of both streams while the p half waits in the bypass. The twiddle units
+  // return 17 bits, since no product of the row pass exceeds 46,341 in magnitude.
   ifft_twiddle_eighth #(.WIDTH(W), .OUT_WIDTH(W)) u_twiddle3 (
     .clk          (clk),
     .eighth_ahead (2'(position(STAGE3 - 10'd1))),
