@@ -58,3 +58,5 @@ export PDN_BUMP_SIZE := 16
 
 # place
 export PLACE_DENSITY := 0.60
+export PLACE_FREE_PORTS := scan_en
+export PLACE_PIXEL_WIDTH := 30
