@@ -48,6 +48,7 @@
       "rtl/top/ifft_delay.sv",
       "rtl/top/ifft_row.sv",
       "rtl/top/ifft_tree.sv",
+      "rtl/top/ifft_product.sv",
       "rtl/top/ifft_twiddle.sv",
       "rtl/top/ifft_twiddle_eighth.sv",
       "rtl/top/intensity_acc.sv",
