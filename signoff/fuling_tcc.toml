@@ -129,6 +129,80 @@ from = ["rst_n", "presetn", "rx_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizer outputs are forced inactive by test_mode, so the raw resets reach their flops only as scan data"
 
+# Supply sources: three points on the M9 strap under each 16 um bump of the 40 um array, as written by the grid stage
+# (flow/fuling_tcc/pdn_pins.tcl, reports/bump_sources.toml) for this floorplan.
+[power]
+sources.VDD = [
+  ["M9", 14.822, 17.840], ["M9", 14.822, 22.320], ["M9", 14.822, 26.800], ["M9", 14.822, 253.520],
+  ["M9", 14.822, 259.920], ["M9", 14.822, 266.320], ["M9", 54.822, 53.520], ["M9", 54.822, 59.920],
+  ["M9", 54.822, 66.320], ["M9", 54.822, 133.520], ["M9", 54.822, 139.920], ["M9", 54.822, 146.320],
+  ["M9", 54.822, 213.520], ["M9", 54.822, 219.920], ["M9", 54.822, 226.320], ["M9", 94.822, 17.840],
+  ["M9", 94.822, 22.320], ["M9", 94.822, 26.800], ["M9", 94.822, 93.520], ["M9", 94.822, 99.920],
+  ["M9", 94.822, 106.320], ["M9", 94.822, 173.520], ["M9", 94.822, 179.920], ["M9", 94.822, 186.320],
+  ["M9", 94.822, 253.520], ["M9", 94.822, 259.920], ["M9", 94.822, 266.320], ["M9", 134.822, 53.520],
+  ["M9", 134.822, 59.920], ["M9", 134.822, 66.320], ["M9", 134.822, 133.520], ["M9", 134.822, 139.920],
+  ["M9", 134.822, 146.320], ["M9", 134.822, 213.520], ["M9", 134.822, 219.920], ["M9", 134.822, 226.320],
+  ["M9", 174.822, 17.840], ["M9", 174.822, 22.320], ["M9", 174.822, 26.800], ["M9", 174.822, 93.520],
+  ["M9", 174.822, 99.920], ["M9", 174.822, 106.320], ["M9", 174.822, 173.520], ["M9", 174.822, 179.920],
+  ["M9", 174.822, 186.320], ["M9", 174.822, 253.520], ["M9", 174.822, 259.920], ["M9", 174.822, 266.320],
+  ["M9", 214.822, 53.520], ["M9", 214.822, 59.920], ["M9", 214.822, 66.320], ["M9", 214.822, 133.520],
+  ["M9", 214.822, 139.920], ["M9", 214.822, 146.320], ["M9", 214.822, 213.520], ["M9", 214.822, 219.920],
+  ["M9", 214.822, 226.320], ["M9", 254.822, 17.840], ["M9", 254.822, 22.320], ["M9", 254.822, 26.800],
+  ["M9", 254.822, 93.520], ["M9", 254.822, 99.920], ["M9", 254.822, 106.320], ["M9", 254.822, 173.520],
+  ["M9", 254.822, 179.920], ["M9", 254.822, 186.320], ["M9", 254.822, 253.520], ["M9", 254.822, 259.920],
+  ["M9", 254.822, 266.320], ["M9", 294.822, 53.520], ["M9", 294.822, 59.920], ["M9", 294.822, 66.320],
+  ["M9", 294.822, 133.520], ["M9", 294.822, 139.920], ["M9", 294.822, 146.320], ["M9", 294.822, 213.520],
+  ["M9", 294.822, 219.920], ["M9", 294.822, 226.320], ["M9", 334.822, 17.840], ["M9", 334.822, 22.320],
+  ["M9", 334.822, 26.800], ["M9", 334.822, 93.520], ["M9", 334.822, 99.920], ["M9", 334.822, 106.320],
+  ["M9", 334.822, 173.520], ["M9", 334.822, 179.920], ["M9", 334.822, 186.320], ["M9", 334.822, 253.520],
+  ["M9", 334.822, 259.920], ["M9", 334.822, 266.320], ["M9", 374.822, 53.520], ["M9", 374.822, 59.920],
+  ["M9", 374.822, 66.320], ["M9", 374.822, 133.520], ["M9", 374.822, 139.920], ["M9", 374.822, 146.320],
+  ["M9", 374.822, 213.520], ["M9", 374.822, 219.920], ["M9", 374.822, 226.320], ["M9", 414.822, 17.840],
+  ["M9", 414.822, 22.320], ["M9", 414.822, 26.800], ["M9", 414.822, 93.520], ["M9", 414.822, 99.920],
+  ["M9", 414.822, 106.320], ["M9", 414.822, 173.520], ["M9", 414.822, 179.920], ["M9", 414.822, 186.320],
+  ["M9", 414.822, 253.520], ["M9", 414.822, 259.920], ["M9", 414.822, 266.320], ["M9", 454.822, 53.520],
+  ["M9", 454.822, 59.920], ["M9", 454.822, 66.320], ["M9", 454.822, 133.520], ["M9", 454.822, 139.920],
+  ["M9", 454.822, 146.320], ["M9", 454.822, 213.520], ["M9", 454.822, 219.920], ["M9", 454.822, 226.320],
+]
+sources.VSS = [
+  ["M9", 19.622, 53.520], ["M9", 19.622, 59.920], ["M9", 19.622, 66.320], ["M9", 19.622, 133.520],
+  ["M9", 19.622, 139.920], ["M9", 19.622, 146.320], ["M9", 19.622, 213.520], ["M9", 19.622, 219.920],
+  ["M9", 19.622, 226.320], ["M9", 59.622, 22.160], ["M9", 59.622, 24.720], ["M9", 59.622, 27.280],
+  ["M9", 59.622, 93.520], ["M9", 59.622, 99.920], ["M9", 59.622, 106.320], ["M9", 59.622, 173.520],
+  ["M9", 59.622, 179.920], ["M9", 59.622, 186.320], ["M9", 59.622, 253.040], ["M9", 59.622, 257.520],
+  ["M9", 59.622, 262.000], ["M9", 99.622, 53.520], ["M9", 99.622, 59.920], ["M9", 99.622, 66.320],
+  ["M9", 99.622, 133.520], ["M9", 99.622, 139.920], ["M9", 99.622, 146.320], ["M9", 99.622, 213.520],
+  ["M9", 99.622, 219.920], ["M9", 99.622, 226.320], ["M9", 139.622, 22.160], ["M9", 139.622, 24.720],
+  ["M9", 139.622, 27.280], ["M9", 139.622, 93.520], ["M9", 139.622, 99.920], ["M9", 139.622, 106.320],
+  ["M9", 139.622, 173.520], ["M9", 139.622, 179.920], ["M9", 139.622, 186.320], ["M9", 139.622, 253.040],
+  ["M9", 139.622, 257.520], ["M9", 139.622, 262.000], ["M9", 179.622, 53.520], ["M9", 179.622, 59.920],
+  ["M9", 179.622, 66.320], ["M9", 179.622, 133.520], ["M9", 179.622, 139.920], ["M9", 179.622, 146.320],
+  ["M9", 179.622, 213.520], ["M9", 179.622, 219.920], ["M9", 179.622, 226.320], ["M9", 219.622, 22.160],
+  ["M9", 219.622, 24.720], ["M9", 219.622, 27.280], ["M9", 219.622, 93.520], ["M9", 219.622, 99.920],
+  ["M9", 219.622, 106.320], ["M9", 219.622, 173.520], ["M9", 219.622, 179.920], ["M9", 219.622, 186.320],
+  ["M9", 219.622, 253.040], ["M9", 219.622, 257.520], ["M9", 219.622, 262.000], ["M9", 259.622, 53.520],
+  ["M9", 259.622, 59.920], ["M9", 259.622, 66.320], ["M9", 259.622, 133.520], ["M9", 259.622, 139.920],
+  ["M9", 259.622, 146.320], ["M9", 259.622, 213.520], ["M9", 259.622, 219.920], ["M9", 259.622, 226.320],
+  ["M9", 299.622, 22.160], ["M9", 299.622, 24.720], ["M9", 299.622, 27.280], ["M9", 299.622, 93.520],
+  ["M9", 299.622, 99.920], ["M9", 299.622, 106.320], ["M9", 299.622, 173.520], ["M9", 299.622, 179.920],
+  ["M9", 299.622, 186.320], ["M9", 299.622, 253.040], ["M9", 299.622, 257.520], ["M9", 299.622, 262.000],
+  ["M9", 339.622, 53.520], ["M9", 339.622, 59.920], ["M9", 339.622, 66.320], ["M9", 339.622, 133.520],
+  ["M9", 339.622, 139.920], ["M9", 339.622, 146.320], ["M9", 339.622, 213.520], ["M9", 339.622, 219.920],
+  ["M9", 339.622, 226.320], ["M9", 379.622, 22.160], ["M9", 379.622, 24.720], ["M9", 379.622, 27.280],
+  ["M9", 379.622, 93.520], ["M9", 379.622, 99.920], ["M9", 379.622, 106.320], ["M9", 379.622, 173.520],
+  ["M9", 379.622, 179.920], ["M9", 379.622, 186.320], ["M9", 379.622, 253.040], ["M9", 379.622, 257.520],
+  ["M9", 379.622, 262.000], ["M9", 419.622, 53.520], ["M9", 419.622, 59.920], ["M9", 419.622, 66.320],
+  ["M9", 419.622, 133.520], ["M9", 419.622, 139.920], ["M9", 419.622, 146.320], ["M9", 419.622, 213.520],
+  ["M9", 419.622, 219.920], ["M9", 419.622, 226.320], ["M9", 459.622, 22.160], ["M9", 459.622, 24.720],
+  ["M9", 459.622, 27.280], ["M9", 459.622, 93.520], ["M9", 459.622, 99.920], ["M9", 459.622, 106.320],
+  ["M9", 459.622, 173.520], ["M9", 459.622, 179.920], ["M9", 459.622, 186.320], ["M9", 459.622, 253.040],
+  ["M9", 459.622, 257.520], ["M9", 459.622, 262.000],
+]
+sources.VDDPHY = [
+  ["M9", 14.822, 95.457], ["M9", 14.822, 100.996], ["M9", 14.822, 106.535], ["M9", 14.822, 172.695],
+  ["M9", 14.822, 175.796], ["M9", 14.822, 178.897],
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
