@@ -141,13 +141,19 @@ foreach name [concat $found(tcc_part) $found(fakeregfile_64x64) $found(fakeram_2
 
 # Pins: APB, resets and test on the north edge above the column, clk on the north edge at the vertical channel, and
 # the pixel port on the east edge at the end of the horizontal channel.
+set clock_pin $::env(FLOOR_CLOCK_PIN)
 set ports {}
 foreach bterm [$block getBTerms] {
-  lappend ports [$bterm getName]
+  if {[$bterm getName] ne $clock_pin} {
+    lappend ports [$bterm getName]
+  }
 }
-foreach side {NORTH CLOCK EAST} {
+foreach side {NORTH EAST} {
   set side_pins($side) {}
   foreach pattern $::env(FLOOR_PINS_$side) {
+    if {$pattern eq $clock_pin} {
+      continue
+    }
     set names [lsort -dictionary [lsearch -all -inline -glob $ports $pattern]]
     if {![llength $names]} {
       error "no port matches $pattern"
@@ -157,7 +163,7 @@ foreach side {NORTH CLOCK EAST} {
   }
 }
 set_io_pin_constraint -pin_names $side_pins(NORTH) -region top:[expr {$core_left + 2}]-[expr {$column - 4}]
-set_io_pin_constraint -pin_names $side_pins(CLOCK) -region top:[expr {$channel_x - 2}]-[expr {$channel_x + 2}]
+set_io_pin_constraint -pin_names $clock_pin -region top:[expr {$channel_x - 2}]-[expr {$channel_x + 2}]
 set_io_pin_constraint -pin_names $side_pins(EAST) \
   -region right:[expr {$channel_y - $channel / 2.0 + 1}]-[expr {$channel_y + $channel / 2.0 - 1}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

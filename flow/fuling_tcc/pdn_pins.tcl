@@ -90,3 +90,9 @@ dict for {net points} $sources {
 }
 close $report
 puts "bumps: [dict map {net points} $sources {expr {[llength $points] / 3}}]"
+
+# The PHY's halo is recorded on the instance only now that the grid stands, since pdngen clears its core grid over an
+# instance halo. Its rows were removed at the floorplan.
+set phy [$block findInst u_phy]
+set margin [expr {round($::env(FLOOR_PHY_HALO) * $dbu)}]
+odb::dbBox_create $phy $margin $margin $margin $margin

@@ -42,8 +42,8 @@ export FLOOR_CORE := $(shell echo $(FLOOR_DIE) | awk '{ printf "1.08 1.08 %.3f %
 export FLOOR_HALO := 2
 export FLOOR_PHY_HALO := 10
 export FLOOR_BANK_CHANNEL := 10
-export FLOOR_PINS_NORTH := pclk presetn apb_* rst_n rx_rst_n test_mode scan_en scan_in* scan_out*
-export FLOOR_PINS_CLOCK := clk
+export FLOOR_PINS_NORTH := clk pclk presetn apb_* rst_n rx_rst_n test_mode scan_en scan_in* scan_out*
+export FLOOR_CLOCK_PIN := clk
 export FLOOR_PINS_EAST := pix_*
 export FLOOR_MAX_LAYER := M7
 
