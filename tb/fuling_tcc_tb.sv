@@ -1244,6 +1244,35 @@ module fuling_tcc_tb;
       reg_check(TERM_ADDR, term_addr_model, " after wrapping");
       send_goods(groups, 3);
       drain("TERM_DATA during compute", 100.0);
+
+      // Quarters 0 to 2 of a word in use wait in every partition while a tile computes, then quarter 3 writes the
+      // word again with its own value. The link runs 500 ppm slow here, so that the partition clock runs an odd
+      // number of cycles in some trials and an even number in others.
+      rx_period_ps = 2001;
+      for (int trial = 0; trial < 6; trial++) begin
+        for (int p = 0; p < 4; p++) begin
+          reg_write(TERM_ADDR, p << 12 | trial << 2);
+          for (int q = 0; q < 3; q++)
+            reg_write(TERM_DATA, term_memory[groups.term_base + p * 4 * groups.words + 4 * trial + q]);
+        end
+
+        wait_sender_room(room);
+        queue_frame(groups, trial % groups.tiles, gap_cycles);
+        frames_started++;
+        expect_tile(groups, trial % groups.tiles);
+        count_good++;
+        while (frames_ended < wire_frames)
+          #1;
+        #100;
+        for (int p = 0; p < 4; p++) begin
+          reg_write(TERM_ADDR, p << 12 | trial << 2 | 3);
+          reg_write(TERM_DATA, term_memory[groups.term_base + p * 4 * groups.words + 4 * trial + 3]);
+        end
+      end
+      term_addr_model = 3 << 12 | 6 << 2;
+      reg_check(TERM_ADDR, term_addr_model, " after the split words");
+      send_goods(groups, 3);
+      drain("quarters held over a computing tile", 100.0);
     endtask
 
     static task automatic run_apb_reset();
