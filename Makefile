@@ -4,6 +4,8 @@
 # A stage's settings carry its name as a prefix (SYNTH_, FLOOR_, SCAN_, PDN_, PLACE_). A stage is redone when the
 # content of its scripts, its input files or its settings changes, never for a date alone.
 #   make LEVEL=tcc_part place          make LEVEL=tcc_part check-floorplan early
+# A top reads its partitions' views, which flow/LEVEL/rules.mk writes from their placed databases: make the
+# partition first (make LEVEL=tcc_part place), then the top.
 
 LEVEL ?= tcc_part
 THREADS ?= 4
@@ -44,6 +46,11 @@ export LIBS_SLOW := $(call kit_libs,SS) $(MACRO_LIBS_SLOW)
 export LIBS_FAST := $(call kit_libs,FF) $(MACRO_LIBS_FAST)
 export MACRO_LEFS
 
+# Views that the flow writes for a level, such as its partitions', are made first, and their content counts in the
+# stamps of the stages that read them. Synthesis keeps such blocks as black boxes and reads none.
+BUILT_VIEWS := $(sort $(filter build/%,$(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)))
+export PARTITIONS := $(basename $(notdir $(filter %.lef,$(BUILT_VIEWS))))
+
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 STAMPS := $(OUT)/stamps
@@ -63,35 +70,75 @@ synth: $(OUT)/synth.v
 $(STAMPS)/synth: FORCE
 	$(call stamp,flow/synth.tcl $(SYNTH_ABC_SCRIPT) designs/$(LEVEL).json $(RTL_FILES),$(call stage_vars,SYNTH) MACRO_LIBS_SLOW)
 $(OUT)/synth.v: $(STAMPS)/synth
-	$(YOSYS) -l $(OUT)/logs/synth.log -c flow/synth.tcl
+	LIBS_SLOW="$(filter-out $(BUILT_VIEWS),$(LIBS_SLOW))" $(YOSYS) -l $(OUT)/logs/synth.log -c flow/synth.tcl
 
 # floorplan
 floorplan: $(OUT)/floorplan.odb
-$(STAMPS)/floorplan: $(OUT)/synth.v FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl,$(call stage_vars,FLOOR) MACRO_LEFS)
+$(STAMPS)/floorplan: $(OUT)/synth.v $(BUILT_VIEWS) FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(BUILT_VIEWS),$(call stage_vars,FLOOR) MACRO_LEFS)
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan
 	STAGE_IN=$(OUT)/synth.v $(OPENROAD) -log $(OUT)/logs/floorplan.log flow/floorplan.tcl
 
 # scan
 scan: $(OUT)/scan.odb
 $(STAMPS)/scan: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/scan.tcl,$(call stage_vars,SCAN))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/scan.tcl $(BUILT_VIEWS),$(call stage_vars,SCAN))
 $(OUT)/scan.odb: $(STAMPS)/scan
 	STAGE_IN=$(OUT)/floorplan.odb $(OPENROAD) -log $(OUT)/logs/scan.log flow/scan.tcl
 
 # pdn
 pdn: $(OUT)/pdn.odb
 $(STAMPS)/pdn: $(OUT)/scan.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/pdn.tcl flow/$(LEVEL)/pdn.tcl,$(call stage_vars,PDN))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/pdn.tcl flow/$(LEVEL)/pdn.tcl $(wildcard flow/$(LEVEL)/pdn_pins.tcl) $(BUILT_VIEWS),$(call stage_vars,PDN))
 $(OUT)/pdn.odb: $(STAMPS)/pdn
 	STAGE_IN=$(OUT)/scan.odb $(OPENROAD) -log $(OUT)/logs/pdn.log flow/pdn.tcl
 
 # place
 place: $(OUT)/place.odb
 $(STAMPS)/place: $(OUT)/pdn.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl flow/scan_chains.tcl flow/check_constraints.tcl $(SDC_FUNC),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl) flow/scan_chains.tcl flow/check_constraints.tcl $(SDC_FUNC) $(BUILT_VIEWS),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
 $(OUT)/place.odb: $(STAMPS)/place
 	STAGE_IN=$(OUT)/pdn.odb $(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
+
+# cts
+.PHONY: cts route finish
+cts: $(OUT)/cts.odb
+$(STAMPS)/cts: $(OUT)/place.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/cts.tcl $(SDC_FUNC),$(call stage_vars,CTS))
+$(OUT)/cts.odb: $(STAMPS)/cts
+	STAGE_IN=$(OUT)/place.odb $(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
+
+# route
+route: $(OUT)/route.odb
+$(STAMPS)/route: $(OUT)/cts.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/route.tcl $(SDC_FUNC),$(call stage_vars,ROUTE))
+$(OUT)/route.odb: $(STAMPS)/route
+	STAGE_IN=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/route.log flow/route.tcl
+
+# finish: final.odb with final.def, final.v and the abstract, then the GDS and one timing view a corner
+VIEW_LIBS_slow = $(LIBS_SLOW)
+VIEW_LIBS_typical = $(call kit_libs,TT) $(MACRO_LIBS_SLOW)
+VIEW_LIBS_fast = $(LIBS_FAST)
+GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+finish: $(OUT)/final.gds $(foreach corner,$(FINISH_VIEW_CORNERS),$(OUT)/$(DESIGN_TOP)_$(corner).lib)
+$(STAMPS)/finish: $(OUT)/route.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/finish.tcl flow/finish_view.tcl $(SDC_FUNC),$(call stage_vars,FINISH) MACRO_LEFS)
+$(OUT)/final.odb: $(STAMPS)/finish
+	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/finish.log flow/finish.tcl
+
+# The technology file's LEF paths count from the DEF's folder, so a copy names every LEF by its full path.
+$(OUT)/final.gds: $(OUT)/final.odb
+	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>),' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(FINISH_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 || { tail $(OUT)/logs/gds.log; exit 1; }
+
+$(OUT)/$(DESIGN_TOP)_%.lib: $(OUT)/final.odb
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" STAGE_IN=$< $(OPENROAD) -log $(OUT)/logs/finish_view_$*.log flow/finish_view.tcl
+
+# the level's own rules, such as its partitions' views
+include $(wildcard flow/$(LEVEL)/rules.mk)
 
 # checks, by default on the placed database
 CHECK_DB ?= $(OUT)/place.odb
@@ -107,14 +154,40 @@ $(OUT)/place.png: $(OUT)/place.odb flow/image.py
 run-script:
 	STAGE_IN=$(STAGE_IN) $(OPENROAD) $(SCRIPT)
 
-early: $(OUT)/place.odb
-	signoff run signoff/$(LEVEL).toml --early $<
+# sign-off's early checks, by default on the placed database
+EARLY_DB ?= $(OUT)/place.odb
+early: $(EARLY_DB)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(OUT)/early
+
+# CI, from a clean checkout: the model, sign-off's function checks at both levels, the partition placed and checked,
+# then the top. The top's mutants draw over all its RTL, the partition's included, so they run once, at the top.
+# Each level's make starts from an environment without the settings of this one.
+CI_THREADS := 8
+CI_OUT := build/ci
+level_make = env $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))),\
+  $(if $(filter MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL,$(name)),,-u $(name))) $(MAKE) THREADS=$(CI_THREADS) LEVEL=$(1)
+.PHONY: ci-model ci-part-function ci-top-function ci-part ci-top-synth ci-top
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-model ci-part-function ci-top-function ci-part ci-top-synth ci-top
+
+ci-model:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) model/make_cases.py --check
+
+ci-part-function:
+	signoff run signoff/tcc_part.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_OUT)/tcc_part
+
+ci-top-function:
+	signoff run signoff/fuling_tcc.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fuling_tcc
 
 ci-part:
-	$(MAKE) LEVEL=tcc_part place check-floorplan early
+	$(call level_make,tcc_part) place check-floorplan early
 
-ci: ci-part
-	signoff run signoff/tcc_part.toml --only lock,design,bench
+ci-top-synth:
+	$(call level_make,fuling_tcc) synth
+
+ci-top: ci-part ci-top-synth
+	$(call level_make,fuling_tcc) place check-floorplan early
 
 clean-level:
 	rm -rf $(OUT)

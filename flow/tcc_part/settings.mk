@@ -36,3 +36,30 @@ export PDN_PIN_LAYER := M6
 # place
 export PLACE_DENSITY := 0.60
 export PLACE_FREE_PORTS := scan_en
+
+# cts
+# The clock enters at the port corner. Hold repair keeps a margin for flat timing at the top, which read the block's
+# hold a few ps worse than alone, and for the SRAM inputs' hold.
+export CTS_CLOCK_PORT := clk
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_REGISTER_PATTERN := *DF*
+export CTS_FREE_PORTS := scan_en
+export CTS_SETUP_MARGIN := 0
+export CTS_HOLD_MARGIN := 15
+export CTS_HOLD_BUFFER_PERCENT := 20
+export CTS_MAX_UTILIZATION := 75
+export CTS_MACRO_BUFFER_OFFSET := 3
+
+# route
+# Signals stay on M2 to M6, under the top's M7 straps. The adjustments keep M2 clear for pin access.
+export ROUTE_SIGNAL_LAYERS := M2-M6
+export ROUTE_CLOCK_LAYERS := M2-M6
+export ROUTE_ADJUSTMENTS := M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2
+export ROUTE_FREE_PORTS := scan_en
+export ROUTE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# finish
+# The kit ships no layout for the fakeregfiles, so the stream merge allows those cells empty.
+export FINISH_GDS_ALLOW_EMPTY := fake.*
+export FINISH_VIEW_CORNERS := slow typical fast
