@@ -33,6 +33,20 @@ foreach name $::env(SYNTH_BLACKBOXES) {
 }
 read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
+
+# read_slang leaves a black box instance the parameters of its module's RTL, loop variables included, and hierarchy
+# then looks for a variant of the box with those values. No black box is instantiated with an override, so they go.
+foreach name $::env(SYNTH_BLACKBOXES) {
+  set parameters {}
+  foreach line [split [yosys tee -q -s result.string dump t:$name] "\n"] {
+    if {[regexp {^\s+parameter\s+\\(\S+)} $line -> parameter]} {
+      lappend parameters $parameter
+    }
+  }
+  foreach parameter [lsort -unique $parameters] {
+    setparam -unset $parameter t:$name
+  }
+}
 hierarchy -check -top $top
 
 # generic synthesis, flat below the top
