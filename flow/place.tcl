@@ -1,6 +1,11 @@
 source flow/open.tcl
 set_dont_use $::env(DONT_USE)
 
+# cells that the level fixes before placement
+if {[file exists flow/$::env(LEVEL)/place.tcl]} {
+  source flow/$::env(LEVEL)/place.tcl
+}
+
 # A coarse placement without the ports gives the flop locations for the scan chains.
 global_placement -skip_io -overflow 0.3 -density $::env(PLACE_DENSITY)
 source flow/scan_chains.tcl

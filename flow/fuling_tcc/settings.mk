@@ -1,8 +1,8 @@
 # partition views, written from the partition database by part-views (rules.mk)
 PART_VIEWS ?= build/fuling_tcc/part
 PART_LEF := $(PART_VIEWS)/tcc_part.lef
-PART_LIB_SLOW := $(wildcard $(PART_VIEWS)/tcc_part_slow.lib)
-PART_LIB_FAST := $(wildcard $(PART_VIEWS)/tcc_part_fast.lib)
+PART_LIB_SLOW := $(PART_VIEWS)/tcc_part_slow.lib
+PART_LIB_FAST := $(PART_VIEWS)/tcc_part_fast.lib
 
 # macros
 # The partition's SRAMs are read too, so that its RTL resolves while the partition itself stays a black box.
