@@ -17,6 +17,16 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $located]] {
   lappend ordered [lindex $entry 3]
 }
 
+# At a level with partitions, chain k goes on from the level's own flops through chain k of each partition, in name
+# order, to scan_out[k].
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(PARTITIONS)} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+
 set chains $::env(SCAN_CHAINS)
 set total [llength $ordered]
 if {$total < $chains} {
@@ -27,9 +37,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set members [lrange $ordered $first $last]
 
-  # the chain runs towards its scan output pin
+  # the chain runs towards its scan output pin, or the first partition's scan input
   set output [$block findBTerm "scan_out\[$chain\]"]
-  set pin [[lindex [$output getBPins] 0] getBBox]
+  if {[llength $partitions]} {
+    set pin [[[$block findInst [lindex $partitions 0]] findITerm "scan_in\[$chain\]"] getBBox]
+  } else {
+    set pin [[lindex [$output getBPins] 0] getBBox]
+  }
   set distance {}
   foreach member [list [lindex $members 0] [lindex $members end]] {
     lassign [$member getLocation] x y
@@ -81,6 +95,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$tail getNet] eq "NULL"} {
     $tail connect [odb::dbNet_create $block "scan_tail_$chain"]
   }
-  $output connect [$tail getNet]
-  puts "scan chain $chain: [llength $members] flops"
+  set tail_net [$tail getNet]
+
+  # partitions, whose scan inputs the RTL ties to the level's scan inputs
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    set part_input [$inst findITerm "scan_in\[$chain\]"]
+    $part_input disconnect
+    $part_input connect $tail_net
+    set part_output [$inst findITerm "scan_out\[$chain\]"]
+    if {[$part_output getNet] eq "NULL"} {
+      $part_output connect [odb::dbNet_create $block "scan_${name}_$chain"]
+    }
+    set tail_net [$part_output getNet]
+  }
+  $output connect $tail_net
+  puts "scan chain $chain: [llength $members] flops, [llength $partitions] partitions"
 }

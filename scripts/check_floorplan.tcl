@@ -26,13 +26,20 @@ if {$starting eq "NULL"} {
   judge starting_utilization [expr {abs($value - $::env(FLOOR_UTILIZATION)) <= 2.0}] \
     [format "%.1f%% for a target of %s%%" $value $::env(FLOOR_UTILIZATION)]
 }
+# At a level with partitions, utilization counts the level's own cells and macros over the core outside the box that
+# holds the partitions and the channels between them.
 set used 0.0
 set cells 0
 set slvt 0
 set macros {}
+set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] in $::env(PARTITIONS)} {
+    lappend partitions $inst
+  } else {
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] eq "CORE"} {
@@ -42,7 +49,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "     placed utilization          %.1f%%" [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]]
+set area [expr {[$core dx] * double([$core dy])}]
+if {[llength $partitions]} {
+  set boxes [lmap inst $partitions {$inst getBBox}]
+  set array_width [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
+  set array_height [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+  set area [expr {$area - double($array_width) * $array_height}]
+}
+puts [format "     placed utilization          %.1f%% of %.0f um2" [expr {100.0 * $used / $area}] \
+  [expr {$area / $dbu / $dbu}]]
 set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
 judge slvt_share [expr {$cells > 0 && $slvt_share <= 35.0}] [format "%.1f%% of %d cells, at most 35%%" $slvt_share $cells]
 
@@ -53,7 +68,9 @@ set macro_faults {}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
-  if {[$inst getOrient] ni {R0 MY}} {
+  # partitions are mirrored as placed by design; SRAM and PHY pins face the logic only in R0 or MY
+  set orientations [expr {$inst in $partitions ? {R0 MY MX R180} : {R0 MY}}]
+  if {[$inst getOrient] ni $orientations} {
     lappend macro_faults "$name turned [$inst getOrient]"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
@@ -81,7 +98,7 @@ foreach fault $macro_faults {
   puts "     $fault"
 }
 judge macros [expr {[llength $macros] > 0 && [llength $macro_faults] == 0}] \
-  "[llength $macros] fixed in R0 or MY inside the core with halos, [llength $macro_faults] faults"
+  "[llength $macros] fixed in their orientations inside the core with halos, [llength $macro_faults] faults"
 
 # keep-outs: no row and no cell inside a macro's halo
 set intruders 0
@@ -186,6 +203,8 @@ judge "supply pins" [expr {$supply_layers eq [list $top_supply_layer]}] "on [joi
 judge "supply wires" [expr {$high_wires == 0}] "$high_wires shapes above $top_supply_layer"
 
 # Scan chains are traced from each scan_in port through buffers and inverters, flop to flop, to its scan_out port.
+# At a level with partitions, chain k leaves the level's own flops for scan_in[k] of each partition in name order, and
+# goes on from its scan_out[k].
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -204,7 +223,7 @@ proc scan_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      if {[[$iterm getMTerm] getName] eq "SI" || ($inst in $::partitions && [string match scan_in* [[$iterm getMTerm] getName]])} {
         lappend found $iterm
       } elseif {[is_repeater $inst]} {
         foreach output [$inst getITerms] {
@@ -235,6 +254,7 @@ foreach inst [$block getInsts] {
 }
 judge "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops without scan"
 
+set partition_order [lsort -dictionary [lmap inst $partitions {$inst getName}]]
 set chained {}
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -243,6 +263,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set length 0
   set ending ""
   set last ""
+  set visited {}
   set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   while {$net ne "NULL"} {
     set loads [scan_loads $net]
@@ -252,10 +273,28 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     set load [lindex $loads 0]
     if {[string match *dbBTerm* $load]} {
-      set ending [expr {[$load getName] eq $output_name ? "" : "reaches [$load getName]"}]
+      if {[$load getName] ne $output_name} {
+        set ending "reaches [$load getName]"
+      } elseif {$visited ne $partition_order} {
+        set ending "passes partitions [join $visited {, }]"
+      }
       break
     }
     set flop [$load getInst]
+    if {$flop in $partitions} {
+      set pin [[$load getMTerm] getName]
+      if {$pin ne "scan_in\[$chain\]" || [$flop getName] in $visited} {
+        set ending "enters [$flop getName] at $pin"
+        break
+      }
+      lappend visited [$flop getName]
+      set net [[$flop findITerm "scan_out\[$chain\]"] getNet]
+      continue
+    }
+    if {[llength $visited]} {
+      set ending "reaches [$flop getName] after the partitions"
+      break
+    }
     if {[dict exists $chained [$flop getName]]} {
       set ending "loops at [$flop getName]"
       break
@@ -271,7 +310,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {$ending eq "" && $last ne "" && [string match $::env(SCAN_NOT_LAST) $last]} {
     set ending "ends on the synchronizer stage $last"
   }
-  judge "scan chain $chain" [expr {$ending eq "" && $length > 0}] "$length flops $ending"
+  judge "scan chain $chain" [expr {$ending eq "" && $length > 0}] \
+    "$length flops[expr {[llength $visited] ? ", then [join $visited {, }]" : ""}] $ending"
   lappend lengths $length
 }
 judge "chains complete" [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops chained"
@@ -320,6 +360,18 @@ switch $::env(LEVEL) {
       }
     }
     judge "term banks" [expr {[llength $term] == 4 && $off_edge == 0}] "[llength $term] banks, $off_edge away from the north edge"
+  }
+  fuling_tcc {
+    # each partition's port corner faces the centre of the array
+    set turned {}
+    foreach {name orientation} {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst getOrient] ne $orientation} {
+        lappend turned $name
+      }
+    }
+    judge "partitions" [expr {[llength $partitions] == 4 && [llength $turned] == 0}] \
+      "[llength $partitions] placed, [llength $turned] not in R0, MY, MX, R180 order [join $turned {, }]"
   }
 }
 
