@@ -154,10 +154,11 @@ $(OUT)/place.png: $(OUT)/place.odb flow/image.py
 run-script:
 	STAGE_IN=$(STAGE_IN) $(OPENROAD) $(SCRIPT)
 
-# sign-off's early checks, by default on the placed database
+# sign-off's early checks, by default on the placed database; a level may point its configuration at the views
+# that the flow writes (EARLY_ARGS, EARLY_VIEWS)
 EARLY_DB ?= $(OUT)/place.odb
-early: $(EARLY_DB)
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(OUT)/early
+early: $(EARLY_DB) $(EARLY_VIEWS)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< $(EARLY_ARGS) --out $(OUT)/early
 
 # CI, from a clean checkout: the model, sign-off's function checks at both levels, the partition placed and checked,
 # then the top. The top's mutants draw over all its RTL, the partition's included, so they run once, at the top.

@@ -4,6 +4,10 @@ PART_LEF := $(PART_VIEWS)/tcc_part.lef
 PART_LIB_SLOW := $(PART_VIEWS)/tcc_part_slow.lib
 PART_LIB_FAST := $(PART_VIEWS)/tcc_part_fast.lib
 
+# Sign-off's early checks read these views, the typical one too, until the partition's own are written at its finish.
+EARLY_ARGS := -D part=$(PART_VIEWS)
+EARLY_VIEWS := $(foreach corner,slow typical fast,$(PART_VIEWS)/tcc_part_$(corner).lib)
+
 # macros
 # The partition's SRAMs are read too, so that its RTL resolves while the partition itself stays a black box.
 KIT_MACROS := fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64 fakeram_256x128
