@@ -1173,6 +1173,7 @@ module fuling_tcc_tb;
       case_t groups;
       realtime write_start;
       bit room;
+      int word;
       time_limit_us = 1200.0;
       load_case("index", index);
       load_case("small", small_case);
@@ -1246,32 +1247,37 @@ module fuling_tcc_tb;
       drain("TERM_DATA during compute", 100.0);
 
       // Quarters 0 to 2 of a word in use wait in every partition while a tile computes, then quarter 3 writes the
-      // word again with its own value. The link runs 500 ppm slow here, so that the partition clock runs an odd
-      // number of cycles in some trials and an even number in others.
+      // word again with its own value. The index case is used since its random spectra make every term count. The
+      // link runs 500 ppm slow here and each trial waits 1 us longer, so that the frame meets clk at another phase
+      // and the partition clock runs an odd number of cycles in some trials and an even number in others.
+      load_terms(index);
+      configure(index);
       rx_period_ps = 2001;
       for (int trial = 0; trial < 6; trial++) begin
+        word = trial % 2;
         for (int p = 0; p < 4; p++) begin
-          reg_write(TERM_ADDR, p << 12 | trial << 2);
+          reg_write(TERM_ADDR, p << 12 | word << 2);
           for (int q = 0; q < 3; q++)
-            reg_write(TERM_DATA, term_memory[groups.term_base + p * 4 * groups.words + 4 * trial + q]);
+            reg_write(TERM_DATA, term_memory[index.term_base + p * 4 * index.words + 4 * word + q]);
         end
 
+        #(1000.0 * trial);
         wait_sender_room(room);
-        queue_frame(groups, trial % groups.tiles, gap_cycles);
+        queue_frame(index, trial % index.tiles, gap_cycles);
         frames_started++;
-        expect_tile(groups, trial % groups.tiles);
+        expect_tile(index, trial % index.tiles);
         count_good++;
         while (frames_ended < wire_frames)
           #1;
-        #100;
+        #20;
         for (int p = 0; p < 4; p++) begin
-          reg_write(TERM_ADDR, p << 12 | trial << 2 | 3);
-          reg_write(TERM_DATA, term_memory[groups.term_base + p * 4 * groups.words + 4 * trial + 3]);
+          reg_write(TERM_ADDR, p << 12 | word << 2 | 3);
+          reg_write(TERM_DATA, term_memory[index.term_base + p * 4 * index.words + 4 * word + 3]);
         end
       end
-      term_addr_model = 3 << 12 | 6 << 2;
+      term_addr_model = 3 << 12 | 2 << 2;
       reg_check(TERM_ADDR, term_addr_model, " after the split words");
-      send_goods(groups, 3);
+      send_goods(index, 2);
       drain("quarters held over a computing tile", 100.0);
     endtask
 
