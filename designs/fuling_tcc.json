@@ -88,7 +88,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=1 +verilator+rand+reset+2",
       "+test=frames",
       "+test=overflow",
       "+test=stalls",
