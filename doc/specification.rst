@@ -427,6 +427,12 @@ west column                           19,329 um2 / 280 um = 69 um, rounded up to
 die width                             72 + 2 x 160 + 12 + 6 = 410 um, so 410 x 280 um (1.46:1)
 ====================================  ==========================================================================
 
+The first synthesis replaced these estimates. The partition has 31,876 cells with two lanes (16,480 with one), the
+top 46,828, most of them in the two transform engines. Two lanes are kept, since one lane would take about 2,100 cycles
+a tile. The partition outline is 182.142 x 131.76 um at 52% and the west column 96 um wide, so the die is
+474.44 x 279.84 um (1.70:1). The flow's settings (``flow/tcc_part/settings.mk``, ``flow/fuling_tcc/settings.mk``)
+carry the outlines in use.
+
 Utilization counts standard cells, taps and macros over the core. At the top it counts the top's own cells and macros
 over the core area outside the partitions and the channels.
 
