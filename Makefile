@@ -167,9 +167,9 @@ CI_THREADS := 8
 CI_OUT := build/ci
 level_make = env $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))),\
   $(if $(filter MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL,$(name)),,-u $(name))) $(MAKE) THREADS=$(CI_THREADS) LEVEL=$(1)
-.PHONY: ci-model ci-part-function ci-top-function ci-part ci-top-synth ci-top
+.PHONY: ci-model ci-part-function ci-top-function ci-part-place ci-part ci-top-synth ci-top
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-model ci-part-function ci-top-function ci-part ci-top-synth ci-top
+	$(MAKE) -j 6 --output-sync=target ci-model ci-part-function ci-top-function ci-part ci-top-synth ci-top
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -181,13 +181,16 @@ ci-part-function:
 ci-top-function:
 	signoff run signoff/fuling_tcc.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fuling_tcc
 
-ci-part:
-	$(call level_make,tcc_part) place check-floorplan early
+ci-part-place:
+	$(call level_make,tcc_part) place
+
+ci-part: ci-part-place
+	$(call level_make,tcc_part) check-floorplan early
 
 ci-top-synth:
 	$(call level_make,fuling_tcc) synth
 
-ci-top: ci-part ci-top-synth
+ci-top: ci-part-place ci-top-synth
 	$(call level_make,fuling_tcc) place check-floorplan early
 
 clean-level:
