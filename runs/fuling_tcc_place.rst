@@ -1,0 +1,54 @@
+Top-level synthesis and placement
+=================================
+
+``make LEVEL=fuling_tcc place`` synthesizes the top with the partitions, the SRAMs and the PHY as black boxes, writes
+the partition's abstract and timing views from its placed database, and floorplans, swaps scan flops, builds the grid
+and places the top. Timing is read at SS with ideal clocks and placement parasitics.
+
+Pixel port
+----------
+
+In the first placement the pixel output registers and the ``pix_ready`` skid buffer were left to the placer, which
+pulled them west towards ``ifft``. 111 paths from ``pix_ready`` missed by up to 242 ps. The 115 registers of the pixel
+port are now placed and fixed by script at the east end of the horizontal channel before global placement
+(``flow/fuling_tcc/place.tcl``), since global placement regions diverged (GPL-0304). The pixel paths then met, and the
+worst path moved into ``intensity_acc`` (-21.5 ps, FIFO read pointer to the read-modify-write select).
+
+Latest run
+----------
+
+The clean-checkout CI run placed the top with the RTL of that time. The pixel paths still meet. Twenty endpoints miss,
+all in ``intensity_acc``:
+
+==========================================================================  ===========
+path                                                                        worst slack
+==========================================================================  ===========
+``g_fifo[0].u_fifo.arrival_buffer`` to ``u_sequencer.pending`` and         -63.1 ps
+``u_sequencer.state``
+``u_rmw.add_index`` to ``u_rmw.select_data`` (forwarding compare)           -61.8 ps
+==========================================================================  ===========
+
+TNS is -1,300 ps. Hold at FF before the tree is +12.5 ps. The worst slack is 6.3% of the period, against the goal of
+about 5% at placement, and both paths are shallow enough to take one more register stage or an earlier compare.
+
+Figures
+-------
+
+=================================  ===================================
+figure                             value
+=================================  ===================================
+top cells after synthesis          46,980
+die                                474.44 x 279.84 um (1.70:1)
+west column                        96 um
+starting utilization               52.9% of the core outside the
+                                   partition array and its channels
+placed utilization                 55.1% of the same area
+scan chains                        4 of 2,109 to 2,110 top flops, each
+                                   then u_part0 to u_part3
+=================================  ===================================
+
+``scripts/check_floorplan.tcl`` passes on the placed top (partition orientations R0, MY, MX, R180, other macros R0 or
+MY, pin sides, keep-outs, chains). ``signoff run signoff/fuling_tcc.toml --early`` on the placed database passes lock,
+placement, sdc, constrained and exceptions, with the partition views written by the flow. The crossings check passes
+all 12 items on an earlier placed top. Two placements of the same inputs on a loaded machine gave -63.1 and -88.1 ps;
+the cause of that difference has not been found.
