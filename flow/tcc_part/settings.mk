@@ -56,8 +56,7 @@ export CTS_MACRO_BUFFER_OFFSET := 3
 export ROUTE_SIGNAL_LAYERS := M2-M6
 export ROUTE_CLOCK_LAYERS := M2-M6
 export ROUTE_ADJUSTMENTS := M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2
-export ROUTE_FREE_PORTS := scan_en
-export ROUTE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export ROUTE_FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # finish
 # The kit ships no layout for the fakeregfiles, so the stream merge allows those cells empty.
