@@ -39,6 +39,7 @@ module iacc_rmw (
   logic [9:0]  add_index;
   logic [31:0] add_data;
   logic [63:0] add_word;
+  logic [3:0]  add_bank;
   logic        from_write;
   logic        from_written;
 
@@ -52,10 +53,10 @@ module iacc_rmw (
   logic [15:0] sum_im;
 
   // A result may not read the bank that the result in the add stage will write in the same cycle. Any other head
-  // may go, so a run in one bank still moves one result every two cycles.
+  // may go, so a run in one bank still moves one result every two cycles. The add stage's bank is decoded one stage
+  // early (add_bank) to keep the compare off the arbiter's path.
   for (genvar p = 0; p < 4; p++) begin : g_eligible
-    assign eligible[p] = head_valid[p]
-                         && !(add_valid && (add_buffer == head_buffer[p]) && (add_index[5] == head_index[p][5]));
+    assign eligible[p] = head_valid[p] && !add_bank[{head_buffer[p], head_index[p][5]}];
   end
 
   // round robin from the partition after the last one served
@@ -118,8 +119,11 @@ module iacc_rmw (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
+      add_bank <= '0;
     end else begin
       add_valid <= return_valid;
+      add_bank <= '0;
+      add_bank[{return_buffer, return_index[5]}] <= return_valid;
     end
   end
 

@@ -52,6 +52,8 @@ module iacc_sequencer (
   logic [4:0]    band [2];
   logic [2:0]    pix_shift [2];
   logic [5:0]    pending [2];
+  logic [3:0]    counted [2];
+  logic [3:0]    arriving [2];
   logic [2:0]    arrived [2];
   logic [1:0]    drained;
   logic          row_choice;
@@ -70,12 +72,32 @@ module iacc_sequencer (
 
   assign clearing = !clear_done;
 
-  // results not yet written, counted from the boundary register to the write
+  // Results not yet written, counted from the cycle after the boundary register to the write. The arrival flags
+  // are registered here (counted) before the adder, so a result still in the boundary register is seen only by
+  // the drain test, through arriving.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        arriving[b][p] = arrival[p] && (arrival_buffer[p] == 1'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        counted[b] <= '0;
+      end else begin
+        counted[b] <= arriving[b];
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       arrived[b] = '0;
       for (int p = 0; p < 4; p++) begin
-        arrived[b] = arrived[b] + {2'd0, arrival[p] && (arrival_buffer[p] == 1'(b))};
+        arrived[b] = arrived[b] + {2'd0, counted[b][p]};
       end
     end
   end
@@ -92,7 +114,7 @@ module iacc_sequencer (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      drained[b] = (pending[b] == 6'd0) && (arrived[b] == 3'd0);
+      drained[b] = (pending[b] == 6'd0) && (counted[b] == 4'd0) && (arriving[b] == 4'd0);
     end
   end
 
