@@ -4,3 +4,8 @@ tcc_part_cts_3,0bd1ec0,tcc_part,cts,0.0207,0,0.0063,,,12595,a BUFx12 for each SR
 tcc_part_grt_1,7120223,tcc_part,route,-0.0170,-0.138,0.0048,0,,,global route on cts_1; incremental reroute after repair stopped with GRT-0228
 tcc_part_grt_3,0bd1ec0,tcc_part,route,0.0015,0,0.0037,0,,,global route on cts_3 with no repair; 16.6% usage and 32.6% on M2
 tcc_part_drt_3,0bd1ec0,tcc_part,route,,,,0,0,,detailed route on grt_3 clean after 19 iterations in 44 min 41 s; stage stopped at fill (DPL-0050: LVT fillers only) so no route.odb
+tcc_part_place_1,93fad8e,tcc_part,place,-0.265,,,,,,ABC restructuring turned the 52-bit adders into ripple carries
+tcc_part_place_2,7120223,tcc_part,place,0.0063,0,-0.0107,,,12319,generic netlist mapped as it stands; 31138 cells; hold before the tree
+fuling_tcc_place_1,d988e51,fuling_tcc,place,-0.242,,,,,,pixel port registers pulled west by the placer
+fuling_tcc_place_2,5777402,fuling_tcc,place,-0.0215,-0.0215,-0.0086,,,,pixel port registers fixed at the east end of the horizontal channel
+fuling_tcc_place_3,a00142b,fuling_tcc,place,-0.0631,-1.300,0.0125,,,,clean-checkout CI run; 20 endpoints in intensity_acc
