@@ -31,6 +31,16 @@ path                                                                        wors
 TNS is -1,300 ps. Hold at FF before the tree is +12.5 ps. The worst slack is 6.3% of the period, against the goal of
 about 5% at placement, and both paths are shallow enough to take one more register stage or an earlier compare.
 
+Second CI run
+-------------
+
+Commit 5630a91 registered the bank of the add stage one-hot (``u_rmw.add_bank``) and the FIFO arrival flags in the
+sequencer, with no change to any cycle of behaviour (the bench passes with the same figures). The sequencer paths then
+met. The read-modify-write select still misses, now from ``u_rmw.add_bank`` to ``u_rmw.select_data``: the register
+drives the select of the 64-bit data mux through a long buffer tree. WNS is -74.6 ps and TNS -871 ps over 20
+endpoints, hold at FF before the tree -8.9 ps, placed utilization 55.2%. The next change is a register stage or a
+duplicated select register ahead of the data mux.
+
 Figures
 -------
 

@@ -9,3 +9,4 @@ tcc_part_place_2,7120223,tcc_part,place,0.0063,0,-0.0107,,,12319,generic netlist
 fuling_tcc_place_1,d988e51,fuling_tcc,place,-0.242,,,,,,pixel port registers pulled west by the placer
 fuling_tcc_place_2,5777402,fuling_tcc,place,-0.0215,-0.0215,-0.0086,,,,pixel port registers fixed at the east end of the horizontal channel
 fuling_tcc_place_3,a00142b,fuling_tcc,place,-0.0631,-1.300,0.0125,,,,clean-checkout CI run; 20 endpoints in intensity_acc
+fuling_tcc_place_4,5630a91,fuling_tcc,place,-0.0746,-0.871,-0.0089,,,,clean-checkout CI run; 20 endpoints on the intensity_acc read-modify-write select
