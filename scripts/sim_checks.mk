@@ -11,3 +11,8 @@ GATHER_LIMIT ?= 4
 GATHER_FILES ?= $(PART_RTL) $(PART_MACRO_MODELS)
 check-gather-latency:
 	scripts/gather_latency.sh $(CHECKS)/gather_latency $(GATHER_LIMIT) $(GATHER_FILES)
+
+# four-state reset, the top with its partitions at RTL; RESET_REPLACE names copies of RTL files to try instead
+RESET_REPLACE ?=
+check-reset-unknowns:
+	$(PYTHON) scripts/reset_unknowns.py --work $(CHECKS)/reset_unknowns $(foreach file,$(RESET_REPLACE),--replace $(file))
