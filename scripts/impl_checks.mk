@@ -1,0 +1,61 @@
+# checks over both levels; they read the levels' files, make none and work in build/checks_impl
+.PHONY: check-flat-timing check-vt-share check-idle-power
+
+IMPL_OUT := build/checks_impl
+IMPL_SRAM_LIBS := $(foreach name,fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64 fakeram_256x128,\
+  $(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+IMPL_PART := build/tcc_part
+IMPL_TOP := build/fuling_tcc
+
+# flat timing: setup at SS, hold at SS and FF, both modes, one corner and mode a session
+# (FLAT_LEVEL=tcc_part times the partition alone)
+FLAT_LEVEL ?= fuling_tcc
+FLAT_OUT := $(IMPL_OUT)/flat_$(FLAT_LEVEL)
+FLAT_RUNS := SS_func SS_shift FF_func FF_shift
+FLAT_CHECKS_SS := setup hold
+FLAT_CHECKS_FF := hold
+FLAT_LIBS_SS := $(call kit_libs,SS) $(IMPL_SRAM_LIBS) views/rx_phy_SS.lib
+FLAT_LIBS_FF := $(call kit_libs,FF) $(IMPL_SRAM_LIBS) views/rx_phy_FF.lib
+ifeq ($(FLAT_LEVEL),tcc_part)
+FLAT_NETLISTS := $(IMPL_PART)/final.v
+FLAT_SPEF := $(IMPL_PART)/final.spef
+FLAT_PARTS :=
+else
+FLAT_NETLISTS := $(IMPL_PART)/final.v $(IMPL_TOP)/final.v
+FLAT_SPEF := $(IMPL_TOP)/final.spef
+FLAT_PARTS := u_part0 u_part1 u_part2 u_part3
+endif
+FLAT_PART_SPEF := $(IMPL_PART)/final.spef
+
+check-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).session)
+	@grep -h '^FIGURE' $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).log)
+
+# a session's target is never made, so each run times afresh
+$(FLAT_OUT)/%.session: FORCE
+	@mkdir -p $(FLAT_OUT)
+	@corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+	  FLAT_SPEF=$(FLAT_SPEF) FLAT_PARTS="$(FLAT_PARTS)" FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+	  FLAT_SDC=constraints/$(FLAT_LEVEL).$$mode.sdc FLAT_REPORTS=$(FLAT_OUT)/reports \
+	  FLAT_LIBS="$(if $(findstring SS,$*),$(FLAT_LIBS_SS),$(FLAT_LIBS_FF))" \
+	  FLAT_CHECKS="$(if $(findstring SS,$*),$(FLAT_CHECKS_SS),$(FLAT_CHECKS_FF))" \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|PASS|parasitics)' $(FLAT_OUT)/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(FLAT_OUT)/$*.log; then \
+	  echo "flat timing $* failed (log $(FLAT_OUT)/$*.log)"; exit 1; fi
+
+# SLVT share: the partition counts once for each copy
+VT_TOP ?= $(IMPL_TOP)/final.v
+VT_PART ?= $(IMPL_PART)/final.v
+check-vt-share:
+	$(PYTHON) scripts/vt_share.py --top $(VT_TOP) --part $(VT_PART)
+
+# idle power: RTL activity of the workload's two windows on the placed netlists of both levels
+POWER_TOP_DB ?= $(IMPL_TOP)/place.odb
+POWER_PART_DB ?= $(IMPL_PART)/place.odb
+POWER_PART_LIB ?= $(IMPL_TOP)/part/tcc_part_typical.lib
+check-idle-power:
+	$(PYTHON) scripts/idle_power.py --top-db $(POWER_TOP_DB) --part-db $(POWER_PART_DB) \
+	  --top-sdc constraints/fuling_tcc.func.sdc --part-sdc constraints/tcc_part.func.sdc \
+	  --top-libs "$(call kit_libs,TT) $(IMPL_SRAM_LIBS) views/rx_phy_TT.lib $(POWER_PART_LIB)" \
+	  --part-libs "$(call kit_libs,TT) $(IMPL_SRAM_LIBS)" --work $(IMPL_OUT)/idle_power --threads $(THREADS)
