@@ -19,8 +19,8 @@ module iacc_rmw (
   output logic [63:0]      write_data
 );
 
-  logic [1:0]  turn;
-  logic [1:0]  choice;
+  logic [3:0]  turn;
+  logic [3:0]  grant;
   logic        found;
   logic [3:0]  eligible;
 
@@ -28,6 +28,13 @@ module iacc_rmw (
   logic        select_buffer;
   logic [9:0]  select_index;
   logic [31:0] select_data;
+  logic [42:0] select_next;
+
+  logic        transit_valid;
+  logic        transit_buffer;
+  logic [9:0]  transit_index;
+  logic [31:0] transit_data;
+  logic [3:0]  return_bank;
 
   logic        return_valid;
   logic        return_buffer;
@@ -39,7 +46,6 @@ module iacc_rmw (
   logic [9:0]  add_index;
   logic [31:0] add_data;
   logic [63:0] add_word;
-  logic [3:0]  add_bank;
   logic        from_write;
   logic        from_written;
 
@@ -52,66 +58,94 @@ module iacc_rmw (
   logic [15:0] sum_re;
   logic [15:0] sum_im;
 
-  // A result may not read the bank that the result in the add stage will write in the same cycle. Any other head
-  // may go, so a run in one bank still moves one result every two cycles. The add stage's bank is decoded one stage
-  // early (add_bank) to keep the compare off the arbiter's path.
+  // A result reads its bank two cycles after it is chosen, when the result now in the return stage writes. It may not
+  // read that bank. Any other head may go, so a run in one bank still moves one result every two cycles. The return
+  // stage's bank is decoded one stage early (return_bank) to keep the compare off the arbiter's path.
   for (genvar p = 0; p < 4; p++) begin : g_eligible
-    assign eligible[p] = head_valid[p] && !add_bank[{head_buffer[p], head_index[p][5]}];
+    assign eligible[p] = head_valid[p] && !return_bank[{head_buffer[p], head_index[p][5]}];
   end
 
-  // round robin from the partition after the last one served
+  // Round robin from the partition after the last one served. The turn and the grant are one-hot, and the data is
+  // taken through an AND-OR tree, so that no encoded choice sits between the bank compare and the 43-bit select.
   always_comb begin
-    found = 1'b0;
-    choice = turn;
-    for (int n = 3; n >= 0; n--) begin
-      if (eligible[2'(turn + 2'(n))]) begin
-        found = 1'b1;
-        choice = 2'(turn + 2'(n));
+    grant = '0;
+    for (int t = 0; t < 4; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        logic ahead;
+        ahead = 1'b0;
+        for (int d = 0; d < 4; d++) begin
+          if (d < ((p - t + 4) % 4)) begin
+            ahead = ahead | eligible[(t + d) % 4];
+          end
+        end
+        grant[p] = grant[p] | (turn[t] & eligible[p] & !ahead);
       end
     end
   end
 
-  always_comb begin
-    pop = '0;
-    pop[choice] = found;
-  end
+  assign found = |eligible;
+  assign pop = grant;
 
   // select, read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn <= '0;
+      turn <= 4'b0001;
       select_valid <= 1'b0;
     end else begin
       select_valid <= found;
       if (found) begin
-        turn <= choice + 2'd1;
+        turn <= {grant[2:0], grant[3]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    select_buffer <= head_buffer[choice];
-    select_index <= head_index[choice];
-    select_data <= head_data[choice];
+  always_comb begin
+    select_next = '0;
+    for (int p = 0; p < 4; p++) begin
+      select_next = select_next | ({43{grant[p]}} & {head_buffer[p], head_index[p], head_data[p]});
+    end
   end
 
-  assign read_valid = select_valid;
-  assign read_bank = {select_buffer, select_index[5]};
-  assign read_address = {select_index[9:6], select_index[4:1]};
+  always_ff @(posedge clk) begin
+    {select_buffer, select_index, select_data} <= select_next;
+  end
+
+  // The choice is made beside the result FIFOs at the centre of the array and the banks stand in the west column, so
+  // the chosen result takes a cycle on the way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transit_valid <= 1'b0;
+    end else begin
+      transit_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transit_buffer <= select_buffer;
+    transit_index <= select_index;
+    transit_data <= select_data;
+  end
+
+  assign read_valid = transit_valid;
+  assign read_bank = {transit_buffer, transit_index[5]};
+  assign read_address = {transit_index[9:6], transit_index[4:1]};
 
   // return of the read word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
+      return_bank <= '0;
     end else begin
-      return_valid <= select_valid;
+      return_valid <= transit_valid;
+      return_bank <= '0;
+      return_bank[{transit_buffer, transit_index[5]}] <= transit_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    return_buffer <= select_buffer;
-    return_index <= select_index;
-    return_data <= select_data;
+    return_buffer <= transit_buffer;
+    return_index <= transit_index;
+    return_data <= transit_data;
   end
 
   // A word that one of the two results ahead is still writing was read before that write, so the add takes that
@@ -119,11 +153,8 @@ module iacc_rmw (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       add_valid <= 1'b0;
-      add_bank <= '0;
     end else begin
       add_valid <= return_valid;
-      add_bank <= '0;
-      add_bank[{return_buffer, return_index[5]}] <= return_valid;
     end
   end
 
