@@ -16,3 +16,23 @@ check-gather-latency:
 RESET_REPLACE ?=
 check-reset-unknowns:
 	$(PYTHON) scripts/reset_unknowns.py --work $(CHECKS)/reset_unknowns $(foreach file,$(RESET_REPLACE),--replace $(file))
+
+# Scan shift through every chain of the level. The routed netlist is read once the finish stage has written it,
+# else a netlist written here from the placed database; a partition's netlist serves the top as well. The databases
+# are read as they stand and are never prerequisites, so that this check starts no stage of the flow.
+SCAN_WORK := $(CHECKS)/scan_shift/$(LEVEL)
+SCAN_LEVELS_tcc_part := tcc_part
+SCAN_LEVELS_fuling_tcc := fuling_tcc tcc_part
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(wildcard build/$(1)/final.v),$(CHECKS)/scan_shift/$(1)_place.v)
+
+check-scan-shift:
+	@mkdir -p $(CHECKS)/scan_shift
+	@$(foreach level,$(SCAN_LEVELS_$(LEVEL)),\
+	if [ "$(call scan_netlist,$(level))" = "$(CHECKS)/scan_shift/$(level)_place.v" ]; then \
+	  test -f build/$(level)/place.odb || { echo "SCAN SHIFT FAIL: no build/$(level)/place.odb"; exit 1; }; \
+	  echo "netlist of build/$(level)/place.odb"; \
+	  STAGE_IN=build/$(level)/place.odb NETLIST=$(CHECKS)/scan_shift/$(level)_place.v \
+	    $(OPENROAD) -log $(CHECKS)/scan_shift/$(level)_netlist.log scripts/scan_shift/write_netlist.tcl > /dev/null || exit 1; \
+	fi;)
+	$(PYTHON) scripts/scan_shift.py --work $(SCAN_WORK) --top $(DESIGN_TOP) --threads $(THREADS) \
+	  $(foreach level,$(SCAN_LEVELS_$(LEVEL)),--netlist $(call scan_netlist,$(level)))

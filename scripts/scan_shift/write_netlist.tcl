@@ -1,0 +1,3 @@
+source flow/open.tcl
+
+write_verilog $::env(NETLIST)
