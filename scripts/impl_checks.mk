@@ -27,22 +27,21 @@ FLAT_PARTS := u_part0 u_part1 u_part2 u_part3
 endif
 FLAT_PART_SPEF := $(IMPL_PART)/final.spef
 
-check-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).session)
-	@grep -h '^FIGURE' $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).log)
-
-# a session's target is never made, so each run times afresh
-$(FLAT_OUT)/%.session: FORCE
+check-flat-timing:
 	@mkdir -p $(FLAT_OUT)
-	@corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
-	FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) FLAT_NETLISTS="$(FLAT_NETLISTS)" \
-	  FLAT_SPEF=$(FLAT_SPEF) FLAT_PARTS="$(FLAT_PARTS)" FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
-	  FLAT_SDC=constraints/$(FLAT_LEVEL).$$mode.sdc FLAT_REPORTS=$(FLAT_OUT)/reports \
-	  FLAT_LIBS="$(if $(findstring SS,$*),$(FLAT_LIBS_SS),$(FLAT_LIBS_FF))" \
-	  FLAT_CHECKS="$(if $(findstring SS,$*),$(FLAT_CHECKS_SS),$(FLAT_CHECKS_FF))" \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|PASS|parasitics)' $(FLAT_OUT)/$*.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(FLAT_OUT)/$*.log; then \
-	  echo "flat timing $* failed (log $(FLAT_OUT)/$*.log)"; exit 1; fi
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  corner=$${run%_*}; mode=$${run#*_}; \
+	  if [ $$corner = SS ]; then libs="$(FLAT_LIBS_SS)"; checks="$(FLAT_CHECKS_SS)"; \
+	  else libs="$(FLAT_LIBS_FF)"; checks="$(FLAT_CHECKS_FF)"; fi; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(FLAT_LEVEL) FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+	    FLAT_SPEF=$(FLAT_SPEF) FLAT_PARTS="$(FLAT_PARTS)" FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+	    FLAT_SDC=constraints/$(FLAT_LEVEL).$$mode.sdc FLAT_REPORTS=$(FLAT_OUT)/reports FLAT_LIBS="$$libs" \
+	    FLAT_CHECKS="$$checks" sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_OUT)/$$run.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|FAIL|PASS|parasitics)' $(FLAT_OUT)/$$run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(FLAT_OUT)/$$run.log; then \
+	    echo "flat timing $$run failed (log $(FLAT_OUT)/$$run.log)"; failed=1; fi; \
+	done; exit $$failed
 
 # SLVT share: the partition counts once for each copy
 VT_TOP ?= $(IMPL_TOP)/final.v
@@ -58,4 +57,4 @@ check-idle-power:
 	$(PYTHON) scripts/idle_power.py --top-db $(POWER_TOP_DB) --part-db $(POWER_PART_DB) \
 	  --top-sdc constraints/fuling_tcc.func.sdc --part-sdc constraints/tcc_part.func.sdc \
 	  --top-libs "$(call kit_libs,TT) $(IMPL_SRAM_LIBS) views/rx_phy_TT.lib $(POWER_PART_LIB)" \
-	  --part-libs "$(call kit_libs,TT) $(IMPL_SRAM_LIBS)" --work $(IMPL_OUT)/idle_power --threads $(THREADS)
+	  --part-libs "$(call kit_libs,TT) $(IMPL_SRAM_LIBS)" --work $(IMPL_OUT)/idle_power --threads $(THREADS) $(POWER_ARGS)
