@@ -34,6 +34,7 @@ module iacc_rmw (
   logic        transit_buffer;
   logic [9:0]  transit_index;
   logic [31:0] transit_data;
+  logic [3:0]  transit_bank;
   logic [3:0]  return_bank;
 
   logic        return_valid;
@@ -60,7 +61,8 @@ module iacc_rmw (
 
   // A result reads its bank two cycles after it is chosen, when the result now in the return stage writes. It may not
   // read that bank. Any other head may go, so a run in one bank still moves one result every two cycles. The return
-  // stage's bank is decoded one stage early (return_bank) to keep the compare off the arbiter's path.
+  // stage's bank is decoded from the select stage and delayed twice (transit_bank, return_bank) beside the arbiter,
+  // rather than taken from the transit registers at the banks.
   for (genvar p = 0; p < 4; p++) begin : g_eligible
     assign eligible[p] = head_valid[p] && !return_bank[{head_buffer[p], head_index[p][5]}];
   end
@@ -115,8 +117,13 @@ module iacc_rmw (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transit_valid <= 1'b0;
+      transit_bank <= '0;
+      return_bank <= '0;
     end else begin
       transit_valid <= select_valid;
+      transit_bank <= '0;
+      transit_bank[{select_buffer, select_index[5]}] <= select_valid;
+      return_bank <= transit_bank;
     end
   end
 
@@ -134,11 +141,8 @@ module iacc_rmw (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
-      return_bank <= '0;
     end else begin
       return_valid <= transit_valid;
-      return_bank <= '0;
-      return_bank[{transit_buffer, transit_index[5]}] <= transit_valid;
     end
   end
 
