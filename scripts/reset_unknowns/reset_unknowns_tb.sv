@@ -71,7 +71,7 @@ module reset_unknowns_tb;
       if (!known_before) begin
         seen.push_back(name);
         unknown_controls++;
-        $display("%0.1f ns: unknown %s = %b", $realtime, name, value);
+        $display("%0.1f ns: %s unknown", $realtime, name);
       end
     end
   endtask
