@@ -1,0 +1,105 @@
+Implementation checks
+=====================
+
+Three checks cover targets that sign-off does not measure on its own: timing of both levels read flat, the
+share of SLVT cells and standard-cell power between swaths. Each runs from make, works in
+``build/checks_impl`` and reads the levels' files without making them. Each ends with a non-zero status when
+its target is missed or when it cannot run.
+
+========================  ================================  ==========================================
+Target                    Command                           Limit
+========================  ================================  ==========================================
+flat timing               ``make check-flat-timing``        no negative setup or hold slack
+SLVT share                ``make check-vt-share``           35% of standard cells
+idle power                ``make check-idle-power``         15% of the standard-cell power at full load
+========================  ================================  ==========================================
+
+SLVT share
+----------
+
+``scripts/vt_share.py`` counts the cells named ``*_ASAP7_75t_SL`` among the standard cells of the top's and
+the partition's netlists (``final.v`` of each level by default, ``VT_TOP`` and ``VT_PART`` for others). The
+partition counts once for each of its instances in the top's netlist, and the check fails unless there are
+four. Fill, tap and decap cells are left out, since they carry no logic and the fill uses all three
+flavours. A database (``.odb``) may stand in for a netlist.
+
+================================================  ============  =========  ==============
+Input                                             Cells         SLVT       Share
+================================================  ============  =========  ==============
+synthesis netlists of both levels                 174,166       0          0.00%
+top placed, partition after its clock tree        185,075       472        0.26%
+partition netlist with every cell made SLVT       174,166       127,456    73.18% (fails)
+================================================  ============  =========  ==============
+
+Synthesis maps no SLVT cell, so the share grows only with timing repair. The final netlists did not exist
+when this was written, and a missing netlist fails the check.
+
+Idle power
+----------
+
+Method
+^^^^^^
+
+A gate-level simulation of the whole top is too slow for the workload, so the activity comes from the RTL
+and is mapped onto the placed netlists (``place.odb`` of both levels):
+
+1. The bench's workload run (``+test=workload``, as ``designs/fuling_tcc.json`` gives it) is built with
+   Verilator and run once to read its windows (``busy_from_ns`` to ``busy_to_ns``: six tiles in steady state;
+   ``idle_from_ns`` to ``idle_to_ns``: a 3 us swath gap with ``rx_clk`` running and no tile in flight).
+2. It runs again once for each window with a SAIF dump over that window alone
+   (``scripts/idle_power/probe.sv``, bound into the bench), which gives each signal's toggle count and time
+   high.
+3. Each flop of the netlists takes the toggle rate and duty of the register it was synthesized from, found by
+   its instance name (``u_x.name[3]$_DFF_P_`` is register ``u_x.name[3]``). The output ``QN`` takes the
+   complement's duty. Each clock gate's ``GCLK``, each macro output (SRAMs, PHY, partitions) and each input
+   port take their RTL nets' activity. These are set with ``set_power_activity``.
+4. OpenSTA propagates the rest through the logic, and through the flops that were not mapped, with
+   placement parasitics (``estimate_parasitics -placement``) at the typical corner. The partition's own
+   clock port is gated at the top, so its session gets a clock whose period gives the same number of edges
+   over the window (a stopped clock becomes one of 1 ms).
+5. Standard-cell power is the total less the macros, for the top and for each of the four partitions with
+   that copy's activity, and the figure is the idle sum over the busy sum.
+
+The check fails when fewer than 90% of the flops (top and four copies) have an activity from the RTL, and
+when the idle figure is above 15%.
+
+Limits of the method
+^^^^^^^^^^^^^^^^^^^^
+
+- The placed databases have no clock tree. The top's ungated trunk runs in both windows and the partitions'
+  trees stop with their gate, so the tree would raise the idle figure by its trunk power.
+- Glitches are not counted, and OpenSTA's propagation treats the inputs of each gate as independent.
+- Registers that synthesis merged into wider names (the ``ifft_delay`` lines, ``stage[c][k]``) don't match the
+  RTL's names and take the activity that OpenSTA propagates from their data inputs, which for a delay line is
+  that of its input.
+- The RTL is the current one and the placed top may be older. Flops of the top's netlist that the current
+  RTL no longer has are left to propagation too.
+- SRAM and PHY power is left out, as macros.
+
+Results
+^^^^^^^
+
+The run below used the top's and the partition's ``place.odb`` as they stood at 01:10 UTC (the partition
+placed from its current RTL, the top from an earlier synthesis).
+
+==============================  ==========  ==========
+Figure                          Busy        Idle
+==============================  ==========  ==========
+window (ns)                     988,466 to  997,740 to
+                                996,383     1,000,740
+top standard cells (mW)         20.134      1.246
+each partition (mW)             48.4 to     0.10
+                                52.1
+all standard cells (mW)         219.364     1.656
+partition clock period (ps)     1,084.8     stopped
+==============================  ==========  ==========
+
+``idle_power_pct`` is 0.75 and 92.3% of the flops are mapped (36,584 of 39,654: all but four of each
+partition's 2,830, and 6,988 of the top's 8,507). Between swaths the partition gate is closed for the whole
+gap, and so are the gates of ``ifft``, the result FIFOs and the top datapath. What remains is the ungated
+logic of the three clock domains and the leakage of every cell.
+
+Two bad inputs fail the check. With both windows inside the busy period
+(``POWER_ARGS='--windows "988465 992000 992000 996379"'``) the idle figure reads 141.75%, above 15%. With the
+top's database given as the partition's (``POWER_PART_DB=build/fuling_tcc/place.odb``) only 17.5% of the flops
+find a register, and the check stops before the power runs.
