@@ -52,6 +52,11 @@ A copy of the partition's netlist in which one flop's SI was moved to the input 
 
     run 1 chain 0: found [(706, 0)] (delay, polarity), expected [(707, 1)]
 
+At the top, a netlist written from an older placed database (8,446 own scan flops), placed before the chains were
+stitched through the partitions, failed on every chain, since each ended at ``scan_out`` after the top's own flops::
+
+    run 1 chain 0: found [(2111, 1)] (delay, polarity), expected [(4939, 1)]
+
 Four-state reset
 ----------------
 
