@@ -41,19 +41,41 @@ drives the select of the 64-bit data mux through a long buffer tree. WNS is -74.
 endpoints, hold at FF before the tree -8.9 ps, placed utilization 55.2%. The next change is a register stage or a
 duplicated select register ahead of the data mux.
 
+Read-modify-write select
+------------------------
+
+The select path ran from the add stage's bank register through the round-robin choice, encoded as a 2-bit index, to
+the 43-bit data multiplexer. The placement showed why it was long as well as deep: the four result FIFOs stand by the
+partitions' result ports at the centre of the array, and the banks in the west column, so the select registers were
+spread over 200 um between them. Three changes followed, each placed with the partition's placed views:
+
+=============  ======================================================================  ========  =========
+run            change                                                                  WNS       TNS
+=============  ======================================================================  ========  =========
+place_5        one-hot turn and grant, AND-OR select                                   -40.4 ps  -305.5 ps
+place_6        a transit stage between the select registers and the bank read          -39.8 ps  -209.8 ps
+place_7        the return stage's bank decoded from the select stage beside the        +29.4 ps  0
+               arbiter, not from the transit registers at the banks
+=============  ======================================================================  ========  =========
+
+In place_6 the conflict test still came from registers that the placer put beside the banks, so the arbiter's cycle
+kept one 200 um wire. With place_7 every setup path meets at SS with ideal clocks, and hold at FF before the tree is
++4.8 ps. The transit stage adds one cycle to each result's way into the banks. The bench gives the same figures as
+before (``tile_cycles`` 1,320, wideband 1,491, short groups 1,626).
+
 Figures
 -------
 
 =================================  ===================================
 figure                             value
 =================================  ===================================
-top cells after synthesis          46,980
+top cells after synthesis          46,821 (place_7)
 die                                474.44 x 279.84 um (1.70:1)
 west column                        96 um
-starting utilization               52.9% of the core outside the
+starting utilization               52.3% of the core outside the
                                    partition array and its channels
-placed utilization                 55.1% of the same area
-scan chains                        4 of 2,109 to 2,110 top flops, each
+placed utilization                 55.1% of the same area (place_4)
+scan chains                        4 of 2,124 to 2,125 top flops, each
                                    then u_part0 to u_part3
 =================================  ===================================
 

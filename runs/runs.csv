@@ -10,3 +10,6 @@ fuling_tcc_place_1,d988e51,fuling_tcc,place,-0.242,,,,,,pixel port registers pul
 fuling_tcc_place_2,5777402,fuling_tcc,place,-0.0215,-0.0215,-0.0086,,,,pixel port registers fixed at the east end of the horizontal channel
 fuling_tcc_place_3,a00142b,fuling_tcc,place,-0.0631,-1.300,0.0125,,,,clean-checkout CI run; 20 endpoints in intensity_acc
 fuling_tcc_place_4,5630a91,fuling_tcc,place,-0.0746,-0.871,-0.0089,,,,clean-checkout CI run; 20 endpoints on the intensity_acc read-modify-write select
+fuling_tcc_place_5,5d67db4,fuling_tcc,place,-0.0404,-0.3055,,,,,one-hot round-robin grant and AND-OR select (tree before the transit stage was added to that commit); select flops spread over 200 um
+fuling_tcc_place_6,5d67db4,fuling_tcc,place,-0.0398,-0.2098,,,,,transit stage between the select and the banks; conflict test still fed from the transit registers in the west column
+fuling_tcc_place_7,6062d37,fuling_tcc,place,0.0294,0,0.0048,,,,return stage's bank decoded beside the arbiter; 46821 cells; hold at FF before the tree +4.8 ps
