@@ -23,13 +23,13 @@ an estimate.
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles | bench `test=workload`, `bench_tile_cycles` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,458 at C = 1,300) | 1,491 cycles | bench `test=wideband` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition placed WNS +6.3 ps; after its clock tree +20.7 ps; top placed WNS -74.6 ps, TNS -871 ps (ideal clocks, one select path in `intensity_acc`) | [runs/tcc_part_place.rst](runs/tcc_part_place.rst), [runs/tcc_part_cts.rst](runs/tcc_part_cts.rst), [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition placed WNS +6.3 ps, after its clock tree +20.7 ps; top placed WNS +29.4 ps, TNS 0 (ideal clocks, commit 6062d37) | [runs/tcc_part_place.rst](runs/tcc_part_place.rst), [runs/tcc_part_cts.rst](runs/tcc_part_cts.rst), [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
 | Hold at FF, 10 ps | 0 ps | partition +6.3 ps after its clock tree; top not built | [runs/tcc_part_cts.rst](runs/tcc_part_cts.rst) |
 | Pixel port budget | 550 ps in and out | met at placement after the port registers moved east (-242 ps before) | [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
 | APB budget | 4 ns in and out | constrained, sdc check passes in the early run; not timed on a routed top | CI early run |
 | PHY capture at both corners, no exception | closed | not timed on a routed top | open |
 | Outline | about 1.5:1, PHY west, pixels east, APB north | 474.44 x 279.84 um, 1.70:1; sides as planned | [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
-| Starting utilization | 52% | partition 52.1%, top 52.9% outside the partition array (55.2% placed) | flow floorplan logs, CI |
+| Starting utilization | 52% | partition 52.1%, top 52.3% outside the partition array | flow floorplan logs, CI |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | set in the flow and held by the floorplan check; not routed at the top | `scripts/check_floorplan.tcl` |
 | Static IR drop | 3% per rail (2.2% top, 0.8% partition) | not analysed | open |
@@ -37,7 +37,7 @@ an estimate.
 | Idle standard-cell power | at most 15% of full load | not analysed; the bench prints the busy and idle windows | open |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles by construction (gather pipeline); no project check yet | open |
 | Partition cells | 22,000 estimated, 44,000 planned in the limits | 31,876 after synthesis, 31,138 placed | [runs/tcc_part_place.rst](runs/tcc_part_place.rst) |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 46,980 after synthesis | [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 46,821 after synthesis (commit 6062d37) | [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
 
 `LANES` is 2. One lane gives 16,480 partition cells, nearer the 22,000 estimate than the 31,876 of two lanes, but a
 single lane takes about 2,100 cycles a tile and would miss the 1,400-cycle throughput target, so the two-lane partition
@@ -79,15 +79,11 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the ASAP7
 
 Every open item is listed in `signoff/pending` with its figure. In short:
 
-- Top-level placed timing misses by 74.6 ps at SS (7.5% of the period, against the aim of about 5% at placement). All
-  20 failing endpoints are the read-modify-write select in `intensity_acc` (`u_rmw.add_bank` to `u_rmw.select_data`),
-  whose select fans out to the 64-bit data mux without a register stage.
-
 - Routing, GDS and the partition views: the partition has a clock tree, a global route with no overflow and one clean
   detailed route whose stage stopped at filler insertion; the top is placed. The routed databases, the finish stage and the whole `signoff run` at both levels are still to come.
 - The project's own checks for flat timing across both levels, the scan shift simulation, the four-state reset
   simulation, idle power and the gather latency are not written yet.
 - The die is 1.70:1 against about 1.5:1, because the partition outline sets the width of the array.
-- The top has 46,980 cells against the 16,000 estimated, mostly the two transform engines (about 31,000 cells).
+- The top has 46,821 cells against the 16,000 estimated, mostly the two transform engines (about 31,000 cells).
 - Four mutants survive in the last draw (the check passes with them). None changes a value that the specification
   defines at a port; they are listed with the reason in [runs/bench.rst](runs/bench.rst).
