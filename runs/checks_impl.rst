@@ -44,8 +44,9 @@ A gate-level simulation of the whole top is too slow for the workload, so the ac
 and is mapped onto the placed netlists (``place.odb`` of both levels):
 
 1. The bench's workload run (``+test=workload``, as ``designs/fuling_tcc.json`` gives it) is built with
-   Verilator and run once to read its windows (``busy_from_ns`` to ``busy_to_ns``: six tiles in steady state;
-   ``idle_from_ns`` to ``idle_to_ns``: a 3 us swath gap with ``rx_clk`` running and no tile in flight).
+   Verilator and run once to read its windows. The busy window (``busy_from_ns`` to ``busy_to_ns``) spans
+   six tiles in steady state, and the idle window (``idle_from_ns`` to ``idle_to_ns``) a 3 us swath gap with
+   ``rx_clk`` running and no tile in flight.
 2. It runs again once for each window with a SAIF dump over that window alone
    (``scripts/idle_power/probe.sv``, bound into the bench), which gives each signal's toggle count and time
    high.

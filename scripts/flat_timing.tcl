@@ -68,42 +68,79 @@ if {[llength $parts]} {
 }
 read_parasitics $parts $part_spef
 
-# parasitic annotation, counted for the top and each copy
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set unannotated [dict create top 0]
-foreach part $parts {
-  dict set unannotated $part 0
-}
-foreach line [split $annotation "\n"] {
-  set name [lindex [string trim $line] 0]
-  if {$name eq "" || [string match "Found*" $line] || [string match "*unannotated*" $line]} {
-    continue
-  }
-  set owner top
+# parasitic annotation, counted for the top and each copy, whether or not its SPEF was named
+set copies [lsort [lmap cell [get_cells -quiet * -filter "is_hierarchical == 1"] { get_full_name $cell }]]
+puts "partition copies: [llength $copies] ([join $copies { }])"
+
+proc owner_of {name parts} {
   foreach part $parts {
     if {[string match "$part/*" $name]} {
-      set owner $part
+      return $part
     }
   }
-  dict incr unannotated $owner
+  return top
+}
+
+# whether a driver's net has a load, since one without (an unused SRAM output bit, a clock tree's dummy load) has no
+# wire to extract
+proc loaded {name} {
+  set pin [sta::find_pin $name]
+  set net [expr {$pin eq "NULL" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$net in {"" NULL}} {
+    set net [get_nets -quiet $name]
+  }
+  expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
+# The report lists unannotated drivers, then drivers with some loads unannotated, each load indented below its
+# driver. A net that crosses into a copy is annotated on each side by its own level's SPEF, so a load on the far
+# side of the boundary is expected there and counts apart.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated [dict create top 0]
+foreach part $copies {
+  dict set unannotated $part 0
+}
+set unloaded 0
+set boundary 0
+set section ""
+set driver ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set section [expr {$partial eq "" ? "whole" : "partial"}]
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {![string match "  *" $line]} {
+    set driver $name
+    if {$section eq "whole"} {
+      if {[loaded $name]} {
+        dict incr unannotated [owner_of $name $copies]
+      } else {
+        incr unloaded
+      }
+    }
+  } elseif {[owner_of $name $copies] ne [owner_of $driver $copies]} {
+    incr boundary
+  } else {
+    dict incr unannotated [owner_of $driver $copies]
+  }
 }
 set drivers [dict create top 0]
-foreach part $parts {
+foreach part $copies {
   dict set drivers $part 0
 }
 foreach net [get_nets -hierarchical *] {
-  set owner top
-  foreach part $parts {
-    if {[string match "$part/*" [get_full_name $net]]} {
-      set owner $part
-    }
-  }
-  dict incr drivers $owner
+  dict incr drivers [owner_of [get_full_name $net] $copies]
 }
+puts "unannotated drivers without a load: $unloaded, loads across a partition boundary: $boundary"
 set annotation_failed 0
 dict for {owner count} $unannotated {
   set nets [dict get $drivers $owner]
-  puts "parasitics $owner: $nets nets, $count drivers unannotated"
+  puts "parasitics $owner: $nets nets, $count unannotated"
   if {$count > 0} {
     set annotation_failed 1
   }
