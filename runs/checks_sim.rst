@@ -8,10 +8,10 @@ run ends without its verdict line. Each was seen to fail once on a bad input, as
 ==========================  ==================================  =======================================  ==========
 check                       command                             figure                                   time
 ==========================  ==================================  =======================================  ==========
-scan shift, partition       ``make LEVEL=tcc_part               ``scan_chain_<k>_length`` 707, 708, 707,  1.8 min
+scan shift, partition       ``make LEVEL=tcc_part               ``scan_chain_<k>_length`` 707, 708, 707,  1.1 min
                             check-scan-shift``                  708
-scan shift, top             ``make LEVEL=fuling_tcc             ``scan_chain_<k>_length`` 4,940, 4,945,   5.7 min
-                            check-scan-shift``                  4,941, 4,945
+scan shift, top             ``make LEVEL=fuling_tcc             ``scan_chain_<k>_length`` 4,952, 4,957,   3.8 min
+                            check-scan-shift``                  4,953, 4,957
 four-state reset            ``make check-reset-unknowns``       ``reset_unknown_controls`` 0             15 s
 gather latency              ``make check-gather-latency``       ``gather_latency_cycles`` 4              10 s
 ==========================  ==================================  =======================================  ==========
@@ -26,8 +26,8 @@ are never make prerequisites, so the check starts no stage of the flow. ``SCAN_N
 ``SCAN_NETLIST_fuling_tcc`` name other netlists.
 
 The kit cells are modelled from their Liberty by Yosys (``read_liberty`` without ``-lib``). The clock gate, which the
-Liberty gives as a state table, and the tap cells are written by hand in ``scripts/scan_shift/cells.v``, and cells
-without pins get empty modules. The SRAMs use ``rtl/macros`` and the PHY its stub. Verilator simulates the netlist with
+Liberty gives as a state table, is written by hand in ``scripts/scan_shift/cells.v``, and cells without pins (fillers,
+taps) are left out of the copies of the netlists that Verilator reads. The SRAMs use ``rtl/macros`` and the PHY its stub. Verilator simulates the netlist with
 zero delay in ``shift`` (``test_mode`` and ``scan_en`` at 1), so every register runs on ``clk`` through the test clock
 muxes and the clock gates' test enables.
 
@@ -38,17 +38,18 @@ the stitching in ``flow/scan_chains.tcl`` (the level's own scan flops cut into f
 partition), with the polarity of that length, since every link runs from QN to SI and inverts. An open SI pin, a cell
 without a model or a chain that matches nowhere fails the check.
 
-=====  ========================  ==========================================
-chain  partition (place.odb)     top (place.odb, 2,112 or 2,113 own flops)
-=====  ========================  ==========================================
-0      707                       4,940
-1      708                       4,945
-2      707                       4,941
-3      708                       4,945
-=====  ========================  ==========================================
+=====  ================================  =================================================
+chain  partition, ``final.v`` (routed)   top, ``place.odb`` with the routed partition
+=====  ================================  =================================================
+0      707                               4,952
+1      708                               4,957
+2      707                               4,953
+3      708                               4,957
+=====  ================================  =================================================
 
-The partition's placed database held 2,830 scan flops and the top's 8,451.
-A copy of the partition's netlist in which one flop's SI was moved to the input of the flop before it failed::
+The routed partition holds 2,830 scan flops and the placed top 8,499 of its own, so each top chain is 2,124 or 2,125
+of the top's flops and then 707 or 708 in each of the four partitions. The partition's placed database gave the same
+lengths as its routed netlist, and an earlier placed top (8,451 own flops) gave 4,940, 4,945, 4,941 and 4,945. A copy of the partition's netlist in which one flop's SI was moved to the input of the flop before it failed::
 
     run 1 chain 0: found [(706, 0)] (delay, polarity), expected [(707, 1)]
 

@@ -74,33 +74,34 @@ def main():
         expected = [a + b for a, b in zip(expected, part_split)]
     print(f"{args.top}: {len(own)} scan flops, {len(partitions)} partitions; expected chain lengths {expected}")
 
-    # functional models of the kit cells from Liberty, the clock gate and tap cells hand-written
+    # functional models of the kit cells from Liberty, the clock gate hand-written
     kit_libs = [lib for lib in os.environ["LIBS_SLOW"].split() if "asap7sc7p5t_" in lib]
     cells = work / "kit_cells.v"
     script = " ".join(f"read_liberty -ignore_miss_func {lib};" for lib in kit_libs)
     if run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {cells}"], work / "kit_cells.log") != 0:
         sys.exit("SCAN SHIFT FAIL: yosys could not read the kit's Liberty")
 
-    # cells with no pins at all (fillers, decaps) need an empty module
+    # cells without pins (fillers, taps) have no function and are left out of the copies that Verilator reads
     defined = set(re.findall(r"^module\s+(\w+)", cells.read_text() + (BENCH / "cells.v").read_text(), re.M))
     defined |= set(modules)
     defined |= {"fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x64", "fakeram_256x128", "rx_phy"}
-    empty = set()
     for module in modules.values():
         for cell, name, pins in module:
-            if cell not in defined:
-                if pins:
-                    failures.append(f"no model for {cell} ({name})")
-                else:
-                    empty.add(cell)
-    (work / "empty_cells.v").write_text("".join(f"module {cell};\nendmodule\n" for cell in sorted(empty)))
+            if cell not in defined and pins:
+                failures.append(f"no model for {cell} ({name})")
     if failures:
         print("\n".join(failures))
         sys.exit("SCAN SHIFT FAIL")
+    netlists = []
+    for index, netlist in enumerate(args.netlist):
+        copy = work / f"netlist_{index}.v"
+        text = pathlib.Path(netlist).read_text()
+        copy.write_text(re.sub(r"^[ \t]*[A-Za-z_]\w*[ \t]+\S+[ \t]*\(\);[ \t]*\n", "", text, flags=re.M))
+        netlists.append(copy)
 
     cycles = max(expected) + WINDOW
-    sources = [root / BENCH / "scan_shift_tb.sv"] + [pathlib.Path(n).resolve() for n in args.netlist]
-    sources += [cells, work / "empty_cells.v", root / BENCH / "cells.v", root / "rtl/phy/rx_phy.sv"]
+    sources = [root / BENCH / "scan_shift_tb.sv"] + [copy.resolve() for copy in netlists]
+    sources += [cells.resolve(), root / BENCH / "cells.v", root / "rtl/phy/rx_phy.sv"]
     sources += sorted((root / "rtl/macros").glob("*.v"))
     build = ["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-CFLAGS", "-O0", "--top-module", "scan_shift_tb", f"-DSCAN_CYCLES={cycles}", f"-DSCAN_TOP={args.top}",

@@ -50,13 +50,3 @@ module ICGx1_ASAP7_75t_SL (
   );
 
 endmodule
-
-// tap cells have supply pins only
-module TAPCELL_ASAP7_75t_L;
-endmodule
-
-module TAPCELL_ASAP7_75t_R;
-endmodule
-
-module TAPCELL_ASAP7_75t_SL;
-endmodule
