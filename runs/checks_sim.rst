@@ -5,16 +5,14 @@ Three checks of the project's own run in simulation beside the sign-off bench. E
 (``scripts/sim_checks.mk``), works in ``build/checks`` and fails when its figure is off, when a tool fails or when the
 run ends without its verdict line. Each was seen to fail once on a bad input, as recorded below.
 
-==========================  ==================================  =======================================  ==========
-check                       command                             figure                                   time
-==========================  ==================================  =======================================  ==========
-scan shift, partition       ``make LEVEL=tcc_part               ``scan_chain_<k>_length`` 707, 708, 707,  1.1 min
-                            check-scan-shift``                  708
-scan shift, top             ``make LEVEL=fuling_tcc             ``scan_chain_<k>_length`` 4,952, 4,957,   3.8 min
-                            check-scan-shift``                  4,953, 4,957
-four-state reset            ``make check-reset-unknowns``       ``reset_unknown_controls`` 0             15 s
-gather latency              ``make check-gather-latency``       ``gather_latency_cycles`` 4              10 s
-==========================  ==================================  =======================================  ==========
+=====================  ==========================================  ==========================  ==============  =======
+check                  command                                     figure                      value           time
+=====================  ==========================================  ==========================  ==============  =======
+scan shift, partition  ``make LEVEL=tcc_part check-scan-shift``    ``scan_chain_<k>_length``   707 to 708      1.1 min
+scan shift, top        ``make LEVEL=fuling_tcc check-scan-shift``  ``scan_chain_<k>_length``   4,952 to 4,957  3.8 min
+four-state reset       ``make check-reset-unknowns``               ``reset_unknown_controls``  0               15 s
+gather latency         ``make check-gather-latency``               ``gather_latency_cycles``   4               10 s
+=====================  ==========================================  ==========================  ==============  =======
 
 Scan shift
 ----------
