@@ -14,6 +14,64 @@ SLVT share                ``make check-vt-share``           35% of standard cell
 idle power                ``make check-idle-power``         15% of the standard-cell power at full load
 ========================  ================================  ==========================================
 
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA (``sta``), one session for each corner and mode: setup and hold at SS,
+hold at FF, in ``func`` and ``shift``. It reads the corner's kit Liberty (L, R and SL), the kit SRAM views (typical
+only, at every corner) and the PHY's view, then the partition's ``final.v`` and the top's ``final.v``, linked flat
+so that the partition's netlist stands in every copy. The top's SPEF is read as it is and the partition's SPEF once
+under each copy (``read_spef -path u_partN``). The top's constraints for the mode follow with
+``::clock_tree_built`` set and clocks propagated, and the SPEF is read again after them, because the constraints'
+``set_load`` is timed wrongly until it is. The partition's SRAMs get the 10% derate that the partition's own
+constraints give them, which the top's constraints do not name.
+
+A session fails on negative slack, on a missing file, on a constraint that matches nothing, on an unconstrained
+endpoint and on an unannotated driver. Annotation is counted for the top and for every copy found in the netlist,
+whether or not its SPEF was named, from ``report_parasitic_annotation``. A driver whose net has no load (an unused
+SRAM output bit, a clock tree's dummy load) has no wire and is left out. An endpoint that only a ``set_max_delay``
+bounds is timed and passes. Figures are ``flat_setup_ss_func_ns`` and ``flat_setup_ss_func_tns_ns`` (WNS and TNS)
+and the same for each check, corner and mode. ``FLAT_LEVEL=tcc_part`` times the partition alone with its own
+constraints.
+
+In ``shift`` the kit's clock gate model lets OpenSTA disable the gate's clock arc (``CLK`` to ``GCLK``, reported
+as constant ``SE=1``), so the registers behind each gate get no clock in that mode. These endpoints, and those
+that such a register launches into, are counted apart (``flat_stopped_endpoints_*``) instead of failing, since
+the gate is open in shift. Shift timing therefore covers only the ungated registers, 3,972 of the partition's
+endpoints are not timed in shift, and this stands open for the flow.
+
+Partition alone
+^^^^^^^^^^^^^^^
+
+The partition's final files of 01:12 UTC, ``make check-flat-timing FLAT_LEVEL=tcc_part`` (3 min 21 s on four
+threads). Every loaded net is annotated (480 drivers without a load are left out).
+
+============  ===========  ===========  ===========  ===========
+Mode          Setup SS     Hold SS      Hold FF      Stopped
+============  ===========  ===========  ===========  ===========
+func          +32.5 ps     +1.1 ps      -4.1 ps      0
+shift         +9,017.8 ps  -8.2 ps      -8.7 ps      3,972
+============  ===========  ===========  ===========  ===========
+
+The worst hold paths start at ``scan_in[2]``, whose minimum input delay of 0 counts from the mean clock arrival
+while its capturing register is clocked 37 ps later. In the flat top that input is driven by the top's chain
+instead. Inside the partition, the term bank's write data misses hold at FF by up to 2.5 ps
+(``tl_data_q[10]`` to ``u_term_store.g_bank[1].u_bank.u_macro/wd_in[106]``, and ``write_data[33]`` of bank 0
+by 1.6 ps), with the SRAM's doubled derate.
+
+Both levels
+^^^^^^^^^^^
+
+The top's final netlist and SPEF did not exist when this was written, so the flat run of both levels is still to
+be made. Its mechanics were tried on stand-ins: the top's placed database written as a netlist with a SPEF of
+placement estimates (``estimate_parasitics -placement -spef_file``), with the partition's final files. The session
+at SS in ``func`` (4 min 11 s) found the four copies and every loaded net of each annotated, with no partially
+annotated driver at the boundaries, so the two SPEFs join at the partition pins. The top's ``rx_clk`` net had no
+estimate. Its slack (-28.4 ns) means nothing before the top's clock tree exists.
+
+The same session with the SPEF of ``u_part3`` left out (``FLAT_PARTS="u_part0 u_part1 u_part2"``) counts 35,213
+of that copy's drivers unannotated and fails.
+
 SLVT share
 ----------
 
@@ -28,6 +86,7 @@ Input                                             Cells         SLVT       Share
 ================================================  ============  =========  ==============
 synthesis netlists of both levels                 174,166       0          0.00%
 top placed, partition after its clock tree        185,075       472        0.26%
+top placed, partition final                       185,179       472        0.25%
 partition netlist with every cell made SLVT       174,166       127,456    73.18% (fails)
 ================================================  ============  =========  ==============
 
