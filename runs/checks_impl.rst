@@ -157,7 +157,9 @@ partition clock period (ps)     1,084.8     stopped
 ``idle_power_pct`` is 0.75 and 92.3% of the flops are mapped (36,584 of 39,654: all but four of each
 partition's 2,830, and 6,988 of the top's 8,507). Between swaths the partition gate is closed for the whole
 gap, and so are the gates of ``ifft``, the result FIFOs and the top datapath. What remains is the ungated
-logic of the three clock domains and the leakage of every cell.
+logic of the three clock domains and the leakage of every cell. At the top, 1.168 of the 1.246 mW idle are
+sequential (the clock pins of the ungated registers), 0.048 mW clock cells and 0.029 mW the rest. A run took
+4 min 30 s on four threads.
 
 Two bad inputs fail the check. With both windows inside the busy period
 (``POWER_ARGS='--windows "988465 992000 992000 996379"'``) the idle figure reads 141.75%, above 15%. With the

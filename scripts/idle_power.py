@@ -213,8 +213,12 @@ def power_session(database, sdc, libs, runs, log, threads, environment):
                  log, dict(environment, POWER_DB=str(database), POWER_SDC=sdc, POWER_LIBS=" ".join(libs),
                            POWER_RUNS=" ".join(f"{name}={path}" for name, path in runs), THREADS=str(threads)))
     results = {}
-    for name, total, macro in re.findall(r"^POWER (\S+) pins \d+ total_w (\S+) macro_w (\S+)", output, re.M):
-        results[name] = float(total) - float(macro)
+    for line in re.findall(r"^POWER .*", output, re.M):
+        fields = line.split()
+        values = dict(zip(fields[2::2], fields[3::2]))
+        results[fields[1]] = float(values["total_w"]) - float(values["macro_w"])
+        print(f"{fields[1]}: " + ", ".join(f"{key[:-2]} {float(value) * 1e3:.3f} mW"
+                                           for key, value in values.items() if key.endswith("_w")))
     missing = [name for name, _ in runs if name not in results]
     if missing:
         fail(f"no power for {' '.join(missing)} (log {log})")

@@ -38,7 +38,7 @@ check-flat-timing:
 	    FLAT_SDC=constraints/$(FLAT_LEVEL).$$mode.sdc FLAT_REPORTS=$(FLAT_OUT)/reports FLAT_LIBS="$$libs" \
 	    FLAT_CHECKS="$$checks" sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/$$run.log 2>&1; \
-	  status=$$?; grep -E '^(FIGURE|FAIL|PASS|parasitics)' $(FLAT_OUT)/$$run.log; \
+	  status=$$?; grep -E '^(FIGURE|FAIL|PASS|parasitics|partition copies)' $(FLAT_OUT)/$$run.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(FLAT_OUT)/$$run.log; then \
 	    echo "flat timing $$run failed (log $(FLAT_OUT)/$$run.log)"; failed=1; fi; \
 	done; exit $$failed

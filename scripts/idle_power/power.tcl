@@ -39,6 +39,9 @@ proc apply_activity {path} {
 foreach run $::env(POWER_RUNS) {
   lassign [split $run =] name path
   set count [apply_activity $path]
+  # groups of four (internal, switching, leakage, total): design, sequential, combinational, clock, macro, pad
   set power [sta::design_power [sta::cmd_scene]]
-  puts [format "POWER %s pins %d total_w %.6e macro_w %.6e" $name $count [lindex $power 3] [lindex $power 19]]
+  puts [format "POWER %s pins %d total_w %.6e macro_w %.6e sequential_w %.6e combinational_w %.6e clock_w %.6e leakage_w %.6e" \
+    $name $count [lindex $power 3] [lindex $power 19] [lindex $power 7] [lindex $power 11] [lindex $power 15] \
+    [expr {[lindex $power 2] - [lindex $power 18]}]]
 }
