@@ -139,7 +139,7 @@ Limits of the method
 Results
 ^^^^^^^
 
-The run below used the top's and the partition's ``place.odb`` as they stood at 01:10 UTC (the partition
+The run below used the top's and the partition's ``place.odb`` as they stood at 01:40 UTC (the partition
 placed from its current RTL, the top from an earlier synthesis).
 
 ==============================  ==========  ==========
@@ -147,15 +147,15 @@ Figure                          Busy        Idle
 ==============================  ==========  ==========
 window (ns)                     988,466 to  997,740 to
                                 996,383     1,000,740
-top standard cells (mW)         20.134      1.246
+top standard cells (mW)         19.949      1.246
 each partition (mW)             48.4 to     0.10
                                 52.1
-all standard cells (mW)         219.364     1.656
+all standard cells (mW)         219.179     1.655
 partition clock period (ps)     1,084.8     stopped
 ==============================  ==========  ==========
 
-``idle_power_pct`` is 0.75 and 92.3% of the flops are mapped (36,584 of 39,654: all but four of each
-partition's 2,830, and 6,988 of the top's 8,507). Between swaths the partition gate is closed for the whole
+``idle_power_pct`` is 0.76 and 92.3% of the flops are mapped (36,592 of 39,662: all but four of each
+partition's 2,830, and 6,992 of the top's 8,511). Between swaths the partition gate is closed for the whole
 gap, and so are the gates of ``ifft``, the result FIFOs and the top datapath. What remains is the ungated
 logic of the three clock domains and the leakage of every cell. At the top, 1.168 of the 1.246 mW idle are
 sequential (the clock pins of the ungated registers), 0.048 mW clock cells and 0.029 mW the rest. A run took
