@@ -129,17 +129,17 @@ foreach line [split $annotation "\n"] {
     dict incr unannotated [owner_of $driver $copies]
   }
 }
-set drivers [dict create top 0]
+set net_count [dict create top 0]
 foreach part $copies {
-  dict set drivers $part 0
+  dict set net_count $part 0
 }
 foreach net [get_nets -hierarchical *] {
-  dict incr drivers [owner_of [get_full_name $net] $copies]
+  dict incr net_count [owner_of [get_full_name $net] $copies]
 }
 puts "unannotated drivers without a load: $unloaded, loads across a partition boundary: $boundary"
 set annotation_failed 0
 dict for {owner count} $unannotated {
-  set nets [dict get $drivers $owner]
+  set nets [dict get $net_count $owner]
   puts "parasitics $owner: $nets nets, $count unannotated"
   if {$count > 0} {
     set annotation_failed 1
