@@ -161,6 +161,12 @@ logic of the three clock domains and the leakage of every cell. At the top, 1.16
 sequential (the clock pins of the ungated registers), 0.048 mW clock cells and 0.029 mW the rest. A run took
 4 min 30 s on four threads.
 
+The partition's tree was tried by giving its final database in place of its placed one
+(``POWER_PART_DB=build/tcc_part/final.odb``). Each copy then draws 53.2 to 56.9 mW at full load and 0.11 mW
+between swaths, since its tree stops with the partition gate, and the figure falls to 0.70% (1.672 of
+238.264 mW). The top's tree, whose trunk runs in both windows, has not been measured. It would have to draw about
+34 mW between swaths to bring the figure to 15%.
+
 Two bad inputs fail the check. With both windows inside the busy period
 (``POWER_ARGS='--windows "988465 992000 992000 996379"'``) the idle figure reads 141.75%, above 15%. With the
 top's database given as the partition's (``POWER_PART_DB=build/fuling_tcc/place.odb``) only 17.5% of the flops
