@@ -164,8 +164,8 @@ sequential (the clock pins of the ungated registers), 0.048 mW clock cells and 0
 The partition's tree was tried by giving its final database in place of its placed one
 (``POWER_PART_DB=build/tcc_part/final.odb``). Each copy then draws 53.2 to 56.9 mW at full load and 0.11 mW
 between swaths, since its tree stops with the partition gate, and the figure falls to 0.70% (1.672 of
-238.264 mW). The top's tree, whose trunk runs in both windows, has not been measured. It would have to draw about
-34 mW between swaths to bring the figure to 15%.
+238.264 mW). The top's tree, whose trunk runs in both windows, has not been measured. Added to both windows, it would have to draw
+about 40 mW to bring the figure to 15%.
 
 Two bad inputs fail the check. With both windows inside the busy period
 (``POWER_ARGS='--windows "988465 992000 992000 996379"'``) the idle figure reads 141.75%, above 15%. With the
