@@ -1,10 +1,10 @@
-// Bound into the bench: writes the SAIF of one window and ends the run at its close.
 module power_window;
 
   real from_ns;
   real to_ns;
   string saif;
 
+  // the SAIF of one window, after which the run ends
   initial
     if ($value$plusargs("power_from_ns=%f", from_ns) && $value$plusargs("power_to_ns=%f", to_ns)
         && $value$plusargs("power_saif=%s", saif)) begin
