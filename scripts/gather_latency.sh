@@ -1,14 +1,17 @@
 #!/bin/sh
-# usage: gather_latency.sh WORK_DIR LIMIT FILE...
 set -e
 work=$1
 limit=$2
 shift 2
 root=$(pwd)
+threads=${THREADS:-4}
+if [ "$threads" -gt 4 ]; then
+  threads=4
+fi
 
 rm -rf "$work"
 mkdir -p "$work"
-verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module gather_latency_tb \
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-module gather_latency_tb \
   -DGATHER_LIMIT="$limit" --Mdir "$work/obj" "$root/scripts/gather_latency/gather_latency_tb.sv" \
   "$root/scripts/scan_shift/cells.v" "$@" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 

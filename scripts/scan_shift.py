@@ -103,9 +103,9 @@ def main():
     sources = [root / BENCH / "scan_shift_tb.sv"] + [copy.resolve() for copy in netlists]
     sources += [cells.resolve(), root / BENCH / "cells.v", root / "rtl/phy/rx_phy.sv"]
     sources += sorted((root / "rtl/macros").glob("*.v"))
-    build = ["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "-CFLAGS", "-O0", "--top-module", "scan_shift_tb", f"-DSCAN_CYCLES={cycles}", f"-DSCAN_TOP={args.top}",
-             "--Mdir", str(work / "obj")] + [str(s) for s in sources]
+    build = ["verilator", "--binary", "--timing", "-j", str(min(args.threads, 4)), "-Wno-fatal", "-Wno-lint",
+             "-Wno-style", "-CFLAGS", "-O0", "--top-module", "scan_shift_tb", f"-DSCAN_CYCLES={cycles}",
+             f"-DSCAN_TOP={args.top}", "--Mdir", str(work / "obj")] + [str(s) for s in sources]
     if run(build, work / "build.log", timeout=1200) != 0:
         print((work / "build.log").read_text()[-3000:])
         sys.exit("SCAN SHIFT FAIL: the bench did not build")
