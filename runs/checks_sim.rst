@@ -25,9 +25,9 @@ are never make prerequisites, so the check starts no stage of the flow. ``SCAN_N
 
 The kit cells are modelled from their Liberty by Yosys (``read_liberty`` without ``-lib``). The clock gate, which the
 Liberty gives as a state table, is written by hand in ``scripts/scan_shift/cells.v``, and cells without pins (fillers,
-taps) are left out of the copies of the netlists that Verilator reads. The SRAMs use ``rtl/macros`` and the PHY its stub. Verilator simulates the netlist with
-zero delay in ``shift`` (``test_mode`` and ``scan_en`` at 1), so every register runs on ``clk`` through the test clock
-muxes and the clock gates' test enables.
+taps) are left out of the copies of the netlists that Verilator reads. The SRAMs use ``rtl/macros`` and the PHY its
+stub. Verilator simulates the netlist with zero delay in ``shift`` (``test_mode`` and ``scan_en`` at 1), so every
+register runs on ``clk`` through the test clock muxes and the clock gates' test enables.
 
 The bench shifts a pseudo-random pattern into all four chains for the longest expected chain plus 512 cycles and
 searches for the delay and polarity at which ``scan_out[k]`` repeats ``scan_in[k]`` over every later cycle. It runs twice,
@@ -45,9 +45,10 @@ chain  partition, ``final.v`` (routed)   top, ``place.odb`` with the routed part
 3      708                               4,957
 =====  ================================  =================================================
 
-The routed partition holds 2,830 scan flops and the placed top 8,499 of its own, so each top chain is 2,124 or 2,125
-of the top's flops and then 707 or 708 in each of the four partitions. The partition's placed database gave the same
-lengths as its routed netlist, and an earlier placed top (8,451 own flops) gave 4,940, 4,945, 4,941 and 4,945. A copy of the partition's netlist in which one flop's SI was moved to the input of the flop before it failed::
+The routed partition holds 2,830 scan flops and the placed top 8,499 of its own, so each top chain is 2,124 or 2,125 of
+the top's flops and then 707 or 708 in each of the four partitions. The partition's placed database gave the same
+lengths as its routed netlist, and an earlier placed top (8,451 own flops) gave 4,940, 4,945, 4,941 and 4,945. A copy of
+the partition's netlist in which one flop's SI was moved to the input of the flop before it failed::
 
     run 1 chain 0: found [(706, 0)] (delay, polarity), expected [(707, 1)]
 
@@ -80,11 +81,11 @@ Gather latency
 
 A Verilator bench of ``tcc_part`` at RTL loads 64 term words over the term load bus, a spectrum into slot 0 and starts
 one tile with ``res_ready`` high. Every word's four requests meet no bank conflict: each bank is asked for one word
-at most, and a quarter of the words repeat an operand. The bench stamps each term read of the gather (a new word, not
+at most, and about a quarter of the words repeat an operand. The bench stamps each term read of the gather (a new word, not
 a repeated read) and the first cycle in which its operands stand in the operand registers with ``operand_valid``, and
 checks both lanes' operands against the spectrum (operand b through its Booth recoding). The figure is the largest
 difference over the 64 words.
 
-Every word took 4 cycles, the specification's limit. With ``GATHER_LIMIT=3`` the check failed::
+The largest was 4 cycles, the specification's limit. With ``GATHER_LIMIT=3`` the check failed::
 
     GATHER LATENCY FAIL (limit 3)
