@@ -30,11 +30,11 @@ stub. Verilator simulates the netlist with zero delay in ``shift`` (``test_mode`
 register runs on ``clk`` through the test clock muxes and the clock gates' test enables.
 
 The bench shifts a pseudo-random pattern into all four chains for the longest expected chain plus 512 cycles and
-searches for the delay and polarity at which ``scan_out[k]`` repeats ``scan_in[k]`` over every later cycle. It runs twice,
-from two random start states with two patterns. Each chain must match at exactly one delay, equal to its length from
-the stitching in ``flow/scan_chains.tcl`` (the level's own scan flops cut into four equal chains, then chain k of each
-partition), with the polarity of that length, since every link runs from QN to SI and inverts. An open SI pin, a cell
-without a model or a chain that matches nowhere fails the check.
+searches for the delay and polarity at which ``scan_out[k]`` repeats ``scan_in[k]`` over every later cycle. It runs
+twice, from two random start states with two patterns. Each chain must match at exactly one delay, equal to its length
+from the stitching in ``flow/scan_chains.tcl`` (the level's own scan flops cut into four equal chains, then chain k of
+each partition), with the polarity of that length, since every link runs from QN to SI and inverts. An open SI pin, a
+cell without a model or a chain that matches nowhere fails the check.
 
 =====  ================================  =================================================
 chain  partition, ``final.v`` (routed)   top, ``place.odb`` with the routed partition
@@ -80,8 +80,8 @@ Gather latency
 --------------
 
 A Verilator bench of ``tcc_part`` at RTL loads 64 term words over the term load bus, a spectrum into slot 0 and starts
-one tile with ``res_ready`` high. Every word's four requests meet no bank conflict: each bank is asked for one word
-at most, and about a quarter of the words repeat an operand. The bench stamps each term read of the gather (a new word, not
+one tile with ``res_ready`` high. Every word's four requests meet no bank conflict: each bank is asked for one word at
+most, and about a quarter of the words repeat an operand. The bench stamps each term read of the gather (a new word, not
 a repeated read) and the first cycle in which its operands stand in the operand registers with ``operand_valid``, and
 checks both lanes' operands against the spectrum (operand b through its Booth recoding). The figure is the largest
 difference over the 64 words.
