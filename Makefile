@@ -1,6 +1,7 @@
 # Each level has flow/LEVEL/settings.mk, designs/LEVEL.json and constraints/LEVEL.MODE.sdc, and builds in build/LEVEL.
 # Stages run in this order, each reading the one before and writing one file:
-#   synth (synth.v), floorplan (floorplan.odb), scan (scan.odb), pdn (pdn.odb), place (place.odb)
+#   synth (synth.v), floorplan (floorplan.odb), scan (scan.odb), pdn (pdn.odb), place (place.odb), cts (cts.odb),
+#   route (route.odb), finish (final.odb, final.gds and the views); eco (eco.odb) may come between route and finish
 # A stage's settings carry its name as a prefix (SYNTH_, FLOOR_, SCAN_, PDN_, PLACE_). A stage is redone when the
 # content of its scripts, its input files or its settings changes, never for a date alone.
 #   make LEVEL=tcc_part place          make LEVEL=tcc_part check-floorplan early
@@ -103,10 +104,12 @@ $(OUT)/place.odb: $(STAMPS)/place
 # cts
 .PHONY: cts route finish
 cts: $(OUT)/cts.odb
+# a level may build its tree with a script of its own
+TREE_SCRIPT := $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 $(STAMPS)/cts: $(OUT)/place.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/cts.tcl $(SDC_FUNC),$(call stage_vars,CTS))
+	$(call stamp,$< $(OPEN_SCRIPTS) $(TREE_SCRIPT) $(SDC_FUNC) $(if $(wildcard flow/$(LEVEL)/cts.tcl),$(SDC_SHIFT)),$(call stage_vars,CTS))
 $(OUT)/cts.odb: $(STAMPS)/cts
-	STAGE_IN=$(OUT)/place.odb $(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
+	STAGE_IN=$(OUT)/place.odb $(OPENROAD) -log $(OUT)/logs/cts.log $(TREE_SCRIPT)
 
 # route
 route: $(OUT)/route.odb
@@ -115,19 +118,29 @@ $(STAMPS)/route: $(OUT)/cts.odb FORCE
 $(OUT)/route.odb: $(STAMPS)/route
 	STAGE_IN=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/route.log flow/route.tcl
 
+# eco: hold and setup repaired on the routed database with extracted parasitics, and the changed nets routed again
+.PHONY: eco
+eco: $(OUT)/eco.odb
+$(STAMPS)/eco: $(OUT)/route.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ROUTE))
+$(OUT)/eco.odb: $(STAMPS)/eco
+	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
+
 # finish: final.odb with final.def, final.v and the abstract, then the GDS and one timing view a corner
 VIEW_LIBS_slow = $(LIBS_SLOW)
 VIEW_LIBS_typical = $(call kit_libs,TT) $(MACRO_LIBS_SLOW)
 VIEW_LIBS_fast = $(LIBS_FAST)
-GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(FINISH_GDS_BLOCKS)
 finish: $(OUT)/final.gds $(foreach corner,$(FINISH_VIEW_CORNERS),$(OUT)/$(DESIGN_TOP)_$(corner).lib)
-$(STAMPS)/finish: $(OUT)/route.odb FORCE
+# the final files come from the routed database, or with FINISH_FROM=eco from the eco stage's
+FINISH_FROM ?= route
+$(STAMPS)/finish: $(OUT)/$(FINISH_FROM).odb FORCE
 	$(call stamp,$< $(OPEN_SCRIPTS) flow/finish.tcl flow/finish_view.tcl $(SDC_FUNC),$(call stage_vars,FINISH) MACRO_LEFS)
 $(OUT)/final.odb: $(STAMPS)/finish
-	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/finish.log flow/finish.tcl
+	STAGE_IN=$(OUT)/$(FINISH_FROM).odb $(OPENROAD) -log $(OUT)/logs/finish.log flow/finish.tcl
 
 # The technology file's LEF paths count from the DEF's folder, so a copy names every LEF by its full path.
-$(OUT)/final.gds: $(OUT)/final.odb
+$(OUT)/final.gds: $(OUT)/final.odb $(FINISH_GDS_BLOCKS)
 	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>),' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(OUT)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(FINISH_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(OUT)/final.def \
@@ -139,6 +152,9 @@ $(OUT)/$(DESIGN_TOP)_%.lib: $(OUT)/final.odb
 
 # the level's own rules, such as its partitions' views
 include $(wildcard flow/$(LEVEL)/rules.mk)
+
+# the project's own checks of simulation and implementation
+include $(wildcard scripts/*_checks.mk)
 
 # checks, by default on the placed database
 CHECK_DB ?= $(OUT)/place.odb
@@ -176,10 +192,10 @@ ci-model:
 	$(PYTHON) model/make_cases.py --check
 
 ci-part-function:
-	signoff run signoff/tcc_part.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_OUT)/tcc_part
+	signoff run signoff/tcc_part.toml -j $(CI_THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/tcc_part
 
 ci-top-function:
-	signoff run signoff/fuling_tcc.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fuling_tcc
+	signoff run signoff/fuling_tcc.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fuling_tcc
 
 ci-part-place:
 	$(call level_make,tcc_part) place
@@ -188,10 +204,10 @@ ci-part: ci-part-place
 	$(call level_make,tcc_part) check-floorplan early
 
 ci-top-synth:
-	$(call level_make,fuling_tcc) synth
+	$(call level_make,fuling_tcc) PART_STAGE=place synth
 
 ci-top: ci-part-place ci-top-synth
-	$(call level_make,fuling_tcc) place check-floorplan early
+	$(call level_make,fuling_tcc) PART_STAGE=place place check-floorplan early
 
 clean-level:
 	rm -rf $(OUT)

@@ -1,5 +1,5 @@
 # Scan flops are ordered in a snake over rows of the core, 10 um high, and cut into equal chains, so that each link
-# is short. Chain k runs from scan_in[k] to scan_out[k], QN to SI, and so inverts at every flop.
+# is short. The flops of the level's main clock come last, next to the partitions' chains. Chain k runs from scan_in[k] to scan_out[k], QN to SI, and so inverts at every flop.
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {10 * $dbu}]
 set located {}
@@ -15,6 +15,42 @@ foreach inst [$block getInsts] {
 set ordered {}
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $located]] {
   lappend ordered [lindex $entry 3]
+}
+
+# Flops of one clock root stay together, so that a chain crosses between clock trees at most once for each root and
+# shift needs hold buffers only there. The root is found through the clock gates to a port or a test clock mux.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return ""
+}
+set by_root {}
+foreach inst $ordered {
+  dict lappend by_root [clock_root $inst] $inst
+}
+set ordered {}
+foreach root [lsort [dict keys $by_root]] {
+  puts "scan flops on clock root $root: [llength [dict get $by_root $root]]"
+  if {$root ne $::env(SCAN_CLOCK_ROOT)} {
+    lappend ordered {*}[dict get $by_root $root]
+  }
+}
+if {[dict exists $by_root $::env(SCAN_CLOCK_ROOT)]} {
+  lappend ordered {*}[dict get $by_root $::env(SCAN_CLOCK_ROOT)]
 }
 
 # At a level with partitions, chain k goes on from the level's own flops through chain k of each partition, in name

@@ -13,3 +13,7 @@ fuling_tcc_place_4,5630a91,fuling_tcc,place,-0.0746,-0.871,-0.0089,,,,clean-chec
 fuling_tcc_place_5,5d67db4,fuling_tcc,place,-0.0404,-0.3055,,,,,one-hot round-robin grant and AND-OR select (tree before the transit stage was added to that commit); select flops spread over 200 um
 fuling_tcc_place_6,5d67db4,fuling_tcc,place,-0.0398,-0.2098,,,,,transit stage between the select and the banks; conflict test still fed from the transit registers in the west column
 fuling_tcc_place_7,6062d37,fuling_tcc,place,0.0294,0,0.0048,,,,return stage's bank decoded beside the arbiter; 46821 cells; hold at FF before the tree +4.8 ps
+tcc_part_drt_4,2949241,tcc_part,route,0.0015,0,0.0037,0,0,12595,second routing run on cts_3 with the fill list fixed; detailed route clean in 37 min 23 s; first routed database
+tcc_part_finish_1,2949241,tcc_part,finish,0.1358,0,-0.0428,0,0,12595,extracted: hold misses at the term and spectrum bank data inputs (SRAM hold 50 ps against a late macro clock)
+tcc_part_eco_1,076a5cc,tcc_part,eco,0.1358,0,-0.0428,,,,hold repair left the worst SRAM input; detailed route stopped (DRT-0218)
+tcc_part_eco_4,076a5cc,tcc_part,eco,,,,,,,103 delay buffers then incremental route with congestion allowed; 723576 markers and a crash

@@ -49,7 +49,19 @@ The stage then stopped at fill, before it had written its database:
    [ERROR DPL-0050] No fillers found for RVTN.
 
 The rows hold cells of all three threshold flavours, and only the LVT fillers had been named. The
-fill list now names FILLER and FILLERxp5 for L, R and SL. On the tree database, that list placed
-292,710 fillers and check_placement passed. The routing stage has not been run again since the change,
-so there is no routed database yet. A run takes about 50 minutes on 8 threads, most of it in the first
-two detailed-routing iterations.
+fill list now names FILLER and FILLERxp5 for L, R and SL.
+
+Second run
+----------
+
+The stage was run again on the same tree database with the new fill list (commit 2949241, 8 threads).
+Global routing gave the same figures as before (no overflow, setup +1.5 ps at SS, hold +3.7 ps at FF),
+detailed routing again ended with no violation, now in 37 min 23 s, with the same wire lengths, and fill
+and check_placement passed. This is the partition's first routed database (run tcc_part_drt_4).
+
+The final stage on it, with extracted parasitics, read setup +135.8 ps at SS and a mean clock arrival
+of 181 ps at SS and 105 ps at FF. Hold at FF missed by up to 42.8 ps, at the data inputs of the term
+banks (from ``tl_data_q``) and the spectrum banks (from ``u_gather.request_row``): the SRAMs' 50 ps hold
+against a macro clock that the routed wires made 40 ps later than its registers' (134.6 against
+95.3 ps). The tree stage had met these paths on estimated parasitics. They are repaired by the eco
+stage on the routed database (``flow/eco.tcl``).

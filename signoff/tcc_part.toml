@@ -52,3 +52,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains stitched after global placement; the RTL ties scan_out low"
+
+# The partition has one clock and no reset synchronizer, so no test clock mux or reset bypass reads test_mode here.
+# The port stays, so that both levels have the same test interface.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test clock mux or reset synchronizer for test_mode to select; the port keeps the test interface of both levels the same"

@@ -1,11 +1,14 @@
-# partition views for the top: abstract and timing model at each corner, from the partition's database
+.PHONY: part-views phy-views
+
+# partition views for the top: with PART_STAGE=place, abstract and timing model at each corner from the partition's
+# placed database; otherwise the partition's finish has written them
+ifeq ($(PART_STAGE),place)
 PART_DB ?= build/tcc_part/place.odb
 PART_SRAM_LIBS = $(foreach name,fakeregfile_128x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 PART_LIBS_slow = $(call kit_libs,SS) $(PART_SRAM_LIBS)
 PART_LIBS_typical = $(call kit_libs,TT) $(PART_SRAM_LIBS)
 PART_LIBS_fast = $(call kit_libs,FF) $(PART_SRAM_LIBS)
 
-.PHONY: part-views phy-views
 part-views: $(foreach corner,slow typical fast,$(PART_VIEWS)/tcc_part_$(corner).lib)
 
 $(PART_VIEWS)/tcc_part_%.lib: $(PART_DB) flow/fuling_tcc/part_views.tcl
@@ -14,6 +17,15 @@ $(PART_VIEWS)/tcc_part_%.lib: $(PART_DB) flow/fuling_tcc/part_views.tcl
 	  $(OPENROAD) -log $(OUT)/logs/part_views_$*.log flow/fuling_tcc/part_views.tcl
 
 $(PART_VIEWS)/tcc_part.lef: $(PART_VIEWS)/tcc_part_slow.lib
+else
+part-views: $(foreach corner,slow typical fast,$(PART_VIEWS)/tcc_part_$(corner).lib) $(PART_LEF) $(FINISH_GDS_BLOCKS)
+
+$(PART_VIEWS)/tcc_part_%.lib:
+	@echo "the partition's final views are missing: make LEVEL=tcc_part finish"; exit 1
+
+$(PART_VIEWS)/tcc_part.lef $(PART_VIEWS)/final.gds:
+	@echo "the partition's final views are missing: make LEVEL=tcc_part finish"; exit 1
+endif
 
 # PHY views, generated from the data sheet figures
 phy-views:

@@ -1,5 +1,7 @@
-# partition views, written from the partition database by part-views (rules.mk)
-PART_VIEWS ?= build/fuling_tcc/part
+# Partition views: by default the partition's own, written at its finish, and with PART_STAGE=place (as in CI) an
+# abstract and timing models that rules.mk writes from its placed database.
+PART_STAGE ?= final
+PART_VIEWS := $(if $(filter place,$(PART_STAGE)),build/fuling_tcc/part,build/tcc_part)
 PART_LEF := $(PART_VIEWS)/tcc_part.lef
 PART_LIB_SLOW := $(PART_VIEWS)/tcc_part_slow.lib
 PART_LIB_FAST := $(PART_VIEWS)/tcc_part_fast.lib
@@ -54,6 +56,7 @@ export FLOOR_MAX_LAYER := M7
 # scan
 export SCAN_CHAINS := 4
 export SCAN_NOT_LAST := *meta*
+export SCAN_CLOCK_ROOT := clk
 
 # pdn
 export PDN_PIN_LAYER := M9
@@ -64,3 +67,49 @@ export PDN_BUMP_SIZE := 16
 export PLACE_DENSITY := 0.60
 export PLACE_FREE_PORTS := scan_en
 export PLACE_PIXEL_WIDTH := 30
+
+# cts
+# The partitions hang from a gate at the centre of the array, fed by a trunk from the clock pin. The top's register
+# tree hangs from the same point through a delay line of as many stages as its registers need to see the clock when
+# the partitions' registers do, within the tolerance. The partitions' own insertion delay comes from their slow view.
+export CTS_CLOCK_PORT := clk
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_REGISTER_PATTERN := *DF*
+export CTS_FREE_PORTS := scan_en
+export CTS_MACRO_BUFFER_OFFSET := 3
+export CTS_PARTITION_CLOCK_PIN := clk
+export CTS_PARTITION_GATE := ICGx4_ASAP7_75t_R
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_DELAY_STAGES_MAX := 40
+export CTS_BALANCE_TOLERANCE := 10
+export CTS_PARTITION_LATENCY := $(shell $(PYTHON) flow/view_latency.py $(PART_LIB_SLOW) clk 2>/dev/null)
+export CTS_SETUP_MARGIN := 0
+export CTS_HOLD_MARGIN := 10
+export CTS_HOLD_BUFFER_PERCENT := 20
+# Utilization counts the partitions as cells (85% after placement), so the top's limits sit above that.
+export CTS_MAX_UTILIZATION := 95
+
+# route
+# Signals use M2 to M7, under the M8 and M9 mesh.
+export ROUTE_SIGNAL_LAYERS := M2-M7
+export ROUTE_CLOCK_LAYERS := M2-M7
+export ROUTE_ADJUSTMENTS := M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+export ROUTE_FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# eco
+# Hold is repaired with a margin on the extracted database: flat timing at the top reads a block's hold a few ps
+# worse than the block alone.
+export ECO_HOLD_MARGIN := 10
+export ECO_SETUP_MARGIN := 0
+export ECO_HOLD_BUFFER_PERCENT := 10
+export ECO_MAX_UTILIZATION := 95
+export ECO_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+export ECO_DELAY_BUFFERS_MAX := 6
+
+# finish
+# The partitions' layout is merged from their own stream. The kit ships no layout for the fakeregfiles, and the PHY
+# has an abstract only, so the merge allows those cells empty.
+FINISH_GDS_BLOCKS := $(if $(filter place,$(PART_STAGE)),,$(PART_VIEWS)/final.gds)
+export FINISH_GDS_ALLOW_EMPTY := fake.*|rx_phy
+export FINISH_VIEW_CORNERS :=

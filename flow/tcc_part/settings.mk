@@ -29,6 +29,7 @@ export FLOOR_MAX_LAYER := M6
 # scan
 export SCAN_CHAINS := 4
 export SCAN_NOT_LAST := *meta*
+export SCAN_CLOCK_ROOT := clk
 
 # pdn
 export PDN_PIN_LAYER := M6
@@ -57,6 +58,16 @@ export ROUTE_SIGNAL_LAYERS := M2-M6
 export ROUTE_CLOCK_LAYERS := M2-M6
 export ROUTE_ADJUSTMENTS := M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2
 export ROUTE_FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# eco
+# Hold is repaired with a margin on the extracted database: flat timing at the top reads a block's hold a few ps
+# worse than the block alone.
+export ECO_HOLD_MARGIN := 10
+export ECO_SETUP_MARGIN := 0
+export ECO_HOLD_BUFFER_PERCENT := 10
+export ECO_MAX_UTILIZATION := 80
+export ECO_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+export ECO_DELAY_BUFFERS_MAX := 6
 
 # finish
 # The kit ships no layout for the fakeregfiles, so the stream merge allows those cells empty.

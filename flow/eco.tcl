@@ -1,0 +1,115 @@
+source flow/open.tcl
+set_dont_use $::env(DONT_USE)
+
+# constraints with the tree built, functional mode, extracted parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# where every cell stands and what every net joins, to find the wires that the repair makes stale
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set before_location {}
+foreach inst [$block getInsts] {
+  dict set before_location [$inst getName] [$inst getLocation]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [net_pins $net]
+}
+
+# hold, then setup, repaired on the extracted parasitics
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
+  -max_utilization $::env(ECO_MAX_UTILIZATION)
+
+# Repair can leave endpoints short of the margin (RSZ-0064). Each gets delay buffers of its own ahead of its pin,
+# one at a time, until it meets the margin or has the most that are allowed.
+set margin $::env(ECO_HOLD_MARGIN)
+set delay_cell [lindex [get_lib_cells */$::env(ECO_DELAY_BUFFER)] 0]
+set added 0
+for {set round 0} {$round < $::env(ECO_DELAY_BUFFERS_MAX)} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 10000 \
+    -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  foreach path_end $ends {
+    set pin [get_property $path_end endpoint]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin -buffer_name eco_hold_$added \
+      -net_name eco_hold_net_$added
+    incr added
+  }
+}
+puts "eco: $added delay buffers ahead of endpoints that repair left short"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+
+# Only new and resized cells move: the rest are locked while the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_location [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net that gained or lost a pin, or one of whose cells moved, are taken away for the router.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_location $name] || [dict get $before_location $name] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+set stale 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stale
+  }
+}
+puts "eco: [dict size $moved] cells new or moved, wires of $stale nets rerouted"
+
+# The incremental route counts the loaded guides of the whole block and reports congestion that the full route had
+# not: the detailed router, which checks every wire, decides.
+global_route -end_incremental -allow_congestion
+set reports $::env(OUT)/reports
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# fill every row, the supplies joined
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT)/eco.odb

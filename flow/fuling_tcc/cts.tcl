@@ -1,0 +1,317 @@
+source flow/open.tcl
+set_dont_use $::env(DONT_USE)
+
+# constraints with ideal clocks, scan enable free as in placement
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports $::env(CTS_FREE_PORTS)]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {name master x y input output} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc new_clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# partitions and their clock gate
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tcc_part"} {
+    lappend partition_pins [$inst findITerm $::env(CTS_PARTITION_CLOCK_PIN)]
+  }
+}
+if {[llength $partition_pins] != 4} {
+  error "expected 4 partition clock pins, found [llength $partition_pins]"
+}
+set partition_net [[lindex $partition_pins 0] getNet]
+set partition_gate [[driver_of $partition_net] getInst]
+set pins_x 0
+set pins_y 0
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  set pins_x [expr {$pins_x + $x / 4.0}]
+  set pins_y [expr {$pins_y + $y / 4.0}]
+}
+puts "partition clock pins centred at [expr {$pins_x / $dbu}] [expr {$pins_y / $dbu}] um, gate [$partition_gate getName]"
+
+# The partitions and the SRAM clock pins are taken off their nets for the tree builder, which would put them on a
+# macro tree of their own. The SRAMs are hung on the register tree's leaves once it is built, and the partitions get
+# a branch of their own from the root.
+foreach iterm $partition_pins {
+  $iterm disconnect
+}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "tcc_part"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend sram_clock_pins [list $iterm $net]
+  }
+}
+foreach entry $sram_clock_pins {
+  [lindex $entry 0] disconnect
+}
+
+# the partition gate at the centre of the four clock pins, so that its four stubs match
+place_at $partition_gate [expr {$pins_x - [[$partition_gate getMaster] getWidth] / 2}] $pins_y
+$partition_gate setPlacementStatus PLACED
+$partition_gate swapMaster [[ord::get_db] findMaster $::env(CTS_PARTITION_GATE)]
+
+# Register trees of every clock. The tree builder's own latency balancing is off: it lengthened the whole tree to
+# its slowest gated branch (80 delay buffers, 800 ps), while the delay line below sets the tree against the
+# partitions instead.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
+  -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0
+
+# SRAMs: a buffer of their own beside each macro, fed from the nearest leaf of the tree that their clock net led to
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[lsearch -exact $::env(CTS_BUFFERS) $master] >= 0} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match $::env(CTS_REGISTER_PATTERN) $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set offset [expr {round($::env(CTS_MACRO_BUFFER_OFFSET) * $dbu)}]
+set index 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - $offset - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+  set leaves [tree_leaves $root]
+  if {![llength $leaves]} {
+    set leaves [list $root]
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    foreach leaf_pin [$leaf getITerms] {
+      lassign [$leaf_pin getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  set net [new_clock_net clknet_macro_$index]
+  new_buffer clkbuf_macro_$index $buffer_master $x $pin_y $best $net
+  $iterm connect $net
+  puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$best getName],\
+    [expr {$best_distance / double($dbu)}] um away"
+  incr index
+}
+
+# Partition branch: a trunk from the clock pin down the vertical channel to the centre of the array, where the
+# partition gate drives the four stubs. The register tree hangs from the same centre. A delay line on the earlier
+# side is lengthened below until the top's registers see the clock when the partitions' registers do.
+set port_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
+set port_box [[lindex [[$block findBTerm $::env(CTS_CLOCK_PORT)] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set trunk_net [new_clock_net clknet_trunk]
+new_buffer clkbuf_trunk $buffer_master [expr {$port_x - [$buffer_master getWidth] / 2}] \
+  [expr {$port_y - 3 * $row_height}] $port_net $trunk_net
+set centre_net [new_clock_net clknet_centre]
+new_buffer clkbuf_centre $buffer_master [expr {$pins_x - [$buffer_master getWidth] / 2}] \
+  [expr {$pins_y + 2 * $row_height}] $trunk_net $centre_net
+[$partition_gate findITerm CLK] disconnect
+[$partition_gate findITerm CLK] connect $centre_net
+foreach iterm $partition_pins {
+  $iterm connect $partition_net
+}
+
+# what the port drove besides the trunk: the register trees' roots and the test clock muxes
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clkbuf_trunk"} {
+    lappend register_roots $iterm
+  }
+}
+
+# The delay line is a chain of buffers below the centre, on whichever side sees the clock first: between the centre
+# and the register roots, or between the centre and the partition gate. Each new stage goes at the chain's end.
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set delay_count 0
+set chain_end(registers) $centre_net
+set chain_end(partitions) $centre_net
+set chain_loads(registers) $register_roots
+set chain_loads(partitions) [list [$partition_gate findITerm CLK]]
+proc add_delay_stage {side} {
+  global delay_count delay_master chain_end chain_loads block pins_x pins_y row_height
+  set stage [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_count]
+  set column [expr {$side eq "registers" ? 4 : -4}]
+  place_at $stage [expr {$pins_x + $column * [$delay_master getWidth]}] \
+    [expr {$pins_y - (2 + $delay_count / 2) * $row_height}]
+  set net [new_clock_net clknet_delay_$delay_count]
+  [$stage findITerm A] connect $chain_end($side)
+  [$stage findITerm Y] connect $net
+  set chain_end($side) $net
+  incr delay_count
+  foreach iterm $chain_loads($side) {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# latency, midway between early and late, of a pin at a corner
+proc pin_latency {name corner} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times clk $corner]
+}
+
+# the partitions' internal latency, from their slow view's clock tree paths
+if {![string is double -strict $::env(CTS_PARTITION_LATENCY)]} {
+  error "no insertion delay from the partition's slow view: '$::env(CTS_PARTITION_LATENCY)'"
+}
+set part_latency [expr {$::env(CTS_PARTITION_LATENCY) * 1e-12}]
+
+proc balance_error {} {
+  global partition_pins part_latency
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set top [dict get $means slow]
+  set part 0
+  foreach iterm $partition_pins {
+    set part [expr {$part + [pin_latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow] / 4.0}]
+  }
+  return [list [expr {$part + $part_latency - $top}] $part $top]
+}
+
+for {set round 0} {$round < $::env(CTS_DELAY_STAGES_MAX)} {incr round} {
+  lassign [balance_error] error part top
+  puts [format "clock balance: partition pins %.1f ps + %.1f ps inside, top registers %.1f ps, %d delay stages" \
+    [expr {$part * 1e12}] [expr {$part_latency * 1e12}] [expr {$top * 1e12}] $delay_count]
+  if {abs($error) < $::env(CTS_BALANCE_TOLERANCE) * 1e-12} {
+    break
+  }
+  # about 20 ps a stage, so a large error takes several at once
+  set stages [expr {max(1, int(abs($error) / 40e-12))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    add_delay_stage [expr {$error > 0 ? "registers" : "partitions"}]
+  }
+}
+
+# The SDC again with the tree built, so that the port budgets count from the propagated mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports $::env(CTS_FREE_PORTS)]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup and hold at both corners in functional mode
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(CTS_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) \
+  -max_utilization $::env(CTS_MAX_UTILIZATION)
+
+# Hold in shift, where the APB and receive registers take clk through the test clock muxes and the chains cross
+# between their trees and the core tree. The shift SDC is read without its port delays, since OpenSTA can't replace
+# an input delay that has a reference pin on another clock.
+set constraints [open $::env(SDC_SHIFT)]
+set lines [lsearch -all -inline -not -regexp [split [read $constraints] \n] {set_(input|output)_delay|at_mean_arrival}]
+close $constraints
+set shift_sdc $::env(OUT)/cts_shift.sdc
+set file [open $shift_sdc w]
+puts $file [join $lines \n]
+close $file
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) \
+  -max_utilization $::env(CTS_MAX_UTILIZATION)
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports in functional mode
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reports $::env(OUT)/reports
+report_design_area
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > $reports/cts_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold_$corner.rpt
+  report_checks -corner $corner -path_delay min_max -group_path_count 1 -format end -digits 1
+  puts "mean clock arrival at $corner [mean_clock_arrival clk $corner]"
+  set spread {}
+  foreach iterm $partition_pins {
+    lappend spread [expr {[pin_latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner] * 1e12}]
+  }
+  puts [format "partition clock pins at %s: %s ps, spread %.1f ps" $corner [lmap value $spread {format %.1f $value}] \
+    [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -setup -corner slow -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -hold -corner fast -digits 1 >> $reports/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+
+write_db $::env(OUT)/cts.odb
