@@ -161,9 +161,10 @@ CHECK_DB ?= $(OUT)/place.odb
 check-floorplan: $(CHECK_DB)
 	STAGE_IN=$< $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# picture of the placed level, copied to doc/images for the documents
-image: $(OUT)/place.png
-$(OUT)/place.png: $(OUT)/place.odb flow/image.py
+# picture of the level at a stage (placed by default, IMAGE_STAGE=final for the routed one), copied to doc/images
+IMAGE_STAGE ?= place
+image: $(OUT)/$(IMAGE_STAGE).png
+$(OUT)/$(IMAGE_STAGE).png: $(OUT)/$(IMAGE_STAGE).odb flow/image.py
 	STAGE_IN=$< IMAGE=$@ openroad -python -no_splash -exit flow/image.py
 
 # any OpenROAD script on a stage's database, with the level's settings

@@ -17,3 +17,4 @@ tcc_part_drt_4,2949241,tcc_part,route,0.0015,0,0.0037,0,0,12595,second routing r
 tcc_part_finish_1,2949241,tcc_part,finish,0.1358,0,-0.0428,0,0,12595,extracted: hold misses at the term and spectrum bank data inputs (SRAM hold 50 ps against a late macro clock)
 tcc_part_eco_1,076a5cc,tcc_part,eco,0.1358,0,-0.0428,,,,hold repair left the worst SRAM input; detailed route stopped (DRT-0218)
 tcc_part_eco_4,076a5cc,tcc_part,eco,,,,,,,103 delay buffers then incremental route with congestion allowed; 723576 markers and a crash
+fuling_tcc_cts_5,968bf05,fuling_tcc,cts,-0.0711,-0.2299,-0.1097,,,111848,partition branch with 10 delay stages; partition pins 436.3-436.7 ps SS; top mean 573.8 ps SS; hold misses on scan links

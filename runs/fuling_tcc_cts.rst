@@ -1,0 +1,59 @@
+Top-level clock tree
+====================
+
+``make LEVEL=fuling_tcc cts`` (``flow/fuling_tcc/cts.tcl``) builds the trees of ``clk``, ``pclk`` and ``rx_clk``
+with the partition views that the partition's finish wrote. The SRAM clock pins and the four partition clock pins are
+taken off their nets first. The SRAMs then get a buffer each from the nearest leaf of their tree. The partitions get
+a branch of their own: a trunk buffer under the ``clk`` pin, a buffer at the centre of the array, the partition gate
+(``u_partition_gate``, an ICGx4) at the centre of the four clock pins, and four stubs. The top's register tree hangs
+from the same centre buffer. A delay line is lengthened on the earlier side until the partitions' registers (pin
+arrival plus the 177.8 ps midway insertion delay of the slow view) see the clock within 10 ps of the top's
+registers.
+
+Runs
+----
+
+=======  ===========================================================================  =================================
+run      change                                                                       result
+=======  ===========================================================================  =================================
+cts_1    first run, SRAM and partition pins hung after the tree                        stopped in the balance loop (no
+                                                                                      arrivals before a timing update)
+cts_2    balance loop fixed                                                           top registers at 799 ps against
+                                                                                      354 ps for the partitions; setup
+                                                                                      repair stopped at max utilization
+cts_3    the tree builder's latency balancing off, utilization limits above the       still 799 ps; 10,882 hold buffers
+         85% that the partitions give                                                 and RSZ-0060, most on shift links
+                                                                                      between the receive and core trees
+cts_4    scan chains grouped by clock root (re-placed), delay line on either side     top registers 607 ps; 10 delay
+                                                                                      stages on the partition side; the
+                                                                                      partition gate was left off the
+                                                                                      site grid (DPL-0033)
+cts_5    the partition gate left free for the legalizer                               complete
+=======  ===========================================================================  =================================
+
+The 800 ps of cts_2 and cts_3 came from the placement whose chains mixed the three clock roots; the re-placed top of
+cts_4 gave 607 ps. Most of the top's registers sit behind two levels of clock gates (``u_datapath_gate`` and the
+transform engines' gates), each with a tree of its own below it.
+
+Result of cts_5
+---------------
+
+=====================================  ============================================================
+figure                                 value
+=====================================  ============================================================
+mean clock arrival, top registers      573.8 ps at SS, 356.2 ps at FF
+partition clock pins                   436.3 to 436.7 ps at SS (spread 0.4 ps), 257.5 to 257.8 ps
+                                       at FF (spread 0.4 ps)
+delay line                             10 BUFx4 stages on the partition side
+hold buffers                           740 in functional mode, 694 more in shift
+setup after the tree, SS               WNS -71.1 ps, TNS -229.9 ps, on ``u_part3`` to ``scan_out[0..3]``
+                                       against the 400 ps functional scan budget
+hold after the tree, FF                WNS -109.7 ps on 20 endpoints, scan links (SI) from gated
+                                       transform registers (297 ps) to ungated registers (455 ps)
+area                                   111,848 um2, 85% of the core with the partitions counted
+=====================================  ============================================================
+
+Repair left the hold misses on the scan links (RSZ-0064). The eco stage's delay buffers ahead of such endpoints would
+meet them, but that stage has no working reroute yet (``runs/tcc_part_eco.rst``). The skew report
+(``reports/cts_skew.rpt``) names the clock gates' own clock pins as the earliest sinks (177 ps at SS), so its figure
+of 578 ps is their lead over the reset synchronizers, not a spread among registers.
