@@ -1,14 +1,20 @@
 # Scan flops are ordered in a snake over rows of the core, 10 um high, and cut into equal chains, so that each link
 # is short. The flops of the level's main clock come last, next to the partitions' chains. Chain k runs from scan_in[k] to scan_out[k], QN to SI, and so inverts at every flop.
+# With SCAN_SNAKE = columns the snake runs in bands 10 um wide instead: at a top whose partitions leave only
+# channels, a link across a partition can then take the vertical M7 over it, where a row snake would need a
+# horizontal track that the partition does not leave.
 set dbu [$block getDbUnitsPerMicron]
-set row_height [expr {10 * $dbu}]
+set band [expr {10 * $dbu}]
 set located {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set row [expr {$y / $row_height}]
+  if {$::env(SCAN_SNAKE) eq "columns"} {
+    lassign [list $y $x] x y
+  }
+  set row [expr {$y / $band}]
   set along [expr {$row % 2 ? -$x : $x}]
   lappend located [list $row $along [$inst getName] $inst]
 }

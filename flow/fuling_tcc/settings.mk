@@ -57,6 +57,7 @@ export FLOOR_MAX_LAYER := M7
 export SCAN_CHAINS := 4
 export SCAN_NOT_LAST := *meta*
 export SCAN_CLOCK_ROOT := clk
+export SCAN_SNAKE := columns
 
 # pdn
 export PDN_PIN_LAYER := M9

@@ -30,6 +30,7 @@ export FLOOR_MAX_LAYER := M6
 export SCAN_CHAINS := 4
 export SCAN_NOT_LAST := *meta*
 export SCAN_CLOCK_ROOT := clk
+export SCAN_SNAKE := rows
 
 # pdn
 export PDN_PIN_LAYER := M6

@@ -1,0 +1,19 @@
+Top-level routing
+=================
+
+Signals and clocks route on M2 to M7 (``flow/route.tcl`` with the top's settings), under the M8 and M9 mesh. M7 is
+the only layer over the partitions and runs vertically.
+
+First global route
+------------------
+
+The first global route of the top (on run fuling_tcc_cts_5) was still in its congestion iterations after more than
+30 minutes and was stopped. A probe of the same database with two congestion iterations and congestion allowed
+(1 min 30 s) gave 2,746 gcells of overflow, 2,298 of them on M2 and 391 on M4. Each overflowing gcell had a capacity
+of 0: eight nets ran straight across the north and south partitions at about 230 um and 47 um, each over 317 gcells.
+All were scan links from the west column to the result FIFOs in the vertical channel. The row snake of the chain
+order had put flops of the west column and of the vertical channel next to each other in a row 10 um high, and the
+only way between them is a horizontal track, which the partitions leave nowhere but in the horizontal channel.
+
+At the top the snake now runs in bands 10 um wide (``SCAN_SNAKE = columns``), so that a link over a partition can
+take the vertical M7. The partition keeps its row snake, and its chains are unchanged.
