@@ -29,6 +29,7 @@ cts_4    scan chains grouped by clock root (re-placed), delay line on either sid
                                                                                       partition gate was left off the
                                                                                       site grid (DPL-0033)
 cts_5    the partition gate left free for the legalizer                               complete
+cts_6    the top re-placed with its scan snake in columns (``runs/fuling_tcc_route.rst``)  complete
 =======  ===========================================================================  =================================
 
 The 800 ps of cts_2 and cts_3 came from the placement whose chains mixed the three clock roots; the re-placed top of
@@ -57,3 +58,11 @@ Repair left the hold misses on the scan links (RSZ-0064). The eco stage's delay 
 meet them, but that stage has no working reroute yet (``runs/tcc_part_eco.rst``). The skew report
 (``reports/cts_skew.rpt``) names the clock gates' own clock pins as the earliest sinks (177 ps at SS), so its figure
 of 578 ps is their lead over the reset synchronizers, not a spread among registers.
+
+Result of cts_6
+---------------
+
+On the re-placed top (placed WNS +31.2 ps with ideal clocks) the tree gave 563.6 ps of mean arrival at SS and
+350.2 ps at FF at the top's registers, and 412.2 to 412.4 ps at SS (243.4 to 243.6 ps at FF) at the four partition
+clock pins, a spread of 0.2 ps, with 9 delay stages. Hold repair added 182 buffers in functional mode and 861 in shift.
+Setup read -75.4 ps (TNS -177.0 ps) and hold -94.3 ps at FF afterwards, on the same kinds of paths as cts_5.

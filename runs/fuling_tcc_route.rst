@@ -17,3 +17,19 @@ only way between them is a horizontal track, which the partitions leave nowhere 
 
 At the top the snake now runs in bands 10 um wide (``SCAN_SNAKE = columns``), so that a link over a partition can
 take the vertical M7. The partition keeps its row snake, and its chains are unchanged.
+
+Second global route
+-------------------
+
+On the top re-placed with the column snake (run fuling_tcc_cts_6), the global route again went into its extra
+iterations and was stopped at the 14th of 50. The same probe gave 5,118 gcells of overflow, again in gcells of no
+capacity over the partitions, now on functional nets: the configuration broadcast to the four partitions'
+``ctl_`` ports (``ctl_term_words``) from buffers at the west column's edge, and the read-modify-write transit
+registers in the west column fed from the select stage in the vertical channel. With the layer adjustments cut to
+0.15 on M2 and M3 and 0.1 above, the probe still gave 5,072: capacity was not the cause, the router kept the straight
+route. The placer had put the repair buffers of those nets at the column's edge level with the partition, not at the
+horizontal channel.
+
+The tree stage now puts a buffer at the west mouth of the horizontal channel on every signal net with a driver on
+one side of the west partitions and loads on the other side outside the channel (``CTS_MOUTH_BUFFER``), so that
+each part of such a net has a free path.

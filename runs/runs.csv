@@ -18,3 +18,6 @@ tcc_part_finish_1,2949241,tcc_part,finish,0.1358,0,-0.0428,0,0,12595,extracted: 
 tcc_part_eco_1,076a5cc,tcc_part,eco,0.1358,0,-0.0428,,,,hold repair left the worst SRAM input; detailed route stopped (DRT-0218)
 tcc_part_eco_4,076a5cc,tcc_part,eco,,,,,,,103 delay buffers then incremental route with congestion allowed; 723576 markers and a crash
 fuling_tcc_cts_5,968bf05,fuling_tcc,cts,-0.0711,-0.2299,-0.1097,,,111848,partition branch with 10 delay stages; partition pins 436.3-436.7 ps SS; top mean 573.8 ps SS; hold misses on scan links
+fuling_tcc_place_8,9ae7559,fuling_tcc,place,0.0312,0,,,,,scan snake in columns
+fuling_tcc_cts_6,9ae7559,fuling_tcc,cts,-0.0754,-0.1770,-0.0943,,,,partition pins 412.2-412.4 ps SS (spread 0.2 ps); top mean 563.6 ps SS; 9 delay stages
+fuling_tcc_grt_2,9ae7559,fuling_tcc,route,,,,5118,,,stopped in extra iterations; overflow on nets routed straight over partitions; probe with lower adjustments 5072

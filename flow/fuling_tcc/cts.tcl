@@ -254,6 +254,63 @@ for {set round 0} {$round < $::env(CTS_DELAY_STAGES_MAX)} {incr round} {
   }
 }
 
+# Nets between the west column and the partitions' ports or the vertical channel would be routed straight over a
+# partition, where only the vertical M7 passes (2,700 to 5,100 gcells of overflow in global route). Each gets a
+# buffer at the west mouth of the horizontal channel for the pins on the far side from its driver, so that both
+# parts follow free tracks.
+set part_boxes {}
+foreach iterm $partition_pins {
+  lappend part_boxes [[$iterm getInst] getBBox]
+}
+set array_west [tcl::mathfunc::min {*}[lmap box $part_boxes {$box xMin}]]
+set channel_low [tcl::mathfunc::min {*}[lmap box $part_boxes {$box yMax}]]
+set channel_high [tcl::mathfunc::max {*}[lmap box $part_boxes {$box yMin}]]
+set beyond_column [expr {$array_west + 10 * $dbu}]
+set mouth_x [expr {$array_west + 2 * $dbu}]
+set mouth_y [expr {($channel_low + $channel_high) / 2}]
+set mouth_master [[ord::get_db] findMaster $::env(CTS_MOUTH_BUFFER)]
+proc side_of {x y} {
+  global array_west beyond_column channel_low channel_high
+  if {$y > $channel_low && $y < $channel_high} {
+    return channel
+  }
+  return [expr {$x < $array_west ? "west" : ($x > $beyond_column ? "east" : "edge")}]
+}
+set mouth_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver_side ""
+  set loads {west {} east {}}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set side [side_of $x $y]
+    if {[$iterm isOutputSignal]} {
+      set driver_side $side
+    } elseif {$side in {west east}} {
+      dict lappend loads $side $iterm
+    }
+  }
+  if {$driver_side ni {west east}} {
+    continue
+  }
+  set far [dict get $loads [expr {$driver_side eq "west" ? "east" : "west"}]]
+  if {![llength $far]} {
+    continue
+  }
+  set mouth_net [new_clock_net mouth_net_$mouth_count]
+  $mouth_net setSigType SIGNAL
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $mouth_net
+  }
+  new_buffer mouth_$mouth_count $mouth_master $mouth_x [expr {$mouth_y - [$mouth_master getHeight] / 2}] \
+    $net $mouth_net
+  incr mouth_count
+}
+puts "channel mouth buffers: $mouth_count at [expr {$mouth_x / double($dbu)}] [expr {$mouth_y / double($dbu)}] um"
+
 # The SDC again with the tree built, so that the port budgets count from the propagated mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -82,6 +82,7 @@ export CTS_MACRO_BUFFER_OFFSET := 3
 export CTS_PARTITION_CLOCK_PIN := clk
 export CTS_PARTITION_GATE := ICGx4_ASAP7_75t_R
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_MOUTH_BUFFER := BUFx4_ASAP7_75t_R
 export CTS_DELAY_STAGES_MAX := 40
 export CTS_BALANCE_TOLERANCE := 10
 export CTS_PARTITION_LATENCY := $(shell $(PYTHON) flow/view_latency.py $(PART_LIB_SLOW) clk 2>/dev/null)
