@@ -30,6 +30,7 @@ cts_4    scan chains grouped by clock root (re-placed), delay line on either sid
                                                                                       site grid (DPL-0033)
 cts_5    the partition gate left free for the legalizer                               complete
 cts_6    the top re-placed with its scan snake in columns (``runs/fuling_tcc_route.rst``)  complete
+cts_7    54 buffers at the west mouth of the horizontal channel, ahead of repair           complete
 =======  ===========================================================================  =================================
 
 The 800 ps of cts_2 and cts_3 came from the placement whose chains mixed the three clock roots; the re-placed top of
@@ -66,3 +67,10 @@ On the re-placed top (placed WNS +31.2 ps with ideal clocks) the tree gave 563.6
 350.2 ps at FF at the top's registers, and 412.2 to 412.4 ps at SS (243.4 to 243.6 ps at FF) at the four partition
 clock pins, a spread of 0.2 ps, with 9 delay stages. Hold repair added 182 buffers in functional mode and 861 in shift.
 Setup read -75.4 ps (TNS -177.0 ps) and hold -94.3 ps at FF afterwards, on the same kinds of paths as cts_5.
+
+Result of cts_7
+---------------
+
+The channel-mouth buffers (54 nets) leave the clock figures of cts_6 as they were (partition pins 412.2 to 412.4 ps
+at SS, top registers 563.6 ps). Setup reads -75.4 ps at SS with TNS -837.8 ps, since the detour that those nets
+must take now counts in the estimate, and hold -69.3 ps at FF.

@@ -33,3 +33,7 @@ horizontal channel.
 The tree stage now puts a buffer at the west mouth of the horizontal channel on every signal net with a driver on
 one side of the west partitions and loads on the other side outside the channel (``CTS_MOUTH_BUFFER``), so that
 each part of such a net has a free path.
+
+With the channel-mouth buffers (run fuling_tcc_cts_7), the same probe gave 105 gcells of overflow after two
+iterations (39 on M2, 44 on M4, 22 on M6), spread over ordinary local congestion, against 5,118 before. The full
+global route and detailed route of that database (run fuling_tcc_route_4) were started at commit 0c8cc66.

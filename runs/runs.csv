@@ -21,3 +21,5 @@ fuling_tcc_cts_5,968bf05,fuling_tcc,cts,-0.0711,-0.2299,-0.1097,,,111848,partiti
 fuling_tcc_place_8,9ae7559,fuling_tcc,place,0.0312,0,,,,,scan snake in columns
 fuling_tcc_cts_6,9ae7559,fuling_tcc,cts,-0.0754,-0.1770,-0.0943,,,,partition pins 412.2-412.4 ps SS (spread 0.2 ps); top mean 563.6 ps SS; 9 delay stages
 fuling_tcc_grt_2,9ae7559,fuling_tcc,route,,,,5118,,,stopped in extra iterations; overflow on nets routed straight over partitions; probe with lower adjustments 5072
+fuling_tcc_cts_7,0c8cc66,fuling_tcc,cts,-0.0754,-0.8378,-0.0693,,,,54 channel-mouth buffers ahead of repair
+fuling_tcc_grt_probe_7,0c8cc66,fuling_tcc,route,,,,105,,,two congestion iterations with congestion allowed on cts_7
