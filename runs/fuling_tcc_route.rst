@@ -35,5 +35,27 @@ one side of the west partitions and loads on the other side outside the channel 
 each part of such a net has a free path.
 
 With the channel-mouth buffers (run fuling_tcc_cts_7), the same probe gave 105 gcells of overflow after two
-iterations (39 on M2, 44 on M4, 22 on M6), spread over ordinary local congestion, against 5,118 before. The full
-global route and detailed route of that database (run fuling_tcc_route_4) were started at commit 0c8cc66.
+iterations (39 on M2, 44 on M4, 22 on M6), spread over ordinary local congestion, against 5,118 before. 
+
+Third global route
+------------------
+
+The full global route of that database (run fuling_tcc_route_4, commit 0c8cc66, 12 threads) converged after 50
+extra iterations in 25 minutes with no overflow: 513,767 um of wire, 29.1% of M2 and 28.4% of M3 in use, 2.6% of M7.
+Timing on the global routes is far off, though: setup -819.9 ps at SS (TNS -37,363 ps) and hold -90.9 ps at FF.
+
+===========================================================  ===========
+worst paths at SS                                            slack
+===========================================================  ===========
+``u_apb_bridge.term_go`` to ``tl_data`` (term load data)      -819.9 ps
+``g_fifo[0].u_fifo.head_index`` to ``u_rmw.select_index``     -722.8 ps
+``bc_addr`` to the four partitions                           -708.6 ps
+===========================================================  ===========
+
+The select path ends in a wire of 88.7 fF with 2 ns of slew: the congestion iterations spread the nets that meet
+at the channel's west mouth and at the west column's edge into long detours. The channels carry the whole traffic
+between the west column and the partitions (broadcast, term load, control, four result streams and the transit
+registers) besides the FIFOs and pixel registers placed in them. What this calls for is in the floorplan rather than
+in routing settings: the result FIFOs and the select stage in the west column next to the read-modify-write, with
+the partition ports placed toward it, or wider channels. Detailed routing of this global route was started; it
+has no recorded result.

@@ -23,3 +23,4 @@ fuling_tcc_cts_6,9ae7559,fuling_tcc,cts,-0.0754,-0.1770,-0.0943,,,,partition pin
 fuling_tcc_grt_2,9ae7559,fuling_tcc,route,,,,5118,,,stopped in extra iterations; overflow on nets routed straight over partitions; probe with lower adjustments 5072
 fuling_tcc_cts_7,0c8cc66,fuling_tcc,cts,-0.0754,-0.8378,-0.0693,,,,54 channel-mouth buffers ahead of repair
 fuling_tcc_grt_probe_7,0c8cc66,fuling_tcc,route,,,,105,,,two congestion iterations with congestion allowed on cts_7
+fuling_tcc_grt_4,0c8cc66,fuling_tcc,route,-0.8199,-37.363,-0.0909,0,,,global route converged with no overflow after 50 extra iterations; long detours through the channels

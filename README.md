@@ -10,8 +10,8 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 
 The design is **not signed off**. The partition `tcc_part` is routed to GDS, and its whole sign-off run passes 25
 of its 28 checks: hold misses by 4.1 ps at FF on one scan input, and 48 pins exceed the slew limit. The top is placed
-with every setup path met and has a clock tree, but its global route has not yet converged (see Open items), so the
-top has no routed database, no GDS and no sign-off run beyond the early checks. The placed top is
+with every setup path met and has a clock tree and a global route without overflow, but timing on that route misses
+by far (see Open items), so the top has no routed database, no GDS and no sign-off run beyond the early checks. The placed top is
 pictured in [doc/images/fuling_tcc_placed.png](doc/images/fuling_tcc_placed.png).
 
 The RTL is frozen at commit acd0ccd. Later RTL changes need a reason from a report, a review or a failing test, and
@@ -19,7 +19,7 @@ CI runs coverage (90% of lines and branches) from that commit on.
 
 ## Targets and measured results
 
-Figures come from the tree at commit 9ae7559 (the partition's sign-off run at 968bf05) unless the run record names
+Figures come from the tree at commit 0c8cc66 (the partition's sign-off run at 968bf05) unless the run record names
 another commit. Timing before routing uses estimated parasitics, and every figure that rests on the kit's abstract,
 typical-only SRAM views or on the project's PHY views is an estimate.
 
@@ -28,7 +28,7 @@ typical-only SRAM views or on the project's PHY views is an estimate.
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles | bench `test=workload`, `bench_tile_cycles` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,458 at C = 1,300) | 1,491 cycles | bench `test=wideband` |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition signed-off setup +32.3 ps; top placed +31.2 ps (ideal clocks), after its tree -75.4 ps on the partitions' `scan_out` paths | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst), [runs/fuling_tcc_cts.rst](runs/fuling_tcc_cts.rst) |
-| Hold at FF, 10 ps | 0 ps | partition -4.1 ps at `scan_in[2]`, met inside; top after its tree -94.3 ps on scan links | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_cts.rst](runs/fuling_tcc_cts.rst) |
+| Hold at FF, 10 ps | 0 ps | partition -4.1 ps at `scan_in[2]`, met inside; top after its tree -69.3 ps on scan links | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_cts.rst](runs/fuling_tcc_cts.rst) |
 | Pixel port budget | 550 ps in and out | met at placement and after the tree | [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
 | APB budget | 4 ns in and out | constrained, sdc check passes in the early run; not timed on a routed top | CI early run |
 | PHY capture at both corners, no exception | closed | repaired for hold in the tree stage; not timed on a routed top | open |
@@ -91,13 +91,14 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 Every open item is listed in `signoff/pending` with its figure. In short:
 
-- The top's global route has not converged: nets between the west column and the partitions were routed straight
-  over a partition, where only the vertical M7 passes (2,746 gcells of overflow, then 5,118 after a first fix of
-  the scan order). The tree stage now buffers such nets at the mouth of the horizontal channel; that run has not
-  been routed yet. So the top has no routed database, GDS, flat timing or whole sign-off run
+- The top has no routed database, GDS, flat timing or whole sign-off run. Its first two global routes did not
+  converge, because nets between the west column and the partitions were routed straight over a partition, where
+  only the vertical M7 passes. With those nets buffered at the mouth of the horizontal channel the global route
+  converged with no overflow (run fuling_tcc_grt_4), but setup there reads -819.9 ps at SS on long detours through
+  the channels, so the floorplan of the channels and of the result FIFOs is to be reworked before detailed routing
   ([runs/fuling_tcc_route.rst](runs/fuling_tcc_route.rst)).
 - After the top's tree, setup misses by 75.4 ps on the partitions' `scan_out` paths against the 400 ps functional
-  scan budget, and hold by up to 94.3 ps on scan links between gated and ungated registers, which repair left
+  scan budget, and hold by up to 69.3 ps on scan links between gated and ungated registers, which repair left
   ([runs/fuling_tcc_cts.rst](runs/fuling_tcc_cts.rst)).
 - Partition: hold at `scan_in[2]` (-4.1 ps at FF) and slew on 48 pins. The eco stage meant to repair such misses on
   the routed database has no working reroute yet ([runs/tcc_part_eco.rst](runs/tcc_part_eco.rst)).
