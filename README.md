@@ -59,8 +59,9 @@ The test command, which CI runs from a clean checkout, is
 It runs the model's self-tests and the case check, `signoff run --only lock,design,bench,coverage` at both levels with
 mutants at the top, the partition flow through placement with the floorplan and scan check and `signoff run --early`
 on the placed database, and the top's synthesis, floorplan and placement with the same checks, the top reading
-partition views written from the partition's placed database (`PART_STAGE=place`). A stage is redone when the content
-of its inputs changes.
+partition views written from the partition's placed database (`PART_STAGE=place`). From a clean checkout with an
+empty HOME it took 27 minutes 25 seconds on this machine (commit 9ae7559). A stage is redone when the content of its
+inputs changes.
 
 The full flow runs stage by stage: `make LEVEL=tcc_part finish` (synthesis to the final database, GDS, abstract and a
 timing view a corner), then `make LEVEL=fuling_tcc route`, which reads the partition's final views. `THREADS` sets
