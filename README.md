@@ -103,6 +103,10 @@ Every open item is listed in `signoff/pending` with its figure. In short:
   ([runs/fuling_tcc_cts.rst](runs/fuling_tcc_cts.rst)).
 - Partition: hold at `scan_in[2]` (-4.1 ps at FF) and slew on 48 pins. The eco stage meant to repair such misses on
   the routed database has no working reroute yet ([runs/tcc_part_eco.rst](runs/tcc_part_eco.rst)).
+- In `shift`, OpenSTA disables the kit clock gate's `CLK` to `GCLK` arc while `SE` is 1, so 3,972 of the
+  partition's endpoints behind gates get no clock in shift and are not timed by the flow or the own flat timing
+  ([runs/checks_impl.rst](runs/checks_impl.rst)).
+- The idle power figure (0.76%) comes from the placed top without its clock tree; the top's ungated trunk is not in it.
 - The die is 1.70:1 against about 1.5:1, because the partition outline sets the width of the array.
 - The top has 46,821 cells against the 16,000 estimated, mostly the two transform engines (about 31,000 cells).
 - The wideband interval (1,491 cycles) is above the specification's estimate and has not been analysed.
