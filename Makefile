@@ -97,7 +97,7 @@ $(OUT)/pdn.odb: $(STAMPS)/pdn
 # place
 place: $(OUT)/place.odb
 $(STAMPS)/place: $(OUT)/pdn.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl) flow/scan_chains.tcl flow/check_constraints.tcl $(SDC_FUNC) $(BUILT_VIEWS),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/place_release.tcl) flow/scan_chains.tcl flow/check_constraints.tcl $(SDC_FUNC) $(BUILT_VIEWS),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
 $(OUT)/place.odb: $(STAMPS)/place
 	STAGE_IN=$(OUT)/pdn.odb $(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
 
@@ -111,12 +111,25 @@ $(STAMPS)/cts: $(OUT)/place.odb FORCE
 $(OUT)/cts.odb: $(STAMPS)/cts
 	STAGE_IN=$(OUT)/place.odb $(OPENROAD) -log $(OUT)/logs/cts.log $(TREE_SCRIPT)
 
-# route
+# route: in one stage, or, at a level with flow/LEVEL/grt.tcl and drt.tcl, global route (grt.odb) and detailed route
+.PHONY: grt
 route: $(OUT)/route.odb
+ifeq ($(wildcard flow/$(LEVEL)/grt.tcl),)
 $(STAMPS)/route: $(OUT)/cts.odb FORCE
 	$(call stamp,$< $(OPEN_SCRIPTS) flow/route.tcl $(SDC_FUNC),$(call stage_vars,ROUTE))
 $(OUT)/route.odb: $(STAMPS)/route
 	STAGE_IN=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/route.log flow/route.tcl
+else
+grt: $(OUT)/grt.odb
+$(STAMPS)/grt: $(OUT)/cts.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/$(LEVEL)/grt.tcl $(SDC_FUNC),$(call stage_vars,ROUTE))
+$(OUT)/grt.odb: $(STAMPS)/grt
+	STAGE_IN=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/grt.log flow/$(LEVEL)/grt.tcl
+$(STAMPS)/route: $(OUT)/grt.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/$(LEVEL)/drt.tcl,$(call stage_vars,ROUTE))
+$(OUT)/route.odb: $(STAMPS)/route
+	STAGE_IN=$(OUT)/grt.odb $(OPENROAD) -log $(OUT)/logs/route.log flow/$(LEVEL)/drt.tcl
+endif
 
 # eco: hold and setup repaired on the routed database with extracted parasitics, and the changed nets routed again
 .PHONY: eco

@@ -18,6 +18,11 @@ unset_case_analysis [get_ports $::env(PLACE_FREE_PORTS)]
 buffer_ports
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
+
+# areas that the level kept free of logic for global placement, opened again for repair
+if {[file exists flow/$::env(LEVEL)/place_release.tcl]} {
+  source flow/$::env(LEVEL)/place_release.tcl
+}
 repair_design
 
 # legal placement

@@ -45,8 +45,11 @@ proc clock_root {inst} {
   return ""
 }
 set by_root {}
+set root_of {}
 foreach inst $ordered {
-  dict lappend by_root [clock_root $inst] $inst
+  set root [clock_root $inst]
+  dict lappend by_root $root $inst
+  dict set root_of [$inst getName] $root
 }
 set ordered {}
 foreach root [lsort [dict keys $by_root]] {
@@ -60,7 +63,8 @@ if {[dict exists $by_root $::env(SCAN_CLOCK_ROOT)]} {
 }
 
 # At a level with partitions, chain k goes on from the level's own flops through chain k of each partition, in name
-# order, to scan_out[k].
+# order, and ends on one more flop of the level's own, the one of the main clock nearest scan_out[k], so that no
+# partition's scan output has to reach the level's pin in the output budget.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(PARTITIONS)} {
@@ -100,6 +104,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   while {$end > 0 && [string match $::env(SCAN_NOT_LAST) [[lindex $members end] getName]]} {
     set members [lreplace $members $end-1 $end [lindex $members end] [lindex $members end-1]]
     incr end -1
+  }
+
+  # the tail flop after the partitions
+  set tail_flop ""
+  if {[llength $partitions]} {
+    set pin [[lindex [$output getBPins] 0] getBBox]
+    set best_distance 0
+    foreach member [lrange $members 0 end-1] {
+      set name [$member getName]
+      if {[dict get $root_of $name] ne $::env(SCAN_CLOCK_ROOT) || [string match $::env(SCAN_NOT_LAST) $name]} {
+        continue
+      }
+      lassign [$member getLocation] x y
+      set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+      if {$tail_flop eq "" || $distance < $best_distance} {
+        set tail_flop $member
+        set best_distance $distance
+      }
+    }
+    if {$tail_flop eq ""} {
+      error "chain $chain has no flop of clock root $::env(SCAN_CLOCK_ROOT) to end on"
+    }
+    set members [lsearch -all -inline -not -exact $members $tail_flop]
   }
 
   # scan input
@@ -151,6 +178,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set tail_net [$part_output getNet]
   }
+  if {$tail_flop ne ""} {
+    [$tail_flop findITerm SI] connect $tail_net
+    set tail [$tail_flop findITerm QN]
+    if {[$tail getNet] eq "NULL"} {
+      $tail connect [odb::dbNet_create $block "scan_tail_$chain"]
+    }
+    set tail_net [$tail getNet]
+    puts "scan chain $chain: ends on [$tail_flop getName]"
+  }
   $output connect $tail_net
-  puts "scan chain $chain: [llength $members] flops, [llength $partitions] partitions"
+  puts "scan chain $chain: [expr {[llength $members] + ($tail_flop ne "")}] flops, [llength $partitions] partitions"
 }

@@ -204,7 +204,7 @@ judge "supply wires" [expr {$high_wires == 0}] "$high_wires shapes above $top_su
 
 # Scan chains are traced from each scan_in port through buffers and inverters, flop to flop, to its scan_out port.
 # At a level with partitions, chain k leaves the level's own flops for scan_in[k] of each partition in name order, and
-# goes on from its scan_out[k].
+# goes on from its scan_out[k] through one flop of the level's own to scan_out[k].
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -263,6 +263,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set length 0
   set ending ""
   set last ""
+  set tail ""
   set visited {}
   set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   while {$net ne "NULL"} {
@@ -291,9 +292,12 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       set net [[$flop findITerm "scan_out\[$chain\]"] getNet]
       continue
     }
-    if {[llength $visited]} {
+    if {[llength $visited] && ($visited ne $partition_order || $tail ne "")} {
       set ending "reaches [$flop getName] after the partitions"
       break
+    }
+    if {[llength $visited]} {
+      set tail [$flop getName]
     }
     if {[dict exists $chained [$flop getName]]} {
       set ending "loops at [$flop getName]"
@@ -310,8 +314,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {$ending eq "" && $last ne "" && [string match $::env(SCAN_NOT_LAST) $last]} {
     set ending "ends on the synchronizer stage $last"
   }
+  if {$ending eq "" && [llength $partitions] && $tail eq ""} {
+    set ending "ends on a partition's scan output"
+  }
   judge "scan chain $chain" [expr {$ending eq "" && $length > 0}] \
-    "$length flops[expr {[llength $visited] ? ", then [join $visited {, }]" : ""}] $ending"
+    "$length flops[expr {[llength $visited] ? ", then [join $visited {, }]" : ""}][expr {$tail ne "" ? ", then $tail" : ""}] $ending"
   lappend lengths $length
 }
 judge "chains complete" [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops chained"

@@ -86,6 +86,27 @@ foreach entry $sram_clock_pins {
   [lindex $entry 0] disconnect
 }
 
+# The pixel port registers, which placement fixed at the east end of the horizontal channel, get a branch of their own
+# from the centre, balanced below to the mean arrival of the top's registers, since the pixel port budgets count from
+# that mean. In the register tree they hung from a leaf 300 um from the column and saw the clock 130 ps after the mean
+# at FF. Only registers on the clock port's own net are taken; gated ones keep their gate.
+set port_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
+set pixel_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$inst getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] eq $port_net} {
+    lappend pixel_clock_pins $iterm
+  }
+}
+foreach iterm $pixel_clock_pins {
+  $iterm disconnect
+}
+puts "pixel port registers on a branch of their own: [llength $pixel_clock_pins]"
+
 # the partition gate at the centre of the four clock pins, so that its four stubs match
 place_at $partition_gate [expr {$pins_x - [[$partition_gate getMaster] getWidth] / 2}] $pins_y
 $partition_gate setPlacementStatus PLACED
@@ -159,7 +180,6 @@ foreach entry $sram_clock_pins {
 # Partition branch: a trunk from the clock pin down the vertical channel to the centre of the array, where the
 # partition gate drives the four stubs. The register tree hangs from the same centre. A delay line on the earlier
 # side is lengthened below until the top's registers see the clock when the partitions' registers do.
-set port_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
 set port_box [[lindex [[$block findBTerm $::env(CTS_CLOCK_PORT)] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [$port_box yMin]
@@ -196,7 +216,7 @@ set chain_loads(partitions) [list [$partition_gate findITerm CLK]]
 proc add_delay_stage {side} {
   global delay_count delay_master chain_end chain_loads block pins_x pins_y row_height
   set stage [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_count]
-  set column [expr {$side eq "registers" ? 4 : -4}]
+  set column [dict get {registers 4 partitions -4 pixels 8} $side]
   place_at $stage [expr {$pins_x + $column * [$delay_master getWidth]}] \
     [expr {$pins_y - (2 + $delay_count / 2) * $row_height}]
   set net [new_clock_net clknet_delay_$delay_count]
@@ -251,6 +271,87 @@ for {set round 0} {$round < $::env(CTS_DELAY_STAGES_MAX)} {incr round} {
   set stages [expr {max(1, int(abs($error) / 40e-12))}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     add_delay_stage [expr {$error > 0 ? "registers" : "partitions"}]
+  }
+}
+
+# Pixel branch: repeaters from the centre east along the horizontal channel to a driver at the registers' centroid,
+# which feeds one leaf buffer for each group of CTS_PIXEL_GROUP registers in x order. A delay line at the centre,
+# lengthened as the partitions' is, sets the branch to the mean arrival of the top's registers.
+if {[llength $pixel_clock_pins]} {
+  set pixel_x 0
+  set pixel_y 0
+  set located {}
+  foreach iterm $pixel_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set pixel_x [expr {$pixel_x + $x / double([llength $pixel_clock_pins])}]
+    set pixel_y [expr {$pixel_y + $y / double([llength $pixel_clock_pins])}]
+    lappend located [list $x $y $iterm]
+  }
+  set pixel_line_net [new_clock_net clknet_pixel_line]
+  set chain_end(pixels) $centre_net
+  set repeaters [expr {max(1, int(($pixel_x - $pins_x) / ($::env(CTS_PIXEL_REPEATER_DISTANCE) * $dbu)))}]
+  set net $pixel_line_net
+  for {set index 0} {$index < $repeaters} {incr index} {
+    set x [expr {$pins_x + ($index + 1) * ($pixel_x - $pins_x) / ($repeaters + 1)}]
+    set next [new_clock_net clknet_pixel_$index]
+    new_buffer clkbuf_pixel_$index $buffer_master $x [expr {$pins_y - [$buffer_master getHeight] / 2}] $net $next
+    set net $next
+  }
+  set pixel_root $net
+  set leaf_net ""
+  set located [lsort -real -index 0 $located]
+  set group $::env(CTS_PIXEL_GROUP)
+  set leaves 0
+  for {set first 0} {$first < [llength $located]} {incr first $group} {
+    set members [lrange $located $first [expr {$first + $group - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 0}]] / double([llength $members])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / double([llength $members])}]
+    set leaf_net [new_clock_net clknet_pixel_leaf_$leaves]
+    new_buffer clkbuf_pixel_leaf_$leaves $buffer_master $x $y $pixel_root $leaf_net
+    foreach entry $members {
+      [lindex $entry 2] connect $leaf_net
+    }
+    incr leaves
+  }
+  # the delay line's first stage is the line's start, so the chain begins at the centre
+  set chain_loads(pixels) {}
+  set stage [odb::dbInst_create $block $delay_master clkbuf_pixel_start]
+  place_at $stage [expr {$pins_x + 8 * [$delay_master getWidth]}] [expr {$pins_y - 2 * $row_height}]
+  [$stage findITerm A] connect $centre_net
+  [$stage findITerm Y] connect $pixel_line_net
+  set chain_loads(pixels) [list [$stage findITerm A]]
+  puts [format "pixel branch: %d registers at %.1f %.1f um, %d repeaters, %d leaves" [llength $pixel_clock_pins] \
+    [expr {$pixel_x / $dbu}] [expr {$pixel_y / $dbu}] $repeaters $leaves]
+
+  set pixel_names [lmap iterm $pixel_clock_pins {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  proc pixel_error {} {
+    global pixel_names
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set sum 0
+    foreach pin_name $pixel_names {
+      set sum [expr {$sum + [pin_latency $pin_name slow]}]
+    }
+    set pixel [expr {$sum / [llength $pixel_names]}]
+    return [list [expr {[dict get $means slow] - $pixel}] $pixel [dict get $means slow]]
+  }
+  for {set round 0} {$round < $::env(CTS_DELAY_STAGES_MAX)} {incr round} {
+    lassign [pixel_error] error pixel top
+    puts [format "pixel balance: pixel registers %.1f ps, top registers %.1f ps, %d delay stages" \
+      [expr {$pixel * 1e12}] [expr {$top * 1e12}] $round]
+    if {abs($error) < $::env(CTS_BALANCE_TOLERANCE) * 1e-12} {
+      break
+    }
+    if {$error < 0} {
+      puts "pixel branch is later than the mean by [expr {-$error * 1e12}] ps"
+      break
+    }
+    set stages [expr {max(1, int($error / 40e-12))}]
+    for {set index 0} {$index < $stages} {incr index} {
+      add_delay_stage pixels
+    }
   }
 }
 
@@ -363,6 +464,12 @@ foreach corner {slow fast} {
   }
   puts [format "partition clock pins at %s: %s ps, spread %.1f ps" $corner [lmap value $spread {format %.1f $value}] \
     [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
+  if {[llength $pixel_clock_pins]} {
+    set latencies [lmap pin_name $pixel_names {expr {[pin_latency $pin_name $corner] * 1e12}}]
+    puts [format "pixel port registers at %s: %.1f to %.1f ps, mean %.1f ps" $corner \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+      [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+  }
 }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -117,3 +117,26 @@ if {$placed < [llength $pixel_registers]} {
   error "[llength $pixel_registers] pixel port registers, room for $placed in the channel"
 }
 puts "pixel port registers $placed"
+
+# The channels between the partitions carry the traffic between the west column and the partitions' ports at the
+# centre of the array, in 12 um. Global placement had filled them with the result FIFOs and the select stage, and the
+# routes between the column and the ports then detoured around those cells (setup -820 ps at global route). So the
+# global placements see the array as blocked, apart from the pixel port registers at the east end of the horizontal
+# channel, and the level's own cells stay in the column. The blockages go again before electrical repair
+# (place_release.tcl), so that repeaters, and later the clock tree, take the channel rows.
+set part_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tcc_part"} {
+    lappend part_boxes [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set array_west [expr {[tcl::mathfunc::min {*}[lmap box $part_boxes {$box xMin}]] - round($::env(FLOOR_HALO) * $dbu)}]
+set channel_low [tcl::mathfunc::min {*}[lmap box $part_boxes {$box yMax}]]
+set channel_high [tcl::mathfunc::max {*}[lmap box $part_boxes {$box yMin}]]
+set ::channel_blockages [list \
+  [odb::dbBlockage_create $block $array_west [$core yMin] $west_limit [$core yMax]] \
+  [odb::dbBlockage_create $block $west_limit [$core yMin] [$core xMax] $channel_low] \
+  [odb::dbBlockage_create $block $west_limit $channel_high [$core xMax] [$core yMax]]]
+puts "array blocked for global placement east of [expr {$array_west / double($dbu)}] um, apart from the pixel\
+  port registers east of [expr {$west_limit / double($dbu)}] um"

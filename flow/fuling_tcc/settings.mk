@@ -85,6 +85,9 @@ export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CTS_MOUTH_BUFFER := BUFx4_ASAP7_75t_R
 export CTS_DELAY_STAGES_MAX := 40
 export CTS_BALANCE_TOLERANCE := 10
+# the pixel port registers' branch: a repeater every 60 um along the channel, a leaf buffer for every 20 registers
+export CTS_PIXEL_REPEATER_DISTANCE := 60
+export CTS_PIXEL_GROUP := 20
 export CTS_PARTITION_LATENCY := $(shell $(PYTHON) flow/view_latency.py $(PART_LIB_SLOW) clk 2>/dev/null)
 export CTS_SETUP_MARGIN := 0
 export CTS_HOLD_MARGIN := 10
