@@ -19,17 +19,20 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 set before_location {}
+set before_master {}
 foreach inst [$block getInsts] {
   dict set before_location [$inst getName] [$inst getLocation]
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
 }
 set before_pins {}
 foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
-# hold, then setup, repaired on the extracted parasitics
+# slew and capacitance, hold, then setup, repaired on the extracted parasitics
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 
@@ -59,7 +62,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::
 # Only new and resized cells move: the rest are locked while the new ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before_location [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before_location [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $before_master [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -103,6 +107,18 @@ puts "eco: [dict size $moved] cells new or moved, wires of $stale nets rerouted"
 # The incremental route counts the loaded guides of the whole block and reports congestion that the full route had
 # not: the detailed router, which checks every wire, decides.
 global_route -end_incremental -allow_congestion
+
+# Routed incrementally among the old wires, the detailed router stopped on pins without access (DRT-0218) or treated
+# the old wires as in conflict with the new guides (723,576 markers, then a crash). So every signal wire goes, and
+# the whole block is routed again on the guides: the old ones, and new ones for the changed nets.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of all $cleared routed signal nets taken away for a full detailed route"
 set reports $::env(OUT)/reports
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt

@@ -84,3 +84,28 @@ MY, pin sides, keep-outs, chains). ``signoff run signoff/fuling_tcc.toml --early
 placement, sdc, constrained and exceptions, with the partition views written by the flow. The crossings check passes
 all 12 items on an earlier placed top. Two placements of the same inputs on a loaded machine gave -63.1 and -88.1 ps;
 the cause of that difference has not been found.
+
+Channels kept free of logic (place_9)
+-------------------------------------
+
+The third global route (``runs/fuling_tcc_route.rst``) had no overflow but setup of -819.9 ps at SS, on detours
+around the result FIFOs and the select stage, which global placement had put in the 12 um channels next to the
+partitions' ports. In place_9 (commit c807bc4, 7 threads) three placement blockages cover the partition array for both
+global placements, apart from the east 30 um of the horizontal channel, where the pixel port registers stand fixed
+(``flow/fuling_tcc/place.tcl``). They are removed ahead of electrical repair (``flow/fuling_tcc/place_release.tcl``),
+so that repeaters and, later, the clock tree use the channel rows. The layout picture shows the channels empty but for
+repeaters and the pixel registers, and the column full.
+
+Each scan chain now ends on a top flop after the four partitions, the one of clock root ``clk`` nearest
+``scan_out[k]``, so that no partition's scan output has to reach the pin on the north edge within the 400 ps output
+budget (-75.4 ps after the tree in cts_7). ``scripts/check_floorplan.tcl`` checks that form.
+
+==============  ====================  ==========
+run             placed WNS at SS      TNS
+==============  ====================  ==========
+place_8         +31.2 ps              0
+place_9         +45.6 ps              0
+==============  ====================  ==========
+
+Hold at FF before the tree is +12.6 ps. The partition's ``place.odb`` is byte-identical after the changes to
+``flow/place.tcl`` and ``flow/scan_chains.tcl``, which the partition shares.

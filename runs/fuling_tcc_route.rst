@@ -59,3 +59,28 @@ registers) besides the FIFOs and pixel registers placed in them. What this calls
 in routing settings: the result FIFOs and the select stage in the west column next to the read-modify-write, with
 the partition ports placed toward it, or wider channels. Detailed routing of this global route was started; it
 has no recorded result.
+
+Fourth global route, channels free of logic
+-------------------------------------------
+
+With the top's logic held in the west column during global placement (run fuling_tcc_place_9) and the tree of
+run fuling_tcc_cts_8, global route (run fuling_tcc_grt_5, commit c807bc4, 8 threads, now a stage of its own,
+``flow/fuling_tcc/grt.tcl``) converged after 5 extra iterations with no overflow: 601,005 um of wire, 32.9% of M2 and
+31.9% of M3 in use, 3.2% of M7. A two-iteration probe of the same database had shown 4,707 gcells of overflow of 1,
+all on M3 and M5 over the PHY, which blocks M1 to M6: the column now carries more traffic between its north and south
+halves, past the PHY band. The extra iterations moved it.
+
+====================================================================  ===========  ===========
+figure at SS on global routes                                         grt_4        grt_5
+====================================================================  ===========  ===========
+setup WNS                                                             -819.9 ps    -82.8 ps
+setup TNS                                                             -37,363 ps   -3,067 ps
+hold WNS at FF                                                        -90.9 ps     -85.4 ps
+====================================================================  ===========  ===========
+
+The worst setup paths are now local to the column: the result FIFO head register of ``g_fifo[2]`` (-82.8 ps), the
+receive unpack's beat register from one control flop with a fanout of 48 (-55 ps), and the inverse transform's column
+output into the pixel register (-61 ps). Hold misses are scan links from the inverse transform's registers into the
+result FIFOs' gated entries, whose clock comes 95 ps later at FF through the datapath gate, an ICGx1 with 140 ps of
+slew into its tree's root. The tree stage now gives the top's clock gates ICGx3 and locks the tree while the repair
+buffers are legalized; the global route stage repairs setup and hold on the global routes and routes again.

@@ -112,6 +112,18 @@ place_at $partition_gate [expr {$pins_x - [[$partition_gate getMaster] getWidth]
 $partition_gate setPlacementStatus PLACED
 $partition_gate swapMaster [[ord::get_db] findMaster $::env(CTS_PARTITION_GATE)]
 
+# The other clock gates drive the roots of their own trees, which the tree builder puts at their sinks' centroid: in
+# cts_8 the datapath gate, an ICGx1, gave 140 ps of slew into a root 22 fF away. Each gets the stronger CTS_GATE.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {$inst ne $partition_gate && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "clock gates on $::env(CTS_GATE): $swapped"
+
 # Register trees of every clock. The tree builder's own latency balancing is off: it lengthened the whole tree to
 # its slowest gated branch (80 delay buffers, 800 ps), while the delay line below sets the tree against the
 # partitions instead.
@@ -412,6 +424,43 @@ foreach net [$block getNets] {
 }
 puts "channel mouth buffers: $mouth_count at [expr {$mouth_x / double($dbu)}] [expr {$mouth_y / double($dbu)}] um"
 
+# The tree is legalized with the rest before timing repair, and its cells are then locked whenever repair cells are
+# legalized: in cts_8 the legalization after repair moved cells up to 68 um in the full column, and hold that repair
+# had left at +10 ps read -63.8 ps at FF afterwards, on scan links into the result FIFOs' gated registers.
+detailed_placement
+proc tree_cells {} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend found $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+proc legalize_around_tree {} {
+  set locked [tree_cells]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "legalized with [llength $locked] tree cells locked"
+}
+
 # The SDC again with the tree built, so that the port budgets count from the propagated mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -440,8 +489,16 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) \
   -max_utilization $::env(CTS_MAX_UTILIZATION)
 
-# legal placement
-detailed_placement
+# legal placement with the tree in place, then hold in functional mode once more on the legal placement, read from
+# the functional SDC read again
+legalize_around_tree
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports $::env(CTS_FREE_PORTS)]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) \
+  -max_utilization $::env(CTS_MAX_UTILIZATION)
+legalize_around_tree
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
+# the cells before repair and their masters: those that repair leaves as they are keep their places
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+
 # layers
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -17,6 +22,36 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 # Global route stops with an error on overflow, so that detailed routing never starts on a congested guide.
 set reports $::env(OUT)/reports
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup, then hold, repaired on the global routes' parasitics. The new and resized cells are legalized with every
+# other cell locked, and the whole block is routed globally once more: an incremental reroute after repair stopped
+# with GRT-0228 in the partition.
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) \
+  -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)] &&
+      $before($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "repair at global route: [expr {[llength [$block getInsts]] - [array size before]}] cells added,\
+  [llength $locked] locked while the rest were legalized"
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $reports/route_global_setup_slow.rpt

@@ -81,6 +81,7 @@ export CTS_FREE_PORTS := scan_en
 export CTS_MACRO_BUFFER_OFFSET := 3
 export CTS_PARTITION_CLOCK_PIN := clk
 export CTS_PARTITION_GATE := ICGx4_ASAP7_75t_R
+export CTS_GATE := ICGx3_ASAP7_75t_R
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 export CTS_MOUTH_BUFFER := BUFx4_ASAP7_75t_R
 export CTS_DELAY_STAGES_MAX := 40
@@ -98,6 +99,11 @@ export CTS_MAX_UTILIZATION := 95
 # route
 # Signals use M2 to M7, under the M8 and M9 mesh.
 export ROUTE_SIGNAL_LAYERS := M2-M7
+# repair on the global routes, before they are made again for detailed routing
+export ROUTE_SETUP_MARGIN := 0
+export ROUTE_HOLD_MARGIN := 10
+export ROUTE_HOLD_BUFFER_PERCENT := 10
+export ROUTE_MAX_UTILIZATION := 95
 export ROUTE_CLOCK_LAYERS := M2-M7
 export ROUTE_ADJUSTMENTS := M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
