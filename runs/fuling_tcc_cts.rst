@@ -74,3 +74,40 @@ Result of cts_7
 The channel-mouth buffers (54 nets) leave the clock figures of cts_6 as they were (partition pins 412.2 to 412.4 ps
 at SS, top registers 563.6 ps). Setup reads -75.4 ps at SS with TNS -837.8 ps, since the detour that those nets
 must take now counts in the estimate, and hold -69.3 ps at FF.
+
+Pixel branch and clock gates (cts_8, cts_9)
+-------------------------------------------
+
+The pixel port registers hung from the register tree 300 um from the column; in cts_7 one of them saw the clock at
+475 ps at FF against a mean of 350 ps, so ``pix_ready`` missed hold by 57 ps. From cts_8 on, the tree stage takes the
+115 ungated registers that placement fixed at the east end of the horizontal channel off the clock net before the
+tree builder runs, and gives them a branch of their own from the centre: two BUFx12 repeaters along the channel and six
+leaf buffers of up to 20 registers, behind a delay line lengthened until the branch meets the top registers' mean
+arrival within 10 ps. Each scan chain also ends on a top flop after the partitions (place_9).
+
+cts_8 (on place_9) met setup (+4.8 ps), but the tree builder's latency balancing had inserted 95 delay buffers into
+the ungated tree to match the gated ones (top mean 683.8 ps at SS), and hold that repair had met (+10 ps) read
+-63.8 ps at FF (-131.5 ps at SS) after the final legalization, which moved cells up to 68 um in the full column. The
+worst misses were scan links from the transform's registers into the result FIFOs' entries, whose clock came through
+the datapath gate, an ICGx1 with 140 ps of slew into a root 22 fF away, and then through the entry gates.
+
+cts_9 (commit 7cfd478) puts every top clock gate but the partition gate on ICGx3, legalizes the tree with the rest
+before repair, keeps the 1,089 tree cells locked whenever repair cells are legalized, and repairs functional hold
+once more on the legal placement (26 buffers).
+
+=====================================  ====================  ====================
+figure                                 cts_8                 cts_9
+=====================================  ====================  ====================
+top registers, mean, SS / FF           689.5 / 421.3 ps      599.1 / 378.3 ps
+partition clock pins, SS               509.8 to 510.2 ps     412.1 to 412.5 ps
+partition clock pins, FF               300.2 to 300.6 ps     243.4 to 243.8 ps
+delay stages to the partition gate     13                    9
+pixel port registers, SS               680.1 to 683.2 ps     606.4 to 609.4 ps
+pixel port registers, FF               411.2 to 414.4 ps     368.3 to 371.5 ps
+hold buffers, func + shift + last      7,875 + 686           7,021 + 770 + 26
+setup WNS at SS, after the tree        +4.8 ps               +2.1 ps
+hold WNS, after the tree               -131.5 ps (SS)        +6.2 ps
+=====================================  ====================  ====================
+
+The partition's insertion inside is 177.8 ps at SS from its slow view, so its registers see the clock at about
+590 ps, against 599.1 ps at the top's registers. Figures rest on placement parasitics.

@@ -27,4 +27,6 @@ fuling_tcc_grt_4,0c8cc66,fuling_tcc,route,-0.8199,-37.363,-0.0909,0,,,global rou
 fuling_tcc_place_9,c807bc4,fuling_tcc,place,0.0456,0,0.0126,,,111157,array blocked for global placement apart from the pixel registers; channels hold repeaters only; chains end on a top flop after the partitions
 fuling_tcc_cts_8,c807bc4,fuling_tcc,cts,0.0048,0,-0.0638,,,112100,pixel branch (681.9 ps against a mean of 689.5 at SS); 95 delay buffers from the tree builder's latency balancing; hold repaired to +10 ps then -63.8 ps at FF (-131.5 at SS) after legalization moved cells up to 68 um
 fuling_tcc_grt_5,c807bc4,fuling_tcc,route,-0.0828,-3.067,-0.0854,0,,,global route on cts_8 converged in 5 extra iterations; 601 mm of wire; was -819.9 ps on the old floorplan
-fuling_tcc_cts_9,c807bc4+,fuling_tcc,cts,0.0021,0,0.0062,,,112044,clock gates on ICGx3; tree legalized before repair and locked after; top mean 599.1 ps SS and 378.3 ps FF; partition pins 412.1-412.5 ps SS; pixel registers 608.2 ps SS; 7817 hold buffers
+fuling_tcc_cts_9,7cfd478,fuling_tcc,cts,0.0021,0,0.0062,,,112044,clock gates on ICGx3; tree legalized before repair and locked after; top mean 599.1 ps SS and 378.3 ps FF; partition pins 412.1-412.5 ps SS; pixel registers 608.2 ps SS; 7817 hold buffers
+fuling_tcc_grt_6,7cfd478,fuling_tcc,route,-0.0372,-0.388,-0.0483,0,,,on cts_9: first global route -143.4 ps setup and -77.5 ps hold; repair (282 electrical and 8 setup buffers and 2206 hold buffers) then a second full global route; both without overflow
+tcc_part_eco_5,7cfd478,tcc_part,eco,0.1358,0,-0.0094,,0,,repair then every signal wire taken away and the block routed again on the guides: 0 violations after 8 passes in 44 min; own extraction; not signed off

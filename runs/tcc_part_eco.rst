@@ -22,7 +22,17 @@ eco_4      the incremental global route allowed to finish with congestion       
                                                                                   and the run ended with a crash (exit 139)
 =========  =====================================================================  ==========================================
 
-In eco_4 the detailed router treated the loaded wires as in conflict with the incremental guides. The next attempt
-is to keep the repair and the legal placement of eco_3, take every signal wire away and route the whole block again
-(about 40 minutes on 8 threads), rather than route incrementally. Until then the final files come from the routed
-database (``FINISH_FROM = route``), and the hold misses stand in ``signoff/pending``.
+In eco_4 the detailed router treated the loaded wires as in conflict with the incremental guides.
+
+eco_5 (commit 7cfd478, 6 threads) keeps the repair and the legal placement of eco_3, with ``repair_design`` first,
+locks only the cells that keep their master, and then takes the wires of all 34,731 routed signal nets away, so that
+the detailed router routes the whole block again on the old guides and the incremental ones of the changed nets. The
+incremental global route still ended with congestion (GRT-0115). Detailed route went from 6,825 violations in its first
+pass to 0 after 8 passes in 44 min 12 s, with no antenna violation, and the stage wrote ``eco.odb``.
+
+On ``eco.odb`` with OpenROAD's own extraction (``extract_parasitics``, one RC set for both corners), setup is
++135.8 ps and hold -9.4 ps at FF at ``u_term_store.g_bank[0].u_bank.u_macro/wd_in[122]`` (-42.8 ps before the ECO);
+``report_check_types`` names no slew, capacitance or fanout violator, as it named none before. Sign-off has not been
+run on it: the final files and views still come from the routed database (``FINISH_FROM = route``), since a new
+partition view would restart the top, whose first routed run uses the views of the routed partition. The hold and slew
+misses that sign-off found on those views stand in ``signoff/pending``.
