@@ -63,6 +63,6 @@ Test
 ====
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every register is clocked from ``clk`` at 10 ns. Chain ``k`` runs
-from ``scan_in[k]`` through the top level's own chain ``k`` and then chain ``k`` of ``u_part0`` to ``u_part3`` to
-``scan_out[k]``. The scan flops invert (ASAP7's scan flop has only QN), so a pattern generator must follow the
+from ``scan_in[k]`` through the top level's own chain ``k``, then chain ``k`` of ``u_part0`` to ``u_part3``, and
+then one more top-level flop, the one of ``clk`` nearest the pin, to ``scan_out[k]``. The scan flops invert (ASAP7's scan flop has only QN), so a pattern generator must follow the
 inversions in each chain.

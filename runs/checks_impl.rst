@@ -171,3 +171,26 @@ Two bad inputs fail the check. With both windows inside the busy period
 (``POWER_ARGS='--windows "988465 992000 992000 996379"'``) the idle figure reads 141.75%, above 15%. With the
 top's database given as the partition's (``POWER_PART_DB=build/fuling_tcc/place.odb``) only 17.5% of the flops
 find a register, and the check stops before the power runs.
+
+Both levels routed (top at 7cfd478)
+-----------------------------------
+
+``make THREADS=4 check-flat-timing`` on the final files of both levels (the top's ``final.v`` and ``final.spef``,
+the partition's for each of the four copies; every net annotated) took 30 min and failed, as it must while the top
+misses:
+
+==========  =====================  =====================================================
+run         figure                 note
+==========  =====================  =====================================================
+SS func     setup -63.0 ps         TNS -3,711.9 ps; sign-off read -63.0 ps
+SS func     hold -13.9 ps
+SS shift    setup +840.7 ps        8,709 endpoints behind gates untimed (known item)
+SS shift    hold -491.5 ps         APB inputs; sign-off read -514.8 ps
+FF func     hold -86.5 ps          TNS -5,986.1 ps; sign-off read -86.5 ps
+FF shift    hold -273.5 ps
+==========  =====================  =====================================================
+
+``make check-vt-share`` on both final netlists: 831 SLVT of 198,183 cells, 0.42% (PASS). ``make check-idle-power``
+with ``POWER_TOP_DB=build/fuling_tcc/final.odb POWER_PART_DB=build/tcc_part/final.odb`` and the partition's typical
+view, so that the top's clock tree is in the figure: 3.445 mW between swaths against 247.6 mW at full load, 1.39%
+(PASS, estimate from RTL activity). The scan shift simulation has not been run on the routed top yet.

@@ -84,3 +84,17 @@ output into the pixel register (-61 ps). Hold misses are scan links from the inv
 result FIFOs' gated entries, whose clock comes 95 ps later at FF through the datapath gate, an ICGx1 with 140 ps of
 slew into its tree's root. The tree stage now gives the top's clock gates ICGx3 and locks the tree while the repair
 buffers are legalized; the global route stage repairs setup and hold on the global routes and routes again.
+
+Global route with repair, and the first detailed route
+------------------------------------------------------
+
+On the tree of run fuling_tcc_cts_9 the global route stage (run fuling_tcc_grt_6, commit 7cfd478, 8 threads) routed
+once (setup -143.4 ps, hold -77.5 ps), repaired electrical limits (282 buffers), setup (8 buffers, 31 resized) and
+hold (2,206 buffers) on the global routes, legalized the new cells with the 56,164 others locked, and routed globally
+again from scratch: no overflow either time, and setup -37.2 ps (TNS -387.9 ps) and hold -48.3 ps at FF on the second
+route.
+
+Detailed route (run fuling_tcc_drt_6, ``flow/fuling_tcc/drt.tcl``) ended clean after 7 passes (11,715, 1,105, 631,
+13, 1, 1, 0 violations) in 1 h 32 min 42 s on 8 threads, with 512,074 um of wire, 558,588 vias and no antenna
+violation. The finish stage wrote the final files and merged the partitions' GDS in 3 min. The routed top is pictured
+in ``doc/images/fuling_tcc_routed.png`` (filler cells grey).

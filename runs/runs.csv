@@ -30,3 +30,6 @@ fuling_tcc_grt_5,c807bc4,fuling_tcc,route,-0.0828,-3.067,-0.0854,0,,,global rout
 fuling_tcc_cts_9,7cfd478,fuling_tcc,cts,0.0021,0,0.0062,,,112044,clock gates on ICGx3; tree legalized before repair and locked after; top mean 599.1 ps SS and 378.3 ps FF; partition pins 412.1-412.5 ps SS; pixel registers 608.2 ps SS; 7817 hold buffers
 fuling_tcc_grt_6,7cfd478,fuling_tcc,route,-0.0372,-0.388,-0.0483,0,,,on cts_9: first global route -143.4 ps setup and -77.5 ps hold; repair (282 electrical and 8 setup buffers and 2206 hold buffers) then a second full global route; both without overflow
 tcc_part_eco_5,7cfd478,tcc_part,eco,0.1358,0,-0.0094,,0,,repair then every signal wire taken away and the block routed again on the guides: 0 violations after 8 passes in 44 min; own extraction; not signed off
+fuling_tcc_drt_6,7cfd478,fuling_tcc,route,,,,0,0,112333,detailed route on grt_6 clean after 7 passes (11715 1105 631 13 1 1 0) in 1 h 32 min 42 s on 8 threads; 512 mm of wire; 0 antenna violations; first routed top
+fuling_tcc_finish_1,7cfd478,fuling_tcc,finish,0.169,0,-0.1132,0,0,112333,own extraction: hold misses on scan links; GDS merged with the partition's
+fuling_tcc_signoff_1,965c952,fuling_tcc,signoff,-0.0630,,-0.5148,0,,,first whole sign-off run of the top (96 min on 10 jobs): 7 pass; setup -63.0 ps SS func; hold -86.5 ps FF func and -514.8 ps SS shift; mirrored partitions misplaced in the merged GDS (drc and lvs)
