@@ -135,7 +135,7 @@ endif
 .PHONY: eco
 eco: $(OUT)/eco.odb
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ROUTE))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco_edits.tcl) $(SDC_FUNC) $(SDC_SHIFT),$(call stage_vars,ECO) $(call stage_vars,ROUTE) $(call stage_vars,SCAN))
 $(OUT)/eco.odb: $(STAMPS)/eco
 	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
 
@@ -154,7 +154,7 @@ $(OUT)/final.odb: $(STAMPS)/finish
 
 # The technology file's LEF paths count from the DEF's folder, so a copy names every LEF by its full path.
 $(OUT)/final.gds: $(OUT)/final.odb $(FINISH_GDS_BLOCKS)
-	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>),' \
+	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)),<lef-files>$(lef)</lef-files>),' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(OUT)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(FINISH_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(OUT)/final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \

@@ -29,10 +29,43 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
-# slew and capacitance, hold, then setup, repaired on the extracted parasitics
+# a level's own edits, such as the top's (flow/LEVEL/eco_edits.tcl)
 remove_fillers
 global_route -start_incremental
-repair_design
+if {[file exists flow/$::env(LEVEL)/eco_edits.tcl]} {
+  source flow/$::env(LEVEL)/eco_edits.tcl
+}
+
+# Slew and capacitance, with ECO_SLEW_MARGIN percent kept below the limits, then hold in shift and in functional
+# mode, then setup, repaired on the extracted parasitics. Ports in ECO_FREE_PORTS (scan enable) are left free of
+# their case analysis in functional mode, so that the scan links' hold is repaired there too.
+proc eco_free_ports {} {
+  if {[info exists ::env(ECO_FREE_PORTS)] && $::env(ECO_FREE_PORTS) ne ""} {
+    unset_case_analysis [get_ports $::env(ECO_FREE_PORTS)]
+  }
+}
+eco_free_ports
+repair_design -slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+
+# Hold in shift: the shift SDC without its port delays, since OpenSTA can't replace an input delay that has a
+# reference pin on another clock.
+set constraints [open $::env(SDC_SHIFT)]
+set lines [lsearch -all -inline -not -regexp [split [read $constraints] \n] {set_(input|output)_delay|at_mean_arrival}]
+close $constraints
+set shift_sdc $::env(OUT)/eco_shift.sdc
+set file [open $shift_sdc w]
+puts $file [join $lines \n]
+close $file
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
+  -max_utilization $::env(ECO_MAX_UTILIZATION)
+
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+eco_free_ports
+report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 

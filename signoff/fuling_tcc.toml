@@ -129,6 +129,12 @@ from = ["rst_n", "presetn", "rx_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizer outputs are forced inactive by test_mode, so the raw resets reach their flops only as scan data"
 
+# APB inputs that the register block does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are 32-bit words, so the byte offset apb_paddr[1:0] selects nothing; an access starts on apb_psel, in its setup phase or in its access phase when first seen there (rtl/top/apb_regs.sv), so apb_penable is not needed to find it"
+
 # Supply sources: three points on the M9 strap under each 16 um bump of the 40 um array, as written by the grid stage
 # (flow/fuling_tcc/pdn_pins.tcl, reports/bump_sources.toml) for this floorplan.
 [power]

@@ -124,3 +124,13 @@ export ECO_DELAY_BUFFERS_MAX := 6
 FINISH_GDS_BLOCKS := $(if $(filter place,$(PART_STAGE)),,$(PART_VIEWS)/final.gds)
 export FINISH_GDS_ALLOW_EMPTY := fake.*|rx_phy
 export FINISH_VIEW_CORNERS :=
+# the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the scan outputs' gate, the test clock
+# muxes moved in the tree, and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS
+export ECO_SCAN_OUT_GATE := AND2x2_ASAP7_75t_R
+export ECO_PORT_BUFFER := BUFx4_ASAP7_75t_R
+export ECO_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+export ECO_TEST_CLOCK_MUXES := u_pclk_mux.u_mux u_rx_clk_mux.u_mux
+export ECO_TEST_CLOCK_PIN := B1
+export ECO_CLOCK_SLEW_PS := 50
+export ECO_FREE_PORTS := scan_en
+export ECO_SLEW_MARGIN := 20

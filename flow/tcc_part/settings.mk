@@ -69,6 +69,9 @@ export ECO_HOLD_BUFFER_PERCENT := 10
 export ECO_MAX_UTILIZATION := 80
 export ECO_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 export ECO_DELAY_BUFFERS_MAX := 6
+# scan enable free in functional mode, so that the scan inputs' hold is repaired; slew kept 20% below the limit
+export ECO_FREE_PORTS := scan_en
+export ECO_SLEW_MARGIN := 20
 
 # finish
 # The kit ships no layout for the fakeregfiles, so the stream merge allows those cells empty.

@@ -1,0 +1,363 @@
+# The top's own edits in the eco stage, sourced by flow/eco.tcl on the routed database before repair, with the
+# functional SDC read and the wires' parasitics extracted. Every edit prints what it changed.
+#  0. test_mode gets a buffer at its pin.
+#  1. Each scan_out[k] is driven through an AND with test_mode, so that it stays low outside test mode as the RTL's
+#     tie-off does, and as the bench checks on the netlist.
+#  2. The flop ahead of each partition's scan_in[k] is one of the main clock's: a flop of another clock there is a
+#     crossing into the partition in functional mode. A flop of another clock found there swaps places with the
+#     nearest main-clock flop before it in the chain.
+#  3. In shift the test clock muxes take clk on ECO_TEST_CLOCK_PIN. The tree builder balanced those pins as sinks,
+#     about 0.5 ns late, so that the registers behind them missed hold from the inputs by as much. Each mux is
+#     moved to the net of the core tree whose arrival puts its registers at the mean of the core's, through one new
+#     buffer beside the mux, and the delay stages left without a load are removed.
+#  4. Register clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS get a buffer of their own at
+#     their centroid, one for each leaf net.
+
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc eco_is_buffer {inst} {
+  return [string match {BUF*} [[$inst getMaster] getName]]
+}
+
+# the instance (flop or partition) and pin that drive a pin's net, through buffers; "" for a port
+proc eco_source {net} {
+  while {$net ne "NULL"} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![eco_is_buffer $inst]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# clock root of a register, through clock buffers and gates, as the stitcher names it: a port, or a test clock mux
+proc eco_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set parent [$driver getInst]
+    set master [[$parent getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$parent findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$parent findITerm A] getNet]
+    } else {
+      return [$parent getName]
+    }
+  }
+  return ""
+}
+
+proc eco_move {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc eco_place_near {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# 0. test_mode drives its loads across the die straight from the pin (buffer_ports leaves an input under case
+# analysis alone): a buffer at the pin takes them, so that repair_design can buffer the net.
+set test_mode_port [$block findBTerm test_mode]
+set test_mode_net [$test_mode_port getNet]
+if {[llength [$test_mode_net getITerms]] > 1} {
+  set port_net $test_mode_net
+  set test_mode_net [odb::dbNet_create $block test_mode_buffered]
+  foreach iterm [$port_net getITerms] {
+    eco_move $iterm $test_mode_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)] test_mode_input]
+  set box [[lindex [$test_mode_port getBPins] 0] getBBox]
+  eco_place_near $buffer [$box xMin] [expr {[$box yMin] - 2 * 270}]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $test_mode_net
+  puts "eco: test_mode's [llength [$test_mode_net getITerms]] loads now on [$buffer getName]"
+}
+
+# 1. scan outputs gated by test_mode
+set and_master [[ord::get_db] findMaster $::env(ECO_SCAN_OUT_GATE)]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set driver [eco_driver $net]
+  if {$driver eq ""} {
+    error "eco: scan_out\[$chain\] has no driver"
+  }
+  if {[[[$driver getInst] getMaster] getName] eq [$and_master getName]} {
+    puts "eco: scan_out\[$chain\] is already gated"
+    continue
+  }
+  set chain_net [odb::dbNet_create $block "scan_out_ungated_$chain"]
+  foreach iterm [$net getITerms] {
+    eco_move $iterm $chain_net
+  }
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  lassign [[$driver getInst] getLocation] x y
+  eco_place_near $gate $x $y
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $net
+  puts "eco: scan_out\[$chain\] now through [$gate getName] from [[$driver getInst] getName]"
+}
+
+# 2. a main-clock flop ahead of each partition's scan input
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+# the flop whose output reaches each flop's SI
+set previous {}
+set following {}
+foreach inst $flops {
+  set source [eco_source [[$inst findITerm SI] getNet]]
+  if {$source ne "" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
+    dict set previous [$inst getName] [$source getInst]
+    dict set following [[$source getInst] getName] $inst
+  }
+}
+set swaps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(PARTITIONS)} {
+    continue
+  }
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set part_pin [$inst findITerm "scan_in\[$chain\]"]
+    set source [eco_source [$part_pin getNet]]
+    if {$source eq "" || ![string match SDFH* [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
+    set flop [$source getInst]
+    if {[eco_clock_root $flop] eq $::env(SCAN_CLOCK_ROOT)} {
+      continue
+    }
+    # the nearest main-clock flop before it, not a synchronizer's first stage
+    set other $flop
+    set steps 0
+    while {1} {
+      if {![dict exists $previous [$other getName]] || [incr steps] > 100000} {
+        error "eco: no $::env(SCAN_CLOCK_ROOT) flop before [$flop getName] in chain $chain"
+      }
+      set other [dict get $previous [$other getName]]
+      if {[eco_clock_root $other] eq $::env(SCAN_CLOCK_ROOT) && ![string match $::env(SCAN_NOT_LAST) [$other getName]]} {
+        break
+      }
+    }
+    set flop_si [$flop findITerm SI]
+    set other_si [$other findITerm SI]
+    set flop_in [$flop_si getNet]
+    set other_in [$other_si getNet]
+    set flop_out [$part_pin getNet]
+    if {[dict get $following [$other getName]] eq $flop} {
+      # ... other -> flop -> partition becomes ... flop -> other -> partition
+      eco_move $flop_si $other_in
+      eco_move $other_si $flop_out
+      eco_move $part_pin $flop_in
+    } else {
+      # ... other -> next ... flop -> partition becomes ... flop -> next ... other -> partition
+      set next_si [[dict get $following [$other getName]] findITerm SI]
+      set other_out [$next_si getNet]
+      eco_move $flop_si $other_in
+      eco_move $next_si $flop_out
+      eco_move $other_si $flop_in
+      eco_move $part_pin $other_out
+    }
+    incr swaps
+    puts "eco: chain $chain: [$flop getName] ([eco_clock_root $flop]) and [$other getName] swapped ahead of\
+      [$inst getName]/scan_in\[$chain\] after $steps links"
+  }
+}
+puts "eco: $swaps scan flops swapped ahead of partitions"
+
+# 3. test clock muxes balanced in shift
+set constraints [open $::env(SDC_SHIFT)]
+set lines [lsearch -all -inline -not -regexp [split [read $constraints] \n] {set_(input|output)_delay|at_mean_arrival}]
+close $constraints
+set shift_sdc $::env(OUT)/eco_shift.sdc
+set file [open $shift_sdc w]
+puts $file [join $lines \n]
+close $file
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+
+proc eco_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no pin $pin_name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times clk slow]
+}
+
+# mean arrival at the slow corner of the registers under each clock root
+proc eco_root_means {} {
+  global block
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: no database pin for [sta::get_full_name $pin]"
+    }
+    set root [eco_clock_root [$iterm getInst]]
+    dict lappend sums $root [dict get $corners slow]
+  }
+  return [dict map {root values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+set means [eco_root_means]
+dict for {root mean} $means {
+  puts [format "eco: shift, clock root %s: registers' mean arrival %.1f ps at the slow corner" $root [expr {$mean * 1e12}]]
+}
+set core_mean [dict get $means $::env(SCAN_CLOCK_ROOT)]
+set stale_buffers {}
+foreach mux_name $::env(ECO_TEST_CLOCK_MUXES) {
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    error "eco: no test clock mux $mux_name"
+  }
+  if {![dict exists $means $mux_name]} {
+    error "eco: no registers behind $mux_name"
+  }
+  set late [expr {[dict get $means $mux_name] - $core_mean}]
+  set mux_pin [$mux findITerm $::env(ECO_TEST_CLOCK_PIN)]
+  set pin_arrival [eco_arrival "$mux_name/$::env(ECO_TEST_CLOCK_PIN)"]
+  # one new buffer of about 25 ps goes between the tap and the mux
+  set target [expr {$pin_arrival - $late - 25e-12}]
+  # the nets up the tree from the mux's pin, each with the arrival at its driver's output
+  set best ""
+  set best_error 1
+  set net [$mux_pin getNet]
+  set path {}
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set arrival [eco_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+    if {abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+      set best_arrival $arrival
+    }
+    if {![eco_is_buffer $driver_inst]} {
+      break
+    }
+    lappend path $driver_inst
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  if {$best eq ""} {
+    error "eco: no tap for $mux_name"
+  }
+  set old_net [$mux_pin getNet]
+  set tap_net [odb::dbNet_create $block "eco_test_clock_[string map {. _} $mux_name]"]
+  $tap_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "eco_test_clkbuf_[string map {. _} $mux_name]"]
+  lassign [$mux getLocation] x y
+  eco_place_near $buffer $x $y
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $tap_net
+  eco_move $mux_pin $tap_net
+  lappend stale_buffers {*}$path
+  puts [format "eco: %s: registers %.1f ps after the core's; %s moved from %s (%.1f ps) to a buffer on %s (%.1f ps)" \
+    $mux_name [expr {$late * 1e12}] $::env(ECO_TEST_CLOCK_PIN) [$old_net getName] [expr {$pin_arrival * 1e12}] \
+    [$best getName] [expr {$best_arrival * 1e12}]]
+}
+# delay stages left driving nothing go, from the mux end up
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst $stale_buffers {
+    if {[$inst getName] eq "" } {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1 && ![llength [$out_net getBTerms]]} {
+      set stale_buffers [lsearch -all -inline -not -exact $stale_buffers $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+      set again 1
+      break
+    }
+  }
+}
+puts "eco: $removed delay stages removed ahead of the test clock muxes"
+set means [eco_root_means]
+dict for {root mean} $means {
+  puts [format "eco: shift after the move, clock root %s: mean arrival %.1f ps at the slow corner" $root \
+    [expr {$mean * 1e12}]]
+}
+
+# back to functional mode
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# 4. clock pins with a slow slew
+# get_property gives the slew in the session's time unit
+set limit [sta::time_sta_ui [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-12}]]
+set slow_pins {}
+set slews {}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  lappend slews $slew
+  if {$slew > $limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: no database pin for [sta::get_full_name $pin]"
+    }
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+foreach bound {40 50 60 70 80 100} {
+  set over [llength [lmap slew $slews {expr {$slew > [sta::time_sta_ui [expr {$bound * 1e-12}]] ? 1 : [continue]}}]]
+  puts "eco: $over of [llength $slews] register clock pins over $bound ps at the slow corner"
+}
+set count 0
+dict for {net_name iterms} $slow_pins {
+  set net [$block findNet $net_name]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px / double([llength $iterms])}]
+    set y [expr {$y + $py / double([llength $iterms])}]
+  }
+  set leaf_net [odb::dbNet_create $block "eco_clknet_$count"]
+  $leaf_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "eco_clkbuf_$count"]
+  eco_place_near $buffer $x $y
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $iterms {
+    eco_move $iterm $leaf_net
+  }
+  puts "eco: [llength $iterms] clock pins on $net_name over $::env(ECO_CLOCK_SLEW_PS) ps now on [$buffer getName]"
+  incr count
+}
+puts "eco: $count clock buffers for slow clock pins"
