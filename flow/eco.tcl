@@ -5,7 +5,27 @@ set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+# The technology LEF gives the cuts no resistance, so extraction would count every via as 0 ohm. The platform's via
+# resistances in setRC.tcl are put on the cut layers first.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set vias 0
+foreach {line layer value} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]] {
+  [[ord::get_db_tech] findLayer $layer] setResistance [expr {[sta::resistance_ui_sta $value]}]
+  incr vias
+}
+close $rc_file
+if {$vias == 0} {
+  error "no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+puts "eco: $vias cut layers given the platform's via resistance, V1 [[[ord::get_db_tech] findLayer V1] getResistance] ohm"
+# Extracted once, then read for each corner: extract_parasitics alone in a session of two corners left the slow
+# corner's setup 230 ps better than the same wires read from a SPEF.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT)/eco_in.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OUT)/eco_in.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

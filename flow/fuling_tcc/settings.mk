@@ -124,6 +124,8 @@ export ECO_DELAY_BUFFERS_MAX := 6
 FINISH_GDS_BLOCKS := $(if $(filter place,$(PART_STAGE)),,$(PART_VIEWS)/final.gds)
 export FINISH_GDS_ALLOW_EMPTY := fake.*|rx_phy
 export FINISH_VIEW_CORNERS :=
+# the final files come from the eco stage's database, repaired on the extracted routed top
+FINISH_FROM := eco
 # the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the scan outputs' gate, the test clock
 # muxes moved in the tree, and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS
 export ECO_SCAN_OUT_GATE := AND2x2_ASAP7_75t_R
