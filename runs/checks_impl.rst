@@ -194,3 +194,22 @@ FF shift    hold -273.5 ps
 with ``POWER_TOP_DB=build/fuling_tcc/final.odb POWER_PART_DB=build/tcc_part/final.odb`` and the partition's typical
 view, so that the top's clock tree is in the figure: 3.445 mW between swaths against 247.6 mW at full load, 1.39%
 (PASS, estimate from RTL activity). The scan shift simulation has not been run on the routed top yet.
+
+Top after its eco stage (4064dab)
+---------------------------------
+
+``make THREADS=4 check-flat-timing`` on the final files of both levels, the top from run fuling_tcc_eco_1, failed:
+
+==========  =====================  ==============================================================================
+run         figure                 note
+==========  =====================  ==============================================================================
+SS func     setup -165.4 ps        TNS -1,781.7 ps; the long scan link into ``phy_eq[2]``; sign-off read -138.8 ps
+SS func     hold +9.3 ps
+SS shift    setup +714.4 ps        32,289 stopped endpoints
+SS shift    hold -76.5 ps          APB inputs; sign-off read -115.2 ps
+FF func     hold -10.1 ps          TNS -416.6 ps; SRAM ``wd_in``; sign-off read -10.1 ps
+FF shift    hold -70.2 ps          8,713 unconstrained endpoints reported (FAIL)
+==========  =====================  ==============================================================================
+
+``make check-vt-share``: 841 SLVT of 199,822 cells, 0.42% (PASS). The idle power was not run again on these files.
+

@@ -57,6 +57,17 @@ stitched through the partitions, failed on every chain, since each ended at ``sc
 
     run 1 chain 0: found [(2111, 1)] (delay, polarity), expected [(4939, 1)]
 
+On the routed top after its eco stage (run fuling_tcc_eco_1, commit 4064dab: ``final.v`` of both levels, the scan
+outputs behind their AND gates with test_mode), ``make LEVEL=fuling_tcc THREADS=4 check-scan-shift`` first failed
+before simulating, since ``scripts/scan_shift/cells.v`` had a model only for ICGx1 and the routed top has ICGx3 and
+ICGx4 gates::
+
+    no model for ICGx3_ASAP7_75t_R (\u_intensity_acc.u_ifft.u_column_gate.u_icg)
+    SCAN SHIFT FAIL
+
+With models for the kit's other clock gates (the same function as ICGx1) it passed: 4,952, 4,957, 4,953 and 4,957
+flops, as on the placed top.
+
 Four-state reset
 ----------------
 

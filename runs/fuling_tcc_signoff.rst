@@ -37,3 +37,50 @@ specification ties low; the GDS merge places mirrored partitions wrongly; the tr
 the port delays, so the APB input holds in shift were never repaired; the chain order must keep a ``clk`` flop
 before the partitions; and the routed top needs the eco stage, which routed the partition clean in eco_5
 (``runs/tcc_part_eco.rst``).
+
+drc and lvs on the corrected GDS merge
+--------------------------------------
+
+``signoff run signoff/fuling_tcc.toml --only drc,lvs`` on the same routed top (fuling_tcc_drt_6) with the GDS merged
+again after the stream's LEF paths were made absolute (commit 12f2dbe): both checks passed as checks and failed the
+run only on the ``signoff/pending`` rows written for the misplaced partitions, which were then removed. Its drc report
+drew 269 of 1,344 windows; its 195,104 markers lie in rules that the kit's stock blocks break too.
+
+Second run, after the eco stage
+-------------------------------
+
+``signoff run signoff/fuling_tcc.toml -j 10 --record`` at commit 4064dab on the top of run fuling_tcc_eco_1
+(``runs/fuling_tcc_eco.rst``). The run was cut off while drc was running, when the machine running it was shut
+down: it has no verdict and left no row in ``runs/signoff.csv``. What the checks had reported by then:
+
+=============  ==============================================================================================
+check          finding
+=============  ==============================================================================================
+pass           lock, size, structure, bench, design, coverage, placement, grid, parasitics, corners, crossings,
+               gatesim, constrained, exceptions, sdc, macros, power, mutants, routing
+slack          setup -138.8 ps at SS in func on the scan link that the eco stage's chain swap made
+               (``u_intensity_acc.u_ifft.u_column.s4_y[12]`` to ``phy_eq[2]`` SI), 12 endpoints; hold -10.1 ps at
+               FF in func (115 endpoints, SRAM ``wd_in``) and -0.3 ps at TT; hold -115.2 ps at SS in shift on the
+               APB inputs (51 endpoints), whose port delays the eco stage's shift repair leaves out
+electrical     slew over 0.32 ns on 22 pins at SS, worst ``phy_eq[2]`` SI 1.013 ns and the ``test_mode`` net after
+               its new buffer (0.597 ns at TT); 59.6 fF against 46.1 fF on ``s4_y[12]`` QN. The eco stage's
+               ``repair_design`` saw the edited nets with no wire (EST-0027)
+clocks         clock-pin slew 85.5 ps at TT (at most 60 ps) on 1 of 8,511 pins, ``u_intensity_acc.pixel_data[12]``:
+               the eco stage's buffer stands at the centroid of a leaf whose registers lie 160 um apart
+ir             static drop 2.73% on VDD at ``u_part0`` and 17.9% (125 mV) on VSS along the rail at y = 136.08 um,
+               the first row of the horizontal channel above the lower partitions, from x 120 to 260 um, which
+               reaches the grid only far away
+equiv          the 16 partition ``scan_in`` pins differ from the synthesised netlist; [[inserted]] names ports
+               only ("matches no port" when given a macro pin)
+rtl            1,157 of 7,899 registers unpaired or different: synthesis recoded state (``u_rx_capture.state``
+               has three flops for a two-bit enum; ``u_rx_unpack.phase`` and the receive FIFO pointers' top bits
+               have no partner). Declaring ``rx_phy`` a black box changed nothing
+drc, lvs,      had not reported when the run was cut off
+levels, others
+=============  ==============================================================================================
+
+The gatesim, power, crossings and structure checks that failed in the first run passed: the scan outputs are gated by
+``test_mode``, a ``clk`` flop stands ahead of each partition's scan input, and the unread APB inputs are listed.
+What follows: the eco stage must estimate the edited nets' wires before its repair, its shift hold repair must keep
+the port delays, the chain order wants the partitions' scan inputs fed from a top ``clk`` flop without a long link,
+the channel's edge VSS rail needs its own strap connection, and leaf buffers must serve clusters of nearby pins.

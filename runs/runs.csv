@@ -33,3 +33,7 @@ tcc_part_eco_5,7cfd478,tcc_part,eco,0.1358,0,-0.0094,,0,,repair then every signa
 fuling_tcc_drt_6,7cfd478,fuling_tcc,route,,,,0,0,112333,detailed route on grt_6 clean after 7 passes (11715 1105 631 13 1 1 0) in 1 h 32 min 42 s on 8 threads; 512 mm of wire; 0 antenna violations; first routed top
 fuling_tcc_finish_1,7cfd478,fuling_tcc,finish,0.169,0,-0.1132,0,0,112333,own extraction: hold misses on scan links; GDS merged with the partition's
 fuling_tcc_signoff_1,965c952,fuling_tcc,signoff,-0.0630,,-0.5148,0,,,first whole sign-off run of the top (96 min on 10 jobs): 7 pass; setup -63.0 ps SS func; hold -86.5 ps FF func and -514.8 ps SS shift; mirrored partitions misplaced in the merged GDS (drc and lvs)
+tcc_part_eco_6,4064dab,tcc_part,eco,0.0373,0,0.0057,,0,,eco stage with slew margin and shift and scan-input hold repair; per-corner SPEF: no slew or capacitance violator; rerouted clean; not signed off
+fuling_tcc_eco_1,4064dab,fuling_tcc,eco,0.0015,0,,,0,112455,edits (chain swap; test mux retap; 12 leaf buffers) and repair (75 slew; 191 shift and 1365 func hold buffers) then full reroute 12121 1277 639 7 1 0 in 1 h 24 min 37 s; setup is the stage's estimate
+fuling_tcc_finish_2,4064dab,fuling_tcc,finish,,,,,,112455,final files and merged GDS from eco_1 in 2 min 25 s
+fuling_tcc_signoff_2,4064dab,fuling_tcc,signoff,-0.1388,,-0.1152,0,,,cut off during drc by a machine shutdown: 19 checks pass; slack (setup on the swapped scan link; hold -10.1 ps FF func; -115.2 ps SS shift); electrical; clocks; ir 17.9% VSS in the channel; equiv; rtl

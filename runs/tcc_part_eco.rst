@@ -36,3 +36,12 @@ On ``eco.odb`` with OpenROAD's own extraction (``extract_parasitics``, one RC se
 run on it: the final files and views still come from the routed database (``FINISH_FROM = route``), since a new
 partition view would restart the top, whose first routed run uses the views of the routed partition. The hold and slew
 misses that sign-off found on those views stand in ``signoff/pending``.
+
+eco_6 (commit 4064dab, 4 threads) runs the new ``flow/eco.tcl``: ``repair_design`` with a 20% slew margin, hold in
+shift from the shift constraints without port delays, then hold in func with ``scan_en`` free (so that the scan
+inputs' hold is repaired) and setup, and the extraction written to a SPEF and read back for each corner with the
+platform's via resistances. The reroute came out clean (0 violations, 0 antenna violations). The stage's own
+measure on ``eco.odb``: setup +37.3 ps, hold +5.7 ps, no slew or capacitance violator. The figures of eco_5 above
+came from the single extraction and are not comparable. From the commit after 4064dab on, the partition's final files and
+views come from the eco stage (``FINISH_FROM = eco`` in ``flow/tcc_part/settings.mk``); eco_6's database was lost
+with the machine that built it, and the partition is built again from synthesis.

@@ -77,3 +77,6 @@ export ECO_SLEW_MARGIN := 20
 # The kit ships no layout for the fakeregfiles, so the stream merge allows those cells empty.
 export FINISH_GDS_ALLOW_EMPTY := fake.*
 export FINISH_VIEW_CORNERS := slow typical fast
+
+# the final files come from the eco stage's database (hold in shift and at the scan inputs, slew with margin)
+FINISH_FROM := eco

@@ -1,0 +1,55 @@
+Top-level ECO on the routed database
+====================================
+
+Run fuling_tcc_eco_1: ``make LEVEL=fuling_tcc THREADS=8 eco`` at commit 4064dab on the routed top of run
+fuling_tcc_drt_6 (``flow/eco.tcl`` with the top's own edits in ``flow/fuling_tcc/eco_edits.tcl``), then
+``make LEVEL=fuling_tcc finish`` from its database (``FINISH_FROM = eco``). It answers the first sign-off run's
+findings (``runs/fuling_tcc_signoff.rst``).
+
+Parasitics
+----------
+
+Extraction in the stage first read setup +169.0 ps and hold -113.2 ps, against sign-off's -63.0 ps and -86.5 ps on
+the same wires: ``extract_parasitics`` in a session with the two corners of ``flow/open.tcl`` left the slow corner
+short of its wires. With the platform's via resistances put on the cut layers (the technology LEF gives them none)
+it still read +169.0 ps; with the extraction written to a SPEF and read back for each corner (``read_spef -corner``)
+it read -63.0 ps and -86.5 ps, as sign-off does. The stage now does both. The own-extraction figures of the earlier
+records (fuling_tcc_finish_1 and tcc_part_eco_5: setup +135.8 ps, hold -9.4 ps) came from the single extraction and
+are not comparable with sign-off's.
+
+Edits
+-----
+
+=====================================  ============================================================================
+edit                                   result in the log
+=====================================  ============================================================================
+test_mode buffered at its pin          its 12 loads (four partitions, the two test clock muxes and three gates) on a
+                                       BUFx4, so that ``repair_design`` buffers the net (0.669 ns of slew before)
+scan outputs gated                     each ``scan_out[k]`` through an AND2 with test_mode: the output stays low
+                                       outside test mode, as the RTL's tie-off does and the bench checks
+chain 0 ahead of ``u_part0``           ``phy_eq[2]`` (pclk) swapped with ``u_intensity_acc.u_ifft.u_column.s4_y[16]``
+                                       (clk), 420 links earlier; the new link from ``phy_term_en`` (pclk) into
+                                       ``s4_y[16]`` read -476.5 ps of hold at SS and was repaired
+test clock muxes in shift              registers behind ``u_pclk_mux`` 450.7 ps and behind ``u_rx_clk_mux``
+                                       517.5 ps after the core's mean (630.8 ps at SS); each mux's clk input moved
+                                       up the tree through a new buffer, and the 11 delay stages left without a load
+                                       removed; after: 624.5 ps and 610.4 ps
+slow clock pins                        87 of 8,521 register clock pins over 50 ps at SS (9 over 80 ps), on 12 leaf
+                                       nets: each net's slow pins on a BUFx12 at their centroid
+=====================================  ============================================================================
+
+Repair
+------
+
+``repair_design`` with a 20% slew margin found 118 slew violations (75 buffers, 30 resized cells). Hold in shift,
+from the shift SDC without its port delays, started at -156.8 ps (191 hold buffers); hold in func with scan enable
+free started at -476.5 ps (696 endpoints, 1,365 hold buffers); no endpoint was left short of the 10 ps margin at FF.
+Setup started at -63.0 ps on 16 endpoints (the reset synchronizer to the datapath gate's ENA) and ended at +1.5 ps
+with 14 cells resized. 1,669 cells were new or moved; the wires of all 57,834 routed signal nets were taken away and
+the block routed again on the guides.
+
+Detailed route: 12,121, 1,277, 639, 7, 1 and 0 violations in six passes, 1 h 24 min 37 s on 8 threads while the
+partition's eco ran beside it; no antenna violation; 386,317 fill cells. Finish and the GDS merge took 2 min 25 s.
+Design area 112,455 um2 (86% with the partitions counted as cells).
+
+The sign-off run on this database is recorded in ``runs/fuling_tcc_signoff.rst``.
