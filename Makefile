@@ -97,7 +97,7 @@ $(OUT)/pdn.odb: $(STAMPS)/pdn
 # place
 place: $(OUT)/place.odb
 $(STAMPS)/place: $(OUT)/pdn.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/place_release.tcl) flow/scan_chains.tcl flow/check_constraints.tcl $(SDC_FUNC) $(BUILT_VIEWS),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/place_release.tcl) flow/scan_chains.tcl flow/scan_chains_partitions.tcl flow/check_constraints.tcl $(SDC_FUNC) $(BUILT_VIEWS),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
 $(OUT)/place.odb: $(STAMPS)/place
 	STAGE_IN=$(OUT)/pdn.odb $(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
 
@@ -132,12 +132,19 @@ $(OUT)/route.odb: $(STAMPS)/route
 endif
 
 # eco: hold and setup repaired on the routed database with extracted parasitics, and the changed nets routed again
+# With ECO_SHIFT_FIRST set, hold in shift is first repaired in a session of its own with the whole shift SDC
+# (flow/eco_shift.tcl, eco_shift.odb), and the eco stage starts from that database.
 .PHONY: eco
 eco: $(OUT)/eco.odb
-$(STAMPS)/eco: $(OUT)/route.odb FORCE
+ECO_IN := $(if $(ECO_SHIFT_FIRST),eco_shift,route)
+$(STAMPS)/eco_shift: $(OUT)/route.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco_shift.tcl $(SDC_SHIFT),$(call stage_vars,ECO) $(call stage_vars,ROUTE))
+$(OUT)/eco_shift.odb: $(STAMPS)/eco_shift
+	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/eco_shift.log flow/eco_shift.tcl
+$(STAMPS)/eco: $(OUT)/$(ECO_IN).odb FORCE
 	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco_edits.tcl) $(SDC_FUNC) $(SDC_SHIFT),$(call stage_vars,ECO) $(call stage_vars,ROUTE) $(call stage_vars,SCAN))
 $(OUT)/eco.odb: $(STAMPS)/eco
-	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
+	STAGE_IN=$(OUT)/$(ECO_IN).odb $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
 
 # finish: final.odb with final.def, final.v and the abstract, then the GDS and one timing view a corner
 VIEW_LIBS_slow = $(LIBS_SLOW)

@@ -36,8 +36,13 @@ global_connect
 check_power_grid -net VDD -error_file $::env(OUT)/reports/grid_VDD.rpt
 check_power_grid -net VSS -error_file $::env(OUT)/reports/grid_VSS.rpt
 
-# reports in functional mode
-set_case_analysis 0 [get_ports $::env(PLACE_FREE_PORTS)]
+# reports in functional mode, with the test ports free for repair (PLACE_FREE_PORTS, and PLACE_RELEASED_PORTS, which a
+# level's place_release.tcl frees) held at 0 again
+set held_ports $::env(PLACE_FREE_PORTS)
+if {[info exists ::env(PLACE_RELEASED_PORTS)]} {
+  lappend held_ports {*}$::env(PLACE_RELEASED_PORTS)
+}
+set_case_analysis 0 [get_ports $held_ports]
 set reports $::env(OUT)/reports
 report_design_area
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \

@@ -1,5 +1,7 @@
 # Scan flops are ordered in a snake over rows of the core, 10 um high, and cut into equal chains, so that each link
-# is short. The flops of the level's main clock come last, next to the partitions' chains. Chain k runs from scan_in[k] to scan_out[k], QN to SI, and so inverts at every flop.
+# is short. Chain k runs from scan_in[k] to scan_out[k], QN to SI, and so inverts at every flop. At a level with
+# partitions, the RTL chains them (scan_in[k], then chain k of each partition in turn), and the level's own flops are
+# stitched after the last partition, those of the main clock first.
 # With SCAN_SNAKE = columns the snake runs in bands 10 um wide instead: at a top whose partitions leave only
 # channels, a link across a partition can then take the vertical M7 over it, where a row snake would need a
 # horizontal track that the partition does not leave.
@@ -51,20 +53,6 @@ foreach inst $ordered {
   dict lappend by_root $root $inst
   dict set root_of [$inst getName] $root
 }
-set ordered {}
-foreach root [lsort [dict keys $by_root]] {
-  puts "scan flops on clock root $root: [llength [dict get $by_root $root]]"
-  if {$root ne $::env(SCAN_CLOCK_ROOT)} {
-    lappend ordered {*}[dict get $by_root $root]
-  }
-}
-if {[dict exists $by_root $::env(SCAN_CLOCK_ROOT)]} {
-  lappend ordered {*}[dict get $by_root $::env(SCAN_CLOCK_ROOT)]
-}
-
-# At a level with partitions, chain k goes on from the level's own flops through chain k of each partition, in name
-# order, and ends on one more flop of the level's own, the one of the main clock nearest scan_out[k], so that no
-# partition's scan output has to reach the level's pin in the output budget.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(PARTITIONS)} {
@@ -72,24 +60,37 @@ foreach inst [$block getInsts] {
   }
 }
 set partitions [lsort -dictionary $partitions]
+set ordered {}
+if {[llength $partitions] && [dict exists $by_root $::env(SCAN_CLOCK_ROOT)]} {
+  lappend ordered {*}[dict get $by_root $::env(SCAN_CLOCK_ROOT)]
+}
+foreach root [lsort [dict keys $by_root]] {
+  puts "scan flops on clock root $root: [llength [dict get $by_root $root]]"
+  if {$root ne $::env(SCAN_CLOCK_ROOT)} {
+    lappend ordered {*}[dict get $by_root $root]
+  }
+}
+if {![llength $partitions] && [dict exists $by_root $::env(SCAN_CLOCK_ROOT)]} {
+  lappend ordered {*}[dict get $by_root $::env(SCAN_CLOCK_ROOT)]
+}
 
 set chains $::env(SCAN_CHAINS)
 set total [llength $ordered]
 if {$total < $chains} {
   error "$total scan flops for $chains chains"
 }
+if {[llength $partitions]} {
+  source flow/scan_chains_partitions.tcl
+  return
+}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set members [lrange $ordered $first $last]
 
-  # the chain runs towards its scan output pin, or the first partition's scan input
+  # the chain runs towards its scan output pin
   set output [$block findBTerm "scan_out\[$chain\]"]
-  if {[llength $partitions]} {
-    set pin [[[$block findInst [lindex $partitions 0]] findITerm "scan_in\[$chain\]"] getBBox]
-  } else {
-    set pin [[lindex [$output getBPins] 0] getBBox]
-  }
+  set pin [[lindex [$output getBPins] 0] getBBox]
   set distance {}
   foreach member [list [lindex $members 0] [lindex $members end]] {
     lassign [$member getLocation] x y
@@ -104,29 +105,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   while {$end > 0 && [string match $::env(SCAN_NOT_LAST) [[lindex $members end] getName]]} {
     set members [lreplace $members $end-1 $end [lindex $members end] [lindex $members end-1]]
     incr end -1
-  }
-
-  # the tail flop after the partitions
-  set tail_flop ""
-  if {[llength $partitions]} {
-    set pin [[lindex [$output getBPins] 0] getBBox]
-    set best_distance 0
-    foreach member [lrange $members 0 end-1] {
-      set name [$member getName]
-      if {[dict get $root_of $name] ne $::env(SCAN_CLOCK_ROOT) || [string match $::env(SCAN_NOT_LAST) $name]} {
-        continue
-      }
-      lassign [$member getLocation] x y
-      set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-      if {$tail_flop eq "" || $distance < $best_distance} {
-        set tail_flop $member
-        set best_distance $distance
-      }
-    }
-    if {$tail_flop eq ""} {
-      error "chain $chain has no flop of clock root $::env(SCAN_CLOCK_ROOT) to end on"
-    }
-    set members [lsearch -all -inline -not -exact $members $tail_flop]
   }
 
   # scan input
@@ -164,29 +142,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$tail getNet] eq "NULL"} {
     $tail connect [odb::dbNet_create $block "scan_tail_$chain"]
   }
-  set tail_net [$tail getNet]
-
-  # partitions, whose scan inputs the RTL ties to the level's scan inputs
-  foreach name $partitions {
-    set inst [$block findInst $name]
-    set part_input [$inst findITerm "scan_in\[$chain\]"]
-    $part_input disconnect
-    $part_input connect $tail_net
-    set part_output [$inst findITerm "scan_out\[$chain\]"]
-    if {[$part_output getNet] eq "NULL"} {
-      $part_output connect [odb::dbNet_create $block "scan_${name}_$chain"]
-    }
-    set tail_net [$part_output getNet]
-  }
-  if {$tail_flop ne ""} {
-    [$tail_flop findITerm SI] connect $tail_net
-    set tail [$tail_flop findITerm QN]
-    if {[$tail getNet] eq "NULL"} {
-      $tail connect [odb::dbNet_create $block "scan_tail_$chain"]
-    }
-    set tail_net [$tail getNet]
-    puts "scan chain $chain: ends on [$tail_flop getName]"
-  }
-  $output connect $tail_net
-  puts "scan chain $chain: [expr {[llength $members] + ($tail_flop ne "")}] flops, [llength $partitions] partitions"
+  $output connect [$tail getNet]
+  puts "scan chain $chain: [llength $members] flops"
 }

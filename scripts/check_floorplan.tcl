@@ -203,10 +203,47 @@ judge "supply pins" [expr {$supply_layers eq [list $top_supply_layer]}] "on [joi
 judge "supply wires" [expr {$high_wires == 0}] "$high_wires shapes above $top_supply_layer"
 
 # Scan chains are traced from each scan_in port through buffers and inverters, flop to flop, to its scan_out port.
-# At a level with partitions, chain k leaves the level's own flops for scan_in[k] of each partition in name order, and
-# goes on from its scan_out[k] through one flop of the level's own to scan_out[k].
+# At a level with partitions, chain k enters scan_in[k] of each partition in name order, straight from scan_in[k]
+# and from the previous partition's scan_out[k], and goes on from the last one through the level's own flops and
+# the test-mode gate (an AND with test_mode) to scan_out[k].
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+# an AND whose other input comes from the test_mode port through repeaters
+proc is_test_gate {inst} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        if {[[lindex [$net getBTerms] 0] getName] eq "test_mode"} {
+          return 1
+        }
+        break
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![is_repeater $driver]} {
+        break
+      }
+      set net "NULL"
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
 }
 proc scan_loads {net} {
   set found {}
@@ -225,7 +262,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" || ($inst in $::partitions && [string match scan_in* [[$iterm getMTerm] getName]])} {
         lappend found $iterm
-      } elseif {[is_repeater $inst]} {
+      } elseif {[is_repeater $inst] || [is_test_gate $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -263,7 +300,6 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set length 0
   set ending ""
   set last ""
-  set tail ""
   set visited {}
   set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   while {$net ne "NULL"} {
@@ -292,12 +328,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       set net [[$flop findITerm "scan_out\[$chain\]"] getNet]
       continue
     }
-    if {[llength $visited] && ($visited ne $partition_order || $tail ne "")} {
-      set ending "reaches [$flop getName] after the partitions"
+    if {[llength $partitions] && $visited ne $partition_order} {
+      set ending "reaches [$flop getName] before the partitions[expr {[llength $visited] ? " after [join $visited {, }]" : ""}]"
       break
-    }
-    if {[llength $visited]} {
-      set tail [$flop getName]
     }
     if {[dict exists $chained [$flop getName]]} {
       set ending "loops at [$flop getName]"
@@ -314,11 +347,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {$ending eq "" && $last ne "" && [string match $::env(SCAN_NOT_LAST) $last]} {
     set ending "ends on the synchronizer stage $last"
   }
-  if {$ending eq "" && [llength $partitions] && $tail eq ""} {
-    set ending "ends on a partition's scan output"
-  }
   judge "scan chain $chain" [expr {$ending eq "" && $length > 0}] \
-    "$length flops[expr {[llength $visited] ? ", then [join $visited {, }]" : ""}][expr {$tail ne "" ? ", then $tail" : ""}] $ending"
+    "[expr {[llength $visited] ? "[join $visited {, }], then " : ""}]$length flops $ending"
   lappend lengths $length
 }
 judge "chains complete" [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops chained"

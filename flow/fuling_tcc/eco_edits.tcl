@@ -1,8 +1,9 @@
 # The top's own edits in the eco stage, sourced by flow/eco.tcl on the routed database before repair, with the
 # functional SDC read and the wires' parasitics extracted. Every edit prints what it changed.
-#  0. test_mode gets a buffer at its pin.
-#  1. Each scan_out[k] is driven through an AND with test_mode, so that it stays low outside test mode as the RTL's
-#     tie-off does, and as the bench checks on the netlist.
+#  0. test_mode gets a buffer at its pin, where the placement stage has not given it one.
+#  1. With ECO_SCAN_OUT_GATE set, each scan_out[k] is driven through an AND with test_mode, so that it stays low
+#     outside test mode, as the RTL's test-mode gate (earlier, its tie-off) does and as the bench checks on the
+#     netlist. The RTL now has the gate, and the top leaves the setting out.
 #  2. The flop ahead of each partition's scan_in[k] is one of the main clock's: a flop of another clock there is a
 #     crossing into the partition in functional mode. A flop of another clock found there swaps places with the
 #     nearest main-clock flop before it in the chain.
@@ -11,7 +12,7 @@
 #     moved to the net of the core tree whose arrival puts its registers at the mean of the core's, through one new
 #     buffer beside the mux, and the delay stages left without a load are removed.
 #  4. Register clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS get a buffer of their own at
-#     their centroid, one for each leaf net.
+#     their centroid, one for each cluster of such pins on a leaf net.
 
 set dbu [$block getDbUnitsPerMicron]
 
@@ -97,8 +98,11 @@ if {[llength [$test_mode_net getITerms]] > 1} {
 }
 
 # 1. scan outputs gated by test_mode
-set and_master [[ord::get_db] findMaster $::env(ECO_SCAN_OUT_GATE)]
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+set gate_chains [expr {[info exists ::env(ECO_SCAN_OUT_GATE)] && $::env(ECO_SCAN_OUT_GATE) ne "" ? $::env(SCAN_CHAINS) : 0}]
+if {$gate_chains} {
+  set and_master [[ord::get_db] findMaster $::env(ECO_SCAN_OUT_GATE)]
+}
+for {set chain 0} {$chain < $gate_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   set driver [eco_driver $net]
@@ -338,26 +342,48 @@ foreach bound {40 50 60 70 80 100} {
   set over [llength [lmap slew $slews {expr {$slew > [sta::time_sta_ui [expr {$bound * 1e-12}]] ? 1 : [continue]}}]]
   puts "eco: $over of [llength $slews] register clock pins over $bound ps at the slow corner"
 }
+# A leaf's slow pins are grouped in clusters of ECO_CLOCK_CLUSTER_UM about their first pin, one buffer at each
+# cluster's centroid: a single buffer for a leaf whose slow registers lay 160 um apart left one pin at 85.5 ps.
+set cluster_reach [expr {$::env(ECO_CLOCK_CLUSTER_UM) * $dbu}]
 set count 0
 dict for {net_name iterms} $slow_pins {
   set net [$block findNet $net_name]
-  set x 0
-  set y 0
+  set clusters {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found px py
-    set x [expr {$x + $px / double([llength $iterms])}]
-    set y [expr {$y + $py / double([llength $iterms])}]
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] sx sy members
+      if {abs($px - $sx) + abs($py - $sy) <= $cluster_reach} {
+        lset clusters $index [list $sx $sy [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $px $py [list $iterm]]
+    }
   }
-  set leaf_net [odb::dbNet_create $block "eco_clknet_$count"]
-  $leaf_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $buffer_master "eco_clkbuf_$count"]
-  eco_place_near $buffer $x $y
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf_net
-  foreach iterm $iterms {
-    eco_move $iterm $leaf_net
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px / double([llength $members])}]
+      set y [expr {$y + $py / double([llength $members])}]
+    }
+    set leaf_net [odb::dbNet_create $block "eco_clknet_$count"]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master "eco_clkbuf_$count"]
+    eco_place_near $buffer $x $y
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $members {
+      eco_move $iterm $leaf_net
+    }
+    puts "eco: [llength $members] clock pins on $net_name over $::env(ECO_CLOCK_SLEW_PS) ps now on [$buffer getName]"
+    incr count
   }
-  puts "eco: [llength $iterms] clock pins on $net_name over $::env(ECO_CLOCK_SLEW_PS) ps now on [$buffer getName]"
-  incr count
 }
 puts "eco: $count clock buffers for slow clock pins"

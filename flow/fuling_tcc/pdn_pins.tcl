@@ -96,3 +96,76 @@ puts "bumps: [dict map {net points} $sources {expr {[llength $points] / 3}}]"
 set phy [$block findInst u_phy]
 set margin [expr {round($::env(FLOOR_PHY_HALO) * $dbu)}]
 odb::dbBox_create $phy $margin $margin $margin $margin
+
+# pdngen ends some M5 straps of a channel above the first rail of their own net over a partition's halo: the VSS rail
+# of the horizontal channel's first row (y = 136.08 um) had vias only in the west column and at the east end, and
+# dropped 17.9% in the second sign-off run. Each M5 strap that ends within a row pitch above a rail of its own net
+# running under it is drawn down over that rail, and the strap's via stack at its next rail up is repeated there.
+set m2 [[ord::get_db_tech] findLayer M2]
+set m5 [[ord::get_db_tech] findLayer M5]
+set reach [expr {round(1.0 * $dbu)}]
+set extended 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set rails {}
+  set straps {}
+  set vias {}
+  foreach sw [$net getSWires] {
+    foreach wire [$sw getWires] {
+      if {[$wire isVia]} {
+        lappend vias $wire
+      } elseif {[$wire getTechLayer] eq $m2} {
+        lappend rails $wire
+      } elseif {[$wire getTechLayer] eq $m5 && [$wire getDY] > [$wire getDX]} {
+        lappend straps $wire
+      }
+    }
+  }
+  foreach strap $straps {
+    set x0 [$strap xMin]
+    set x1 [$strap xMax]
+    set bottom [$strap yMin]
+    # the rail under the strap's end, and the lowest rail of the net on the strap above it
+    set below ""
+    set above ""
+    foreach rail $rails {
+      if {[$rail xMin] > $x0 || [$rail xMax] < $x1} {
+        continue
+      }
+      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+      if {$y < $bottom && $y > $bottom - $reach} {
+        set below $y
+      } elseif {$y > $bottom && $y < [$strap yMax] && ($above eq "" || $y < $above)} {
+        set above $y
+      }
+    }
+    if {$below eq "" || $above eq ""} {
+      continue
+    }
+    set stack {}
+    foreach via $vias {
+      set vx [expr {([$via xMin] + [$via xMax]) / 2}]
+      set vy [expr {([$via yMin] + [$via yMax]) / 2}]
+      if {$vx >= $x0 && $vx <= $x1 && $vy == $above} {
+        lappend stack $via
+      }
+    }
+    if {![llength $stack]} {
+      continue
+    }
+    set rail_half [expr {round(0.02 * $dbu)}]
+    odb::dbSBox_create $swire $m5 $x0 [expr {$below - $rail_half}] $x1 $bottom STRIPE
+    foreach via $stack {
+      set shift [expr {$below - $above}]
+      lassign [$via getViaXY] vx vy
+      if {[$via getBlockVia] ne "NULL"} {
+        odb::dbSBox_create $swire [$via getBlockVia] $vx [expr {$vy + $shift}] STRIPE
+      } else {
+        odb::dbSBox_create $swire [$via getTechVia] $vx [expr {$vy + $shift}] STRIPE
+      }
+    }
+    incr extended
+  }
+}
+puts "M5 straps drawn down over the rail under their end: $extended"

@@ -140,3 +140,24 @@ set ::channel_blockages [list \
   [odb::dbBlockage_create $block $west_limit $channel_high [$core xMax] [$core yMax]]]
 puts "array blocked for global placement east of [expr {$array_west / double($dbu)}] um, apart from the pixel\
   port registers east of [expr {$west_limit / double($dbu)}] um"
+
+# test_mode reaches the partitions, the test clock muxes and gates across the die. Under case analysis buffer_ports
+# leaves it alone, so it gets a buffer at its pin here, ahead of global placement; place_release.tcl frees it for
+# repair_design. Added after timing-driven placement instead, the buffer's net was never repaired (892 ps of slew at
+# the receive clock mux's select), while repair_design in a new session on the same database buffered it.
+set test_mode_port [$block findBTerm test_mode]
+set port_net [$test_mode_port getNet]
+if {[llength [$port_net getITerms]] > 1} {
+  set test_mode_net [odb::dbNet_create $block test_mode_buffered]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $test_mode_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PLACE_PORT_BUFFER)] test_mode_input]
+  set box [[lindex [$test_mode_port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * 270}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $test_mode_net
+  puts "test_mode's [llength [$test_mode_net getITerms]] loads on [$buffer getName]"
+}

@@ -67,6 +67,10 @@ export PDN_BUMP_SIZE := 16
 # place
 export PLACE_DENSITY := 0.60
 export PLACE_FREE_PORTS := scan_en
+# test_mode's buffer at its pin, and test_mode free of its case analysis for electrical repair
+# (flow/fuling_tcc/place_release.tcl)
+export PLACE_PORT_BUFFER := BUFx4_ASAP7_75t_R
+export PLACE_RELEASED_PORTS := test_mode
 export PLACE_PIXEL_WIDTH := 30
 
 # cts
@@ -126,13 +130,17 @@ export FINISH_GDS_ALLOW_EMPTY := fake.*|rx_phy
 export FINISH_VIEW_CORNERS :=
 # the final files come from the eco stage's database, repaired on the extracted routed top
 FINISH_FROM := eco
-# the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the scan outputs' gate, the test clock
-# muxes moved in the tree, and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS
-export ECO_SCAN_OUT_GATE := AND2x2_ASAP7_75t_R
+# the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the test clock muxes moved in the tree,
+# and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS. The RTL gates the scan outputs with
+# test_mode, so ECO_SCAN_OUT_GATE is left unset; the placement stage buffers test_mode at its pin.
 export ECO_PORT_BUFFER := BUFx4_ASAP7_75t_R
 export ECO_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 export ECO_TEST_CLOCK_MUXES := u_pclk_mux.u_mux u_rx_clk_mux.u_mux
 export ECO_TEST_CLOCK_PIN := B1
 export ECO_CLOCK_SLEW_PS := 50
+export ECO_CLOCK_CLUSTER_UM := 30
 export ECO_FREE_PORTS := scan_en
 export ECO_SLEW_MARGIN := 20
+# hold in shift with the port budgets, in a session of its own ahead of the eco stage (flow/eco_shift.tcl): the APB
+# inputs into the registers behind the test clock mux missed hold by 115.2 ps at SS in shift in the second sign-off run
+export ECO_SHIFT_FIRST := 1

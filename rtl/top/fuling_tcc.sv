@@ -113,7 +113,11 @@ module fuling_tcc (
   logic [3:0][31:0] res_data;
   logic [3:0]       res_ready;
 
-  assign scan_out = 4'd0;
+  // Scan: chain k runs from scan_in[k] through chain k of each partition in turn; the level's own flops are stitched
+  // after the last partition at layout. The output is held low outside test mode.
+  logic [3:0]       part_scan_out [4];
+
+  assign scan_out = part_scan_out[3] & {4{test_mode}};
 
   // receive PHY
   rx_phy u_phy (
@@ -382,7 +386,7 @@ module fuling_tcc (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
-    .scan_out       ()
+    .scan_out       (part_scan_out[0])
   );
 
   tcc_part u_part1 (
@@ -406,8 +410,8 @@ module fuling_tcc (
     .res_ready      (res_ready[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       ()
+    .scan_in        (part_scan_out[0]),
+    .scan_out       (part_scan_out[1])
   );
 
   tcc_part u_part2 (
@@ -431,8 +435,8 @@ module fuling_tcc (
     .res_ready      (res_ready[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       ()
+    .scan_in        (part_scan_out[1]),
+    .scan_out       (part_scan_out[2])
   );
 
   tcc_part u_part3 (
@@ -456,8 +460,8 @@ module fuling_tcc (
     .res_ready      (res_ready[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       ()
+    .scan_in        (part_scan_out[2]),
+    .scan_out       (part_scan_out[3])
   );
 
   // intensity accumulation, inverse transform and pixel port
