@@ -107,7 +107,7 @@ cts: $(OUT)/cts.odb
 # a level may build its tree with a script of its own
 TREE_SCRIPT := $(or $(wildcard flow/$(LEVEL)/cts.tcl),flow/cts.tcl)
 $(STAMPS)/cts: $(OUT)/place.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) $(TREE_SCRIPT) $(SDC_FUNC) $(if $(wildcard flow/$(LEVEL)/cts.tcl),$(SDC_SHIFT)),$(call stage_vars,CTS))
+	$(call stamp,$< $(OPEN_SCRIPTS) $(TREE_SCRIPT) $(wildcard flow/$(LEVEL)/test_clock_retap.tcl) $(SDC_FUNC) $(if $(wildcard flow/$(LEVEL)/cts.tcl),$(SDC_SHIFT)),$(call stage_vars,CTS))
 $(OUT)/cts.odb: $(STAMPS)/cts
 	STAGE_IN=$(OUT)/place.odb $(OPENROAD) -log $(OUT)/logs/cts.log $(TREE_SCRIPT)
 
@@ -142,7 +142,7 @@ $(STAMPS)/eco_shift: $(OUT)/route.odb FORCE
 $(OUT)/eco_shift.odb: $(STAMPS)/eco_shift
 	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/eco_shift.log flow/eco_shift.tcl
 $(STAMPS)/eco: $(OUT)/$(ECO_IN).odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco_edits.tcl) $(SDC_FUNC) $(SDC_SHIFT),$(call stage_vars,ECO) $(call stage_vars,ROUTE) $(call stage_vars,SCAN))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco_edits.tcl flow/$(LEVEL)/test_clock_retap.tcl) $(SDC_FUNC) $(SDC_SHIFT),$(call stage_vars,ECO) $(call stage_vars,ROUTE) $(call stage_vars,SCAN))
 $(OUT)/eco.odb: $(STAMPS)/eco
 	STAGE_IN=$(OUT)/$(ECO_IN).odb $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
 

@@ -97,12 +97,15 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
     incr stale
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "eco_shift: [dict size $moved] cells new or moved, wires of $stale nets taken away"
+# the incremental global route has already taken the wires of the nets that repair changed
+puts "eco_shift: [dict size $moved] cells new or moved, $stale nets changed, none of them left with a wire"
 global_route -end_incremental -allow_congestion
 global_connect
 

@@ -53,3 +53,16 @@ partition's eco ran beside it; no antenna violation; 386,317 fill cells. Finish 
 Design area 112,455 um2 (86% with the partitions counted as cells).
 
 The sign-off run on this database is recorded in ``runs/fuling_tcc_signoff.rst``.
+
+Hold in shift with the port budgets (commit 2b3fc0e)
+----------------------------------------------------
+
+The eco stage reads the functional SDC first, and OpenSTA can't replace or unset an input delay that has a reference
+pin, so its shift repair read the shift SDC without port delays and never saw the APB inputs' hold in shift
+(-115.2 ps in the second sign-off run). With ``ECO_SHIFT_FIRST = 1`` (set at the top) ``flow/eco_shift.tcl`` repairs
+hold in shift from the whole shift SDC in a session of its own on the routed database, legalizes the new cells
+around the locked ones, and gives the changed nets guides by the incremental global route; the eco stage then starts
+from its ``eco_shift.odb``. A trial of the script on the partition's routed database (``make run-script``, 3 threads,
+not a stage of the partition): hold in shift went from -9.5 ps to +1.9 ps at its own extraction (RSZ-0064 left it
+short of the 10 ps margin), 64 cells new or moved, 63 nets left without a wire and 64 new nets given guides by the
+incremental route, which had already taken those wires; the database was written. The script has not run on the top.

@@ -109,3 +109,34 @@ place_9         +45.6 ps              0
 
 Hold at FF before the tree is +12.6 ps. The partition's ``place.odb`` is byte-identical after the changes to
 ``flow/place.tcl`` and ``flow/scan_chains.tcl``, which the partition shares.
+
+Scan through the partitions first, test_mode buffered, channel rail joined (commit 2b3fc0e)
+------------------------------------------------------------------------------------------
+
+The second sign-off run of the routed top found the partitions' ``scan_in`` pins different from the synthesised
+netlist (equiv, rtl), since the stitcher rewired them, and the eco stage's chain swap ahead of ``u_part0`` had made a
+long link that missed setup by 138.8 ps. The RTL now chains the partitions itself: ``scan_in[k]`` feeds chain k of
+``u_part0``, each partition's ``scan_out[k]`` the next one's ``scan_in[k]``, and ``scan_out`` is ``u_part3``'s
+output ANDed with ``test_mode`` (``rtl/top/fuling_tcc.sv``). ``flow/scan_chains_partitions.tcl`` stitches the top's
+own flops between ``u_part3``'s output and that gate, those of clock root ``clk`` first, starting next to
+``u_part3``'s pin and ending on the ``clk`` flop nearest ``scan_out[k]``. ``scripts/check_floorplan.tcl`` now checks
+that form; on the placed top of the CI run at 1b1e119 (the old order) it failed as it should: "0 flops reaches
+u_intensity_acc.g_fifo[2].u_fifo.entry[212] before the partitions" on each chain.
+
+``test_mode`` drove 16 loads across the die from its pin, with 0.6 to 0.9 ns of slew, since ``buffer_ports`` leaves
+an input under case analysis alone. ``flow/fuling_tcc/place.tcl`` puts a buffer at the pin ahead of global
+placement, and ``place_release.tcl`` frees the port for ``repair_design``. Added after the timing-driven placement,
+the buffer's net was not repaired (904 ps at the receive clock mux's select), while ``repair_design`` in a new
+session on the same database buffered it: added before, it is.
+
+In the power grid, pdngen ended the VSS M5 straps of the horizontal channel at y = 136.60 um, above the channel's
+first VSS rail (y = 136.08 um), which had via stacks only in the west column: 7 of them, against 75 on every other
+rail of the channel. This is the rail that dropped 17.9% in the second sign-off run. ``flow/fuling_tcc/pdn_pins.tcl``
+now draws each M5 strap that ends within a row pitch above a rail of its own net down over it and repeats the
+strap's via stack of the next rail: 68 straps, and 75 via stacks on that rail.
+
+Run place_10 (PART_STAGE=place, the partition's placed views, 4 threads, files as at 2b3fc0e): the floorplan checks
+pass, with chains of 2,124 to 2,125 top flops after the four partitions; setup +24.7 ps at SS, TNS 0; 46 slew
+violators remain after legalization, on repeaters of the partitions' result outputs into the west column (up to
+381 ps), and none on test_mode. The partition's ``place.odb`` is byte-identical after the change to
+``flow/scan_chains.tcl``.

@@ -37,3 +37,10 @@ tcc_part_eco_6,4064dab,tcc_part,eco,0.0373,0,0.0057,,0,,eco stage with slew marg
 fuling_tcc_eco_1,4064dab,fuling_tcc,eco,0.0015,0,,,0,112455,edits (chain swap; test mux retap; 12 leaf buffers) and repair (75 slew; 191 shift and 1365 func hold buffers) then full reroute 12121 1277 639 7 1 0 in 1 h 24 min 37 s; setup is the stage's estimate
 fuling_tcc_finish_2,4064dab,fuling_tcc,finish,,,,,,112455,final files and merged GDS from eco_1 in 2 min 25 s
 fuling_tcc_signoff_2,4064dab,fuling_tcc,signoff,-0.1388,,-0.1152,0,,,cut off during drc by a machine shutdown: 19 checks pass; slack (setup on the swapped scan link; hold -10.1 ps FF func; -115.2 ps SS shift); electrical; clocks; ir 17.9% VSS in the channel; equiv; rtl
+tcc_part_route_5,1b1e119,tcc_part,route,,,,0,0,12595,partition built again from synthesis on a new machine; synthesis and placement byte-identical to the CI run; detailed route clean in 29 min 46 s; 202803 um
+tcc_part_eco_7,1b1e119,tcc_part,eco,,,,,0,12601,5 slew and 77 shift and 19 func hold endpoints repaired; full reroute 6748 1128 923 25 5 5 0 in 28 min 3 s; 0 antenna violations
+tcc_part_signoff_2,2b3fc0e,tcc_part,signoff,0.0328,0,0.0057,0,0,12601,SIGNOFF PASS on the eco stage's files (the run before failed only on two stale pending rows); IR 0.28%; 32.0 mW
+fuling_tcc_place_10,2b3fc0e,fuling_tcc,place,0.0247,0,,,,,partition's placed views (PART_STAGE=place); scan through the partitions first; test_mode buffered at its pin; 46 slew violators on the partitions' result repeaters
+fuling_tcc_place_11,2b3fc0e,fuling_tcc,place,-0.0044,-0.0044,,,,111169,on the partition's final views from tcc_part_eco_7; repair_design buffered test_mode; 29 slew violators left after legalization
+fuling_tcc_cts_10,2b3fc0e,fuling_tcc,cts,-0.6545,-0.9519,0.0073,,,112061,stopped: with the core's flops first in the chains their links into the registers behind the test clock muxes (0.46 to 0.60 ns late in shift) took 1 ns of shift hold buffers and missed functional setup clk to pclk
+fuling_tcc_cts_11,(uncommitted),fuling_tcc,cts,-0.0434,-0.0434,0.0073,,,111977,test clock muxes moved up the core tree in the tree stage: registers 633.8 and 640.3 ps against the core's 632.9 ps in shift; 6650 hold buffers; one long clk-to-pclk scan link -43.4 ps

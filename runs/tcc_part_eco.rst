@@ -45,3 +45,10 @@ measure on ``eco.odb``: setup +37.3 ps, hold +5.7 ps, no slew or capacitance vio
 came from the single extraction and are not comparable. From the commit after 4064dab on, the partition's final files and
 views come from the eco stage (``FINISH_FROM = eco`` in ``flow/tcc_part/settings.mk``); eco_6's database was lost
 with the machine that built it, and the partition is built again from synthesis.
+
+eco_7 (commit 1b1e119, 8 threads) is the same stage on the partition built again from synthesis on a new machine:
+its synthesised netlist and placed database are byte-identical to those of the CI run of the same commit, and
+detailed route came out clean after 29 min 46 s with 202,803 um of wire, as in tcc_part_drt_4. The stage found 5 slew violations (5 buffers), 77 hold
+endpoints in shift and 19 in func, added no delay buffer of its own, moved or added 71 cells, and routed the whole
+block again: 6,748, 1,128, 923, 25, 5, 5 and 0 violations in 28 min 3 s, no antenna violation, 203,007 um of wire.
+The partition's final files and views come from this database; its sign-off is in ``runs/tcc_part_signoff.rst``.

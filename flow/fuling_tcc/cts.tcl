@@ -424,6 +424,18 @@ foreach net [$block getNets] {
 }
 puts "channel mouth buffers: $mouth_count at [expr {$mouth_x / double($dbu)}] [expr {$mouth_y / double($dbu)}] um"
 
+# The test clock muxes, hung from the register roots as sinks, put their registers about 0.5 ns after the core's in
+# shift, so that the scan links from the core's flops into them, and their inputs, missed hold by as much: in the
+# first tree of the chains through the partitions, shift repair then strung 1 ns of hold buffers on such links and
+# the functional setup of one missed by 654.5 ps. Each mux is moved up the core tree here, as the eco stage did.
+set ::retap_muxes $::env(CTS_TEST_CLOCK_MUXES)
+set ::retap_pin $::env(CTS_TEST_CLOCK_PIN)
+set ::retap_buffer $::env(CTS_TEST_CLOCK_BUFFER)
+set ::retap_label cts
+set ::retap_min_late $::env(CTS_TEST_CLOCK_TOLERANCE_PS)
+set ::retap_parasitics {estimate_parasitics -placement}
+source flow/fuling_tcc/test_clock_retap.tcl
+
 # The tree is legalized with the rest before timing repair, and its cells are then locked whenever repair cells are
 # legalized: in cts_8 the legalization after repair moved cells up to 68 um in the full column, and hold that repair
 # had left at +10 ps read -63.8 ps at FF afterwards, on scan links into the result FIFOs' gated registers.

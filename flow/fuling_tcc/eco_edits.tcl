@@ -196,127 +196,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swaps scan flops swapped ahead of partitions"
 
-# 3. test clock muxes balanced in shift
-set constraints [open $::env(SDC_SHIFT)]
-set lines [lsearch -all -inline -not -regexp [split [read $constraints] \n] {set_(input|output)_delay|at_mean_arrival}]
-close $constraints
-set shift_sdc $::env(OUT)/eco_shift.sdc
-set file [open $shift_sdc w]
-puts $file [join $lines \n]
-close $file
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-
-proc eco_arrival {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "eco: no pin $pin_name"
-  }
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [dict get $times clk slow]
-}
-
-# mean arrival at the slow corner of the registers under each clock root
-proc eco_root_means {} {
-  global block
-  set sums {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "eco: no database pin for [sta::get_full_name $pin]"
-    }
-    set root [eco_clock_root [$iterm getInst]]
-    dict lappend sums $root [dict get $corners slow]
-  }
-  return [dict map {root values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
-set buffer_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
-set means [eco_root_means]
-dict for {root mean} $means {
-  puts [format "eco: shift, clock root %s: registers' mean arrival %.1f ps at the slow corner" $root [expr {$mean * 1e12}]]
-}
-set core_mean [dict get $means $::env(SCAN_CLOCK_ROOT)]
-set stale_buffers {}
-foreach mux_name $::env(ECO_TEST_CLOCK_MUXES) {
-  set mux [$block findInst $mux_name]
-  if {$mux eq "NULL"} {
-    error "eco: no test clock mux $mux_name"
-  }
-  if {![dict exists $means $mux_name]} {
-    error "eco: no registers behind $mux_name"
-  }
-  set late [expr {[dict get $means $mux_name] - $core_mean}]
-  set mux_pin [$mux findITerm $::env(ECO_TEST_CLOCK_PIN)]
-  set pin_arrival [eco_arrival "$mux_name/$::env(ECO_TEST_CLOCK_PIN)"]
-  # one new buffer of about 25 ps goes between the tap and the mux
-  set target [expr {$pin_arrival - $late - 25e-12}]
-  # the nets up the tree from the mux's pin, each with the arrival at its driver's output
-  set best ""
-  set best_error 1
-  set net [$mux_pin getNet]
-  set path {}
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [eco_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set driver_inst [$driver getInst]
-    set arrival [eco_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
-    if {abs($arrival - $target) < $best_error} {
-      set best $net
-      set best_error [expr {abs($arrival - $target)}]
-      set best_arrival $arrival
-    }
-    if {![eco_is_buffer $driver_inst]} {
-      break
-    }
-    lappend path $driver_inst
-    set net [[$driver_inst findITerm A] getNet]
-  }
-  if {$best eq ""} {
-    error "eco: no tap for $mux_name"
-  }
-  set old_net [$mux_pin getNet]
-  set tap_net [odb::dbNet_create $block "eco_test_clock_[string map {. _} $mux_name]"]
-  $tap_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $buffer_master "eco_test_clkbuf_[string map {. _} $mux_name]"]
-  lassign [$mux getLocation] x y
-  eco_place_near $buffer $x $y
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $tap_net
-  eco_move $mux_pin $tap_net
-  lappend stale_buffers {*}$path
-  puts [format "eco: %s: registers %.1f ps after the core's; %s moved from %s (%.1f ps) to a buffer on %s (%.1f ps)" \
-    $mux_name [expr {$late * 1e12}] $::env(ECO_TEST_CLOCK_PIN) [$old_net getName] [expr {$pin_arrival * 1e12}] \
-    [$best getName] [expr {$best_arrival * 1e12}]]
-}
-# delay stages left driving nothing go, from the mux end up
-set removed 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst $stale_buffers {
-    if {[$inst getName] eq "" } {
-      continue
-    }
-    set out_net [[$inst findITerm Y] getNet]
-    if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1 && ![llength [$out_net getBTerms]]} {
-      set stale_buffers [lsearch -all -inline -not -exact $stale_buffers $inst]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-      incr removed
-      set again 1
-      break
-    }
-  }
-}
-puts "eco: $removed delay stages removed ahead of the test clock muxes"
-set means [eco_root_means]
-dict for {root mean} $means {
-  puts [format "eco: shift after the move, clock root %s: mean arrival %.1f ps at the slow corner" $root \
-    [expr {$mean * 1e12}]]
-}
+# 3. test clock muxes balanced in shift (flow/fuling_tcc/test_clock_retap.tcl)
+set ::retap_muxes $::env(ECO_TEST_CLOCK_MUXES)
+set ::retap_pin $::env(ECO_TEST_CLOCK_PIN)
+set ::retap_buffer $::env(ECO_CLOCK_BUFFER)
+set ::retap_label eco
+set ::retap_min_late $::env(ECO_TEST_CLOCK_TOLERANCE_PS)
+set ::retap_parasitics {}
+source flow/fuling_tcc/test_clock_retap.tcl
 
 # back to functional mode
 read_sdc $::env(SDC_FUNC)

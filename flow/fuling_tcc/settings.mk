@@ -99,6 +99,12 @@ export CTS_HOLD_MARGIN := 10
 export CTS_HOLD_BUFFER_PERCENT := 20
 # Utilization counts the partitions as cells (85% after placement), so the top's limits sit above that.
 export CTS_MAX_UTILIZATION := 95
+# test clock muxes moved up the core tree so that their registers meet the core's mean arrival in shift
+# (flow/fuling_tcc/test_clock_retap.tcl), unless already within the tolerance
+export CTS_TEST_CLOCK_MUXES := u_pclk_mux.u_mux u_rx_clk_mux.u_mux
+export CTS_TEST_CLOCK_PIN := B1
+export CTS_TEST_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_TEST_CLOCK_TOLERANCE_PS := 20
 
 # route
 # Signals use M2 to M7, under the M8 and M9 mesh.
@@ -137,6 +143,7 @@ export ECO_PORT_BUFFER := BUFx4_ASAP7_75t_R
 export ECO_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 export ECO_TEST_CLOCK_MUXES := u_pclk_mux.u_mux u_rx_clk_mux.u_mux
 export ECO_TEST_CLOCK_PIN := B1
+export ECO_TEST_CLOCK_TOLERANCE_PS := 20
 export ECO_CLOCK_SLEW_PS := 50
 export ECO_CLOCK_CLUSTER_UM := 30
 export ECO_FREE_PORTS := scan_en

@@ -20,7 +20,12 @@ routed top of run fuling_tcc_drt_6, before the ECO; the routed partition is pict
 [doc/images/fuling_tcc_placed.png](doc/images/fuling_tcc_placed.png).
 
 The RTL is frozen at commit acd0ccd. Later RTL changes need a reason from a report, a review or a failing test, and
-CI runs coverage (90% of lines and branches) from that commit on.
+CI runs coverage (90% of lines and branches) from that commit on. One change since: commit 2b3fc0e chains the
+partitions' scan ports in the top's RTL (`scan_in` to `u_part0` to `u_part3`) and gates `scan_out` with
+`test_mode`. Its reasons are the top's second sign-off run, whose equiv and rtl checks found the partitions'
+`scan_in` pins rewired by the stitcher, and the bench's check that `scan_out` is 0 in func mode, which the final
+netlist failed in the first run. The bench, coverage and mutants pass on it as before (1,320 cycles a tile, the
+same four survivors).
 
 ## Targets and measured results
 
