@@ -43,4 +43,4 @@ tcc_part_signoff_2,2b3fc0e,tcc_part,signoff,0.0328,0,0.0057,0,0,12601,SIGNOFF PA
 fuling_tcc_place_10,2b3fc0e,fuling_tcc,place,0.0247,0,,,,,partition's placed views (PART_STAGE=place); scan through the partitions first; test_mode buffered at its pin; 46 slew violators on the partitions' result repeaters
 fuling_tcc_place_11,2b3fc0e,fuling_tcc,place,-0.0044,-0.0044,,,,111169,on the partition's final views from tcc_part_eco_7; repair_design buffered test_mode; 29 slew violators left after legalization
 fuling_tcc_cts_10,2b3fc0e,fuling_tcc,cts,-0.6545,-0.9519,0.0073,,,112061,stopped: with the core's flops first in the chains their links into the registers behind the test clock muxes (0.46 to 0.60 ns late in shift) took 1 ns of shift hold buffers and missed functional setup clk to pclk
-fuling_tcc_cts_11,(uncommitted),fuling_tcc,cts,-0.0434,-0.0434,0.0073,,,111977,test clock muxes moved up the core tree in the tree stage: registers 633.8 and 640.3 ps against the core's 632.9 ps in shift; 6650 hold buffers; one long clk-to-pclk scan link -43.4 ps
+fuling_tcc_cts_11,27558df,fuling_tcc,cts,-0.0434,-0.0434,0.0073,,,111977,test clock muxes moved up the core tree in the tree stage: registers 633.8 and 640.3 ps against the core's 632.9 ps in shift; 6650 hold buffers; one long clk-to-pclk scan link -43.4 ps
