@@ -100,3 +100,9 @@ difference over the 64 words.
 The largest was 4 cycles, the specification's limit. With ``GATHER_LIMIT=3`` the check failed::
 
     GATHER LATENCY FAIL (limit 3)
+
+Partition built again (tcc_part_eco_7)
+--------------------------------------
+
+``make LEVEL=tcc_part check-scan-shift`` on the partition's final netlist from its eco stage (commit 27558df):
+SCAN SHIFT PASS, chains of 707, 708, 707 and 708 flops.

@@ -111,3 +111,34 @@ hold WNS, after the tree               -131.5 ps (SS)        +6.2 ps
 
 The partition's insertion inside is 177.8 ps at SS from its slow view, so its registers see the clock at about
 590 ps, against 599.1 ps at the top's registers. Figures rest on placement parasitics.
+
+Tree on the chains through the partitions (cts_10 and cts_11)
+-------------------------------------------------------------
+
+cts_10 (commit 2b3fc0e, 8 threads), the first tree after the chains were made to run through the partitions first:
+setup -654.5 ps at SS after the tree (TNS -951.9 ps). The top's own flops now start with those of ``clk``, so each
+chain that changes clock root does so from a ``clk`` flop into a register behind a test clock mux. In shift those
+registers saw the clock 460.7 ps (``u_pclk_mux``) and 597.7 ps (``u_rx_clk_mux``) after the core's mean of 632.9 ps,
+so the shift hold repair strung about 1 ns of delay buffers on those links and on the ``clk`` to ``pclk`` paths of the
+APB bridge, and in func the scan link from ``u_pix_out.queue[1][2]`` into ``u_apb_bridge.held_wdata[0]`` SI missed
+its 1 ns ``clk`` to ``pclk`` setup by 654.5 ps. The run was stopped after the tree.
+
+cts_11 (commit 27558df) moves each mux's ``clk`` input up the core tree in the tree stage, with the code that the eco
+stage used on the routed top (``flow/fuling_tcc/test_clock_retap.tcl``): ``u_pclk_mux`` from 960.2 ps to a buffer on
+a net at 483.8 ps, ``u_rx_clk_mux`` from 991.5 ps to one at 379.9 ps, 12 delay stages removed. In shift the
+registers behind them then see the clock at 633.8 ps and 640.3 ps, against the core's 632.9 ps.
+
+=========================  ==============================  ==============================
+figure                     cts_10                          cts_11
+=========================  ==============================  ==============================
+setup, SS                  -654.5 ps, TNS -951.9 ps        -43.4 ps, one endpoint
+hold, after repair         +7.3 ps                         +7.3 ps
+hold buffers               log not kept                    6,650
+top mean arrival           612.8 ps SS, 387.5 ps FF        612.8 ps SS, 387.5 ps FF
+partition clock pins       437.3 to 437.7 ps SS (0.4)      437.3 to 437.7 ps SS (0.4)
+pixel port registers       607.2 to 610.2 ps SS            607.2 to 610.2 ps SS
+=========================  ==============================  ==============================
+
+The endpoint left in cts_11 is the chain's single ``clk`` to ``pclk`` link, from the pixel queue at the east end to the
+APB bridge: 399 ps of slew at the SI pin over a long wire, in a window of 1 ns less the 505 ps between the two trees'
+latencies in func. It is left to the repair at global route.

@@ -8,13 +8,16 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 
 ![Routed top level](doc/images/fuling_tcc_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had whole sign-off runs. The partition
-`tcc_part` passes 25 of its 28 checks (hold misses by 4.1 ps at FF on one scan input, and 48 pins exceed the slew
-limit); its final files now come from its eco stage, which repairs both and has not been signed off yet. The top
-`fuling_tcc` routed clean, was repaired by its eco stage on the routed database and routed clean again (run
-fuling_tcc_eco_1); its second sign-off run passed 19 checks and fails on slack (setup -138.8 ps at SS on one scan
-link the ECO made, hold -10.1 ps at FF in func and -115.2 ps at SS in shift), electrical, clocks and IR drop, with
-equiv and rtl open; that run was cut off during drc by a machine shutdown (see Open items). The picture above is the
+The design is **not signed off**. The partition `tcc_part` is: built again from synthesis with its final files from
+its eco stage, its whole sign-off run at commit 2b3fc0e gives SIGNOFF PASS (27 checks pass, the rest not applicable;
+setup +37.3 ps at SS, hold +5.7 ps at FF). The top `fuling_tcc` was routed clean, repaired by its eco stage and
+routed clean again (run fuling_tcc_eco_1, commit 4064dab); its second sign-off run passed 19 checks and failed on
+slack (setup -138.8 ps at SS on one scan link the ECO made, hold -10.1 ps at FF in func and -115.2 ps at SS in shift),
+electrical, clocks and IR drop, with equiv and rtl open, and was cut off during drc by a machine shutdown, which also
+lost that top's databases. The top is being built again from synthesis on the partition's signed-off views, with the
+fixes those findings called for (scan chains through the partitions in the RTL, test_mode buffered, the channel's
+VSS rail joined, the test clock muxes balanced in the tree stage, hold in shift with the port budgets in the eco
+stage); at the commit of this README it has reached the global route stage (see Open items). The picture above is the
 routed top of run fuling_tcc_drt_6, before the ECO; the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png), the placed top in
 [doc/images/fuling_tcc_placed.png](doc/images/fuling_tcc_placed.png).
@@ -29,16 +32,18 @@ same four survivors).
 
 ## Targets and measured results
 
-Figures come from the top after its eco stage at commit 4064dab (run fuling_tcc_eco_1) and its second sign-off run
-at 4064dab, and from the partition's sign-off run at 968bf05, unless the run record names another commit. Every figure that
+Figures come from the partition's sign-off run at commit 2b3fc0e (run tcc_part_signoff_2) and from the top after its
+eco stage at commit 4064dab (run fuling_tcc_eco_1) and its second sign-off run at 4064dab, unless the run record names
+another commit. The top's figures are those of the earlier build; the top now being built has none yet past its
+tree. Every figure that
 rests on the kit's abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles | bench `test=workload`, `bench_tile_cycles` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,458 at C = 1,300) | 1,491 cycles | bench `test=wideband` |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition signed-off setup +32.3 ps; top -138.8 ps at SS on the scan link into `phy_eq[2]` that the eco stage made (12 endpoints; -63.0 ps before the ECO); flat timing of both levels -165.4 ps | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Hold at FF, 10 ps | 0 ps | partition -4.1 ps at `scan_in[2]`; top -10.1 ps at FF in func (SRAM `wd_in`, 115 endpoints), -115.2 ps at SS in shift (APB inputs) | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition signed off, setup +37.3 ps (+32.8 ps at `ctl_done`); top -138.8 ps at SS on the scan link into `phy_eq[2]` that the eco stage made (earlier build); flat timing of both levels -165.4 ps (earlier build) | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Hold at FF, 10 ps | 0 ps | partition +5.7 ps (SRAM `wd_in`); top -10.1 ps at FF in func (SRAM `wd_in`, 115 endpoints), -115.2 ps at SS in shift (APB inputs), earlier build | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst) |
 | Pixel port budget | 550 ps in and out | no pixel port path among the top's misses in the sign-off run; pixel registers within 10 ps of the mean clock arrival after the tree | [runs/fuling_tcc_cts.rst](runs/fuling_tcc_cts.rst) |
 | APB budget | 4 ns in and out | met in func on the routed top; in shift the APB inputs miss hold by 115.2 ps | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst) |
 | PHY capture at both corners, no exception | closed | no capture path among the misses of the top's sign-off run | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst) |
@@ -46,14 +51,14 @@ rests on the kit's abstract, typical-only SRAM views or on the project's PHY vie
 | Starting utilization | 52% | partition 52.1% (54.0% routed), top 52.3% outside the partition array | flow floorplan logs, sign-off |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | partition routed on M2 to M6 with its supply pins on M6; top routed on M2 to M7 under its M8 and M9 grid | [runs/tcc_part_route.rst](runs/tcc_part_route.rst) |
-| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.28% (estimate, SRAM power as stated); top 2.73% on VDD at `u_part0` and 17.9% on VSS along one channel rail (estimate) | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst) |
+| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.28% (estimate, SRAM power as stated); top 2.73% on VDD at `u_part0` and 17.9% on VSS along one channel rail (earlier build; that rail is now joined to the straps) | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst), [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst) |
 | SLVT share | at most 35% of cells | 0.42% of 199,822 cells (final netlists, four copies, top after fuling_tcc_eco_1) | [runs/checks_impl.rst](runs/checks_impl.rst) |
 | Idle standard-cell power | at most 15% of full load | 1.39% of 247.6 mW (estimate: RTL activity on the routed netlists, top clock tree included) | [runs/checks_impl.rst](runs/checks_impl.rst) |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles | `make check-gather-latency` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Control outputs after reset | none unknown | 0 of 101 (Icarus, four-state) | `make check-reset-unknowns` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Scan chains | four, every chain shifts | partition 707 to 708 flops (routed netlist); top 4,952 to 4,957 (routed top after fuling_tcc_eco_1) | `make check-scan-shift` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Partition clock pins | matched | spread 0.4 ps at SS and at FF (412.1 to 412.5 ps at SS, run fuling_tcc_cts_9) | [runs/fuling_tcc_cts.rst](runs/fuling_tcc_cts.rst) |
-| Partition cells | 22,000 estimated, 44,000 planned in the limits | 31,864 after synthesis, 34,716 routed | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
+| Partition cells | 22,000 estimated, 44,000 planned in the limits | 31,864 after synthesis | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
 | Top cells | 16,000 estimated, 32,000 planned in the limits | 46,811 after synthesis, 59,319 routed | [runs/fuling_tcc_place.rst](runs/fuling_tcc_place.rst) |
 
 `LANES` is 2. One lane gives 16,480 partition cells, nearer the 22,000 estimate than the 31,876 of two lanes, but a
@@ -103,18 +108,21 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 Every open item is listed in `signoff/pending` with its figure. In short:
 
-- Top timing after the eco stage: setup -138.8 ps at SS on the scan link into `phy_eq[2]` that the ECO's chain swap
-  made, which its repair saw with no wire; hold -10.1 ps at FF in func (SRAM `wd_in`) and -115.2 ps at SS in shift on
-  the APB inputs, whose port delays the stage's shift repair leaves out; slew over 0.32 ns on 22 pins and clock-pin
-  slew 85.5 ps at TT on one pin ([runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst)).
-- Top IR drop: 17.9% on VSS along the first rail of the horizontal channel above the lower partitions, which reaches
-  the grid only far away, and 2.73% on VDD at `u_part0`, against 2.2%.
-- The top's second sign-off run was cut off during drc: drc, lvs and levels have not reported on the eco'd top. An
-  earlier drc and lvs run on the corrected GDS merge of the routed top before the ECO passed both.
-- Equivalence and RTL checks: the partitions' `scan_in` pins differ from the synthesised netlist, since the chains
-  join them; 1,157 registers are unpaired or differ from the RTL where synthesis recoded state machines.
-- Partition: hold at `scan_in[2]` (-4.1 ps at FF) and slew on 48 pins in its signed-off files; its eco stage repairs
-  both (run tcc_part_eco_6, own extraction) and its final files now come from that stage, not yet signed off.
+- The top is being built again (from commit 2b3fc0e; tree run fuling_tcc_cts_11 at 27558df: setup -43.4 ps at SS on
+  one scan link, hold +7.3 ps). Its global and detailed route, eco stage (with hold in shift from the whole shift SDC,
+  `flow/eco_shift.tcl`, tried so far on the partition only), finish and sign-off are still to run; the rows below
+  come from the earlier build at 4064dab, whose databases were lost.
+- Top timing in the earlier build: setup -138.8 ps at SS on the scan link that the ECO's chain swap made (that swap is
+  no longer needed); hold -10.1 ps at FF in func (SRAM `wd_in`) and -115.2 ps at SS in shift on the APB inputs; slew
+  over 0.32 ns on 22 pins and clock-pin slew 85.5 ps at TT on one pin
+  ([runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst)). The cause of the 20 ps by which sign-off read the
+  SRAM inputs' hold worse than the eco stage has not been found.
+- Top IR drop in the earlier build: 17.9% on VSS along the first rail of the horizontal channel (now joined to the
+  straps, 75 via stacks where it had 7) and 2.73% on VDD at `u_part0`, against 2.2%; the second is not analysed.
+- drc, lvs and levels have not reported on an eco'd top. An earlier drc and lvs run on the corrected GDS merge of the
+  routed top before the ECO passed both.
+- Equivalence and RTL checks of the top: the partitions' `scan_in` pins are now joined in the RTL; the 1,157
+  registers that the rtl check found unpaired or different where synthesis recoded state machines are not analysed.
 - In `shift`, OpenSTA disables the kit clock gate's `CLK` to `GCLK` arc while `SE` is 1, so endpoints behind gates
   (32,289 in flat timing of both levels after the ECO) get no clock in shift ([runs/checks_impl.rst](runs/checks_impl.rst)).
 - The die is 1.70:1 against about 1.5:1, because the partition outline sets the width of the array.
