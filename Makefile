@@ -136,15 +136,15 @@ endif
 # (flow/eco_shift.tcl, eco_shift.odb), and the eco stage starts from that database.
 .PHONY: eco
 eco: $(OUT)/eco.odb
-ECO_IN := $(if $(ECO_SHIFT_FIRST),eco_shift,route)
+INPUT_OF_ECO := $(if $(ECO_SHIFT_FIRST),eco_shift,route)
 $(STAMPS)/eco_shift: $(OUT)/route.odb FORCE
 	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco_shift.tcl $(SDC_SHIFT),$(call stage_vars,ECO) $(call stage_vars,ROUTE))
 $(OUT)/eco_shift.odb: $(STAMPS)/eco_shift
 	STAGE_IN=$(OUT)/route.odb $(OPENROAD) -log $(OUT)/logs/eco_shift.log flow/eco_shift.tcl
-$(STAMPS)/eco: $(OUT)/$(ECO_IN).odb FORCE
+$(STAMPS)/eco: $(OUT)/$(INPUT_OF_ECO).odb FORCE
 	$(call stamp,$< $(OPEN_SCRIPTS) flow/eco.tcl $(wildcard flow/$(LEVEL)/eco_edits.tcl flow/$(LEVEL)/test_clock_retap.tcl) $(SDC_FUNC) $(SDC_SHIFT),$(call stage_vars,ECO) $(call stage_vars,ROUTE) $(call stage_vars,SCAN))
 $(OUT)/eco.odb: $(STAMPS)/eco
-	STAGE_IN=$(OUT)/$(ECO_IN).odb $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
+	STAGE_IN=$(OUT)/$(INPUT_OF_ECO).odb $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
 
 # finish: final.odb with final.def, final.v and the abstract, then the GDS and one timing view a corner
 VIEW_LIBS_slow = $(LIBS_SLOW)
