@@ -31,6 +31,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lreverse $members]
   }
 
+  # The flops of other clock roots (behind the test clock muxes) go in one block between the two main-clock flops
+  # nearest its start, so that the chain leaves the main clock by a short link: a link from the main tree into the
+  # pclk tree has about 450 ps in functional mode (1 ns less the trees' difference), and the long one that the order
+  # of the clock roots made missed setup by 127.6 ps after repair at global route.
+  set main {}
+  set others {}
+  foreach member $members {
+    if {[dict get $root_of [$member getName]] eq $::env(SCAN_CLOCK_ROOT)} {
+      lappend main $member
+    } else {
+      lappend others $member
+    }
+  }
+  if {[llength $main] && [llength $others]} {
+    set best ""
+    foreach candidate [list $others [lreverse $others]] {
+      lassign [[lindex $candidate 0] getLocation] ox oy
+      for {set index 0} {$index < [llength $main]} {incr index} {
+        lassign [[lindex $main $index] getLocation] x y
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index $candidate]
+        }
+      }
+    }
+    lassign $best distance index detour
+    set members [concat [lrange $main 0 $index] $detour [lrange $main $index+1 end]]
+    puts "scan chain $chain: [llength $detour] flops of other clock roots after [[lindex $main $index] getName],\
+      [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um away"
+  }
+
   # the tail flop: of the main clock, no synchronizer's first stage, nearest scan_out[k]
   set output [$block findBTerm "scan_out\[$chain\]"]
   set pin [[lindex [$output getBPins] 0] getBBox]
