@@ -142,3 +142,9 @@ pixel port registers       607.2 to 610.2 ps SS            607.2 to 610.2 ps SS
 The endpoint left in cts_11 is the chain's single ``clk`` to ``pclk`` link, from the pixel queue at the east end to the
 APB bridge: 399 ps of slew at the SI pin over a long wire, in a window of 1 ns less the 505 ps between the two trees'
 latencies in func. It is left to the repair at global route.
+
+cts_12 (commit 58cb591) is the same tree on place_12, whose chains leave the main clock by a 0.2 um link: setup
++2.5 ps at SS and hold +7.7 ps after repair (6,939, 98 and 15 hold buffers in the three passes). The test clock muxes
+moved from 963.1 and 964.9 ps to taps at 478.2 and 354.1 ps (20 delay stages removed), and in shift their registers
+see the clock at 615.3 and 621.7 ps against the core's 637.1 ps. Partition clock pins 413.4 to 413.8 ps at SS (spread
+0.4 ps), pixel port registers 608.1 to 611.3 ps against a mean of 603.5 ps.

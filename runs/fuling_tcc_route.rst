@@ -98,3 +98,15 @@ Detailed route (run fuling_tcc_drt_6, ``flow/fuling_tcc/drt.tcl``) ended clean a
 13, 1, 1, 0 violations) in 1 h 32 min 42 s on 8 threads, with 512,074 um of wire, 558,588 vias and no antenna
 violation. The finish stage wrote the final files and merged the partitions' GDS in 3 min. The routed top is pictured
 in ``doc/images/fuling_tcc_routed.png`` (filler cells grey).
+
+grt_7: a long scan link between clock roots (commit 0c12514)
+-------------------------------------------------------------
+
+On tree run fuling_tcc_cts_11, the first global route read setup -188.7 ps at SS, worst at the PHY capture registers,
+and the stage's setup repair ended at -127.6 ps (RSZ-0062, 124 endpoints at the start) on one path: the scan link
+from the last ``clk`` flop of chain 3's ``clk`` flops, at the east end of the pixel queue, to the first flop of the
+``pclk`` root, ``u_apb_bridge.held_wdata[0]``, in the north-west. The chain order of clock roots (all ``clk`` flops,
+then those of each test clock mux) put those two flops at the ends of their snakes. In functional mode such a link
+has 1 ns less the 505 ps by which the ``pclk`` tree leads the ``clk`` tree. The run was stopped, and
+``flow/scan_chains_partitions.tcl`` now puts the flops of the other roots in one block beside the nearest ``clk``
+flop (0.2 um in place_12).

@@ -44,3 +44,7 @@ fuling_tcc_place_10,2b3fc0e,fuling_tcc,place,0.0247,0,,,,,partition's placed vie
 fuling_tcc_place_11,2b3fc0e,fuling_tcc,place,-0.0044,-0.0044,,,,111169,on the partition's final views from tcc_part_eco_7; repair_design buffered test_mode; 29 slew violators left after legalization
 fuling_tcc_cts_10,2b3fc0e,fuling_tcc,cts,-0.6545,-0.9519,0.0073,,,112061,stopped: with the core's flops first in the chains their links into the registers behind the test clock muxes (0.46 to 0.60 ns late in shift) took 1 ns of shift hold buffers and missed functional setup clk to pclk
 fuling_tcc_cts_11,27558df,fuling_tcc,cts,-0.0434,-0.0434,0.0073,,,111977,test clock muxes moved up the core tree in the tree stage: registers 633.8 and 640.3 ps against the core's 632.9 ps in shift; 6650 hold buffers; one long clk-to-pclk scan link -43.4 ps
+fuling_tcc_grt_7,0c12514,fuling_tcc,route,-0.1276,,,,,,on cts_11; first global route -188.7 ps at the PHY capture registers; setup repair left -127.6 ps on the long clk-to-pclk scan link into u_apb_bridge.held_wdata[0] (RSZ-0062); stopped during hold repair
+fuling_tcc_place_12,58cb591,fuling_tcc,place,0.0040,0,,,,111157,the flops behind the test clock muxes stitched as one block beside the nearest clk flop (link 0.2 um); 35 slew violators after legalization
+fuling_tcc_cts_12,58cb591,fuling_tcc,cts,0.0025,0,0.0077,,,,on place_12; test clock mux registers 615.3 and 621.7 ps against the core's 637.1 ps in shift; 7052 hold buffers; partition pins 413.4-413.8 ps SS; pixel registers 608.1-611.3 ps SS
+fuling_tcc_grt_8,58cb591,fuling_tcc,route,-0.0195,-0.0450,-0.3183,0,,,on cts_12: global route with repair; hold -318.3 ps left at the stage's end, not yet analysed; detailed route not started

@@ -17,7 +17,7 @@ electrical, clocks and IR drop, with equiv and rtl open, and was cut off during 
 lost that top's databases. The top is being built again from synthesis on the partition's signed-off views, with the
 fixes those findings called for (scan chains through the partitions in the RTL, test_mode buffered, the channel's
 VSS rail joined, the test clock muxes balanced in the tree stage, hold in shift with the port budgets in the eco
-stage); at the commit of this README it has reached the global route stage (see Open items). The picture above is the
+stage); at the commit of this README it has reached global route (run fuling_tcc_grt_8: setup -19.5 ps, hold -318.3 ps, not yet analysed; see Open items). The picture above is the
 routed top of run fuling_tcc_drt_6, before the ECO; the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png), the placed top in
 [doc/images/fuling_tcc_placed.png](doc/images/fuling_tcc_placed.png).
@@ -75,7 +75,7 @@ It runs the model's self-tests and the case check, `signoff run --only lock,desi
 mutants at the top, the partition flow through placement with the floorplan and scan check and `signoff run --early`
 on the placed database, and the top's synthesis, floorplan and placement with the same checks, the top reading
 partition views written from the partition's placed database (`PART_STAGE=place`). From a clean checkout with an
-empty HOME it took 27 minutes 38 seconds on this machine (commit 965c952). A stage is redone when the content of its
+empty HOME it took 27 minutes 47 seconds on this machine (commit 58cb591). A stage is redone when the content of its
 inputs changes.
 
 The full flow runs stage by stage: `make LEVEL=tcc_part finish` (synthesis to the final database, GDS, abstract and a
@@ -108,8 +108,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 Every open item is listed in `signoff/pending` with its figure. In short:
 
-- The top is being built again (from commit 2b3fc0e; tree run fuling_tcc_cts_11 at 27558df: setup -43.4 ps at SS on
-  one scan link, hold +7.3 ps). Its global and detailed route, eco stage (with hold in shift from the whole shift SDC,
+- The top is being built again (commit 58cb591; tree run fuling_tcc_cts_12: setup +2.5 ps, hold +7.7 ps; global
+  route fuling_tcc_grt_8: setup -19.5 ps, hold -318.3 ps at the stage's end, not analysed). Its detailed route, eco stage (with hold in shift from the whole shift SDC,
   `flow/eco_shift.tcl`, tried so far on the partition only), finish and sign-off are still to run; the rows below
   come from the earlier build at 4064dab, whose databases were lost.
 - Top timing in the earlier build: setup -138.8 ps at SS on the scan link that the ECO's chain swap made (that swap is
