@@ -55,6 +55,13 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+# The SPEF read leaves the resizer's parasitics source at detailed routing, for which it estimates no net that it
+# changes (EST-0027: new hold buffers timed without their wires). With the source set to placement, changed nets get
+# Steiner-tree estimates and every other net keeps its extracted wires.
+if {[info commands est::set_parasitics_src] eq ""} {
+  error "eco_shift: this OpenROAD has no est::set_parasitics_src"
+}
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
   -max_utilization $::env(ECO_MAX_UTILIZATION)
 puts "eco_shift: after repair"

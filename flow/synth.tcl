@@ -51,7 +51,21 @@ hierarchy -check -top $top
 
 # generic synthesis, flat below the top
 # State registers keep the RTL's encoding, so that the equivalence checks pair every register with its RTL twin.
-synth -top $top -flatten -noabc -nofsm
+# read_slang turns an unpacked register array, such as a delay line's stages, into a memory. synth's memory pass
+# merges its constant-address ports into wider words (memory_share), and the flops of an 8-deep line then come out
+# as stage[0] and stage[1], 4 words wide each, which no longer pair with the RTL's stage[0] to stage[7]. With
+# SYNTH_MEMORY_WORDS = 1 such memories are mapped to flops word by word right after flattening, before synth's own
+# memory pass sees them.
+synth -top $top -flatten -noabc -nofsm -run begin:coarse
+set memories [yosys tee -q -s result.string select -count t:\$mem_v2 t:\$memwr_v2 t:\$memrd_v2]
+if {![regexp {(\d+) objects} $memories -> memory_cells]} {
+  error "synth: no count of memory cells in '$memories'"
+}
+puts "synth: $memory_cells memory cells before the memory pass"
+if {[info exists ::env(SYNTH_MEMORY_WORDS)] && $::env(SYNTH_MEMORY_WORDS) eq "1" && $memory_cells > 0} {
+  memory -nowiden
+}
+synth -top $top -flatten -noabc -nofsm -run coarse:
 opt_clean -purge
 
 # register names kept for the equivalence proofs

@@ -89,3 +89,31 @@ extraction and repair round. 510 cells were new or moved, and the whole block wa
 
 Finish (run finish_3): setup -201.5 ps at SS in func (TNS -4.16 ns), hold -2.8 ps at FF. The worst class is the
 result FIFOs' pop from ``u_rmw.return_bank[1]`` into ``g_fifo[2]``'s head registers, the same class as at grt_16.
+
+Repair on kept-up parasitics (probes on the database of finish_3)
+-----------------------------------------------------------------
+
+Four probe scripts (``make run-script``, 4 to 8 threads) read the final database of finish_3 with its SPEF at both
+corners and tried the eco stage's repairs:
+
+=========================================  ===========================================================================
+resizer's parasitics                       result
+=========================================  ===========================================================================
+SPEF only (as in eco_2)                    -201.5 ps read; ``repair_timing`` crashed in ``makeBufferedNetGroute``:
+                                           after ``read_spef`` the resizer takes the wires as detailed routes, which it
+                                           can neither estimate for a changed net nor rebuffer without a global route
+global-route estimate, then the SPEF       the estimate read +42.9 ps (the guides of finish_3 miss the nets that eco_2
+                                           changed, EST-0026); ``repair_design`` stopped with RSZ-0074 on such a net
+placement source (``est::set_parasitics_   -201.5 ps read, the SPEF's figure; ``repair_design`` (20% slew margin): 79
+src placement``) after the SPEF            slew violations, 46 buffers, 9 resized, -113.8 ps in 13 s; ``repair_timing
+                                           -setup`` (10 ps margin): 4 buffers, 36 cells resized (28 by threshold), one
+                                           pin swap, +10.6 ps (TNS 0) in 22 s; hold unchanged at -2.8 ps
+the same with the incremental global       the same figures; ``global_route -end_incremental`` then ended cleanly
+route started first
+=========================================  ===========================================================================
+
+With the placement source, a net that a repair changes gets a Steiner-tree estimate and every other net keeps its
+extracted wires. The top's eco stage now sets it after its edits (``flow/fuling_tcc/eco_edits.tcl``, edit 5) and
+repairs slew and setup there, ahead of the stage's hold repair, with a setup margin of 20 ps for the reroute;
+``flow/eco_shift.tcl`` sets it before its hold repair. The partition's eco stage, signed off with the earlier script,
+is unchanged.

@@ -109,3 +109,42 @@ levels      passes its items; failed only on the stale row (removed)
 
 Figures written to ``runs/signoff.csv``: 158.5 mW (the partitions counted with their own 32.0 mW each), 506,544 um of
 wire, 8,397.8 um2 of top cells, 35,962 timed endpoints.
+
+Causes found after signoff_3, and their fixes (files after 9d60184)
+--------------------------------------------------------------------
+
+**rtl.** The 708 netlist registers that the check could not pair are the transform's delay lines
+(``ifft_delay``, ``stage[DEPTH]``): ``u_column.u_stage4.u_line`` came out of synthesis as ``stage[0]`` with 168 bits
+and ``stage[1]`` with 126, against the RTL's seven words of 42 bits, and so on for ``u_stage5``, ``u_row.u_a4``,
+``u_b4`` and ``u_pad_b``. ``read_slang`` turns the unpacked array into a memory with one write port a word, and
+``synth``'s memory pass merged the constant-address ports into wider words (``memory_share``: "Consolidating write
+ports ... Merging ports 0, 1 (address 3'000)" in the top's synthesis log), so the flops were named after four-word
+rows. The 328 registers that differ are those fed by the mis-paired words (``held_part``, ``b_padded``). A one-module
+trial (``ifft_delay``, WIDTH 42, DEPTH 8) reproduces it: ``synth`` gives ``stage[0]`` and ``stage[1]`` of 168 bits,
+and ``memory -nowiden`` ahead of ``synth``'s memory pass gives ``stage[0]`` to ``stage[7]`` of 42. The synthesis
+script now maps such memories word by word right after flattening when ``SYNTH_MEMORY_WORDS = 1``, which the top
+sets. The partition leaves it unset: its rtl check pairs every register (run tcc_part_signoff_3), and with the
+setting unset the new script writes a netlist identical to the old one (``cmp`` of both ``synth.v``). With the setting,
+the top's ``u_stage4`` line comes out as ``stage[0]`` to ``stage[6]`` of 42 bits (46,818 cells after synthesis,
+46,809 before).
+
+**ir.** The grid stage gave both bump rows over the PHY to VDDPHY, so the ground current of the PHY and of the column
+around it returned through the bridged M9 VSS straps to the VSS bumps centred at y = 49.6 and 209.6 um (their pads 147 um apart); the
+drop peaked at the PHY (25.08, 152.62). The architecture gives the bumps over the PHY to VDDPHY and VSS. The ground
+bump over the PHY (23.68, 129.64) now stays VSS, and VDDPHY keeps the power bump (23.68, 169.64): 43 VDD, 44 VSS
+and 1 VDDPHY bumps. The sign-off configuration's sources were rewritten from the grid stage's
+``reports/bump_sources.toml``.
+
+**Flat timing against the views.** Flat timing read ``ctl_shift[4]`` into ``u_part3`` 126 ps worse than sign-off
+through the partition's views (run release_1). The partition's view gives each input one setup and one hold figure
+(``rise_constraint(scalar)``), which ``write_timing_model`` took at an ideal input edge, and no input carried a slew
+limit, so neither the top's repair nor its sign-off looked at the slew at a partition pin. On the final database of
+finish_3 (SPEF read for both corners, probe script of this session), 498 of the 523 data inputs of the four copies
+saw over 150 ps at SS and 470 over 250 ps; the worst were ``u_part1/bc_data[32]`` and ``u_part3/bc_data[32]`` at
+719 ps and ``ctl_term_words[3]`` at 668 ps, the broadcast and control nets that cross the die. In the flat path of
+release_1, ``place6999`` (BUFx2, 48.3 fF) gave 313 ps at its output, and the partition's first buffer took 327 ps.
+The views are now written with the inputs' transition set (``set_input_transition``): setup at 100 ps and hold at
+10 ps, and each data input carries ``max_transition : 100`` (``flow/finish_view.tcl``, settings
+``FINISH_VIEW_INPUT_SLEW_MAX_PS`` and ``_MIN_PS``), so that the top's repair and its sign-off hold the partition's
+inputs to the slew that the view assumes. ``bc_data[32]``'s setup figure went from -101.0 to -72.0 ps and its hold
+figure from 128.0 to 124.2 ps at SS.

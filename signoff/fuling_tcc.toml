@@ -174,43 +174,42 @@ sources.VDD = [
   ["M9", 421.280, 256.040],
 ]
 sources.VSS = [
-  ["M9", 26.080, 43.240], ["M9", 26.080, 49.640], ["M9", 26.080, 56.040], ["M9", 26.080, 203.240],
-  ["M9", 26.080, 209.640], ["M9", 26.080, 216.040], ["M9", 26.080, 282.790], ["M9", 26.080, 287.390],
-  ["M9", 26.080, 291.990], ["M9", 66.080, 11.790], ["M9", 66.080, 14.390], ["M9", 66.080, 16.990],
-  ["M9", 66.080, 83.240], ["M9", 66.080, 89.640], ["M9", 66.080, 96.040], ["M9", 66.080, 163.240],
-  ["M9", 66.080, 169.640], ["M9", 66.080, 176.040], ["M9", 66.080, 243.240], ["M9", 66.080, 249.640],
-  ["M9", 66.080, 256.040], ["M9", 106.080, 43.240], ["M9", 106.080, 49.640], ["M9", 106.080, 56.040],
-  ["M9", 106.080, 123.240], ["M9", 106.080, 129.640], ["M9", 106.080, 136.040], ["M9", 106.080, 203.240],
-  ["M9", 106.080, 209.640], ["M9", 106.080, 216.040], ["M9", 106.080, 282.790], ["M9", 106.080, 287.390],
-  ["M9", 106.080, 291.990], ["M9", 146.080, 11.790], ["M9", 146.080, 14.390], ["M9", 146.080, 16.990],
-  ["M9", 146.080, 83.240], ["M9", 146.080, 89.640], ["M9", 146.080, 96.040], ["M9", 146.080, 163.240],
-  ["M9", 146.080, 169.640], ["M9", 146.080, 176.040], ["M9", 146.080, 243.240], ["M9", 146.080, 249.640],
-  ["M9", 146.080, 256.040], ["M9", 186.080, 43.240], ["M9", 186.080, 49.640], ["M9", 186.080, 56.040],
-  ["M9", 186.080, 123.240], ["M9", 186.080, 129.640], ["M9", 186.080, 136.040], ["M9", 186.080, 203.240],
-  ["M9", 186.080, 209.640], ["M9", 186.080, 216.040], ["M9", 186.080, 282.790], ["M9", 186.080, 287.390],
-  ["M9", 186.080, 291.990], ["M9", 226.080, 11.790], ["M9", 226.080, 14.390], ["M9", 226.080, 16.990],
-  ["M9", 226.080, 83.240], ["M9", 226.080, 89.640], ["M9", 226.080, 96.040], ["M9", 226.080, 163.240],
-  ["M9", 226.080, 169.640], ["M9", 226.080, 176.040], ["M9", 226.080, 243.240], ["M9", 226.080, 249.640],
-  ["M9", 226.080, 256.040], ["M9", 266.080, 43.240], ["M9", 266.080, 49.640], ["M9", 266.080, 56.040],
-  ["M9", 266.080, 123.240], ["M9", 266.080, 129.640], ["M9", 266.080, 136.040], ["M9", 266.080, 203.240],
-  ["M9", 266.080, 209.640], ["M9", 266.080, 216.040], ["M9", 266.080, 282.790], ["M9", 266.080, 287.390],
-  ["M9", 266.080, 291.990], ["M9", 306.080, 11.790], ["M9", 306.080, 14.390], ["M9", 306.080, 16.990],
-  ["M9", 306.080, 83.240], ["M9", 306.080, 89.640], ["M9", 306.080, 96.040], ["M9", 306.080, 163.240],
-  ["M9", 306.080, 169.640], ["M9", 306.080, 176.040], ["M9", 306.080, 243.240], ["M9", 306.080, 249.640],
-  ["M9", 306.080, 256.040], ["M9", 346.080, 43.240], ["M9", 346.080, 49.640], ["M9", 346.080, 56.040],
-  ["M9", 346.080, 123.240], ["M9", 346.080, 129.640], ["M9", 346.080, 136.040], ["M9", 346.080, 203.240],
-  ["M9", 346.080, 209.640], ["M9", 346.080, 216.040], ["M9", 346.080, 282.790], ["M9", 346.080, 287.390],
-  ["M9", 346.080, 291.990], ["M9", 386.080, 11.790], ["M9", 386.080, 14.390], ["M9", 386.080, 16.990],
-  ["M9", 386.080, 83.240], ["M9", 386.080, 89.640], ["M9", 386.080, 96.040], ["M9", 386.080, 163.240],
-  ["M9", 386.080, 169.640], ["M9", 386.080, 176.040], ["M9", 386.080, 243.240], ["M9", 386.080, 249.640],
-  ["M9", 386.080, 256.040], ["M9", 426.080, 43.240], ["M9", 426.080, 49.640], ["M9", 426.080, 56.040],
-  ["M9", 426.080, 123.240], ["M9", 426.080, 129.640], ["M9", 426.080, 136.040], ["M9", 426.080, 203.240],
-  ["M9", 426.080, 209.640], ["M9", 426.080, 216.040], ["M9", 426.080, 282.790], ["M9", 426.080, 287.390],
-  ["M9", 426.080, 291.990],
+  ["M9", 26.080, 43.240], ["M9", 26.080, 49.640], ["M9", 26.080, 56.040], ["M9", 26.080, 123.240],
+  ["M9", 26.080, 129.640], ["M9", 26.080, 136.040], ["M9", 26.080, 203.240], ["M9", 26.080, 209.640],
+  ["M9", 26.080, 216.040], ["M9", 26.080, 282.790], ["M9", 26.080, 287.390], ["M9", 26.080, 291.990],
+  ["M9", 66.080, 11.790], ["M9", 66.080, 14.390], ["M9", 66.080, 16.990], ["M9", 66.080, 83.240],
+  ["M9", 66.080, 89.640], ["M9", 66.080, 96.040], ["M9", 66.080, 163.240], ["M9", 66.080, 169.640],
+  ["M9", 66.080, 176.040], ["M9", 66.080, 243.240], ["M9", 66.080, 249.640], ["M9", 66.080, 256.040],
+  ["M9", 106.080, 43.240], ["M9", 106.080, 49.640], ["M9", 106.080, 56.040], ["M9", 106.080, 123.240],
+  ["M9", 106.080, 129.640], ["M9", 106.080, 136.040], ["M9", 106.080, 203.240], ["M9", 106.080, 209.640],
+  ["M9", 106.080, 216.040], ["M9", 106.080, 282.790], ["M9", 106.080, 287.390], ["M9", 106.080, 291.990],
+  ["M9", 146.080, 11.790], ["M9", 146.080, 14.390], ["M9", 146.080, 16.990], ["M9", 146.080, 83.240],
+  ["M9", 146.080, 89.640], ["M9", 146.080, 96.040], ["M9", 146.080, 163.240], ["M9", 146.080, 169.640],
+  ["M9", 146.080, 176.040], ["M9", 146.080, 243.240], ["M9", 146.080, 249.640], ["M9", 146.080, 256.040],
+  ["M9", 186.080, 43.240], ["M9", 186.080, 49.640], ["M9", 186.080, 56.040], ["M9", 186.080, 123.240],
+  ["M9", 186.080, 129.640], ["M9", 186.080, 136.040], ["M9", 186.080, 203.240], ["M9", 186.080, 209.640],
+  ["M9", 186.080, 216.040], ["M9", 186.080, 282.790], ["M9", 186.080, 287.390], ["M9", 186.080, 291.990],
+  ["M9", 226.080, 11.790], ["M9", 226.080, 14.390], ["M9", 226.080, 16.990], ["M9", 226.080, 83.240],
+  ["M9", 226.080, 89.640], ["M9", 226.080, 96.040], ["M9", 226.080, 163.240], ["M9", 226.080, 169.640],
+  ["M9", 226.080, 176.040], ["M9", 226.080, 243.240], ["M9", 226.080, 249.640], ["M9", 226.080, 256.040],
+  ["M9", 266.080, 43.240], ["M9", 266.080, 49.640], ["M9", 266.080, 56.040], ["M9", 266.080, 123.240],
+  ["M9", 266.080, 129.640], ["M9", 266.080, 136.040], ["M9", 266.080, 203.240], ["M9", 266.080, 209.640],
+  ["M9", 266.080, 216.040], ["M9", 266.080, 282.790], ["M9", 266.080, 287.390], ["M9", 266.080, 291.990],
+  ["M9", 306.080, 11.790], ["M9", 306.080, 14.390], ["M9", 306.080, 16.990], ["M9", 306.080, 83.240],
+  ["M9", 306.080, 89.640], ["M9", 306.080, 96.040], ["M9", 306.080, 163.240], ["M9", 306.080, 169.640],
+  ["M9", 306.080, 176.040], ["M9", 306.080, 243.240], ["M9", 306.080, 249.640], ["M9", 306.080, 256.040],
+  ["M9", 346.080, 43.240], ["M9", 346.080, 49.640], ["M9", 346.080, 56.040], ["M9", 346.080, 123.240],
+  ["M9", 346.080, 129.640], ["M9", 346.080, 136.040], ["M9", 346.080, 203.240], ["M9", 346.080, 209.640],
+  ["M9", 346.080, 216.040], ["M9", 346.080, 282.790], ["M9", 346.080, 287.390], ["M9", 346.080, 291.990],
+  ["M9", 386.080, 11.790], ["M9", 386.080, 14.390], ["M9", 386.080, 16.990], ["M9", 386.080, 83.240],
+  ["M9", 386.080, 89.640], ["M9", 386.080, 96.040], ["M9", 386.080, 163.240], ["M9", 386.080, 169.640],
+  ["M9", 386.080, 176.040], ["M9", 386.080, 243.240], ["M9", 386.080, 249.640], ["M9", 386.080, 256.040],
+  ["M9", 426.080, 43.240], ["M9", 426.080, 49.640], ["M9", 426.080, 56.040], ["M9", 426.080, 123.240],
+  ["M9", 426.080, 129.640], ["M9", 426.080, 136.040], ["M9", 426.080, 203.240], ["M9", 426.080, 209.640],
+  ["M9", 426.080, 216.040], ["M9", 426.080, 282.790], ["M9", 426.080, 287.390], ["M9", 426.080, 291.990],
 ]
 sources.VDDPHY = [
-  ["M9", 21.280, 123.240], ["M9", 21.280, 129.640], ["M9", 21.280, 136.040], ["M9", 21.280, 163.240],
-  ["M9", 21.280, 169.640], ["M9", 21.280, 176.040],
+  ["M9", 21.280, 163.240], ["M9", 21.280, 169.640], ["M9", 21.280, 176.040],
 ]
 
 [[inserted]]

@@ -13,6 +13,8 @@
 #     buffer beside the mux, and the delay stages left without a load are removed.
 #  4. Register clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS get a buffer of their own at
 #     their centroid, one for each cluster of such pins on a leaf net.
+#  5. The resizer's parasitics source is set to placement, and slew and setup are repaired ahead of the stage's hold
+#     repair (see the end of this file).
 
 set dbu [$block getDbUnitsPerMicron]
 
@@ -274,3 +276,27 @@ dict for {net_name iterms} $slow_pins {
   }
 }
 puts "eco: $count clock buffers for slow clock pins"
+
+# 5. Repair on kept-up parasitics. The SPEF that the stage read leaves the resizer's parasitics source at detailed
+# routing, for which it estimates no net that it changes: every repair command printed EST-0027 and timed new and
+# changed nets without their wires, so that the setup repair of run eco_2 claimed +0.3 ps and the routed result read
+# -201.5 ps. With the source set to placement, a net that a repair changes gets a Steiner-tree estimate and every
+# other net keeps its extracted wires. On the final database of eco_2 this read the same -201.5 ps before repair,
+# and repair_design then repair_timing reached +10.6 ps in 35 s. Slew and setup are repaired here, ahead of the
+# stage's hold repair, which then keeps the setup slack; the stage's own setup repair at its end finds what hold
+# repair left.
+if {[info commands est::set_parasitics_src] eq ""} {
+  error "eco: this OpenROAD has no est::set_parasitics_src"
+}
+est::set_parasitics_src placement
+puts "eco: changed nets estimated on placement, the others on their extracted wires"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+puts "eco: after the early slew repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+puts "eco: after the early setup repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+

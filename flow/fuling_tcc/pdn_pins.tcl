@@ -61,10 +61,10 @@ for {set column 0} {$column < $columns} {incr column} {
     set net [expr {$power ? "VDD" : "VSS"}]
     set over_phy [expr {$x * $dbu > [$phy_box xMin] && $x * $dbu < [$phy_box xMax] && $y * $dbu > [$phy_box yMin] \
       && $y * $dbu < [$phy_box yMax]}]
-    # The PHY is 96 um tall, so two bump rows cross it. Both are given to VDDPHY, so that the PHY's own supply has
-    # two bumps; its VSS, which the core shares, returns through the bridged M9 straps to the VSS bumps beside it.
-    if {$over_phy} {
-      set power 1
+    # The PHY is 96 um tall, so two bump rows cross it: the power bump there carries VDDPHY and the ground bump
+    # stays VSS. With both on VDDPHY, the PHY's ground current and the column's returned through the bridged M9
+    # straps to VSS bumps 147 um apart, and VSS dropped 2.55% at the PHY (limit 2.2%).
+    if {$over_phy && $power} {
       set net VDDPHY
     }
     set strap_x [expr {$power ? $x - $mesh_half_gap : $x + $mesh_half_gap}]

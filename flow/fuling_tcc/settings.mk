@@ -30,6 +30,8 @@ export SYNTH_CLOCK_PS := 1000
 export SYNTH_ABC_SCRIPT := flow/synth.abc
 export SYNTH_ABC_DONT_USE := *_ASAP7_75t_SL
 export SYNTH_BLACKBOXES := $(MACRO_NAMES)
+# memories (register arrays) mapped word by word, so that the delay lines' flops keep their RTL names
+export SYNTH_MEMORY_WORDS := 1
 
 # floorplan
 # The die is a west column and a 2 x 2 array of partitions with channels between them, sized from the partition's
@@ -126,7 +128,7 @@ export ROUTE_FILL_CELLS := $(foreach vt,$(VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_A
 # Hold is repaired with a margin on the extracted database: flat timing at the top reads a block's hold a few ps
 # worse than the block alone.
 export ECO_HOLD_MARGIN := 10
-export ECO_SETUP_MARGIN := 0
+export ECO_SETUP_MARGIN := 20
 export ECO_HOLD_BUFFER_PERCENT := 10
 export ECO_MAX_UTILIZATION := 95
 export ECO_DELAY_BUFFER := BUFx2_ASAP7_75t_R
@@ -138,6 +140,10 @@ export ECO_DELAY_BUFFERS_MAX := 6
 FINISH_GDS_BLOCKS := $(if $(filter place,$(PART_STAGE)),,$(PART_VIEWS)/final.gds)
 export FINISH_GDS_ALLOW_EMPTY := fake.*|rx_phy
 export FINISH_VIEW_CORNERS :=
+# timing views: setup taken at 100 ps of input slew and hold at 10 ps, and max_transition 100 ps on each data
+# input, which the level above must then meet (flow/finish_view.tcl)
+export FINISH_VIEW_INPUT_SLEW_MAX_PS := 100
+export FINISH_VIEW_INPUT_SLEW_MIN_PS := 10
 # the final files come from the eco stage's database, repaired on the extracted routed top
 FINISH_FROM := eco
 # the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the test clock muxes moved in the tree,

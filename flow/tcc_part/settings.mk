@@ -81,6 +81,10 @@ export ECO_SLEW_MARGIN := 20
 # The kit ships no layout for the fakeregfiles, so the stream merge allows those cells empty.
 export FINISH_GDS_ALLOW_EMPTY := fake.*
 export FINISH_VIEW_CORNERS := slow typical fast
+# timing views: setup taken at 100 ps of input slew and hold at 10 ps, and max_transition 100 ps on each data
+# input, which the level above must then meet (flow/finish_view.tcl)
+export FINISH_VIEW_INPUT_SLEW_MAX_PS := 100
+export FINISH_VIEW_INPUT_SLEW_MIN_PS := 10
 
 # the final files come from the eco stage's database (hold in shift and at the scan inputs, slew with margin)
 FINISH_FROM := eco
