@@ -78,3 +78,13 @@ fuling_tcc_flat_1,3eda1b6,fuling_tcc,flat,-0.2015,-5.6429,-0.0119,,,,flat timing
 fuling_tcc_vt_1,3eda1b6,fuling_tcc,vt,,,,,,,SLVT 847 of 197999 cells (0.43%) on the final netlists, the partition counted four times
 fuling_tcc_signoff_3,3eda1b6,fuling_tcc,signoff,-0.2015,-4.173,-0.0064,,0,,SIGNOFF FAIL: 22 pass incl. lvs and drc; open slack electrical ir (VSS 2.55%) rtl (328 registers); equiv clocks levels failed only on stale pending rows (removed); 31 min on 8 jobs
 release_1,3eda1b6,both,make signoff,-0.1331,,-0.0134,,,,clean-checkout make signoff THREADS=6: tcc_part SIGNOFF PASS; fuling_tcc SIGNOFF FAIL (22 pass); own checks pass but flat timing (-258.9 ps SS func; -13.4 ps FF hold); 4 h 2 min 35 s; exit 2
+tcc_part_finish_3,25eb4eb,tcc_part,finish,0.0122,,0.0041,,,,views rewritten with 100 ps (setup) and 10 ps (hold) of input slew and max_transition 100 ps on the 130 data inputs; database unchanged; bc_data[32] setup -101.0 to -72.0 ps at SS
+tcc_part_signoff_4,25eb4eb,tcc_part,signoff,0.0122,0,0.0056,,0,24066,SIGNOFF PASS again after the view change (29 pass; record passes); -j 4 beside the top's build
+fuling_tcc_place_17,25eb4eb,fuling_tcc,place,-0.0300,-0.0858,,,,,register arrays mapped word by word (46818 cells) and the VSS bump over the PHY; partition views still without input slew; stopped at global route for the view change
+fuling_tcc_cts_17,25eb4eb,fuling_tcc,cts,-0.0003,-0.0003,0.0066,,,,tree of place_17; stopped during global route
+fuling_tcc_place_18,25eb4eb,fuling_tcc,place,-0.0556,-2.3865,,,,,partition views with 100 ps input slew and max_transition on their inputs
+fuling_tcc_cts_18,25eb4eb,fuling_tcc,cts,0.0011,0,0.0049,,,,tree of place_18
+fuling_tcc_grt_17,25eb4eb,fuling_tcc,route,-0.5780,-15.3367,-0.0298,0,,,first route -253.2 ps; 390 slew and 1738 hold buffers; the second route leaves long wires on the result FIFOs' pop (75 fF 1.7 ns slew into g_fifo[3] head_data[15]) and the column transform (53 fF on a BUFx2)
+fuling_tcc_drt_8,25eb4eb,fuling_tcc,route,,,,0,0,,detailed route of grt_17: 0 violations in 38 min on 8 threads; 0 antenna violations; 510409 um
+fuling_tcc_eco_3,25eb4eb,fuling_tcc,eco,-0.0004,-0.0004,,,0,,shift hold -93.1 to +10.0 ps (25 buffers); extracted -360.6 ps and hold -44.7 ps; early slew repair on kept-up parasitics 96 buffers (-223.1 ps) and setup repair 9 buffers 194 resized (151 by threshold) to -0.4 ps on its estimates; 33 hold buffers; full reroute clean in 44 min
+fuling_tcc_finish_4,25eb4eb,fuling_tcc,finish,-0.1475,-0.4378,-0.0107,,,112647,extracted after the reroute: setup -147.5 ps (TNS -0.44 ns against -4.16 in finish_3); worst the row engine's a_q3_out to a3 (a 38 fF wire of 245 ps from place5304); hold -10.7 ps

@@ -30,3 +30,12 @@ endif
 # PHY views, generated from the data sheet figures
 phy-views:
 	$(PYTHON) views/rx_phy_views.py views
+
+# eco_round: a second repair round on the eco stage's routed database, with its own extraction and a full detailed
+# route (flow/fuling_tcc/eco_round.tcl); the finish stage reads it with FINISH_FROM = eco_round
+.PHONY: eco_round
+eco_round: $(OUT)/eco_round.odb
+$(STAMPS)/eco_round: $(OUT)/eco.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/eco_round.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ECOROUND) $(call stage_vars,ROUTE))
+$(OUT)/eco_round.odb: $(STAMPS)/eco_round
+	STAGE_IN=$(OUT)/eco.odb $(OPENROAD) -log $(OUT)/logs/eco_round.log flow/fuling_tcc/eco_round.tcl

@@ -144,8 +144,10 @@ export FINISH_VIEW_CORNERS :=
 # input, which the level above must then meet (flow/finish_view.tcl)
 export FINISH_VIEW_INPUT_SLEW_MAX_PS := 100
 export FINISH_VIEW_INPUT_SLEW_MIN_PS := 10
-# the final files come from the eco stage's database, repaired on the extracted routed top
-FINISH_FROM := eco
+# the finish stage reads the second repair round (flow/fuling_tcc/eco_round.tcl) on the eco stage's database
+FINISH_FROM := eco_round
+# setup margin of that round (its own prefix, so that the eco stage's settings and stamp stay as they are)
+export ECOROUND_SETUP_MARGIN := 40
 # the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the test clock muxes moved in the tree,
 # and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS. The RTL gates the scan outputs with
 # test_mode, so ECO_SCAN_OUT_GATE is left unset; the placement stage buffers test_mode at its pin.
