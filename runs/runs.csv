@@ -88,3 +88,8 @@ fuling_tcc_grt_17,25eb4eb,fuling_tcc,route,-0.5780,-15.3367,-0.0298,0,,,first ro
 fuling_tcc_drt_8,25eb4eb,fuling_tcc,route,,,,0,0,,detailed route of grt_17: 0 violations in 38 min on 8 threads; 0 antenna violations; 510409 um
 fuling_tcc_eco_3,25eb4eb,fuling_tcc,eco,-0.0004,-0.0004,,,0,,shift hold -93.1 to +10.0 ps (25 buffers); extracted -360.6 ps and hold -44.7 ps; early slew repair on kept-up parasitics 96 buffers (-223.1 ps) and setup repair 9 buffers 194 resized (151 by threshold) to -0.4 ps on its estimates; 33 hold buffers; full reroute clean in 44 min
 fuling_tcc_finish_4,25eb4eb,fuling_tcc,finish,-0.1475,-0.4378,-0.0107,,,112647,extracted after the reroute: setup -147.5 ps (TNS -0.44 ns against -4.16 in finish_3); worst the row engine's a_q3_out to a3 (a 38 fF wire of 245 ps from place5304); hold -10.7 ps
+fuling_tcc_signoff_4,25eb4eb,fuling_tcc,signoff,-0.1475,-0.4378,-0.0107,,0,,SIGNOFF FAIL on finish_4: 25 pass incl. drc lvs equiv; rtl and ir now pass (failed only on their stale rows); open slack electrical; record (figures against signoff_3); -j 6 beside the repair round; out build/signoff_runs/fuling_tcc_4
+fuling_tcc_eco_round_1,1ad78f4,fuling_tcc,eco,0.0004,0,0.0100,,0,,second round on eco_3's routes: extracted -147.5 ps; 34 slew buffers; setup repair to a 40 ps margin reached +0.4 ps on its estimates (39 buffers 173 resized 21 pin swaps); 65 hold buffers; full reroute clean in 45 min; 0 antenna violations
+fuling_tcc_finish_5,1ad78f4,fuling_tcc,finish,-0.0955,-0.4937,0.0049,,,,extracted after the second round: setup -95.5 ps on 14 endpoints (a_q3_out to a3 and ctl_shift into u_part3 and u_part2, each with one 240 ps wire); hold +4.9 ps
+fuling_tcc_flat_2,1ad78f4,fuling_tcc,flat,-0.0955,-0.4329,,,,,flat timing of both levels on finish_5: setup -95.5 ps at SS in func as through the views (the 126 ps gap of release_1 closed); 0 unconstrained endpoints; pix setup +0.5 ps at SS
+fuling_tcc_vt_2,1ad78f4,fuling_tcc,vt,,,,,,,SLVT 1109 of 199654 cells (0.56%) on the final netlists, the partition counted four times

@@ -9,14 +9,14 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 ![Routed top level on the 1.5:1 outline](doc/images/fuling_tcc_routed.png)
 
 The design is **not signed off**. The partition `tcc_part` gives **SIGNOFF PASS** on the 1.5:1 outline (170.1 x
-141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), and again from a
-clean checkout of 3eda1b6 in the `make signoff` run of `runs/release.rst`. The top `fuling_tcc` on its 447.36 x
-299.28 um die (1.495:1) is routed, repaired and extracted from the files at 3eda1b6 (runs fuling_tcc_drt_7, eco_2 and
-finish_3), and its whole sign-off run gives **SIGNOFF FAIL** (run fuling_tcc_signoff_3): 22 checks pass, drc and lvs
-among them. Setup misses by 201.5 ps at SS on 62 endpoints, slew is over on 24 pins, the VSS drop beside the PHY is
-2.55% (at most 2.2%), and 328 registers of the transform's delay lines do not pair with the RTL. Three checks failed
-only because their open-item rows (equiv, clocks, levels) had become stale; those rows are now removed. The
-picture above is that routed top (run fuling_tcc_finish_3); the routed partition is pictured in
+141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), and again at
+commit 25eb4eb after its timing views were rewritten (run tcc_part_signoff_4, the same figures). The top `fuling_tcc`
+on its 447.36 x 299.28 um die (1.495:1) was rebuilt from synthesis with the files at commit 1ad78f4 (runs place_18 to
+finish_5: one eco stage and a second repair round, each with a full reroute), and its whole sign-off run gives
+**SIGNOFF FAIL** (run fuling_tcc_signoff_5): 26 checks pass, among them rtl, ir, equiv, lvs and drc. Open are setup,
+-95.5 ps at SS on 14 endpoints, hold -0.4 ps at FF in shift on 2 APB inputs, slew over the limit on 18 pins, no
+port buffer on the four `scan_out` ports, and one M2 spacing marker of the routing check at the edge of `u_part0`.
+The picture above is that routed top (run fuling_tcc_finish_5); the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png).
 
 The RTL is frozen at commit acd0ccd. Later RTL changes need a reason from a report, a review or a failing test, and
@@ -28,34 +28,35 @@ netlist failed in the first run.
 
 ## Targets and measured results
 
-Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`).
-Figures of the top come from its build from the files at commit 3eda1b6: runs fuling_tcc_finish_3, fuling_tcc_signoff_3,
-fuling_tcc_flat_1 and the own checks recorded in [runs/checks_impl.rst](runs/checks_impl.rst). Every figure that
+Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
+repeated at 25eb4eb (tcc_part_signoff_4). Figures of the top come from its build from the files at commit 1ad78f4:
+runs fuling_tcc_finish_5, fuling_tcc_signoff_5, fuling_tcc_flat_2 and the own checks recorded in
+[runs/checks_impl.rst](runs/checks_impl.rst). Every figure that
 rests on the kit's abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles | bench `test=workload`, `bench_tile_cycles` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,491 with the wideband list) | 1,491 cycles | bench `test=wideband`; cause in [runs/bench.rst](runs/bench.rst) |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top **-201.5 ps** on 62 endpoints (TNS -4.17 ns), the result FIFOs' pop and the row engine (signoff_3); flat timing of both levels the same (flat_1), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
-| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top **-2.8 ps** in func (1 endpoint) and **-6.4 ps** in shift (4 APB inputs; -11.9 ps in flat timing) (signoff_3) | as above |
-| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_1); top shift setup +839.8 ps at SS | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Pixel port budget | 550 ps in and out | **-27.4 ps** at SS (`pix_ready` to `pix_data[10]`), hold +29.7 ps at FF (flat_1) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| APB budget | 4 ns in and out | setup +5.17 ns at SS, hold +50.2 ps at FF in func; in shift hold -11.9 ps at FF (flat_1) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.62 ns at SS, hold +12.1 ps at FF, no exception (flat_1; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top **-95.5 ps** on 14 endpoints (TNS -0.50 ns): the row engine's `a_q3_out` to `a3` and `ctl_shift` into `u_part3` and `u_part2`, each path with one wire of about 240 ps (signoff_5); flat timing of both levels the same -95.5 ps (flat_2), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
+| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +4.9 ps in func; **-0.4 ps** in shift (2 APB inputs; -21.1 ps in flat timing) (signoff_5, flat_2) | as above |
+| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_2); shift setup passes at SS | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Pixel port budget | 550 ps in and out | setup +0.5 ps at SS, +143.2 ps at FF; hold +32.3 ps at SS, +18.3 ps at FF (flat_2) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| APB budget | 4 ns in and out | setup +5.16 ns at SS, hold +73.2 ps at FF in func; in shift hold **-21.1 ps** at FF (flat_2) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.60 ns at SS, hold +13.0 ps at FF, no exception (flat_2; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
 | Outline | about 1.5:1, PHY west, pixels east, APB north | 447.36 x 299.28 um, 1.495:1, 133,886 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned | `make check-floorplan` on the placed top |
 | Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.3% outside the partition array | flow floorplan logs |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | partition routed on M2 to M6 with its supply pins on M6; top clock nets on M5 to M7, signals M2 to M7 | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.35% fed at the top's strap crossings; top **2.55% VSS** beside the PHY (signoff_3); top plus partition at each copy 1.95% at most (`make check-summed-ir`) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| SLVT share | at most 35% of cells | 0.43% (847 of 197,999, four copies) | `make check-vt-share` |
-| Idle standard-cell power | at most 15% of full load | 1.34% (3.27 of 244.3 mW) on the final netlists with the top's clock tree (estimate) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
+| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.35% fed at the top's strap crossings; top VDD 1.60%, VSS 1.35%, VDDPHY 1.10% (signoff_5); top plus partition at each copy 1.95% at most (`make check-summed-ir`) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| SLVT share | at most 35% of cells | 0.56% (1,109 of 199,654, four copies) | `make check-vt-share` |
+| Idle standard-cell power | at most 15% of full load | 1.29% (3.15 of 244.2 mW) on the final netlists with the top's clock tree (estimate) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles | `make check-gather-latency` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Control outputs after reset | none unknown | 0 of 101 (Icarus, four-state) | `make check-reset-unknowns` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Clock gating rule | as specified | passes: partition, gather and lane gates closed between swaths (0 edges in the idle window) | `make check-clock-gating` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
-| Scan chains | four, every chain shifts | shift through all four on the final top: 4,952 to 4,957 flops a chain | `make LEVEL=fuling_tcc check-scan-shift` |
+| Scan chains | four, every chain shifts | shift through all four on the final top: 4,951 to 4,956 flops a chain | `make LEVEL=fuling_tcc check-scan-shift` |
 | Partition cells | 22,000 estimated, 44,000 in the limits | 31,864 after synthesis, 35,076 placed | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Top cells | 16,000 estimated, 94,000 in the limits | 46,809 after synthesis | `build/fuling_tcc/reports/synth_stat.txt` |
+| Top cells | 16,000 estimated, 94,000 in the limits | 46,818 after synthesis | `build/fuling_tcc/reports/synth_stat.txt` |
 
 `LANES` is 2. One lane gives 16,480 partition cells, nearer the 22,000 estimate than the 31,876 of two lanes, but a
 single lane takes about 2,100 cycles a tile and would miss the 1,400-cycle throughput target, so the two-lane partition
@@ -112,19 +113,19 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 Every open item is listed in `signoff/pending` with its figure and cause. In short:
 
-- Top setup, -201.5 ps at SS on 62 endpoints: the result FIFOs' pop into `g_fifo[2]`'s head registers (capture clock
-  109 ps early behind the head gate, a 42 fF wire with 0.50 ns of slew), the row engine's `a_q3_out`, and `pix_ready`
-  to the pixel registers (-27.4 ps). The units spread over the column's whole height around the PHY. Four attempts
-  are recorded: repair at global route (too slow), a wire-length limit (too slow), fences (the placer fails on
-  regions, and an even spread loses the clusters), and the eco stage's setup repair, which ran on wire-load estimates
-  (EST-0027). The next step is setup repair on parasitics that the resizer keeps up to date.
-- Top hold -2.8 ps in func and -6.4 ps in shift (APB inputs at FF); slew on 24 pins (the pop nets); port buffers on
-  `scan_out`.
-- Top VSS drop 2.55% beside the PHY (at most 2.2%).
-- The rtl check: 328 registers of the transform's delay lines differ, 564 and 708 unpaired.
-- The clean-checkout `make signoff` run ([runs/release.rst](runs/release.rst), 4 h 3 min from 3eda1b6) fails on the top
-  (signoff and flat timing, setup -258.9 ps flat against -133.1 ps through the views), and release 1.0: the release bars are
-  not applied while the top is open.
+- Top setup, -95.5 ps at SS on 14 endpoints (signoff_5; -201.5 ps on 62 endpoints before this build): the row
+  engine's `a_q3_out` to `a3` and `ctl_shift` into `u_part3` and `u_part2`. On each worst path one wire between two
+  repeaters takes about 240 ps. The repair rounds resize that wire's driver, and the resizer then times the net on a
+  Steiner estimate that misses the routed wire, so each reroute brings the miss back (eco_3 estimated -0.4 ps and
+  routed -147.5 ps; the second round estimated +0.4 ps and routed -95.5 ps). Six attempts are recorded; the next are
+  repeaters placed on the routed geometry or upper layers for the long nets, and repair on a fresh global route.
+- Top hold -0.4 ps at FF in shift on two APB inputs (flat timing reads -21.1 ps there; the difference is not
+  analysed); slew over 0.32 ns on 18 pins, the far ends of the same long wires; no port buffer on `scan_out[0..3]`.
+- The routing check finds one M2 spacing marker between `mouth_net_94` and the edge of `u_part0` at (94.10, 181.44),
+  new in this build; the detailed router reported 0 violations.
+- The clean-checkout `make signoff` run ([runs/release.rst](runs/release.rst), 4 h 3 min from 3eda1b6) fails on the top,
+  and release 1.0 is not marked: the release bars are not applied while the top is open. That run is older than the
+  fixes of this build.
 - Two mutants survive the bench: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1), which
   `make check-clock-gating` catches outside sign-off, and `apb_bridge.held_write` inverted, which is equivalent at
   the specified clocks ([runs/bench.rst](runs/bench.rst)).
