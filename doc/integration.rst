@@ -78,23 +78,24 @@ VDDPHY                        1                                          2
 VSS                           44                                         42
 ============================  =========================================  ==========================================
 
-On the plan outline one power bump falls over the PHY, against two on the earlier outline. No run has laid the bumps
-of the plan outline yet.
+On the plan outline one power bump falls over the PHY and carries VDDPHY, and the ground bump beside it over the PHY
+stays VSS (43 VDD, 44 VSS, 1 VDDPHY bumps, as the grid stage laid them in the build of commit 1ad78f4).
 
 Static drop is limited to 3% on each rail, 2.2% for the top level and 0.8% for the partition, because the two levels'
 drops add. The partition's drop is measured with its supply fed where the top's M7 straps cross its M6 pins, and the
 project's own check adds the top's drop at each partition to the partition's own drop against 3% on VDD and VSS.
-Neither has run on the plan outline.
 
 =================================  ==========================================================  =====================
-Figure (earlier outline)           Value                                                       Run
+Figure (1.5:1 outline)             Value                                                       Run
 =================================  ==========================================================  =====================
-partition drop                     0.28% on VDD, 0.27% on VSS, with the whole M6 pins as       tcc_part_signoff_2
-                                   ideal sources, so a lower bound (estimate)
-top drop                           2.55% on VSS beside the PHY (at most 2.2%); 1.22 to 1.60%    fuling_tcc_signoff_3
-                                   on VDD at the partitions; with the partition's own, 1.95%
-partition power                    32.0 mW at TT over the workload (estimate)                  tcc_part_signoff_2
-standard-cell power, both levels   244.3 mW at full load, 3.27 mW between swaths, 1.34%        fuling_tcc_finish_3
+partition drop                     0.35% (2.46 mV), fed at the crossings of the top's M7       tcc_part_ir_1
+                                   straps over its M6 pins (estimate)
+top drop                           VDD 1.60%, VSS 1.35%, VDDPHY 1.10% (at most 2.2%;           fuling_tcc_signoff_5
+                                   estimate)
+top plus partition                 1.95% at most (``u_part1`` VDD), against 3%                 ``make
+                                                                                               check-summed-ir``
+partition power                    32.0 mW at TT over the workload (estimate)                  tcc_part_signoff_3
+standard-cell power, both levels   244.2 mW at full load, 3.15 mW between swaths, 1.29%        fuling_tcc_finish_5
                                    (estimate, RTL activity)                                    with the idle power
                                                                                                check
 =================================  ==========================================================  =====================

@@ -627,113 +627,115 @@ hold the scan enable at the flops' SE pins rather than at the port.
      - in 400 ps (``rst_n``)
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +325.0 / +331.0
-     - +557.5 / +226.4
-     - +308.2 / +346.4
-     - +541.3 / +240.4
-     - +325.0 / +330.9
-     - +557.5 / +226.4
-     - +305.5 / +349.3
-     - +539.7 / +242.1
+     - +193.6 / +461.1
+     - +445.3 / +332.0
+     - +130.5 / +521.0
+     - +404.0 / +368.0
+     - +172.0 / +481.6
+     - +433.3 / +342.3
+     - +123.9 / +524.8
+     - +399.0 / +370.7
    * - broadcast
      - ``bc_valid``, ``bc_slot``, ``bc_addr``, ``bc_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +340.0 / +184.5
-     - +538.4 / +106.2
-     - +280.3 / +253.2
-     - +480.8 / +170.5
-     - +344.6 / +183.5
-     - +542.4 / +105.2
-     - +277.6 / +256.3
-     - +479.9 / +172.3
+     - +484.3 / +127.2
+     - +667.4 / +80.6
+     - +312.9 / +267.1
+     - +544.4 / +158.3
+     - +462.1 / +126.2
+     - +656.0 / +80.5
+     - +325.9 / +252.4
+     - +548.7 / +153.2
    * - term load
      - ``tl_valid``, ``tl_addr``, ``tl_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +282.7 / +181.3
-     - +529.5 / +142.2
-     - +218.5 / +211.6
-     - +480.4 / +184.3
-     - +281.5 / +183.4
-     - +526.5 / +140.0
-     - +215.0 / +214.2
-     - +479.4 / +185.6
+     - +284.7 / +141.5
+     - +518.6 / +117.0
+     - +91.7 / +281.1
+     - +408.4 / +196.6
+     - +284.5 / +140.6
+     - +518.7 / +116.9
+     - +104.6 / +243.6
+     - +412.8 / +159.9
    * - control inputs
      - ``ctl_start``, ``ctl_slot``, ``ctl_term_words``, ``ctl_shift``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +130.5 / +386.3
-     - +455.4 / +243.9
-     - +127.2 / +389.8
-     - +453.0 / +246.4
-     - -72.7 / +514.6
-     - +278.4 / +345.8
-     - -78.7 / +521.1
-     - +274.7 / +349.9
+     - +70.0 / +378.0
+     - +304.0 / +275.7
+     - +53.1 / +396.9
+     - +296.5 / +284.2
+     - -75.3 / +525.0
+     - +224.4 / +359.0
+     - -80.2 / +530.2
+     - +221.1 / +362.4
    * - done
      - ``ctl_done``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +146.4 / +515.6
-     - +512.3 / +267.4
-     - +192.0 / +475.1
-     - +546.8 / +236.0
-     - +254.1 / +419.4
-     - +591.9 / +195.4
-     - +237.3 / +435.0
-     - +582.0 / +206.5
+     - +106.5 / +526.7
+     - +479.5 / +262.0
+     - +216.0 / +432.5
+     - +555.4 / +199.2
+     - +378.2 / +281.7
+     - +692.4 / +97.2
+     - +352.9 / +314.1
+     - +665.0 / +117.7
    * - results
      - ``res_valid``, ``res_index``, ``res_data``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +213.4 / +282.1
-     - +514.1 / +147.5
-     - +248.2 / +241.1
-     - +549.2 / +129.7
-     - +203.7 / +280.6
-     - +530.0 / +133.7
-     - +229.7 / +263.0
-     - +514.9 / +126.8
+     - +111.5 / +170.4
+     - +438.8 / +78.9
+     - +57.1 / +176.5
+     - +402.1 / +90.0
+     - +99.9 / +243.1
+     - +423.4 / +102.3
+     - +37.9 / +247.2
+     - +384.4 / +116.2
    * - result permission
      - ``res_ready``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +209.5 / +441.2
-     - +463.7 / +309.2
-     - +271.7 / +384.6
-     - +518.2 / +265.2
-     - +255.3 / +396.3
-     - +519.8 / +253.1
-     - +307.0 / +365.4
-     - +515.9 / +264.5
+     - +236.3 / +426.7
+     - +492.9 / +282.3
+     - +238.4 / +431.8
+     - +514.3 / +269.5
+     - +217.7 / +439.6
+     - +468.1 / +299.4
+     - +254.4 / +417.8
+     - +508.7 / +273.5
    * - scan
      - ``scan_in``, ``scan_out``
      - in 400 ps, out 300 ps
      - 600 ps, 700 ps
      - mean ``clk`` arrival at the registers
-     - +19.8 / +189.2
-     - +201.6 / +117.8
-     - +544.6 / +186.9
-     - +724.3 / +111.1
-     - +542.5 / +186.8
-     - +714.8 / +109.4
-     - +304.5 / +186.8
-     - +571.6 / +109.4
+     - +44.2 / +187.3
+     - +203.9 / +123.0
+     - +517.8 / +177.7
+     - +708.6 / +103.7
+     - +532.7 / +177.7
+     - +723.6 / +103.7
+     - +432.0 / +165.6
+     - +673.1 / +84.6
 
 Each slack cell gives the worst setup and the worst hold slack in ps (setup / hold) at that corner, in ``func``, of the
 paths through the group's pins of that copy, as flat timing of both levels reads them with every copy in its placed
-orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_1 on the
-final files of runs tcc_part_finish_2 and fuling_tcc_finish_3, files at commit 3eda1b6). Every group meets its budget
-in every copy at both corners; the least margin is the scan group of ``u_part0`` at SS (+19.8 ps). The top itself is
-not closed at that build (``README.md``), and those misses lie inside the top, not on these boundary paths. The
-partition and the top are built with the abstract, typical-only SRAM views and the project's PHY views, so these
+orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_2 on the
+final files of runs tcc_part_finish_3 and fuling_tcc_finish_5, files at commit 1ad78f4). Every group meets its budget
+in every copy at both corners except the control inputs of ``u_part2`` and ``u_part3`` at SS (-75.3 and -80.2 ps):
+``ctl_shift`` reaches them over one wire of about 240 ps between two repeaters, a miss of the top's implementation
+that stands open (``README.md``). The least margin elsewhere is +37.9 ps of setup. The partition's timing views take
+an input's setup at 100 ps of input slew and its hold at 10 ps, and carry ``max_transition`` 100 ps on each data input.
+The partition and the top are built with the abstract, typical-only SRAM views and the project's PHY views, so these
 figures are estimates.
 
 On the old outline the partition alone met these budgets at sign-off, with +32.8 ps of setup at ``ctl_done`` at SS
@@ -825,12 +827,12 @@ corner       typical, with the kit's TT Liberty, the SRAMs' typical-only views, 
 wires        placement estimates (``estimate_parasitics -placement``), also on the final databases
 ===========  ========================================================================================================
 
-On the final netlists of both levels on the 1.5:1 outline, the top with its clock tree (files at commit 3eda1b6:
-runs tcc_part_finish_2 and fuling_tcc_finish_3), ``make check-idle-power`` with ``POWER_TOP_DB=build/fuling_tcc/final.odb``,
-``POWER_PART_DB=build/tcc_part/final.odb`` and ``POWER_PART_LIB=build/tcc_part/tcc_part_typical.lib`` gives 3.27 mW
-between swaths against 244.3 mW at full load, 1.34%, within the 15% target (``runs/checks_impl.rst``). Every figure of
+On the final netlists of both levels on the 1.5:1 outline, the top with its clock tree (files at commit 1ad78f4:
+runs tcc_part_finish_3 and fuling_tcc_finish_5), ``make check-idle-power`` with ``POWER_TOP_DB=build/fuling_tcc/final.odb``,
+``POWER_PART_DB=build/tcc_part/final.odb`` and ``POWER_PART_LIB=build/tcc_part/tcc_part_typical.lib`` gives 3.15 mW
+between swaths against 244.2 mW at full load, 1.29%, within the 15% target (``runs/checks_impl.rst``). Every figure of
 this check is an estimate, because its activity comes from the RTL and its corner rests on the kit's typical-only SRAM
-views. The top was not closed at that build (``README.md``), and its repair may still change these figures a little.
+views. The top is not closed at that build (``README.md``), and its repair may still change these figures a little.
 
 Reference model and test vectors
 ================================

@@ -318,3 +318,27 @@ On the final files of runs tcc_part_finish_2 and fuling_tcc_finish_3 and the top
   partition's run fed at the top's strap crossings (tcc_part_ir_1), 1.95% at most (``u_part1`` VDD: top 1.60% at its
   pins plus 0.35%); passes against 3%. The top's own drop at the partitions is 1.22 to 1.60% on VDD and 1.31 to 1.35%
   on VSS.
+
+The rebuilt top (files at 1ad78f4)
+----------------------------------
+
+On the final files of runs tcc_part_finish_3 and fuling_tcc_finish_5 and the top's sign-off run signoff_5:
+
+- ``make THREADS=4 check-flat-timing`` (run fuling_tcc_flat_2): both netlists with the top's SPEF and the partition's
+  SPEF on each copy (0 unannotated nets), 0 unconstrained endpoints in every run. SS func fails: setup -95.5 ps
+  (TNS -0.43 ns), the same paths and worst figure as sign-off through the partition's views; the control group of
+  ``u_part2`` and ``u_part3`` reads -75.3 and -80.2 ps flat against -80.4 and -85.0 ps through the views, which are now
+  taken at 100 ps of input slew (release_1 had read flat 126 ps worse than the views). SS shift passes. FF func
+  passes (hold +4.9 ps). FF shift fails: hold -21.1 ps on ``apb_paddr[3]`` into ``u_apb_bridge.held_address[1]``
+  (TNS -0.44 ns, APB inputs into the held registers), where sign-off reads -0.4 ps; the difference is not analysed.
+  Port figures at SS / FF: ``pix`` setup +0.5 / +143.2 ps and hold +32.3 / +18.3 ps; ``apb`` setup +5.16 ns at SS and
+  hold +73.2 ps at FF in func; ``rx_capture`` setup +1.60 / +1.69 ns and hold +25.0 / +13.0 ps. Every partition port
+  group meets its budget in every copy except the control group at SS: ``u_part2`` -75.3 ps and ``u_part3`` -80.2 ps
+  (``ctl_shift`` over one long wire); the table in the specification (Partition port budgets) now holds these figures.
+- ``make check-vt-share``: 1,109 SLVT of 199,654 cells, 0.56% (passes).
+- ``make LEVEL=fuling_tcc check-scan-shift``: the four chains shift, 4,951, 4,956, 4,951 and 4,956 flops (passes).
+- ``make check-idle-power`` with the final databases of both levels and the partition's typical view: 3.152 mW between
+  swaths against 244.153 mW busy, 1.29% (passes; estimate).
+- ``make check-summed-ir`` with ``SUMMED_PART_RUN`` set to the partition's run fed at the top's strap crossings
+  (tcc_part_ir_1): 1.95% at most (``u_part1`` VDD: top 1.60% at its pins plus 0.34%); passes against 3%. The top's own
+  drop at the partitions is 1.22 to 1.60% on VDD and 1.31 to 1.35% on VSS.

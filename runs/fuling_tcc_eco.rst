@@ -104,8 +104,8 @@ SPEF only (as in eco_2)                    -201.5 ps read; ``repair_timing`` cra
                                            can neither estimate for a changed net nor rebuffer without a global route
 global-route estimate, then the SPEF       the estimate read +42.9 ps (the guides of finish_3 miss the nets that eco_2
                                            changed, EST-0026); ``repair_design`` stopped with RSZ-0074 on such a net
-placement source (``est::set_parasitics_   -201.5 ps read, the SPEF's figure; ``repair_design`` (20% slew margin): 79
-src placement``) after the SPEF            slew violations, 46 buffers, 9 resized, -113.8 ps in 13 s; ``repair_timing
+placement source after the SPEF            -201.5 ps read, the SPEF's figure; ``repair_design`` (20% slew margin): 79
+(``est::set_parasitics_src placement``)    slew violations, 46 buffers, 9 resized, -113.8 ps in 13 s; ``repair_timing
                                            -setup`` (10 ps margin): 4 buffers, 36 cells resized (28 by threshold), one
                                            pin swap, +10.6 ps (TNS 0) in 22 s; hold unchanged at -2.8 ps
 the same with the incremental global       the same figures; ``global_route -end_incremental`` then ended cleanly
@@ -117,3 +117,38 @@ extracted wires. The top's eco stage now sets it after its edits (``flow/fuling_
 repairs slew and setup there, ahead of the stage's hold repair, with a setup margin of 20 ps for the reroute;
 ``flow/eco_shift.tcl`` sets it before its hold repair. The partition's eco stage, signed off with the earlier script,
 is unchanged.
+
+The rebuilt top (files at 25eb4eb and 1ad78f4): runs grt_17, drt_8, eco_3, eco_round_1, finish_4 and finish_5
+-------------------------------------------------------------------------------------------------------------
+
+The top was built again from synthesis with the changes of commit 25eb4eb (register arrays mapped word by word, the
+ground bump over the PHY, partition views with input slew and ``max_transition``). Placement read -55.6 ps, the tree
++1.1 ps. Global route (grt_17) read -253.2 ps on its first route; after 390 slew buffers and 1,738 hold buffers, the
+second route read -578.0 ps: legalizing the repair's buffers and routing again left long wires on the result FIFOs'
+pop (``place5215``, BUFx5, 75 fF and 1.7 ns of slew into ``g_fifo[3]``'s ``head_data[15]``) and in the column
+transform (53 fF on a BUFx2). Detailed route (drt_8): 0 violations in 38 min.
+
+Eco stage (eco_3): hold in shift from -93.1 to +10.0 ps with 25 buffers. On its extraction the stage read -360.6 ps
+and hold -44.7 ps. The edits added 23 clock buffers; then, on kept-up parasitics, slew repair (96 buffers) took setup
+to -223.1 ps and setup repair (9 buffers, 194 cells resized, 151 of them by threshold, 7 pin swaps, 2 clones) to
+-0.4 ps on its estimates; hold repair added 33 buffers. Full reroute: 0 violations in 44 min. Extracted (finish_4):
+**-147.5 ps**, TNS -0.44 ns (finish_3: -201.5 ps, -4.16 ns), hold -10.7 ps.
+
+Second round (eco_round_1, ``flow/fuling_tcc/eco_round.tcl``): extracted -147.5 ps; 34 slew buffers; setup repair to
+a 40 ps margin stopped at +0.4 ps on its estimates (39 buffers, 173 resized, 21 pin swaps); 65 hold buffers, hold
++10.0 ps. Full reroute: 0 violations in 45 min. Extracted (finish_5): **-95.5 ps** on 14 endpoints, TNS -0.49 ns,
+hold +4.9 ps.
+
+Why each round's estimate misses. The worst path of finish_4 and finish_5 is the same: ``a_q3_out`` to ``a3[28]``,
+where ``place5304`` drives one wire of 35.4 fF (extracted before eco_3) and 37.6 fF (finish_5) to ``wire14496``,
+which takes 238 to 245 ps and reaches the far pin with 0.49 to 0.51 ns. The wire was in the eco stage's extraction
+as it is now; both rounds resized its driver (BUFx5 to BUFx6f to BUFx8), and a resized driver's net is timed by the
+resizer on a Steiner-tree estimate, which misses the routed wire. The second and third paths (``ctl_shift[3]`` into
+``u_part3`` and ``u_part2``, -85.0 and -80.4 ps at sign-off) have the same form: ``wire18315`` drives 41.9 fF with
+239 ps to ``wire14522``. A global-route estimate for the changed nets was tried on the database of eco_3: its guides
+miss nets that the eco stage changed, and ``repair_design`` stopped with RSZ-0074. A probe that scaled the estimate's
+resistance and capacitance against the extraction (finish_4) found no single factor: with the stock values the
+estimate read -165.4 ps against the extraction's -147.5 ps here, and -91.1 against -201.5 ps on finish_3.
+
+Next attempts, not run: repeaters placed on the routed geometry of nets whose wire delay is over about 100 ps, or
+such nets held to M5 to M7, and repair on the global routes of a fresh global route with the SPEF read over them.

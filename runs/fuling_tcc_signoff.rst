@@ -75,8 +75,7 @@ equiv          the 16 partition ``scan_in`` pins differ from the synthesised net
 rtl            1,157 of 7,899 registers unpaired or different: synthesis recoded state (``u_rx_capture.state``
                has three flops for a two-bit enum; ``u_rx_unpack.phase`` and the receive FIFO pointers' top bits
                have no partner). Declaring ``rx_phy`` a black box changed nothing
-drc, lvs,      had not reported when the run was cut off
-levels, others
+others         drc, lvs, levels and the rest had not reported when the run was cut off
 =============  ==============================================================================================
 
 The gatesim, power, crossings and structure checks that failed in the first run passed: the scan outputs are gated by
@@ -148,3 +147,27 @@ The views are now written with the inputs' transition set (``set_input_transitio
 ``FINISH_VIEW_INPUT_SLEW_MAX_PS`` and ``_MIN_PS``), so that the top's repair and its sign-off hold the partition's
 inputs to the slew that the view assumes. ``bc_data[32]``'s setup figure went from -101.0 to -72.0 ps and its hold
 figure from 128.0 to 124.2 ps at SS.
+
+Runs signoff_4 and signoff_5: the rebuilt top (files at 25eb4eb and 1ad78f4)
+----------------------------------------------------------------------------
+
+signoff_4, on finish_4 (``-j 6``, out ``build/signoff_runs/fuling_tcc_4``): **SIGNOFF FAIL**, 25 checks pass, drc
+(3,001 s) and lvs among them. rtl and ir pass their items and failed only on their open-item rows, which were removed.
+record failed on the setup figure against signoff_3's. Open: slack (setup -147.5 ps, hold -10.7 ps at FF) and
+electrical.
+
+signoff_5, on finish_5 (``-j 8 --record``): see the table below.
+
+==========  ============================================================================================================
+check       result
+==========  ============================================================================================================
+slack       setup -95.5 ps at SS in func on 14 of 17,894 endpoints (0.495 ns in all): ``a_q3_out`` to ``a3[28]``
+            -95.5 ps, ``ctl_shift[3]`` into ``u_part3`` -85.0 ps and ``u_part2`` -80.4 ps, ``ctl_shift[2]`` into
+            ``u_part3`` -33.5 ps, ``a_q3_out`` to ``a3[31]`` -30.5 ps; hold in func passes; hold -0.4 ps at FF in shift
+            (``apb_paddr[3]`` to ``u_apb_bridge.held_address[1]``, 2 endpoints)
+electrical  slew over 0.32 ns on 18 pins at SS (worst ``wire14820/A`` 0.541 ns), 16 at TT and 16 at FF; no port buffer
+            on ``scan_out[0..3]``
+routing     one M2 spacing marker between ``u_part0`` and ``mouth_net_94`` at (94.097, 181.440) um
+rtl         passes (7 of 7): the delay lines' flops pair with the RTL
+ir          passes: VDD 1.60%, VSS 1.35%, VDDPHY 1.10% (estimates; VSS was 2.55% in signoff_3)
+==========  ============================================================================================================

@@ -93,3 +93,6 @@ fuling_tcc_eco_round_1,1ad78f4,fuling_tcc,eco,0.0004,0,0.0100,,0,,second round o
 fuling_tcc_finish_5,1ad78f4,fuling_tcc,finish,-0.0955,-0.4937,0.0049,,,,extracted after the second round: setup -95.5 ps on 14 endpoints (a_q3_out to a3 and ctl_shift into u_part3 and u_part2, each with one 240 ps wire); hold +4.9 ps
 fuling_tcc_flat_2,1ad78f4,fuling_tcc,flat,-0.0955,-0.4329,,,,,flat timing of both levels on finish_5: setup -95.5 ps at SS in func as through the views (the 126 ps gap of release_1 closed); 0 unconstrained endpoints; pix setup +0.5 ps at SS
 fuling_tcc_vt_2,1ad78f4,fuling_tcc,vt,,,,,,,SLVT 1109 of 199654 cells (0.56%) on the final netlists, the partition counted four times
+fuling_tcc_signoff_5,1ad78f4,fuling_tcc,signoff,-0.0955,-0.495,-0.0004,,0,,SIGNOFF FAIL: 26 pass incl. rtl ir equiv lvs drc (2248 s); open slack (setup -95.5 ps on 14 endpoints; hold -0.4 ps FF shift on 2 APB inputs) and electrical (18 pins slew; scan_out port buffers); failed routing (one M2 spacing marker at u_part0's west edge); -j 8 --record
+fuling_tcc_idle_2,1ad78f4,fuling_tcc,idle power,,,,,,,1.29% (3.152 of 244.153 mW) on the final databases of both levels with the top's clock tree (estimate)
+fuling_tcc_summed_ir_2,1ad78f4,fuling_tcc,summed ir,,,,,,,1.95% at most (u_part1 VDD: top 1.60% + partition 0.34%) with the partition fed at the strap crossings (tcc_part_ir_1); top VSS 1.35%

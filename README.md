@@ -81,7 +81,8 @@ is redone when the content of its inputs changes.
 
 The full flow runs stage by stage: `make LEVEL=tcc_part finish` (synthesis to the final database, GDS, abstract and a
 timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the partition's final views; at the top, global route with its
-repair (`make LEVEL=fuling_tcc grt`) is a stage of its own ahead of detailed routing. `THREADS` sets
+repair (`make LEVEL=fuling_tcc grt`) is a stage of its own ahead of detailed routing, and a second repair round
+(`make LEVEL=fuling_tcc eco_round`) follows the eco stage, each with a full detailed reroute. `THREADS` sets
 the thread count. The project's own checks are `make check-scan-shift`, `check-reset-unknowns`,
 `check-gather-latency`, `check-clock-gating`, `check-flat-timing`, `check-vt-share`, `check-idle-power` and
 `check-summed-ir` ([runs/checks_sim.rst](runs/checks_sim.rst), [runs/checks_impl.rst](runs/checks_impl.rst)).
