@@ -96,3 +96,4 @@ fuling_tcc_vt_2,1ad78f4,fuling_tcc,vt,,,,,,,SLVT 1109 of 199654 cells (0.56%) on
 fuling_tcc_signoff_5,1ad78f4,fuling_tcc,signoff,-0.0955,-0.495,-0.0004,,0,,SIGNOFF FAIL: 26 pass incl. rtl ir equiv lvs drc (2248 s); open slack (setup -95.5 ps on 14 endpoints; hold -0.4 ps FF shift on 2 APB inputs) and electrical (18 pins slew; scan_out port buffers); failed routing (one M2 spacing marker at u_part0's west edge); -j 8 --record
 fuling_tcc_idle_2,1ad78f4,fuling_tcc,idle power,,,,,,,1.29% (3.152 of 244.153 mW) on the final databases of both levels with the top's clock tree (estimate)
 fuling_tcc_summed_ir_2,1ad78f4,fuling_tcc,summed ir,,,,,,,1.95% at most (u_part1 VDD: top 1.60% + partition 0.34%) with the partition fed at the strap crossings (tcc_part_ir_1); top VSS 1.35%
+fuling_tcc_views_1,6971d21,fuling_tcc,views,-0.0955,,0.0049,,,,hand-off views of the top from finish_5: GDS LEF netlist three Liberty views (one corner a session; 57 data inputs at 10 to 100 ps with max_transition 100 ps) three SPEF copies two SDC and the PHY's views; manifest of 19 files

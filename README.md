@@ -75,7 +75,7 @@ partition views written from the partition's placed database (`PART_STAGE=place`
 about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the partition's bench), and the time is
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
-a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds. The top's timing-driven global
+a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, and at 850d3eb in 12 minutes 47 seconds. The top's timing-driven global
 placement diverges in every run, and when the tool notices this late, placement takes about 8 minutes longer. A stage
 is redone when the content of its inputs changes.
 
@@ -130,4 +130,5 @@ Every open item is listed in `signoff/pending` with its figure and cause. In sho
 - Two mutants survive the bench: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1), which
   `make check-clock-gating` catches outside sign-off, and `apb_bridge.held_write` inverted, which is equivalent at
   the specified clocks ([runs/bench.rst](runs/bench.rst)).
-- The top's hand-off views (`make LEVEL=fuling_tcc views`) have not been built; the partition's have.
+- The top's hand-off views (`make LEVEL=fuling_tcc views`) are built from the open top of finish_5 (19 files with
+  their manifest, commit 6971d21); they carry its setup miss (-95.5 ps in the slow view's session).
