@@ -232,10 +232,11 @@ arrival at the registers. In OpenROAD or OpenSTA the SDC is read after the libra
 that setting, or in a tool that cannot source the file and takes ``-clock <clock>`` in place of each
 ``at_mean_arrival <clock>``, the budgets count from the clock port and leave out the clock insertion delay.
 
-The partition's views of the plan outline have been collected from its first final database, which has not been
-through sign-off, and the top's have not been built. On the earlier outline the partition's final views came from run
-tcc_part_eco_7 and passed sign-off (run tcc_part_signoff_2). The top's final files of run fuling_tcc_eco_1 were lost
-with the machine that held them, and the top is being built again.
+The partition's views of the plan outline come from its final database of run tcc_part_finish_3, which passes
+sign-off (runs tcc_part_signoff_3 and tcc_part_signoff_4); its Liberty views take an input's setup at 100 ps of input
+slew and its hold at 10 ps, and give each data input ``max_transition`` 100 ps, which the top must meet. The top's
+views come from its final database of run fuling_tcc_finish_5 (run fuling_tcc_views_1, commit 6971d21), which does
+not pass sign-off: its slow view carries the setup miss of -95.5 ps (``README.md``).
 
 Known limits
 ============
