@@ -20,7 +20,11 @@
 # buffers, else from the tap point, so that the tap net takes no long stub. The arrival is measured on Steiner
 # estimates of the new nets, and the chain is made one buffer shorter or longer until it lands in the window. Then
 # setup and functional hold are repaired, the new cells are legalized around the others, and the changed nets get
-# guides by the incremental global route. Writes eco_skew_edit.odb; hold in shift is repaired on it in a session of
+# guides by the incremental global route. The capture side does the same the other way for a register that ends a
+# path from an input port under ECOSKEW_SLACK_PS: it is clocked later, no earlier than gives that path
+# ECOSKEW_MARGIN_PS (aimed ECOSKEW_AIM_PS later still) and no later than leaves its outputs ECOSKEW_MARGIN_PS of
+# setup slack and its short inputs ECOSKEW_HOLD_MARGIN_PS of hold at FF; the port budgets count from the mean clock
+# arrival, before which the pixel registers were clocked. Writes eco_skew_edit.odb; hold in shift is repaired on it in a session of
 # its own (flow/eco_shift.tcl) and the block is routed by flow/fuling_tcc/eco_droute.tcl.
 source flow/open.tcl
 set_dont_use $::env(DONT_USE)
@@ -256,16 +260,32 @@ set input_margin $::env(ECOSKEW_INPUT_MARGIN_PS)
 set registers {}
 # the path ends are read whole first: a pin's slack read afterwards may run the search again and free them
 set start_cells {}
+set end_cells {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
                     -slack_max $::env(ECOSKEW_SLACK_PS) -sort_by_slack] {
   set start [get_property $path_end startpoint]
-  # a path from an input port has no register to move
-  if {[catch {get_cells -of_objects $start} cell] || ![llength $cell]} {
+  # A path from an input port has no register to move at its start; where it ends at a register, that register may
+  # be clocked later (the capture side). A port's name has no '/', and get_cells of a port gives the cell that its
+  # net drives (the input buffer), which the first version of this round took for a launch register.
+  if {[string first / [get_full_name $start]] < 0 || [catch {get_cells -of_objects $start} cell] || ![llength $cell]} {
+    set end [get_property $path_end endpoint]
+    if {![catch {get_cells -of_objects $end} end_cell] && [llength $end_cell]} {
+      dict set end_cells [get_full_name $end_cell] $end_cell
+    }
     continue
   }
   dict set start_cells [get_full_name $cell] $cell
 }
+set candidates {}
 dict for {name cell} $start_cells {
+  lappend candidates launch $name $cell
+}
+dict for {name cell} $end_cells {
+  if {![dict exists $start_cells $name]} {
+    lappend candidates capture $name $cell
+  }
+}
+foreach {kind name cell} $candidates {
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
     continue
   }
@@ -286,11 +306,29 @@ dict for {name cell} $start_cells {
     set out_slack [expr {min($out_slack, [number_or [get_property $pin slack_max] 1e9])}]
   }
   set in_slack 1e9
+  set in_hold 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {$pin eq $start} {
       continue
     }
-    set in_slack [expr {min($in_slack, [number_or [get_property $pin slack_max] 1e9])}]
+    set pin_slack [number_or [get_property $pin slack_max] 1e9]
+    set in_slack [expr {min($in_slack, $pin_slack)}]
+    # Hold counts at the inputs whose setup is short, where a hold buffer would lengthen the path that the capture
+    # side is to mend; elsewhere (the scan input) hold repair delays a short branch alone.
+    if {$pin_slack < $::env(ECOSKEW_SLACK_PS)} {
+      set in_hold [expr {min($in_hold, [number_or [get_property $pin slack_min] 1e9])}]
+    }
+  }
+  # a clock gate is not moved: its arrival is that of every register behind it
+  set gate 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+      set gate 1
+    }
+  }
+  if {$gate} {
+    puts "eco_skew: $name drives a clock, left"
+    continue
   }
   # Where each output of the register drives a single pin, a hold buffer for any of its paths lands on the stem of
   # all of them, so that the outputs' hold slack at FF bounds the advance too, scaled by the clock's FF to SS ratio at
@@ -311,22 +349,33 @@ dict for {name cell} $start_cells {
     }
   }
   set ratio [expr {[get_property $start arrival_min_rise] / double($arrival)}]
-  set late [expr {$arrival + $out_slack - $margin}]
-  set early [expr {max($arrival - ($in_slack - $input_margin),
-                       $arrival - ($out_hold - $::env(ECOSKEW_HOLD_MARGIN_PS)) / $ratio)}]
+  if {$kind eq "launch"} {
+    set late [expr {$arrival + $out_slack - $margin}]
+    set early [expr {max($arrival - ($in_slack - $input_margin),
+                         $arrival - ($out_hold - $::env(ECOSKEW_HOLD_MARGIN_PS)) / $ratio)}]
+  } else {
+    # The capture side, for a register that ends a path from an input port: clocked no earlier than gives its worst
+    # input ECOSKEW_MARGIN_PS of setup slack, and no later than leaves its outputs ECOSKEW_MARGIN_PS of setup slack
+    # and its inputs ECOSKEW_HOLD_MARGIN_PS of hold at FF (scaled by the clock's FF to SS ratio at this pin). The
+    # port budgets count from the mean clock arrival, and the pixel registers that pix_ready reaches through its
+    # logic were clocked 97 ps before it at SS (run flat_4: -30.5 ps).
+    set early [expr {$arrival - $in_slack + $margin}]
+    set late [expr {min($arrival + $out_slack - $margin,
+                        $arrival + ($in_hold - $::env(ECOSKEW_HOLD_MARGIN_PS)) / $ratio)}]
+  }
   set root [domain_root $start]
   set domain [get_full_name [lindex $root 1]]
-  puts [format "eco_skew: %s clocked at %.1f ps by %s, out slack %.1f, in slack %.1f, out hold %.1f: window %.1f to\
-    %.1f ps" $name $arrival $domain $out_slack $in_slack $out_hold $early $late]
+  puts [format "eco_skew: %s (%s) clocked at %.1f ps by %s, out slack %.1f, in slack %.1f, out hold %.1f, in hold\
+    %.1f: window %.1f to %.1f ps" $name $kind $arrival $domain $out_slack $in_slack $out_hold $in_hold $early $late]
   if {$early > $late} {
     puts "eco_skew: $name has no room, left"
     continue
   }
   lassign [pin_xy $start] x y
   dict set registers $name [dict create pin $start arrival $arrival early $early late $late domain $domain root $root \
-                              x $x y $y net [[[sta::sta_to_db_pin $start] getNet] getName]]
+                              x $x y $y net [[[sta::sta_to_db_pin $start] getNet] getName] kind $kind]
 }
-puts "eco_skew: [dict size $registers] registers to clock earlier"
+puts "eco_skew: [dict size $registers] registers to clock earlier (launch) or later (capture)"
 
 # The strips' nets lose their wires and are routed again: a pin taken off and put back marks a net for the
 # incremental route. This comes after the registers are chosen on the extracted wires, since the timer then
@@ -341,14 +390,14 @@ dict for {name unused} $strip_nets {
   $iterm connect $net
 }
 
-# groups: one domain, single linkage within the cluster reach
+# groups: one domain and one side, single linkage within the cluster reach
 set reach [expr {$::env(ECOSKEW_CLUSTER_UM) * $dbu}]
 set groups {}
 dict for {name entry} $registers {
   set joined {}
   for {set index 0} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
-    if {[dict get $group domain] ne [dict get $entry domain]} {
+    if {[dict get $group domain] ne [dict get $entry domain] || [dict get $group kind] ne [dict get $entry kind]} {
       continue
     }
     foreach member [dict get $group members] {
@@ -364,7 +413,8 @@ dict for {name entry} $registers {
     set members [concat $members [dict get [lindex $groups $index] members]]
     set groups [lreplace $groups $index $index]
   }
-  lappend groups [dict create domain [dict get $entry domain] root [dict get $entry root] members $members]
+  lappend groups [dict create domain [dict get $entry domain] root [dict get $entry root] members $members \
+                   kind [dict get $entry kind]]
 }
 
 # --- 2. a chain for each group ---------------------------------------------------------------------------------
@@ -430,6 +480,7 @@ foreach group $groups {
   set gx 0
   set gy 0
   set latest 0
+  set earliest 1e9
   foreach member $members {
     set entry [dict get $registers $member]
     set early [expr {max($early, [dict get $entry early])}]
@@ -437,14 +488,21 @@ foreach group $groups {
     set gx [expr {$gx + [dict get $entry x] / double([llength $members])}]
     set gy [expr {$gy + [dict get $entry y] / double([llength $members])}]
     set latest [expr {max($latest, [dict get $entry arrival])}]
+    set earliest [expr {min($earliest, [dict get $entry arrival])}]
   }
+  set kind [dict get $group kind]
   set label "eco_skew_$group_index"
   incr group_index
   if {$early > $late} {
     puts "eco_skew: $label ([llength $members] registers) has no common window, left: $members"
     continue
   }
-  set aim [expr {max($early, $late - $::env(ECOSKEW_AIM_PS))}]
+  # a launch group is moved as little as its window allows, plus ECOSKEW_AIM_PS; so is a capture group
+  if {$kind eq "launch"} {
+    set aim [expr {max($early, $late - $::env(ECOSKEW_AIM_PS))}]
+  } else {
+    set aim [expr {min($late, $early + $::env(ECOSKEW_AIM_PS))}]
+  }
   # the tap that needs the fewest delay buffers, then the nearest
   set best {}
   set ::taps_slow 0
@@ -507,15 +565,18 @@ foreach group $groups {
     }
     break
   }
-  if {$first < $early || $last >= $latest} {
-    puts "eco_skew: $label lands outside its window with no gain, taken away"
+  # A launch group must keep its inputs' window and end earlier than it was; a capture group must keep its outputs'
+  # and its hold window and start later than it was.
+  if {($kind eq "launch" && ($first < $early || $last >= $latest)) ||
+      ($kind eq "capture" && ($last > $late || $first <= $earliest))} {
+    puts "eco_skew: $label ($kind) lands outside its window or with no gain, taken away"
     chain_remove $chain $iterms $original
     continue
   }
   incr made
-  puts [format "eco_skew: %s kept: %s" $label [join $members " "]]
+  puts [format "eco_skew: %s (%s) kept: %s" $label $kind [join $members " "]]
 }
-puts "eco_skew: $made groups clocked earlier"
+puts "eco_skew: $made groups clocked earlier or later"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -37,16 +37,26 @@ export SYNTH_MEMORY_WORDS := 1
 # The die is a west column and a 2 x 2 array of partitions with channels between them, sized from the partition's
 # abstract (or, before there is one, from its floorplan settings). The first synthesis gave 6,650 um2 of top cells,
 # which with the PHY, the FIFO and the intensity banks (7,651 um2) fill 52% of the core outside the partition array
-# when the column is 93 um wide. The die's aspect ratio must stay within FLOOR_ASPECT.
+# when the column is 93 um wide and the array stands 2.16 um from the die's edges (87 um with wider bands north and
+# south, below). The die's aspect ratio must stay within FLOOR_ASPECT.
 export FLOOR_UTILIZATION := 52
 export FLOOR_ASPECT := 1.45 1.55
 PART_SIZE := $(or $(shell awk '/^ *SIZE /{print $$2, $$4; exit}' $(PART_LEF) 2>/dev/null),\
   $(wordlist 3,4,$(shell sed -n 's/^export FLOOR_DIE := //p' flow/tcc_part/settings.mk)))
-export FLOOR_COLUMN := 93
+export FLOOR_COLUMN := 87
 export FLOOR_CHANNEL := 12
+# FLOOR_EDGE is the east margin, from the partitions to the die's edge. FLOOR_EDGE_NS is the margin north and south
+# of the array: a horizontal top wire from the west column to the vertical channel can pass a partition only there
+# or in the horizontal channel, since the partitions obstruct M1 to M6 and M7 runs across them. With 2.16 um (a band
+# of 0.98 um inside the core) 19 nets ran 170 to 183 um there on M2, or on M6 with M5 jogs, with no place for a
+# repeater, and gave the slew misses and the worst setup paths (finish_7, finish_8). 4.32 um leaves a band of 3.24 um
+# (12 rows, 4 of them outside the partitions' 2 um halos, for repeaters) and over 60 M6 tracks. The column gives up
+# the area that the bands take (87 um for 93), so that the starting utilization stays near 52% and the aspect ratio
+# above 1.45.
 export FLOOR_EDGE := 2.16
+export FLOOR_EDGE_NS := 4.32
 export FLOOR_DIE := $(shell echo $(PART_SIZE) | awk '{ printf "0 0 %.3f %.3f", \
-  $(FLOOR_COLUMN) + 2 * $$1 + $(FLOOR_CHANNEL) + $(FLOOR_EDGE), 2 * $$2 + $(FLOOR_CHANNEL) + 2 * $(FLOOR_EDGE) }')
+  $(FLOOR_COLUMN) + 2 * $$1 + $(FLOOR_CHANNEL) + $(FLOOR_EDGE), 2 * $$2 + $(FLOOR_CHANNEL) + 2 * $(FLOOR_EDGE_NS) }')
 export FLOOR_CORE := $(shell echo $(FLOOR_DIE) | awk '{ printf "1.08 1.08 %.3f %.3f", $$3 - 1.08, $$4 - 1.08 }')
 export FLOOR_HALO := 2
 export FLOOR_PHY_HALO := 10
@@ -175,8 +185,11 @@ export ECOWIRE_BLOCKED_LAYERS := M1 M2 M3
 # are clocked no later than gives that path ECOSKEW_MARGIN_PS (aimed ECOSKEW_AIM_PS earlier still) and no earlier
 # than leaves their inputs ECOSKEW_INPUT_MARGIN_PS; groups within ECOSKEW_CLUSTER_UM; a tap of the same clock tree
 # within ECOSKEW_REACH_UM; chains of ECOSKEW_BUFFER cells, estimated at ECOSKEW_DELAY_PS a cell and
-# ECOSKEW_WIRE_PS_PER_UM of wire before they are measured; setup repaired to ECOSKEW_SETUP_MARGIN afterwards
-export ECOSKEW_SLACK_PS := 10
+# ECOSKEW_WIRE_PS_PER_UM of wire before they are measured; setup repaired to ECOSKEW_SETUP_MARGIN afterwards. A
+# register that ends a path from an input port under ECOSKEW_SLACK_PS is clocked later (the capture side). At 10 ps
+# (eco_skew_3) ctl_shift[3], which slowed only in the reroute, was not moved; at 60 ps the whole control bus moves
+# as one group, which passed once routed (experiment eco_skew_4: -29.3 ps against -44.0, the misses on the pixel side).
+export ECOSKEW_SLACK_PS := 60
 export ECOSKEW_MARGIN_PS := 25
 export ECOSKEW_AIM_PS := 10
 export ECOSKEW_INPUT_MARGIN_PS := 60
