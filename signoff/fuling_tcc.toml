@@ -139,77 +139,77 @@ reason = "the registers are 32-bit words, so the byte offset apb_paddr[1:0] sele
 # (flow/fuling_tcc/pdn_pins.tcl, reports/bump_sources.toml) for this floorplan; the floorplan check compares the two.
 [power]
 sources.VDD = [
-  ["M9", 21.280, 7.290], ["M9", 21.280, 11.890], ["M9", 21.280, 16.490], ["M9", 21.280, 83.240],
-  ["M9", 21.280, 89.640], ["M9", 21.280, 96.040], ["M9", 21.280, 243.240], ["M9", 21.280, 249.640],
-  ["M9", 21.280, 256.040], ["M9", 61.280, 43.240], ["M9", 61.280, 49.640], ["M9", 61.280, 56.040],
-  ["M9", 61.280, 123.240], ["M9", 61.280, 129.640], ["M9", 61.280, 136.040], ["M9", 61.280, 203.240],
-  ["M9", 61.280, 209.640], ["M9", 61.280, 216.040], ["M9", 61.280, 283.240], ["M9", 61.280, 289.640],
-  ["M9", 61.280, 296.040], ["M9", 101.280, 7.290], ["M9", 101.280, 11.890], ["M9", 101.280, 16.490],
-  ["M9", 101.280, 83.240], ["M9", 101.280, 89.640], ["M9", 101.280, 96.040], ["M9", 101.280, 163.240],
-  ["M9", 101.280, 169.640], ["M9", 101.280, 176.040], ["M9", 101.280, 243.240], ["M9", 101.280, 249.640],
-  ["M9", 101.280, 256.040], ["M9", 141.280, 43.240], ["M9", 141.280, 49.640], ["M9", 141.280, 56.040],
-  ["M9", 141.280, 123.240], ["M9", 141.280, 129.640], ["M9", 141.280, 136.040], ["M9", 141.280, 203.240],
-  ["M9", 141.280, 209.640], ["M9", 141.280, 216.040], ["M9", 141.280, 283.240], ["M9", 141.280, 289.640],
-  ["M9", 141.280, 296.040], ["M9", 181.280, 7.290], ["M9", 181.280, 11.890], ["M9", 181.280, 16.490],
-  ["M9", 181.280, 83.240], ["M9", 181.280, 89.640], ["M9", 181.280, 96.040], ["M9", 181.280, 163.240],
-  ["M9", 181.280, 169.640], ["M9", 181.280, 176.040], ["M9", 181.280, 243.240], ["M9", 181.280, 249.640],
-  ["M9", 181.280, 256.040], ["M9", 221.280, 43.240], ["M9", 221.280, 49.640], ["M9", 221.280, 56.040],
-  ["M9", 221.280, 123.240], ["M9", 221.280, 129.640], ["M9", 221.280, 136.040], ["M9", 221.280, 203.240],
-  ["M9", 221.280, 209.640], ["M9", 221.280, 216.040], ["M9", 221.280, 283.240], ["M9", 221.280, 289.640],
-  ["M9", 221.280, 296.040], ["M9", 261.280, 7.290], ["M9", 261.280, 11.890], ["M9", 261.280, 16.490],
-  ["M9", 261.280, 83.240], ["M9", 261.280, 89.640], ["M9", 261.280, 96.040], ["M9", 261.280, 163.240],
-  ["M9", 261.280, 169.640], ["M9", 261.280, 176.040], ["M9", 261.280, 243.240], ["M9", 261.280, 249.640],
-  ["M9", 261.280, 256.040], ["M9", 301.280, 43.240], ["M9", 301.280, 49.640], ["M9", 301.280, 56.040],
-  ["M9", 301.280, 123.240], ["M9", 301.280, 129.640], ["M9", 301.280, 136.040], ["M9", 301.280, 203.240],
-  ["M9", 301.280, 209.640], ["M9", 301.280, 216.040], ["M9", 301.280, 283.240], ["M9", 301.280, 289.640],
-  ["M9", 301.280, 296.040], ["M9", 341.280, 7.290], ["M9", 341.280, 11.890], ["M9", 341.280, 16.490],
-  ["M9", 341.280, 83.240], ["M9", 341.280, 89.640], ["M9", 341.280, 96.040], ["M9", 341.280, 163.240],
-  ["M9", 341.280, 169.640], ["M9", 341.280, 176.040], ["M9", 341.280, 243.240], ["M9", 341.280, 249.640],
-  ["M9", 341.280, 256.040], ["M9", 381.280, 43.240], ["M9", 381.280, 49.640], ["M9", 381.280, 56.040],
-  ["M9", 381.280, 123.240], ["M9", 381.280, 129.640], ["M9", 381.280, 136.040], ["M9", 381.280, 203.240],
-  ["M9", 381.280, 209.640], ["M9", 381.280, 216.040], ["M9", 381.280, 283.240], ["M9", 381.280, 289.640],
-  ["M9", 381.280, 296.040], ["M9", 421.280, 7.290], ["M9", 421.280, 11.890], ["M9", 421.280, 16.490],
-  ["M9", 421.280, 83.240], ["M9", 421.280, 89.640], ["M9", 421.280, 96.040], ["M9", 421.280, 163.240],
-  ["M9", 421.280, 169.640], ["M9", 421.280, 176.040], ["M9", 421.280, 243.240], ["M9", 421.280, 249.640],
-  ["M9", 421.280, 256.040],
+  ["M9", 18.280, 9.450], ["M9", 18.280, 14.050], ["M9", 18.280, 18.650], ["M9", 18.280, 85.400],
+  ["M9", 18.280, 91.800], ["M9", 18.280, 98.200], ["M9", 18.280, 245.400], ["M9", 18.280, 251.800],
+  ["M9", 18.280, 258.200], ["M9", 58.280, 45.400], ["M9", 58.280, 51.800], ["M9", 58.280, 58.200],
+  ["M9", 58.280, 125.400], ["M9", 58.280, 131.800], ["M9", 58.280, 138.200], ["M9", 58.280, 205.400],
+  ["M9", 58.280, 211.800], ["M9", 58.280, 218.200], ["M9", 58.280, 285.400], ["M9", 58.280, 291.800],
+  ["M9", 58.280, 298.200], ["M9", 98.280, 9.450], ["M9", 98.280, 14.050], ["M9", 98.280, 18.650],
+  ["M9", 98.280, 85.400], ["M9", 98.280, 91.800], ["M9", 98.280, 98.200], ["M9", 98.280, 165.400],
+  ["M9", 98.280, 171.800], ["M9", 98.280, 178.200], ["M9", 98.280, 245.400], ["M9", 98.280, 251.800],
+  ["M9", 98.280, 258.200], ["M9", 138.280, 45.400], ["M9", 138.280, 51.800], ["M9", 138.280, 58.200],
+  ["M9", 138.280, 125.400], ["M9", 138.280, 131.800], ["M9", 138.280, 138.200], ["M9", 138.280, 205.400],
+  ["M9", 138.280, 211.800], ["M9", 138.280, 218.200], ["M9", 138.280, 285.400], ["M9", 138.280, 291.800],
+  ["M9", 138.280, 298.200], ["M9", 178.280, 9.450], ["M9", 178.280, 14.050], ["M9", 178.280, 18.650],
+  ["M9", 178.280, 85.400], ["M9", 178.280, 91.800], ["M9", 178.280, 98.200], ["M9", 178.280, 165.400],
+  ["M9", 178.280, 171.800], ["M9", 178.280, 178.200], ["M9", 178.280, 245.400], ["M9", 178.280, 251.800],
+  ["M9", 178.280, 258.200], ["M9", 218.280, 45.400], ["M9", 218.280, 51.800], ["M9", 218.280, 58.200],
+  ["M9", 218.280, 125.400], ["M9", 218.280, 131.800], ["M9", 218.280, 138.200], ["M9", 218.280, 205.400],
+  ["M9", 218.280, 211.800], ["M9", 218.280, 218.200], ["M9", 218.280, 285.400], ["M9", 218.280, 291.800],
+  ["M9", 218.280, 298.200], ["M9", 258.280, 9.450], ["M9", 258.280, 14.050], ["M9", 258.280, 18.650],
+  ["M9", 258.280, 85.400], ["M9", 258.280, 91.800], ["M9", 258.280, 98.200], ["M9", 258.280, 165.400],
+  ["M9", 258.280, 171.800], ["M9", 258.280, 178.200], ["M9", 258.280, 245.400], ["M9", 258.280, 251.800],
+  ["M9", 258.280, 258.200], ["M9", 298.280, 45.400], ["M9", 298.280, 51.800], ["M9", 298.280, 58.200],
+  ["M9", 298.280, 125.400], ["M9", 298.280, 131.800], ["M9", 298.280, 138.200], ["M9", 298.280, 205.400],
+  ["M9", 298.280, 211.800], ["M9", 298.280, 218.200], ["M9", 298.280, 285.400], ["M9", 298.280, 291.800],
+  ["M9", 298.280, 298.200], ["M9", 338.280, 9.450], ["M9", 338.280, 14.050], ["M9", 338.280, 18.650],
+  ["M9", 338.280, 85.400], ["M9", 338.280, 91.800], ["M9", 338.280, 98.200], ["M9", 338.280, 165.400],
+  ["M9", 338.280, 171.800], ["M9", 338.280, 178.200], ["M9", 338.280, 245.400], ["M9", 338.280, 251.800],
+  ["M9", 338.280, 258.200], ["M9", 378.280, 45.400], ["M9", 378.280, 51.800], ["M9", 378.280, 58.200],
+  ["M9", 378.280, 125.400], ["M9", 378.280, 131.800], ["M9", 378.280, 138.200], ["M9", 378.280, 205.400],
+  ["M9", 378.280, 211.800], ["M9", 378.280, 218.200], ["M9", 378.280, 285.400], ["M9", 378.280, 291.800],
+  ["M9", 378.280, 298.200], ["M9", 418.280, 9.450], ["M9", 418.280, 14.050], ["M9", 418.280, 18.650],
+  ["M9", 418.280, 85.400], ["M9", 418.280, 91.800], ["M9", 418.280, 98.200], ["M9", 418.280, 165.400],
+  ["M9", 418.280, 171.800], ["M9", 418.280, 178.200], ["M9", 418.280, 245.400], ["M9", 418.280, 251.800],
+  ["M9", 418.280, 258.200],
 ]
 sources.VSS = [
-  ["M9", 26.080, 43.240], ["M9", 26.080, 49.640], ["M9", 26.080, 56.040], ["M9", 26.080, 123.240],
-  ["M9", 26.080, 129.640], ["M9", 26.080, 136.040], ["M9", 26.080, 203.240], ["M9", 26.080, 209.640],
-  ["M9", 26.080, 216.040], ["M9", 26.080, 282.790], ["M9", 26.080, 287.390], ["M9", 26.080, 291.990],
-  ["M9", 66.080, 11.790], ["M9", 66.080, 14.390], ["M9", 66.080, 16.990], ["M9", 66.080, 83.240],
-  ["M9", 66.080, 89.640], ["M9", 66.080, 96.040], ["M9", 66.080, 163.240], ["M9", 66.080, 169.640],
-  ["M9", 66.080, 176.040], ["M9", 66.080, 243.240], ["M9", 66.080, 249.640], ["M9", 66.080, 256.040],
-  ["M9", 106.080, 43.240], ["M9", 106.080, 49.640], ["M9", 106.080, 56.040], ["M9", 106.080, 123.240],
-  ["M9", 106.080, 129.640], ["M9", 106.080, 136.040], ["M9", 106.080, 203.240], ["M9", 106.080, 209.640],
-  ["M9", 106.080, 216.040], ["M9", 106.080, 282.790], ["M9", 106.080, 287.390], ["M9", 106.080, 291.990],
-  ["M9", 146.080, 11.790], ["M9", 146.080, 14.390], ["M9", 146.080, 16.990], ["M9", 146.080, 83.240],
-  ["M9", 146.080, 89.640], ["M9", 146.080, 96.040], ["M9", 146.080, 163.240], ["M9", 146.080, 169.640],
-  ["M9", 146.080, 176.040], ["M9", 146.080, 243.240], ["M9", 146.080, 249.640], ["M9", 146.080, 256.040],
-  ["M9", 186.080, 43.240], ["M9", 186.080, 49.640], ["M9", 186.080, 56.040], ["M9", 186.080, 123.240],
-  ["M9", 186.080, 129.640], ["M9", 186.080, 136.040], ["M9", 186.080, 203.240], ["M9", 186.080, 209.640],
-  ["M9", 186.080, 216.040], ["M9", 186.080, 282.790], ["M9", 186.080, 287.390], ["M9", 186.080, 291.990],
-  ["M9", 226.080, 11.790], ["M9", 226.080, 14.390], ["M9", 226.080, 16.990], ["M9", 226.080, 83.240],
-  ["M9", 226.080, 89.640], ["M9", 226.080, 96.040], ["M9", 226.080, 163.240], ["M9", 226.080, 169.640],
-  ["M9", 226.080, 176.040], ["M9", 226.080, 243.240], ["M9", 226.080, 249.640], ["M9", 226.080, 256.040],
-  ["M9", 266.080, 43.240], ["M9", 266.080, 49.640], ["M9", 266.080, 56.040], ["M9", 266.080, 123.240],
-  ["M9", 266.080, 129.640], ["M9", 266.080, 136.040], ["M9", 266.080, 203.240], ["M9", 266.080, 209.640],
-  ["M9", 266.080, 216.040], ["M9", 266.080, 282.790], ["M9", 266.080, 287.390], ["M9", 266.080, 291.990],
-  ["M9", 306.080, 11.790], ["M9", 306.080, 14.390], ["M9", 306.080, 16.990], ["M9", 306.080, 83.240],
-  ["M9", 306.080, 89.640], ["M9", 306.080, 96.040], ["M9", 306.080, 163.240], ["M9", 306.080, 169.640],
-  ["M9", 306.080, 176.040], ["M9", 306.080, 243.240], ["M9", 306.080, 249.640], ["M9", 306.080, 256.040],
-  ["M9", 346.080, 43.240], ["M9", 346.080, 49.640], ["M9", 346.080, 56.040], ["M9", 346.080, 123.240],
-  ["M9", 346.080, 129.640], ["M9", 346.080, 136.040], ["M9", 346.080, 203.240], ["M9", 346.080, 209.640],
-  ["M9", 346.080, 216.040], ["M9", 346.080, 282.790], ["M9", 346.080, 287.390], ["M9", 346.080, 291.990],
-  ["M9", 386.080, 11.790], ["M9", 386.080, 14.390], ["M9", 386.080, 16.990], ["M9", 386.080, 83.240],
-  ["M9", 386.080, 89.640], ["M9", 386.080, 96.040], ["M9", 386.080, 163.240], ["M9", 386.080, 169.640],
-  ["M9", 386.080, 176.040], ["M9", 386.080, 243.240], ["M9", 386.080, 249.640], ["M9", 386.080, 256.040],
-  ["M9", 426.080, 43.240], ["M9", 426.080, 49.640], ["M9", 426.080, 56.040], ["M9", 426.080, 123.240],
-  ["M9", 426.080, 129.640], ["M9", 426.080, 136.040], ["M9", 426.080, 203.240], ["M9", 426.080, 209.640],
-  ["M9", 426.080, 216.040], ["M9", 426.080, 282.790], ["M9", 426.080, 287.390], ["M9", 426.080, 291.990],
+  ["M9", 23.080, 45.400], ["M9", 23.080, 51.800], ["M9", 23.080, 58.200], ["M9", 23.080, 125.400],
+  ["M9", 23.080, 131.800], ["M9", 23.080, 138.200], ["M9", 23.080, 205.400], ["M9", 23.080, 211.800],
+  ["M9", 23.080, 218.200], ["M9", 23.080, 284.950], ["M9", 23.080, 289.550], ["M9", 23.080, 294.150],
+  ["M9", 63.080, 13.950], ["M9", 63.080, 16.550], ["M9", 63.080, 19.150], ["M9", 63.080, 85.400],
+  ["M9", 63.080, 91.800], ["M9", 63.080, 98.200], ["M9", 63.080, 165.400], ["M9", 63.080, 171.800],
+  ["M9", 63.080, 178.200], ["M9", 63.080, 245.400], ["M9", 63.080, 251.800], ["M9", 63.080, 258.200],
+  ["M9", 103.080, 45.400], ["M9", 103.080, 51.800], ["M9", 103.080, 58.200], ["M9", 103.080, 125.400],
+  ["M9", 103.080, 131.800], ["M9", 103.080, 138.200], ["M9", 103.080, 205.400], ["M9", 103.080, 211.800],
+  ["M9", 103.080, 218.200], ["M9", 103.080, 284.950], ["M9", 103.080, 289.550], ["M9", 103.080, 294.150],
+  ["M9", 143.080, 13.950], ["M9", 143.080, 16.550], ["M9", 143.080, 19.150], ["M9", 143.080, 85.400],
+  ["M9", 143.080, 91.800], ["M9", 143.080, 98.200], ["M9", 143.080, 165.400], ["M9", 143.080, 171.800],
+  ["M9", 143.080, 178.200], ["M9", 143.080, 245.400], ["M9", 143.080, 251.800], ["M9", 143.080, 258.200],
+  ["M9", 183.080, 45.400], ["M9", 183.080, 51.800], ["M9", 183.080, 58.200], ["M9", 183.080, 125.400],
+  ["M9", 183.080, 131.800], ["M9", 183.080, 138.200], ["M9", 183.080, 205.400], ["M9", 183.080, 211.800],
+  ["M9", 183.080, 218.200], ["M9", 183.080, 284.950], ["M9", 183.080, 289.550], ["M9", 183.080, 294.150],
+  ["M9", 223.080, 13.950], ["M9", 223.080, 16.550], ["M9", 223.080, 19.150], ["M9", 223.080, 85.400],
+  ["M9", 223.080, 91.800], ["M9", 223.080, 98.200], ["M9", 223.080, 165.400], ["M9", 223.080, 171.800],
+  ["M9", 223.080, 178.200], ["M9", 223.080, 245.400], ["M9", 223.080, 251.800], ["M9", 223.080, 258.200],
+  ["M9", 263.080, 45.400], ["M9", 263.080, 51.800], ["M9", 263.080, 58.200], ["M9", 263.080, 125.400],
+  ["M9", 263.080, 131.800], ["M9", 263.080, 138.200], ["M9", 263.080, 205.400], ["M9", 263.080, 211.800],
+  ["M9", 263.080, 218.200], ["M9", 263.080, 284.950], ["M9", 263.080, 289.550], ["M9", 263.080, 294.150],
+  ["M9", 303.080, 13.950], ["M9", 303.080, 16.550], ["M9", 303.080, 19.150], ["M9", 303.080, 85.400],
+  ["M9", 303.080, 91.800], ["M9", 303.080, 98.200], ["M9", 303.080, 165.400], ["M9", 303.080, 171.800],
+  ["M9", 303.080, 178.200], ["M9", 303.080, 245.400], ["M9", 303.080, 251.800], ["M9", 303.080, 258.200],
+  ["M9", 343.080, 45.400], ["M9", 343.080, 51.800], ["M9", 343.080, 58.200], ["M9", 343.080, 125.400],
+  ["M9", 343.080, 131.800], ["M9", 343.080, 138.200], ["M9", 343.080, 205.400], ["M9", 343.080, 211.800],
+  ["M9", 343.080, 218.200], ["M9", 343.080, 284.950], ["M9", 343.080, 289.550], ["M9", 343.080, 294.150],
+  ["M9", 383.080, 13.950], ["M9", 383.080, 16.550], ["M9", 383.080, 19.150], ["M9", 383.080, 85.400],
+  ["M9", 383.080, 91.800], ["M9", 383.080, 98.200], ["M9", 383.080, 165.400], ["M9", 383.080, 171.800],
+  ["M9", 383.080, 178.200], ["M9", 383.080, 245.400], ["M9", 383.080, 251.800], ["M9", 383.080, 258.200],
+  ["M9", 423.080, 45.400], ["M9", 423.080, 51.800], ["M9", 423.080, 58.200], ["M9", 423.080, 125.400],
+  ["M9", 423.080, 131.800], ["M9", 423.080, 138.200], ["M9", 423.080, 205.400], ["M9", 423.080, 211.800],
+  ["M9", 423.080, 218.200], ["M9", 423.080, 284.950], ["M9", 423.080, 289.550], ["M9", 423.080, 294.150],
 ]
 sources.VDDPHY = [
-  ["M9", 21.280, 163.240], ["M9", 21.280, 169.640], ["M9", 21.280, 176.040],
+  ["M9", 18.280, 165.400], ["M9", 18.280, 171.800], ["M9", 18.280, 178.200],
 ]
 
 [[inserted]]
