@@ -489,18 +489,31 @@ cells                          47,000 cells after the first synthesis           
 macros                         4 x 16.72 x 42 + 8.36 x 28 + 48 x 96 = 2,809 + 234 + 4,608         7,651 um2
 area needed at 52%             (6,650 + 7,651) / 0.52                                             27,502 um2
 west column                    27,502 um2 over a column about 296 um tall = 92.9 um               93 um
-die width                      93 + 2 x 170.1 + 12 (channel) + 2.16 (east edge)                   447.36 um
-die height                     2 x 141.48 + 12 (channel) + 2 x 2.16 (north and south edges)       299.28 um
-aspect                         447.36 / 299.28                                                    1.495:1
-die area                       447.36 x 299.28                                                    133,886 um2
+north and south bands          4.32 um from the array to the die's edge (below)                   2 x 4.32 um
+column with the bands          93 - 2 x 352.2 x 2.16 / 301.4 = 88.0 um; 87 um measured (below)     87 um
+die width                      87 + 2 x 170.1 + 12 (channel) + 2.16 (east edge)                   441.36 um
+die height                     2 x 141.48 + 12 (channel) + 2 x 4.32 (north and south edges)       303.60 um
+aspect                         441.36 / 303.60                                                    1.454:1
+die area                       441.36 x 303.60                                                    133,997 um2
 area goal                      ``die_area_um2`` in ``signoff/fuling_tcc.limits.toml``             at most 137,000 um2
 =============================  =================================================================  =================
 
 The column is measured from the die's west edge, so the width has one edge and the height two. The floorplan stage
 counts the top's utilization over the whole core outside the partition array, which besides the column holds the
-1.08 um strips north, south and east of the array: 28,393 um2 in all, on which the top's cells and macros give 50.4%
-before the tap cells. The old outline (96 um column) measured 52.3% on the same count (run fuling_tcc_place_7). The
-measured utilization, die area and aspect of this outline come from the placed top.
+bands north, south and east of the array: 28,449 um2 in all, on which the top's cells, macros and tap cells give
+51.1% (run fuling_tcc_place_19). The outline before (93 um column, 2.16 um edges, 447.36 x 299.28 um, 1.495:1)
+measured 51.3% on the same count (run fuling_tcc_place_18).
+
+The north and south edges were 2.16 um, which left a band of 0.98 um between a partition and the core's edge. The
+partitions obstruct M1 to M6 and the top's M7 runs across them, so a horizontal top wire from the west column to the
+vertical channel can pass a partition only in the horizontal channel or in such a band. In the build on that outline
+19 nets ran 170 to 183 um in the band north of ``u_part0``, first on M2 and then on M6 with M5 jogs, with no row for
+a repeater; they gave every slew miss and the worst setup paths (runs fuling_tcc_finish_7 and fuling_tcc_finish_8,
+``runs/fuling_tcc_eco.rst``). Edges of 4.32 um give a band of 3.24 um: 12 rows, four of them outside the partitions'
+2 um halos for repeaters, and over 60 M6 tracks. The column gives up the area that the bands add, so that the
+starting utilization stays within two points of 52%, and the aspect stays within the 1.45 to 1.55 window of the
+floorplan check; a column of 89 um measured 50.0% and one of 87 um 51.1%. The measured utilization, die area and
+aspect of this outline come from the placed top.
 
 Partition shape
 ^^^^^^^^^^^^^^^

@@ -123,3 +123,7 @@ fuling_tcc_views_2,d40013a,fuling_tcc,views,,,,,,,hand-off views of finish_8: 19
 fuling_tcc_signoff_8,d40013a,fuling_tcc,signoff,-0.0440,-0.339,0.0030,,0,,SIGNOFF FAIL on finish_8: 27 pass incl. drc (2252 s) lvs routing parasitics ir rtl equiv mutants; hold passes in func and shift at every corner; open slack (setup -44.0 ps at SS on 33 endpoints: ctl_shift[3]) and electrical (8 slew pins at SS); failed only record (setup moved from the -77.1 ps recorded from signoff_7)
 fuling_tcc_signoff_9,d40013a,fuling_tcc,signoff,-0.0440,-0.339,0.0030,,0,,SIGNOFF OPEN on finish_8 with --record: 27 pass incl. drc (2009 s) lvs routing ir rtl equiv mutants; all that fails is pending: slack (setup -44.0 ps at SS on 33 endpoints) and electrical (8 slew pins at SS); runs/signoff.csv rewritten
 fuling_tcc_eco_skew_4,75debbb,fuling_tcc,eco,0.0008,0,0.0100,,0,,experiment: the eco_skew stage of d40013a with ECOSKEW_SLACK_PS=60 and 6 threads (not the build): 22 registers chosen (the whole control bus and u_core_reset.stable among them) 5 groups; estimate +0.8 ps after hold repair; full reroute 0 violations. Extracted (probe): setup -29.3 ps (TNS -0.11 ns) hold +3.3 ps 8 slew misses; the control paths pass and the misses are on the pixel side (tile_pixels_done -29.3 pix_out.tail[0] -23.2 the datapath gate's enable -23.0 pixel_hold -15.7 ps)
+fuling_tcc_place_19,5117334,fuling_tcc,place,-0.0699,-0.5844,,,,,"outline 441.36 x 303.60 um (1.454:1, 133,997 um2): 4.32 um north and south of the array (a 3.24 um band inside the core) and an 87 um column; starting utilization 51.1% (89 um column: 50.0%); check-floorplan passes once the supply sources are those of this floorplan"
+fuling_tcc_cts_19,5117334,fuling_tcc,cts,-0.1647,-0.1647,0.0064,,,,"tree of place_19; one setup miss: scan_in[3] into u_part0's scan_in in func (input budget from the mean arrival 874 ps; the partition clock pin at 541 ps; three 108 to 152 ps wires); 6,394 hold buffers"
+fuling_tcc_grt_18,5117334,fuling_tcc,route,-0.1661,-8.8381,-0.0023,0,,,"global route with repair on the new outline: first route -264.9 ps, after repair -166.1 ps (TNS -8.84 ns; worst class the result FIFOs' pop from u_rmw.return_bank[1]); hold -2.3 ps; 357 slew and 1,221 hold buffers; against grt_17 on the old outline: -578.0 ps, TNS -15.34 ns, hold -29.8 ps"
+tcc_part_signoff_5,a61e742,tcc_part,signoff,0.0122,0,0.0056,,0,24066,"SIGNOFF PASS with the supply sources of the new top floorplan (the top's M7 strap crossings 0.6 um further east): 27 pass, drop 0.36% on VDD and VSS (0.35% before); figures as recorded (runs/signoff.csv unchanged); -j 3 with --record beside the top's detailed route; run from a clone without ../shared, so lock was not compared there and passed in a run of its own (--only lock)"

@@ -40,6 +40,17 @@ The project's flat timing of the partition alone (``make check-flat-timing FLAT_
 agrees: setup +12.2 ps at SS, hold +5.7 ps at FF on ``tl_data[1]`` into ``tl_data_q[1]``, no unconstrained endpoint in
 either mode (``runs/checks_impl.rst``).
 
+With the top's new floorplan (run tcc_part_signoff_5)
+----------------------------------------------------
+
+The top's floorplan of commit 5117334 (87 um column, 4.32 um north and south of the array) moves the top's M7 straps
+0.6 um east over the partitions, so the partition's supply sources, the crossings of those straps with its M6 pins in
+copy ``u_part1``, were written again by the top's grid stage (commit a61e742). ``signoff run signoff/tcc_part.toml -j 3
+--record`` on the unchanged partition files gives SIGNOFF PASS again: 27 checks pass, and the drop is 0.36% on VDD and
+on VSS (0.35% before). Its figures equal those recorded, and ``runs/signoff.csv`` is unchanged. The run was made from
+a clone without the locked limits beside it, so its lock check was not applicable; ``signoff run --only lock`` in the
+same clone with them linked passes.
+
 On the 182.142 x 131.76 um outline
 ----------------------------------
 
