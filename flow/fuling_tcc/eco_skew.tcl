@@ -248,7 +248,9 @@ proc domain_taps {root} {
         incr ::taps_slow
         continue
       }
-      lappend taps [list $name [get_property $pin arrival_max_rise] $x $y]
+      # the database's name of the net, which chain_build finds again: the timer's name escapes characters that the
+      # database keeps as they are (the first run on the 441.36 um outline stopped at ODB-0440 on such a tap)
+      lappend taps [list [[sta::sta_to_db_net $net] getName] [get_property $pin arrival_max_rise] $x $y]
     }
   }
   return $taps
@@ -437,6 +439,9 @@ proc chain_build {label tap_net tx ty gx gy count members} {
   set insts {}
   set nets {}
   set from [$block findNet $tap_net]
+  if {$from eq "NULL"} {
+    error "eco_skew: no net $tap_net in the database"
+  }
   for {set k 0} {$k <= $count} {incr k} {
     set net [odb::dbNet_create $block "${label}_net$k"]
     $net setSigType CLOCK

@@ -162,6 +162,50 @@ foreach side {NORTH EAST} {
     lappend side_pins($side) {*}$names
   }
 }
+# Ports whose nets go straight to a partition pin (FLOOR_PINS_OVER_PARTITION, the scan inputs) stand on the north
+# edge above that pin, so that their wire runs down on M7 across the partition to its port corner. Above the column,
+# scan_in[3] ran 330 um down the column and along the horizontal channel to u_part0's south edge through ten
+# repeaters, and missed its 400 ps budget in func mode by 185.9 ps (run fuling_tcc_eco_wire_3).
+set over_pins {}
+foreach pattern $::env(FLOOR_PINS_OVER_PARTITION) {
+  set names [lsearch -all -inline -glob $side_pins(NORTH) $pattern]
+  if {![llength $names]} {
+    error "no north port matches $pattern"
+  }
+  lappend over_pins {*}$names
+}
+if {[llength $over_pins]} {
+  set over_left 1e9
+  set over_right -1e9
+  foreach name $over_pins {
+    set net [[$block findBTerm $name] getNet]
+    set found_pin 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $found(tcc_part)} {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          error "no place for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set over_left [expr {min($over_left, $x / double($dbu))}]
+        set over_right [expr {max($over_right, $x / double($dbu))}]
+        set found_pin 1
+      }
+    }
+    if {!$found_pin} {
+      error "port $name drives no partition pin"
+    }
+  }
+  set column_pins {}
+  foreach name $side_pins(NORTH) {
+    if {$name ni $over_pins} {
+      lappend column_pins $name
+    }
+  }
+  set side_pins(NORTH) $column_pins
+  set_io_pin_constraint -pin_names $over_pins -region top:[expr {$over_left - 4}]-[expr {$over_right + 4}]
+  puts [format "pins over the partition: %s on the north edge at %.1f to %.1f um" [join $over_pins] \
+          [expr {$over_left - 4}] [expr {$over_right + 4}]]
+}
 set_io_pin_constraint -pin_names $side_pins(NORTH) -region top:[expr {$core_left + 2}]-[expr {$column - 4}]
 set_io_pin_constraint -pin_names $clock_pin -region top:[expr {$channel_x - 2}]-[expr {$channel_x + 2}]
 set_io_pin_constraint -pin_names $side_pins(EAST) \

@@ -62,6 +62,8 @@ export FLOOR_HALO := 2
 export FLOOR_PHY_HALO := 10
 export FLOOR_BANK_CHANNEL := 10
 export FLOOR_PINS_NORTH := clk pclk presetn apb_* rst_n rx_rst_n test_mode scan_en scan_in* scan_out*
+# north ports placed above the partition pin that their net reaches (flow/fuling_tcc/floorplan.tcl)
+export FLOOR_PINS_OVER_PARTITION := scan_in*
 export FLOOR_CLOCK_PIN := clk
 export FLOOR_PINS_EAST := pix_*
 export FLOOR_MAX_LAYER := M7
