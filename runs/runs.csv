@@ -127,3 +127,10 @@ fuling_tcc_place_19,5117334,fuling_tcc,place,-0.0699,-0.5844,,,,,"outline 441.36
 fuling_tcc_cts_19,5117334,fuling_tcc,cts,-0.1647,-0.1647,0.0064,,,,"tree of place_19; one setup miss: scan_in[3] into u_part0's scan_in in func (input budget from the mean arrival 874 ps; the partition clock pin at 541 ps; three 108 to 152 ps wires); 6,394 hold buffers"
 fuling_tcc_grt_18,5117334,fuling_tcc,route,-0.1661,-8.8381,-0.0023,0,,,"global route with repair on the new outline: first route -264.9 ps, after repair -166.1 ps (TNS -8.84 ns; worst class the result FIFOs' pop from u_rmw.return_bank[1]); hold -2.3 ps; 357 slew and 1,221 hold buffers; against grt_17 on the old outline: -578.0 ps, TNS -15.34 ns, hold -29.8 ps"
 tcc_part_signoff_5,a61e742,tcc_part,signoff,0.0122,0,0.0056,,0,24066,"SIGNOFF PASS with the supply sources of the new top floorplan (the top's M7 strap crossings 0.6 um further east): 27 pass, drop 0.36% on VDD and VSS (0.35% before); figures as recorded (runs/signoff.csv unchanged); -j 3 with --record beside the top's detailed route; run from a clone without ../shared, so lock was not compared there and passed in a run of its own (--only lock)"
+fuling_tcc_drt_9,5117334,fuling_tcc,route,,,,0,0,,"detailed route of grt_18 on the new outline: 0 violations in 29 min 27 s on 12 threads (peak 23.6 GB); 0 antenna violations"
+fuling_tcc_eco_4,5117334,fuling_tcc,eco,-0.1465,-0.1465,0.0100,,0,,"extracted -190.9 ps and hold -24.0 ps; slew repair 150 buffers (-180.5 ps); setup repair to -146.5 ps at estimate on one endpoint, scan_in[3] into u_part0's scan_in in func (400 ps budget; 330 um from the pin over the column to u_part0's south edge); 55 hold buffers; full reroute 0 violations"
+fuling_tcc_eco_round_2,5117334,fuling_tcc,eco,-0.1920,-0.1920,0.0100,,0,,"second round: extracted -152.6 ps (TNS -1.20 ns: scan_in[3] -152.6 ps; bank 3 and 2 SRAM wd_in from the sequencer state registers clocked at 902 ps against the SRAM's 620 ps, -52.4 ps); setup repair left -192.0 ps at estimate on scan_in[3] alone; full reroute 0 violations"
+fuling_tcc_eco_wire_3,5117334,fuling_tcc,eco,-0.3324,-0.3476,0.0100,,0,,"third round: extracted -177.8 ps (TNS -0.30 ns); 72 wires split by 86 repeaters (estimate -16.0 ps); slew repair -82.6 ps and setup repair -332.4 ps at estimate, both on scan_in[3]; full reroute 0 violations in 29 min on 12 threads. Extracted afterwards (in the next round's session): -185.9 ps on scan_in[3] (ten repeaters); bank SRAM wd_in -35.1 to -3.2 ps; the control bus into the partitions not among the 30 worst; pixel paths +6.7 ps"
+fuling_tcc_eco_skew_5,5117334,fuling_tcc,eco,,,,,,,"fourth round with the capture side and registers below 60 ps: 97 registers chosen (the pixel output queue and pixel_hold on the capture side); stopped at ODB-0440: the tap net was looked up by the timer's name, which escapes the brackets that the database name keeps; fixed at a8b825e"
+fuling_tcc_eco_skew_6,5117334+,fuling_tcc,eco,-0.2256,-0.2256,0.0100,,0,,"the fourth round with the script of a8b825e on eco_wire_3 (stages 5117334; run by the stage's recipe since the checkout's floorplan had moved on): 97 registers chosen; 7 groups made: five launch groups of one or two registers (g_fifo[2] head_index[5] 793 ps; u_core_reset.stable; a_q3_out; ctl_shift[0]; g_fifo[3] res_ready; a3[6] and a3[10]) and one capture group of 85 pixel registers (864 to 868 ps: the window 882.5 to 887.5 ps was missed by one delay buffer either way); the control bus with the sequencer state registers had no common window; estimate -225.6 ps on scan_in[3] alone; shift hold -14.6 to +10.0 ps; full reroute 0 violations in 45 min on 8 threads"
+fuling_tcc_finish_9,5117334+,fuling_tcc,finish,-0.1630,-0.1630,-0.0040,,,,"extracted after eco_skew_6: setup -163.0 ps on one endpoint, scan_in[3] into u_part0's scan_in in func (400 ps budget over 330 um and ten repeaters from the pin over the column); every other path passes at SS (the control bus, the pixel paths, the SRAM write data); hold -4.0 ps at FF on pix_data[15]/SI; slew over the limit on 1 pin (wire8324/A 0.325 ns) against 8 in finish_8"

@@ -20,12 +20,13 @@
 # buffers, else from the tap point, so that the tap net takes no long stub. The arrival is measured on Steiner
 # estimates of the new nets, and the chain is made one buffer shorter or longer until it lands in the window. Then
 # setup and functional hold are repaired, the new cells are legalized around the others, and the changed nets get
-# guides by the incremental global route. The capture side does the same the other way for a register that ends a
-# path from an input port under ECOSKEW_SLACK_PS: it is clocked later, no earlier than gives that path
-# ECOSKEW_MARGIN_PS (aimed ECOSKEW_AIM_PS later still) and no later than leaves its outputs ECOSKEW_MARGIN_PS of
-# setup slack and its short inputs ECOSKEW_HOLD_MARGIN_PS of hold at FF; the port budgets count from the mean clock
-# arrival, before which the pixel registers were clocked. Writes eco_skew_edit.odb; hold in shift is repaired on it in a session of
-# its own (flow/eco_shift.tcl) and the block is routed by flow/fuling_tcc/eco_droute.tcl.
+# guides by the incremental global route. The capture side (with ECOSKEW_CAPTURE 1; off, see settings.mk) does the
+# same the other way for a register that ends a path from an input port under ECOSKEW_SLACK_PS: it is clocked later,
+# no earlier than gives that path ECOSKEW_MARGIN_PS (aimed ECOSKEW_AIM_PS later still) and no later than leaves its
+# outputs ECOSKEW_MARGIN_PS of setup slack and its short inputs ECOSKEW_HOLD_MARGIN_PS of hold at FF; the port budgets
+# count from the mean clock arrival, before which the pixel registers were clocked. Writes eco_skew_edit.odb; hold in
+# shift is repaired on it in a session of its own (flow/eco_shift.tcl) and the block is routed by
+# flow/fuling_tcc/eco_droute.tcl.
 source flow/open.tcl
 set_dont_use $::env(DONT_USE)
 
@@ -271,7 +272,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
   # net drives (the input buffer), which the first version of this round took for a launch register.
   if {[string first / [get_full_name $start]] < 0 || [catch {get_cells -of_objects $start} cell] || ![llength $cell]} {
     set end [get_property $path_end endpoint]
-    if {![catch {get_cells -of_objects $end} end_cell] && [llength $end_cell]} {
+    if {$::env(ECOSKEW_CAPTURE) && ![catch {get_cells -of_objects $end} end_cell] && [llength $end_cell]} {
       dict set end_cells [get_full_name $end_cell] $end_cell
     }
     continue

@@ -192,6 +192,12 @@ export ECOWIRE_BLOCKED_LAYERS := M1 M2 M3
 # (eco_skew_3) ctl_shift[3], which slowed only in the reroute, was not moved; at 60 ps the whole control bus moves
 # as one group, which passed once routed (experiment eco_skew_4: -29.3 ps against -44.0, the misses on the pixel side).
 export ECOSKEW_SLACK_PS := 60
+# The capture side is off (ECOSKEW_CAPTURE 0). In its first use (eco_skew_6) it hung the 85 pixel port registers on
+# one BUFx12 at their centre: sign-off's clock check then read 65.9 ps of clock pin slew at TT (limit 60) and those
+# registers 64.6 ps after the mean clock arrival (port skew, limit 50 ps), and a scan input of one of them missed hold
+# by 4.0 ps at FF (signoff_10). The pixel paths passed without it (+0.5 ps in flat timing, flat_5). A capture side
+# would need its window bounded by the port skew limit and its registers split over several buffers.
+export ECOSKEW_CAPTURE := 0
 export ECOSKEW_MARGIN_PS := 25
 export ECOSKEW_AIM_PS := 10
 export ECOSKEW_INPUT_MARGIN_PS := 60
