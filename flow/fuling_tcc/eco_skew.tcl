@@ -257,6 +257,127 @@ proc domain_taps {root} {
   return $taps
 }
 
+# --- 0b. the pixel branch against the mean clock arrival -------------------------------------------------------
+# The clock tree stage balances the pixel port registers' branch to the mean arrival of the top's registers on
+# placement estimates. Sign-off holds port registers within 50 ps of that mean, and on the routed top of finish_9 the
+# pixel registers were 64.6 ps after it (signoff_10): the branch's delay line (clkbuf_delay_* between the centre and
+# clkbuf_pixel_start) is shortened, one stage at a time, or lengthened, until every one of those registers stands
+# within ECOSKEW_PIXEL_TOLERANCE_PS of it on the extracted wires. The hold buffers that the pixel input ports
+# (ECOSKEW_UNBUFFER_PORTS) carried ahead of their first cell, for registers clocked that late, are taken out; hold
+# repair below puts back what the new arrivals need, on the short branches only.
+proc clock_pins_of_leaves {pattern} {
+  global block
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $names
+}
+proc pixel_offset {names} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set top [dict get $means slow]
+  set sum 0.0
+  set first 1e9
+  set last -1e9
+  foreach pin_name $names {
+    set pin [sta::find_pin $pin_name]
+    set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set sum [expr {$sum + $time}]
+    set first [expr {min($first, $time)}]
+    set last [expr {max($last, $time)}]
+  }
+  return [lmap value [list [expr {$sum / [llength $names]}] $first $last $top] {expr {$value * 1e12}}]
+}
+set pixel_names [clock_pins_of_leaves clkbuf_pixel_leaf_*]
+set pixel_start [$block findInst clkbuf_pixel_start]
+if {[llength $pixel_names] && $pixel_start ne "NULL"} {
+  set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [pixel_offset $pixel_names] pixel first last top
+    puts [format "eco_skew: pixel registers (%d) at %.1f ps (%.1f to %.1f), mean of the top's registers %.1f ps at SS" \
+            [llength $pixel_names] $pixel $first $last $top]
+    set tolerance $::env(ECOSKEW_PIXEL_TOLERANCE_PS)
+    if {$last - $top <= $tolerance && $first - $top >= -$tolerance} {
+      break
+    }
+    set start_net [[$pixel_start findITerm A] getNet]
+    set driver [$start_net getFirstOutput]
+    if {$last - $top > $tolerance} {
+      # the stage that drives the line's start, if it is a delay stage of the tree stage or of this round
+      if {$driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]] &&
+          ![string match eco_pixel_delay_* [[$driver getInst] getName]]} {
+        puts "eco_skew: no delay stage left ahead of clkbuf_pixel_start"
+        break
+      }
+      set stage [$driver getInst]
+      set in_net [[$stage findITerm A] getNet]
+      set out_net [[$stage findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $stage} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      puts "eco_skew: pixel delay stage [$stage getName] taken out"
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $out_net
+    } else {
+      set stage [odb::dbInst_create $block $delay_master eco_pixel_delay_$added]
+      set box [$pixel_start getBBox]
+      $stage setLocation [$box xMin] [expr {[$box yMin] - 2 * [$delay_master getHeight]}]
+      $stage setPlacementStatus PLACED
+      set net [odb::dbNet_create $block eco_pixel_delay_net$added]
+      $net setSigType CLOCK
+      [$stage findITerm A] connect $start_net
+      [$stage findITerm Y] connect $net
+      [$pixel_start findITerm A] disconnect
+      [$pixel_start findITerm A] connect $net
+      puts "eco_skew: pixel delay stage eco_pixel_delay_$added added"
+      incr added
+    }
+  }
+  foreach port $::env(ECOSKEW_UNBUFFER_PORTS) {
+    set net [[$block findBTerm $port] getNet]
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match hold* [$buffer getName]]} {
+        break
+      }
+      set out_net [[$buffer findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      puts "eco_skew: hold buffer [$buffer getName] taken off $port"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+    }
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+} else {
+  puts "eco_skew: no pixel branch found (clkbuf_pixel_leaf_*, clkbuf_pixel_start)"
+}
+
 # --- 1. the registers and their windows ------------------------------------------------------------------------
 set margin $::env(ECOSKEW_MARGIN_PS)
 set input_margin $::env(ECOSKEW_INPUT_MARGIN_PS)

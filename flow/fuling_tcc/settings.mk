@@ -193,11 +193,19 @@ export ECOWIRE_BLOCKED_LAYERS := M1 M2 M3
 # as one group, which passed once routed (experiment eco_skew_4: -29.3 ps against -44.0, the misses on the pixel side).
 export ECOSKEW_SLACK_PS := 60
 # The capture side is off (ECOSKEW_CAPTURE 0). In its first use (eco_skew_6) it hung the 85 pixel port registers on
-# one BUFx12 at their centre: sign-off's clock check then read 65.9 ps of clock pin slew at TT (limit 60) and those
-# registers 64.6 ps after the mean clock arrival (port skew, limit 50 ps), and a scan input of one of them missed hold
-# by 4.0 ps at FF (signoff_10). The pixel paths passed without it (+0.5 ps in flat timing, flat_5). A capture side
-# would need its window bounded by the port skew limit and its registers split over several buffers.
+# one BUFx12 at their centre, and sign-off's clock check read 65.9 ps of clock pin slew at TT there (limit 60) and a
+# scan input of one of them missed hold by 4.0 ps at FF (signoff_10). Its window is not bounded by sign-off's port
+# skew limit either (port registers within 50 ps of the mean clock arrival), which those registers already broke
+# before the move (864 to 868 ps against a mean of about 780 ps at SS, eco_wire_3); the move added 3 ps. The pixel
+# paths passed without it (+0.5 ps in flat timing, flat_5).
 export ECOSKEW_CAPTURE := 0
+# the pixel branch's delay line set again on the extracted wires, so that each pixel register stands within
+# ECOSKEW_PIXEL_TOLERANCE_PS of the mean clock arrival (sign-off allows port registers 50 ps), and the hold buffers
+# ahead of these ports' first cell taken out for hold repair to place again. The session measures midway between the
+# early and late arrival; sign-off read those registers up to 26 ps later than that on finish_9 (845.7 ps against
+# 815.5 to 819.2 ps in the edit session on eco_wire_3), so the tolerance is 15 ps
+export ECOSKEW_PIXEL_TOLERANCE_PS := 15
+export ECOSKEW_UNBUFFER_PORTS := pix_ready
 export ECOSKEW_MARGIN_PS := 25
 export ECOSKEW_AIM_PS := 10
 export ECOSKEW_INPUT_MARGIN_PS := 60
