@@ -7,10 +7,14 @@ Fuling-TCC is delivered as one hard block, ``fuling_tcc``, that holds four copie
 supply, clock, test and connect the block. Ports, registers and their behaviour are in the Fuling-TCC interface, and
 the design itself in the Fuling-TCC specification.
 
-The block is not signed off: its whole sign-off run on the outline below (run fuling_tcc_signoff_9, files at commit
-d40013a) gives SIGNOFF OPEN, with setup at SS (-44.0 ps) and slew on 8 pins open and every other check passing. Figures from runs name
-the run; a run named with "earlier outline" was made on the earlier outline of 474.44 x 279.84 um. Figures that rest
-on the kit's abstract SRAM views or on the project's PHY views are estimates.
+The block is not signed off. The top was built again on the outline below (files at commit 5117334, with the fourth
+repair round of a8b825e); its whole sign-off run (run fuling_tcc_signoff_10) gives SIGNOFF FAIL, with setup at SS
+open on one endpoint (``scan_in[3]`` into ``u_part0``, -157.0 ps), hold at FF on one scan input (-4.0 ps), slew on one
+pin, and the clock check (port skew of the pixel registers, clock pin slew at TT) failing; the other 26 checks pass.
+The scan input pins are placed above ``u_part0`` from commit a8b825e, as the pin table below gives; the build measured
+here had them above the west column. Figures from runs name the run; a run named with "old outline" was made on the
+447.36 x 299.28 um outline, and one named with "earlier outline" on that of 474.44 x 279.84 um. Figures that rest on
+the kit's abstract SRAM views or on the project's PHY views are estimates.
 
 Outline and pins
 ================
@@ -18,12 +22,13 @@ Outline and pins
 =======================  =====================================================================================
 Item                     Plan
 =======================  =====================================================================================
-die                      447.36 x 299.28 um, 133,886 um2, 1.495:1
+die                      441.36 x 303.60 um, 133,997 um2, 1.454:1
 core                     1.08 um inside the die on every side
-partitions               four of 170.1 x 141.48 um east of a 93 um west column, 12 um channels between them:
-                         ``u_part0`` R0 at (93.0, 155.64), ``u_part1`` MY at (275.1, 155.64), ``u_part2`` MX at
-                         (93.0, 2.16), ``u_part3`` R180 at (275.1, 2.16)
-PHY                      ``u_phy``, 48 x 96 um, R0 at (1.08, 101.64), centred on the west edge, signal pins on its
+partitions               four of 170.1 x 141.48 um east of an 87 um west column, 12 um channels between them and
+                         4.32 um from the north and south edges: ``u_part0`` R0 at (87.024, 157.776), ``u_part1`` MY
+                         at (269.124, 157.776), ``u_part2`` MX at (87.024, 4.272), ``u_part3`` R180 at (269.124,
+                         4.272)
+PHY                      ``u_phy``, 48 x 96 um, R0 at (1.08, 103.776), centred on the west edge, signal pins on its
                          east face
 PHY keep-out             10 um for placement on every side, no routing on M1 to M7 over the macro
 signal layers            M1 to M7
@@ -40,12 +45,15 @@ spans, each interface in order:
 =====  ===============================================================================  ====  ========================
 Edge   Ports                                                                            Pins  Span
 =====  ===============================================================================  ====  ========================
-north  ``pclk``, ``presetn``, ``apb_*``, ``rst_n``, ``rx_rst_n``, ``test_mode``,        95    x = 3.08 to 89.0 um,
-       ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``                                       above the west column
-north  ``clk``                                                                          1     x = 267.1 to 271.1 um,
+north  ``pclk``, ``presetn``, ``apb_*``, ``rst_n``, ``rx_rst_n``, ``test_mode``,        91    x = 3.08 to 83.0 um,
+       ``scan_en``, ``scan_out[3:0]``                                                         above the west column
+north  ``scan_in[3:0]``                                                                 4     x = 232.4 to 240.9 um,
+                                                                                              above ``u_part0``'s
+                                                                                              scan pins
+north  ``clk``                                                                          1     x = 261.1 to 265.1 um,
                                                                                               above the vertical
                                                                                               channel
-east   ``pix_valid``, ``pix_data[15:0]``, ``pix_last``, ``pix_ready``                   19    y = 144.64 to 154.64 um,
+east   ``pix_valid``, ``pix_data[15:0]``, ``pix_last``, ``pix_ready``                   19    y = 146.8 to 156.8 um,
                                                                                               at the end of the
                                                                                               horizontal channel
 =====  ===============================================================================  ====  ========================
@@ -88,16 +96,16 @@ project's own check adds the top's drop at each partition to the partition's own
 =================================  ==========================================================  =====================
 Figure (1.5:1 outline)             Value                                                       Run
 =================================  ==========================================================  =====================
-partition drop                     0.35% (2.46 mV), fed at the crossings of the top's M7       tcc_part_ir_1
-                                   straps over its M6 pins (estimate)
-top drop                           VDD 1.60%, VSS 1.35%, VDDPHY 1.10% (at most 2.2%;           fuling_tcc_signoff_9
+partition drop                     0.36%, fed at the crossings of the top's M7 straps over     tcc_part_signoff_5
+                                   its M6 pins (estimate)
+top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_10
                                    estimate)
-top plus partition                 1.95% at most (``u_part1`` VDD), against 3%                 fuling_tcc_summed_ir_4
+top plus partition                 1.88% at most (``u_part3`` VDD), against 3%                 fuling_tcc_summed_ir_5
                                                                                                (``make
                                                                                                check-summed-ir``)
 partition power                    32.0 mW at TT over the workload (estimate)                  tcc_part_signoff_3
-standard-cell power, both levels   244.2 mW at full load, 3.17 mW between swaths, 1.30%        fuling_tcc_idle_4 on
-                                   (estimate, RTL activity)                                    fuling_tcc_finish_8
+standard-cell power, both levels   244.7 mW at full load, 3.22 mW between swaths, 1.32%        fuling_tcc_idle_5 on
+                                   (estimate, RTL activity)                                    fuling_tcc_finish_9
 =================================  ==========================================================  =====================
 
 The SRAMs draw 105 mW by the specification's figures (1.5 mW per spectrum bank, 3 mW per term bank, 2 mW per intensity
@@ -119,9 +127,11 @@ The three clocks are asynchronous to each other. ``rx_clk`` is recovered inside 
 Inside the block ``clk`` runs from its pin down the vertical channel to a root at the centre of the partition array,
 where one clock gate feeds the four partitions and the other branches feed the west column and the pixel registers.
 The tree balances the top's registers against the partitions' register arrival. On the final database of the
-current build the top's registers see ``clk`` at a mean of 769.1 ps after the pin at SS and 486.7 ps at FF, and the
-partition clock pins at 489.7 ps at SS (run fuling_tcc_finish_8). The fourth repair round clocks 11 registers that
-launch the worst paths 62 to 137 ps earlier from taps of their own branch (``runs/fuling_tcc_eco.rst``). The block's
+current build the top's registers see ``clk`` at a mean of 781.2 ps after the pin at SS and 483.6 ps at FF, and the
+partition clock pins at about 522 ps at SS (run fuling_tcc_finish_9). The fourth repair round clocks the launch
+registers of the worst paths earlier from taps of their own branch (eight registers in run fuling_tcc_eco_skew_6),
+and from commit 826ea18 sets the pixel registers' branch to the mean arrival again on the extracted wires
+(``runs/fuling_tcc_eco.rst``). The block's
 timing view carries the insertion delay of the build it comes from.
 
 Each reset is active low, asserted asynchronously and released through a synchronizer in its own domain. Only the
@@ -184,8 +194,8 @@ Chain length                       Flops a chain                 Run
 each partition                     707 or 708                    scan shift check on the partition's final netlist
                                                                  of run tcc_part_finish_3 (run tcc_part_scan_1)
 top, partitions included           4,951 to 4,956                scan shift check on the final top with its
-                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_4 on
-                                                                 fuling_tcc_finish_8)
+                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_5 on
+                                                                 fuling_tcc_finish_9)
 =================================  ============================  =====================================================
 
 Views
@@ -236,17 +246,19 @@ that setting, or in a tool that cannot source the file and takes ``-clock <clock
 The partition's views of the plan outline come from its final database of run tcc_part_finish_3, which passes
 sign-off (runs tcc_part_signoff_3 and tcc_part_signoff_4); its Liberty views take an input's setup at 100 ps of input
 slew and its hold at 10 ps, and give each data input ``max_transition`` 100 ps, which the top must meet. The top's
-views come from its final database of run fuling_tcc_finish_8 (run fuling_tcc_views_2, files at commit d40013a), which
-does not pass sign-off: its slow view carries the setup miss of -44.0 ps (``README.md``).
+views were last built from its final database of run fuling_tcc_finish_8 on the old outline (run fuling_tcc_views_2,
+files at commit d40013a), which does not pass sign-off; they have not been built from finish_9.
 
 Known limits
 ============
 
-- The block is not signed off. Its sign-off run at commit d40013a (fuling_tcc_signoff_9) leaves two items open: setup
-  at SS, -44.0 ps on 33 endpoints (``ctl_shift[3]`` into ``u_part3`` and ``u_part2``, ``pix_ready`` into the pixel
-  output registers), and slew over 0.32 ns on 8 pins, the far ends of 170 um wires in the band between ``u_part0``
-  and the die's north edge. Flat timing of both levels reads -36.9 ps at SS in ``func`` and the pixel port paths
-  -30.5 ps (run fuling_tcc_flat_4); ``shift`` and FF pass.
+- The block is not signed off. Its sign-off run on finish_9 (fuling_tcc_signoff_10) leaves open: setup at SS,
+  -157.0 ps on ``scan_in[3]`` into ``u_part0`` (its pin stood above the west column); hold at FF, -4.0 ps on
+  ``pix_data[15]``'s scan input; slew over 0.32 ns on one pin; and the clock check, with the pixel registers 64.6 ps
+  after the mean clock arrival at SS (limit 50 ps) and 65.9 ps of clock pin slew at TT on 24 of them (limit 60 ps).
+  Flat timing of both levels reads -176.4 ps at SS in ``func`` on the same scan path and -4.0 ps of hold at FF; every
+  other group passes (run fuling_tcc_flat_5). The fixes of commits a8b825e, 7ba8e7f and 826ea18 are not yet measured
+  once routed.
 - The kit's SRAM views are abstract and typical only, and the PHY's views are written from its data sheet. Timing,
   power and drop figures that rest on them are estimates, and the SRAM arcs carry a 10% derate.
 - The kit ships no layout for the SRAMs, and the PHY has an abstract only, so their cells are empty in the GDS and

@@ -640,116 +640,116 @@ hold the scan enable at the flops' SE pins rather than at the port.
      - in 400 ps (``rst_n``)
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +191.8 / +462.1
-     - +443.6 / +333.2
-     - +128.4 / +522.3
-     - +402.2 / +369.3
-     - +170.0 / +482.8
-     - +431.5 / +343.6
-     - +121.9 / +526.1
-     - +397.3 / +372.0
+     - +224.5 / +427.8
+     - +504.0 / +278.0
+     - +230.4 / +419.7
+     - +501.6 / +279.0
+     - +214.9 / +434.9
+     - +496.6 / +283.2
+     - +212.9 / +436.7
+     - +492.1 / +286.3
    * - broadcast
      - ``bc_valid``, ``bc_slot``, ``bc_addr``, ``bc_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +487.6 / +133.8
-     - +668.6 / +80.1
-     - +313.3 / +266.7
-     - +545.4 / +158.1
-     - +468.9 / +133.4
-     - +659.2 / +80.1
-     - +326.1 / +251.9
-     - +549.5 / +153.0
+     - +347.7 / +189.5
+     - +604.3 / +110.9
+     - +218.1 / +268.6
+     - +521.8 / +164.1
+     - +359.8 / +175.1
+     - +608.0 / +105.8
+     - +220.1 / +265.6
+     - +523.1 / +161.9
    * - term load
      - ``tl_valid``, ``tl_addr``, ``tl_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +280.1 / +141.3
-     - +522.8 / +116.8
-     - +94.0 / +279.4
-     - +414.8 / +195.6
-     - +280.6 / +140.6
-     - +522.8 / +116.9
-     - +106.8 / +248.4
-     - +419.2 / +162.7
+     - +293.6 / +201.0
+     - +557.7 / +139.4
+     - +151.8 / +293.3
+     - +478.2 / +202.6
+     - +305.1 / +187.4
+     - +561.3 / +135.2
+     - +152.9 / +290.8
+     - +479.4 / +200.9
    * - control inputs
      - ``ctl_start``, ``ctl_slot``, ``ctl_term_words``, ``ctl_shift``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +75.7 / +308.2
-     - +340.6 / +216.1
-     - +58.7 / +327.3
-     - +333.2 / +224.6
-     - -32.2 / +479.8
-     - +240.6 / +333.3
-     - -36.9 / +484.8
-     - +237.5 / +336.6
+     - +116.1 / +335.0
+     - +372.1 / +217.5
+     - +127.1 / +322.4
+     - +375.1 / +213.9
+     - +20.7 / +439.5
+     - +295.3 / +305.1
+     - +21.7 / +438.2
+     - +296.0 / +304.3
    * - done
      - ``ctl_done``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +76.2 / +549.4
-     - +473.8 / +266.8
-     - +167.9 / +479.2
-     - +511.8 / +234.6
-     - +374.3 / +285.7
-     - +690.0 / +99.3
-     - +349.4 / +317.6
-     - +663.0 / +119.5
+     - +125.3 / +525.0
+     - +474.0 / +281.2
+     - +152.7 / +492.4
+     - +492.1 / +256.3
+     - +318.4 / +346.6
+     - +607.9 / +171.4
+     - +228.4 / +418.4
+     - +561.9 / +208.8
    * - results
      - ``res_valid``, ``res_index``, ``res_data``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +90.0 / +168.3
-     - +446.1 / +77.2
-     - +81.1 / +188.0
-     - +442.1 / +97.8
-     - +161.9 / +234.2
-     - +490.9 / +98.0
-     - +179.4 / +237.7
-     - +532.2 / +101.2
+     - +157.9 / +375.8
+     - +468.5 / +203.8
+     - +75.7 / +408.9
+     - +435.7 / +219.1
+     - +119.1 / +382.4
+     - +452.2 / +197.0
+     - +143.1 / +340.0
+     - +472.5 / +162.4
    * - result permission
      - ``res_ready``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +235.4 / +428.2
-     - +495.0 / +281.2
-     - +239.9 / +429.1
-     - +515.2 / +268.6
-     - +217.3 / +439.8
-     - +466.6 / +300.7
-     - +263.0 / +410.0
-     - +515.7 / +267.6
+     - +228.1 / +433.4
+     - +494.7 / +267.2
+     - +122.3 / +513.0
+     - +410.6 / +340.3
+     - +227.7 / +430.3
+     - +486.0 / +281.3
+     - +52.5 / +574.7
+     - +414.4 / +347.0
    * - scan
      - ``scan_in``, ``scan_out``
      - in 400 ps, out 300 ps
      - 600 ps, 700 ps
      - mean ``clk`` arrival at the registers
-     - +27.6 / +190.5
-     - +203.7 / +123.1
-     - +517.6 / +181.0
-     - +708.1 / +106.1
-     - +532.7 / +181.0
-     - +725.3 / +106.1
-     - +420.0 / +166.7
-     - +662.4 / +85.3
+     - -176.4 / +176.4
+     - +38.5 / +101.5
+     - +537.9 / +176.4
+     - +720.1 / +101.5
+     - +534.9 / +181.8
+     - +720.1 / +101.1
+     - +333.6 / +181.8
+     - +611.6 / +101.1
 
 Each slack cell gives the worst setup and the worst hold slack in ps (setup / hold) at that corner, in ``func``, of the
 paths through the group's pins of that copy, as flat timing of both levels reads them with every copy in its placed
-orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_4 on the
-final files of runs tcc_part_finish_3 and fuling_tcc_finish_8, after the fourth repair round of the top). Every group
-meets its budget in every copy at both corners except the control inputs of ``u_part2`` and ``u_part3`` at SS (-32.2
-and -36.9 ps, ``ctl_shift[3]``): the control nets run from the top's west column along the die's north edge, in the
-0.98 um band between ``u_part0`` and the core's edge, where no repeater can stand, and the top's control registers
-that the fourth round did not clock earlier see ``clk`` about 400 ps after the partition clock pins. This miss of the
-top's implementation stands open (``README.md``). The least margin elsewhere is +27.6 ps of setup (``u_part0`` scan at
-SS). The partition's timing views take
+orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_5 on the
+final files of runs tcc_part_finish_3 and fuling_tcc_finish_9, the top on the 441.36 x 303.60 um outline after its
+fourth repair round). Every group meets its budget in every copy at both corners except the scan inputs of
+``u_part0`` at SS (-176.4 ps, ``scan_in[3]``): the top's scan input pins stood on the north edge above the west
+column, 330 um from ``u_part0``'s scan pins, and commit a8b825e places them above those pins; that build is not yet
+measured. The control inputs of ``u_part2`` and ``u_part3``, which missed by up to 36.9 ps on the old outline (run
+fuling_tcc_flat_4), where their nets ran in a 0.98 um band along the die's north edge, now meet with +20.7 and +21.7
+ps. The least margin elsewhere is +20.7 ps of setup (``u_part2`` control at SS). The partition's timing views take
 an input's setup at 100 ps of input slew and its hold at 10 ps, and carry ``max_transition`` 100 ps on each data input.
 The partition and the top are built with the abstract, typical-only SRAM views and the project's PHY views, so these
 figures are estimates.
@@ -843,11 +843,12 @@ corner       typical, with the kit's TT Liberty, the SRAMs' typical-only views, 
 wires        placement estimates (``estimate_parasitics -placement``), also on the final databases
 ===========  ========================================================================================================
 
-On the final netlists of both levels on the 1.5:1 outline, the top with its clock tree (files at commit d40013a: runs
-tcc_part_finish_3 and fuling_tcc_finish_8), ``make check-idle-power`` gives 3.17 mW between swaths against 244.2 mW at
-full load, 1.30%, within the 15% target (run fuling_tcc_idle_4, ``runs/checks_impl.rst``); the build at commit
-1ad78f4 read 1.29% (run fuling_tcc_idle_2). Every figure of this check is an estimate, because its activity comes
-from the RTL and its corner rests on the kit's typical-only SRAM views. The top is not closed at that build
+On the final netlists of both levels, the top with its clock tree on the 441.36 x 303.60 um outline (runs
+tcc_part_finish_3 and fuling_tcc_finish_9, files at commit 5117334 with the fourth round of a8b825e),
+``make check-idle-power`` gives 3.22 mW between swaths against 244.7 mW at full load, 1.32%, within the 15% target
+(run fuling_tcc_idle_5, ``runs/checks_impl.rst``); the build on the old outline at commit d40013a read 1.30% (run
+fuling_tcc_idle_4). Every figure of this check is an estimate, because its activity comes from the RTL and its
+corner rests on the kit's typical-only SRAM views. The top is not closed at that build
 (``README.md``), and its repair may still change these figures a little.
 
 Reference model and test vectors

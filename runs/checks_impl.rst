@@ -391,3 +391,26 @@ On the final files of runs tcc_part_finish_3 and fuling_tcc_finish_8 and the top
   idle_2 at 1ad78f4, on the final databases, read 1.29%.
 - ``make check-summed-ir SUMMED_PART_RUN=build/signoff/tcc_part_ir`` (run fuling_tcc_summed_ir_4): 1.95% at most
   (``u_part1`` VDD: top 1.60% plus partition 0.34%); passes. The top's drop is unchanged by the fourth round.
+
+The top on the 441.36 x 303.60 um outline (files at 5117334, fourth round of a8b825e)
+------------------------------------------------------------------------------------
+
+On the final files of runs tcc_part_finish_3 and fuling_tcc_finish_9, the top's sign-off run signoff_10 and the
+partition's tcc_part_signoff_5, each run in a clone of its own with 2 threads beside the flow:
+
+- ``make LEVEL=fuling_tcc check-flat-timing`` (run fuling_tcc_flat_5): 0 unconstrained endpoints in every run. SS func
+  fails on one path, setup -176.4 ps on ``scan_in[3]`` into ``u_part0`` (-157.0 ps through the views in signoff_10);
+  every other group passes, the control inputs of ``u_part2`` and ``u_part3`` by +20.7 and +21.7 ps (-32.2 and -36.9
+  ps on the old outline, flat_4). FF func and FF shift fail on one hold path, -4.0 ps at ``pix_data[15]``'s scan input
+  from ``u_pix_out.stage[6]``; SS shift passes (setup +798.5 ps, hold +17.5 ps). Port figures at SS / FF: ``pix``
+  setup +0.5 / +143.5 ps and hold +34.8 / +37.6 ps; ``apb`` setup +5.14 / +5.54 ns and hold +134.2 / +68.4 ps;
+  ``rx_capture`` setup +1.62 / +1.69 ns and hold +15.8 / +10.5 ps. The specification's table (Partition port budgets)
+  holds the partition groups' figures.
+- ``make LEVEL=fuling_tcc check-vt-share`` (run fuling_tcc_vt_5): 1,259 SLVT of 198,755 cells, 0.63% (passes).
+- ``make LEVEL=fuling_tcc check-scan-shift`` (run fuling_tcc_scan_5): the four chains shift, 4,951 to 4,956 flops a
+  chain (passes).
+- ``make LEVEL=fuling_tcc check-idle-power`` (run fuling_tcc_idle_5): 3.218 mW between swaths against 244.680 mW busy,
+  1.32% (passes; estimate).
+- ``make check-summed-ir`` (run fuling_tcc_summed_ir_5) on signoff_10's drop and tcc_part_signoff_5's, whose sources
+  are the new crossings: 1.88% at most (``u_part3`` VDD: top 1.51% plus partition 0.36%); passes. The top's own drop is
+  VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (estimates).

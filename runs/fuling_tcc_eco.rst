@@ -311,3 +311,67 @@ extracted (probe): setup **-29.3 ps** at SS (TNS -0.11 ns), hold +3.3 ps at FF, 
 paths pass; the misses move to the pixel side: ``tile_pixels_done`` (-29.3 ps), ``u_pix_out.tail[0]`` (-23.2 ps),
 the datapath gate's enable (-23.0 ps) and ``pixel_hold`` from ``pix_ready`` (-15.7 ps). The build keeps eco_skew_3;
 the next round can take the wider selection with the capture side of the pixel paths.
+
+The top on the 441.36 x 303.60 um outline (files at 5117334; fourth round of a8b825e)
+-----------------------------------------------------------------------------------
+
+Cause and fix. On the 447.36 x 299.28 um outline the partitions stood 2.16 um from the die's north and south edges,
+0.98 um inside the core. The partitions obstruct M1 to M6 and the top's M7 runs across them, so every horizontal
+top wire from the west column to the vertical channel that did not take the horizontal channel ran 170 to 183 um in
+that band, first on M2 and, with the band closed on M2 to M4 by the fourth round, on M6 with M5 jogs, with no row for
+a repeater (finish_7, finish_8: the slew misses and the control paths). The floorplan of commit 5117334 stands the
+array 4.32 um from those edges, a band of 3.24 um (12 rows, four outside the partitions' halos, and over 60 M6
+tracks), and narrows the column from 93 to 87 um, so that the die keeps its area within the goal (133,997 um2), its
+aspect within the window (1.454:1) and its starting utilization near 52% (51.1%). A column of 89 um measured 50.0%.
+The fourth round also gained the capture side (a register that ends a failing path from an input port is clocked
+later, within its outputs' setup and its inputs' hold) and chooses registers below 60 ps, as experiment eco_skew_4
+did.
+
+The whole top was built again from its floorplan, with the synthesis and the partition's views unchanged:
+
+==============================  ======================================================================================
+run                             result
+==============================  ======================================================================================
+place_19, cts_19                51.1% starting utilization; placement -69.9 ps; the tree's one miss is ``scan_in[3]``
+                                into ``u_part0``'s ``scan_in`` in func (-164.7 ps)
+grt_18                          -166.1 ps after repair (TNS -8.84 ns), hold -2.3 ps; grt_17 on the old outline:
+                                -578.0 ps, TNS -15.34 ns, hold -29.8 ps
+drt_9                           0 violations in 29 min 27 s on 12 threads
+eco_4, eco_round_2              extracted -190.9 and -152.6 ps; after each round's repair one endpoint is left,
+                                ``scan_in[3]`` (-146.5 and -192.0 ps at estimate); the bank SRAMs' ``wd_in`` from the
+                                sequencer's state registers (-52.4 ps) the next
+eco_wire_3                      72 wires split by 86 repeaters; the repairs took ``scan_in[3]`` from -16.0 to -332.4
+                                ps at estimate; extracted afterwards: -185.9 ps on ``scan_in[3]``, the ``wd_in`` paths
+                                -35.1 ps, and the control bus into the partitions not among the 30 worst paths
+eco_skew_5                      stopped at ODB-0440: a tap net taken by the timer's name, which escapes the brackets
+                                that the database keeps (fixed in a8b825e)
+eco_skew_6                      97 registers chosen; six launch groups and one capture group of 85 pixel registers
+                                (moved 3 ps); the control bus and the sequencer's state registers had no common
+                                window; full reroute 0 violations in 45 min on 8 threads
+finish_9                        setup -163.0 ps on ``scan_in[3]`` alone, hold -4.0 ps at FF, slew over the limit on one
+                                pin (eight in finish_8)
+==============================  ======================================================================================
+
+eco_skew_6 and finish_9 ran by the stage's recipe by hand (``make -f Makefile -f`` a file holding the two recipes):
+the checkout had by then taken commit a8b825e, whose floorplan change would have restarted the stages from the
+floorplan. Their inputs are the stage outputs of 5117334 and the fourth round's script of a8b825e.
+
+Sign-off of finish_9 (run signoff_10, ``runs/fuling_tcc_signoff.rst``), flat timing (flat_5) and the own checks
+show what the wider bands did: the control paths into ``u_part2`` and ``u_part3`` pass by 20.7 ps in flat timing,
+the pixel port paths by 0.5 ps, and one pin is over the slew limit, a repeater on the clock line in the horizontal
+channel. Three misses remain, each with its cause found:
+
+- ``scan_in[3]`` into ``u_part0``, -157.0 ps at SS in func. The scan inputs stood on the north edge above the
+  column. The path runs 330 um down the column and along the horizontal channel to ``u_part0``'s south edge; its
+  budget, 400 ps from the mean clock arrival (781 ps) against the partition's clock pin (522 ps), leaves 287 ps. The
+  repairs lengthened it in each round (ten repeaters, 450 ps). Commit a8b825e places the scan inputs on the north
+  edge above ``u_part0``'s ``scan_in`` pins, so that each wire runs down across the partition on M7.
+- Port skew at SS (64.6 ps, limit 50 ps) on the pixel registers, and clock pin slew at TT (65.9 ps, limit 60 ps).
+  The tree stage balances the pixel branch to the mean clock arrival on placement estimates; routed, the branch ends
+  60 to 85 ps after the mean. The capture side of the fourth round hung those registers on one BUFx12, which gave the
+  slew, and moved them only 3 ps. The capture side is off (7ba8e7f), and the fourth round now sets the pixel branch's
+  delay line again on the extracted wires and takes the hold buffers off ``pix_ready`` ahead of hold repair.
+- Hold -4.0 ps at FF on ``pix_data[15]``'s scan input, from the same capture move.
+
+A build with these fixes (the scan pins from the floorplan on) was started beside sign-off; its figures are not in
+this record.

@@ -226,3 +226,30 @@ signoff_9, on finish_8 (``-j 8 --record``, files at d40013a): **SIGNOFF OPEN**, 
 on the pending list: slack and electrical, with the same figures as signoff_8. The record check is not applicable in a
 run that records; runs/signoff.csv now holds this run's figures. drc passes in 2,009 s. The mutants' draw leaves two
 survivors, ``apb_bridge.held_write`` and ``tile_sched.gate_hold[1]``.
+
+Run signoff_10: the top on the 441.36 x 303.60 um outline
+---------------------------------------------------------
+
+signoff_10, on finish_9 (``-j 6 --record``; the stages of 5117334 and the fourth round's script of a8b825e, run in a
+clone of their own beside the next build): **SIGNOFF FAIL**, 26 checks pass. The clock check failed, with no pending
+row at the time; slack and electrical are open on their pending rows. runs/signoff.csv holds this run's figures.
+
+==========  ============================================================================================================
+check       result
+==========  ============================================================================================================
+slack       setup -157.0 ps at SS in func on 1 of 17,894 endpoints, ``scan_in[3]`` into ``u_part0``'s ``scan_in``; -38.3
+            ps at TT on the same path; every other path passes at every corner. Hold -4.0 ps at FF in func and in
+            shift on ``pix_data[15]``'s scan input from ``u_pix_out.stage[6]``
+electrical  slew over 0.32 ns on 1 pin at SS and TT: ``wire8324/A``, 0.3247 and 0.3202 ns, a repeater on the clock line
+            along the horizontal channel (8 pins on the old outline)
+clocks      fails: port skew 64.6 ps at SS in func (limit 50 ps; ``u_pix_out.queue[3][12]`` at 845.7 ps against a mean
+            of 781.2 ps; 85 of 95 port registers over) and clock pin slew 65.9 ps at TT in both modes on 24 of 8,506
+            pins (limit 60 ps), the pixel registers that the fourth round's capture side hung on one buffer
+drc         passes (2,691 s; 279 of 1,395 windows)
+lvs         passes
+routing     passes
+ir          passes: VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (estimates)
+mutants     passes; survivors ``apb_bridge.held_write`` and ``tile_sched.gate_hold[1]``, as in signoff_9
+==========  ============================================================================================================
+
+Diagnosis and fixes are in ``runs/fuling_tcc_eco.rst`` (The top on the 441.36 x 303.60 um outline).

@@ -134,3 +134,10 @@ fuling_tcc_eco_wire_3,5117334,fuling_tcc,eco,-0.3324,-0.3476,0.0100,,0,,"third r
 fuling_tcc_eco_skew_5,5117334,fuling_tcc,eco,,,,,,,"fourth round with the capture side and registers below 60 ps: 97 registers chosen (the pixel output queue and pixel_hold on the capture side); stopped at ODB-0440: the tap net was looked up by the timer's name, which escapes the brackets that the database name keeps; fixed at a8b825e"
 fuling_tcc_eco_skew_6,5117334+,fuling_tcc,eco,-0.2256,-0.2256,0.0100,,0,,"the fourth round with the script of a8b825e on eco_wire_3 (stages 5117334; run by the stage's recipe since the checkout's floorplan had moved on): 97 registers chosen; 7 groups made: five launch groups of one or two registers (g_fifo[2] head_index[5] 793 ps; u_core_reset.stable; a_q3_out; ctl_shift[0]; g_fifo[3] res_ready; a3[6] and a3[10]) and one capture group of 85 pixel registers (864 to 868 ps: the window 882.5 to 887.5 ps was missed by one delay buffer either way); the control bus with the sequencer state registers had no common window; estimate -225.6 ps on scan_in[3] alone; shift hold -14.6 to +10.0 ps; full reroute 0 violations in 45 min on 8 threads"
 fuling_tcc_finish_9,5117334+,fuling_tcc,finish,-0.1630,-0.1630,-0.0040,,,,"extracted after eco_skew_6: setup -163.0 ps on one endpoint, scan_in[3] into u_part0's scan_in in func (400 ps budget over 330 um and ten repeaters from the pin over the column); every other path passes at SS (the control bus, the pixel paths, the SRAM write data); hold -4.0 ps at FF on pix_data[15]/SI; slew over the limit on 1 pin (wire8324/A 0.325 ns) against 8 in finish_8"
+fuling_tcc_flat_5,5117334+,fuling_tcc,flat,-0.1764,-0.1764,-0.0040,,,,"flat timing of both levels on finish_9: SS func setup -176.4 ps on scan_in[3] into u_part0 alone (control groups +20.7 and +21.7 ps; pix +0.5 ps); hold -4.0 ps at FF in func and shift (pix_data[15]/SI); SS shift passes; 0 unconstrained endpoints"
+fuling_tcc_vt_5,5117334+,fuling_tcc,vt,,,,,,,"SLVT 1259 of 198755 cells (0.63%) on the final netlists, the partition counted four times"
+fuling_tcc_scan_5,5117334+,fuling_tcc,scan shift,,,,,,,"the four chains shift on the final top of finish_9: 4951 to 4956 flops a chain"
+fuling_tcc_idle_5,5117334+,fuling_tcc,idle power,,,,,,,"1.32% (3.218 of 244.680 mW) on the final databases of both levels (finish_9 and tcc_part_finish_3) with the top's clock tree (estimate)"
+fuling_tcc_summed_ir_5,a61e742,fuling_tcc,summed ir,,,,,,,"1.88% at most (u_part3 VDD: top 1.51% + partition 0.36%) on signoff_10's drop and tcc_part_signoff_5's, fed at the new strap crossings; top VDD 1.53% VSS 1.38% VDDPHY 1.85%"
+fuling_tcc_eco_skew_7,826ea18,fuling_tcc,eco,-0.2256,-0.2256,0.0100,,,,"edit session of the fourth round alone on eco_wire_3's database (not routed, not the build; 4 threads): the pixel branch's delay line one stage shorter (clkbuf_delay_33), the pixel registers from 815.5 to 819.2 ps to 789.7 to 793.3 ps against a mean of 780.6 to 780.9 ps at SS; hold buffer hold17364 taken off pix_ready; six launch groups as eco_skew_6; estimate -225.6 ps on scan_in[3] alone, hold +10.0 ps after repair"
+fuling_tcc_signoff_10,5117334+,fuling_tcc,signoff,-0.1570,-0.1570,-0.0040,,0,,"SIGNOFF FAIL on finish_9 (-j 6 --record; the 441.36 x 303.60 um outline): 26 pass incl. drc (2691 s; 279 of 1395 windows) lvs routing ir (VDD 1.53% VSS 1.38% VDDPHY 1.85%) rtl equiv mutants levels goals; failed: clocks (port skew 64.6 ps on the pixel registers, clock pin slew 65.9 ps at TT on 24 pins; no pending row then); open: slack (setup -157.0 ps at SS on scan_in[3] into u_part0 alone, -38.3 ps at TT; hold -4.0 ps at FF on pix_data[15]/SI) and electrical (1 pin, wire8324/A 0.325 ns); runs/signoff.csv holds its figures"

@@ -9,18 +9,22 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 ![Routed top level on the 1.5:1 outline](doc/images/fuling_tcc_routed.png)
 
 The design is **not signed off**. The partition `tcc_part` gives **SIGNOFF PASS** on the 1.5:1 outline (170.1 x
-141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), and again at
-commit 25eb4eb after its timing views were rewritten (run tcc_part_signoff_4, the same figures). The top `fuling_tcc`
-on its 447.36 x 299.28 um die (1.495:1) was built from synthesis with the files at commit 1ad78f4 (runs place_18 to
-eco_round_1), a third repair round with the files at commit b2a5dc0 (eco_wire_2) split its long wires, and a fourth
-with the files at commit d40013a (eco_skew_3, finish_8) clocks the launch registers of the worst paths earlier and
-keeps the top's wires off M2 to M4 in the bands between the partitions and the core's edge. Its whole sign-off run
-with `--record` gives **SIGNOFF OPEN** (run fuling_tcc_signoff_9): 27 checks pass, among them drc, lvs, routing, ir,
-rtl and equiv, and all that fails is on the pending list: setup, -44.0 ps at SS on 33 endpoints (`ctl_shift[3]` into
-the far partitions, the `pix_ready` port paths), and slew over the limit on 8 pins. Hold passes in both modes at every
-corner. The run before it on the same files (signoff_8) gave the same figures and failed only its record check, on the
-setup figure recorded from signoff_7. The picture above is that routed top (run
-fuling_tcc_finish_8); the routed partition is pictured in
+141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at 25eb4eb after
+its timing views were rewritten (tcc_part_signoff_4), and at a61e742 with the supply sources of the top's new
+floorplan (tcc_part_signoff_5), with the same figures. The top `fuling_tcc` was built again from its floorplan on a
+441.36 x 303.60 um die (1.454:1, commit 5117334): the partition array stands 4.32 um from the north and south edges,
+where the old outline's 0.98 um band held the long wires that gave its worst paths and slew misses, and the column is
+87 um. That build (runs place_19 to finish_9, with the fourth repair round's script of a8b825e) gives **SIGNOFF FAIL**
+in its whole sign-off run with `--record` (run fuling_tcc_signoff_10): 26 checks pass, among them drc, lvs, routing,
+ir, rtl and equiv, and the control paths into the partitions and the pixel port paths, which missed on the old
+outline, pass. The clock check failed, with no pending row at the time (it has one now), and the rest of what fails
+stands on the pending list: setup -157.0 ps at SS on one endpoint, `scan_in[3]` into `u_part0` (the scan inputs stood
+above the west column, 330 um from the partition's scan pins); hold -4.0 ps at FF on one scan input; and slew over
+the limit on one pin. The clock check read port skew of 64.6 ps on the pixel registers (limit 50) and clock pin slew
+of 65.9 ps at TT (limit 60). Each has a fix committed that is not yet measured once routed: the scan inputs placed
+above `u_part0`'s scan pins (a8b825e), the capture side of the fourth round switched off (7ba8e7f), and the pixel
+branch's delay line set again on the extracted wires (826ea18). A build with all three was running when these figures
+were recorded; its eco stage read +10.1 ps after repair (an estimate, before its later rounds). The picture above is the routed top of finish_9; the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png).
 
 The RTL is frozen at commit acd0ccd. Later RTL changes need a reason from a report, a review or a failing test, and
@@ -33,32 +37,33 @@ netlist failed in the first run.
 ## Targets and measured results
 
 Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
-repeated at 25eb4eb (tcc_part_signoff_4). Figures of the top come from its build with the files at commit d40013a
-(the fourth repair round on the build from 1ad78f4): runs fuling_tcc_finish_8, fuling_tcc_signoff_9, fuling_tcc_flat_4
-and the own checks recorded in [runs/checks_impl.rst](runs/checks_impl.rst). Every figure that
-rests on the kit's abstract, typical-only SRAM views or on the project's PHY views is an estimate.
+repeated at 25eb4eb (tcc_part_signoff_4) and a61e742 (tcc_part_signoff_5). Figures of the top come from its build on
+the 441.36 x 303.60 um outline with the files at commit 5117334 and the fourth round's script of a8b825e: runs
+fuling_tcc_finish_9, fuling_tcc_signoff_10, fuling_tcc_flat_5 and the own checks recorded in
+[runs/checks_impl.rst](runs/checks_impl.rst). Every figure that rests on the kit's abstract, typical-only SRAM views or
+on the project's PHY views is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles | bench `test=workload`, `bench_tile_cycles` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,491 with the wideband list) | 1,491 cycles | bench `test=wideband`; cause in [runs/bench.rst](runs/bench.rst) |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top **-44.0 ps** on 33 endpoints (TNS -0.34 ns): `ctl_shift[3]` into `u_part3` and `u_part2`, `pix_ready` into the pixel output registers, the row engine (signoff_9); setup passes at TT and FF; flat timing of both levels -36.9 ps (flat_4), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
-| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top passes in func and in shift at every corner (signoff_9), +3.0 ps in flat timing in both modes (flat_4) | as above |
-| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_4); shift setup passes at SS | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Pixel port budget | 550 ps in and out | setup **-30.5 ps** at SS (`pix_ready` into the pixel output registers), +132.6 ps at FF; hold +64.6 ps at SS, +32.7 ps at FF (flat_4) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| APB budget | 4 ns in and out | setup +5.10 ns at SS, hold +73.0 ps at FF in func; in shift hold passes (+3.0 ps worst of all paths at FF) (flat_4) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.60 ns at SS, hold +12.9 ps at FF, no exception (flat_4; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Outline | about 1.5:1, PHY west, pixels east, APB north | 447.36 x 299.28 um, 1.495:1, 133,886 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned | `make check-floorplan` on the placed top |
-| Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.3% outside the partition array | flow floorplan logs |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top **-157.0 ps** on one endpoint, `scan_in[3]` into `u_part0` in func (signoff_10; -38.3 ps at TT); every other path passes; flat timing of both levels -176.4 ps on the same path, the control groups +20.7 ps (flat_5), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
+| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top **-4.0 ps** on `pix_data[15]`'s scan input in func and in shift (signoff_10, flat_5), from the fourth round's capture side |  as above |
+| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_5); shift setup passes at SS (+798.5 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Pixel port budget | 550 ps in and out | setup +0.5 ps at SS, +143.5 ps at FF; hold +34.8 ps at SS, +37.6 ps at FF (flat_5); port skew of the pixel registers 64.6 ps at SS against sign-off's 50 ps (signoff_10) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| APB budget | 4 ns in and out | setup +5.14 ns at SS, hold +68.4 ps at FF in func (flat_5) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.62 ns at SS, hold +10.5 ps at FF, no exception (flat_5; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Outline | about 1.5:1, PHY west, pixels east, APB north | 441.36 x 303.60 um, 1.454:1, 133,997 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned, the scan inputs on the north edge above `u_part0` from a8b825e | `make check-floorplan` on the placed top (place_19) |
+| Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.1% outside the partition array (place_19) | flow floorplan logs |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | partition routed on M2 to M6 with its supply pins on M6; top clock nets on M5 to M7, signals M2 to M7 | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.35% fed at the top's strap crossings; top VDD 1.60%, VSS 1.35%, VDDPHY 1.10% (signoff_9); top plus partition at each copy 1.95% at most (`make check-summed-ir`, summed_ir_4) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| SLVT share | at most 35% of cells | 0.67% (1,341 of 200,135, four copies; vt_4) | `make check-vt-share` |
-| Idle standard-cell power | at most 15% of full load | 1.30% (3.17 of 244.2 mW) on the final databases of both levels with the top's clock tree (estimate; idle_4); the 0.76% of idle_3 was read on the placed databases, which have no clock tree | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
+| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_5); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_10); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_5) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| SLVT share | at most 35% of cells | 0.63% (1,259 of 198,755, four copies; vt_5) | `make check-vt-share` |
+| Idle standard-cell power | at most 15% of full load | 1.32% (3.22 of 244.7 mW) on the final databases of both levels with the top's clock tree (estimate; idle_5) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles | `make check-gather-latency` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Control outputs after reset | none unknown | 0 of 101 (Icarus, four-state) | `make check-reset-unknowns` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Clock gating rule | as specified | passes: partition, gather and lane gates closed between swaths (0 edges in the idle window) | `make check-clock-gating` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
-| Scan chains | four, every chain shifts | shift through all four on the final top with its port buffers: 4,951 to 4,956 flops a chain (scan_4) | `make LEVEL=fuling_tcc check-scan-shift` |
+| Scan chains | four, every chain shifts | shift through all four on the final top: 4,951 to 4,956 flops a chain (scan_5) | `make LEVEL=fuling_tcc check-scan-shift` |
 | Partition cells | 22,000 estimated, 44,000 in the limits | 31,864 after synthesis, 35,076 placed | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
 | Top cells | 16,000 estimated, 94,000 in the limits | 46,818 after synthesis | `build/fuling_tcc/reports/synth_stat.txt` |
 
@@ -79,8 +84,8 @@ partition views written from the partition's placed database (`PART_STAGE=place`
 about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the partition's bench), and the time is
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
-a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, at 850d3eb in 12 minutes 47 seconds, at b2a5dc0 in 15 minutes 19 seconds beside the top's sign-off run, and at bdfee0a in 13 minutes 33 seconds beside
-the top's sign-off run. The top's timing-driven global
+a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, at 850d3eb in 12 minutes 47 seconds, at b2a5dc0 in 15 minutes 19 seconds beside the top's sign-off run, at bdfee0a in 13 minutes 33 seconds beside
+the top's sign-off run, and at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top. The top's timing-driven global
 placement diverges in every run, and when the tool notices this late, placement takes about 8 minutes longer. A stage
 is redone when the content of its inputs changes.
 
@@ -88,8 +93,8 @@ The full flow runs stage by stage: `make LEVEL=tcc_part finish` (synthesis to th
 timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the partition's final views; at the top, global route with its
 repair (`make LEVEL=fuling_tcc grt`) is a stage of its own ahead of detailed routing, and a second repair round
 (`make LEVEL=fuling_tcc eco_round`), a third that splits long wires (`make LEVEL=fuling_tcc eco_wire`) and a fourth
-that clocks the worst launch registers earlier and closes the bands along the die's edges on M2 to M4
-(`make LEVEL=fuling_tcc eco_skew`) follow the eco stage, each with a full detailed reroute. `THREADS` sets
+that sets the pixel registers' clock branch to the mean clock arrival again and clocks the worst launch registers
+earlier (`make LEVEL=fuling_tcc eco_skew`) follow the eco stage, each with a full detailed reroute. `THREADS` sets
 the thread count. The project's own checks are `make check-scan-shift`, `check-reset-unknowns`,
 `check-gather-latency`, `check-clock-gating`, `check-flat-timing`, `check-vt-share`, `check-idle-power` and
 `check-summed-ir` ([runs/checks_sim.rst](runs/checks_sim.rst), [runs/checks_impl.rst](runs/checks_impl.rst)).
@@ -121,23 +126,29 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 Every open item is listed in `signoff/pending` with its figure and cause. In short:
 
-- Top setup, -44.0 ps at SS on 33 endpoints (signoff_9; -77.1 ps on 43 endpoints before the fourth round):
-  `ctl_shift[3]` into `u_part3` and `u_part2`, `pix_ready` into the pixel output registers (the 550 ps port budget),
-  and the row engine's `a3[25]`. The partitions stand 0.98 um inside the core's north and south edges, so the top's
-  horizontal wires from the west column to the channel between two partitions run 170 um in that band with no place
-  for a repeater; the fourth round put them on M6, where they still step between M5 and M6. Eleven attempts are
-  recorded in `signoff/pending` and [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst); the next are a wider channel
-  along the die's north and south edges (a top rebuild from the floorplan), the whole control bus clocked earlier as
-  one group, and capture-side skew for the port paths. An experiment that moves the whole control bus (run
-  eco_skew_4, not the build) read -29.3 ps once routed, with the misses on the pixel side. Flat timing reads -36.9 ps
-  and the pixel port paths' setup -30.5 ps at SS (flat_4).
-- Slew over 0.32 ns on 8 pins at SS, the far ends of the same band wires.
+- Top setup, -157.0 ps at SS on one endpoint (signoff_10): `scan_in[3]` into `u_part0`'s `scan_in` in func. The
+  scan inputs stood on the north edge above the west column, 330 um from the partition's scan pins on its south edge,
+  and the repairs strung ten repeaters on that wire. Commit a8b825e places them above `u_part0`'s scan pins, so that
+  the wires run down across the partition on M7; not yet measured once routed. The misses of the old outline (-44.0
+  ps on 33 endpoints, signoff_9: the control bus and the pixel port paths) pass on the new one; the attempts on them
+  are recorded in `signoff/pending` and [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst).
+- Hold -4.0 ps at FF on `pix_data[15]`'s scan input, and in the clock check, clock pin slew of 65.9 ps at TT on 24
+  pixel registers (limit 60): both from the fourth round's capture side, which hung the 85 pixel registers on one
+  buffer; switched off at 7ba8e7f.
+- Port skew 64.6 ps at SS on the pixel registers (limit 50): the tree stage balances their branch to the mean clock
+  arrival on placement estimates, and once routed it ends 60 to 85 ps after it. Since 826ea18 the fourth round sets
+  that branch's delay line again on the extracted wires (one stage out in an edit session on eco_wire_3's database:
+  +38.3 to +12.7 ps); not yet measured once routed.
+- Slew over 0.32 ns on 1 pin at SS and TT (0.325 ns), a repeater on the clock line along the horizontal channel; 8
+  pins on the old outline.
 - The clean-checkout `make signoff` run ([runs/release.rst](runs/release.rst), 4 h 3 min from 3eda1b6) fails on the top,
   and release 1.0 is not marked: the release bars are not applied while the top is open. That run is older than the
-  fixes of this build.
+  fixes of this build, and the top's flow with its four repair rounds now takes about 4 h 30 min from the floorplan
+  on 8 to 12 threads (place_19 to finish_9), so that a clean-checkout run with both sign-offs takes longer than a
+  session.
 - Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1),
   which `make check-clock-gating` catches outside sign-off, and `apb_bridge.held_write` inverted, which is
-  equivalent at the specified clocks (signoff_9); signoff_8's draw also left the lane clock-gate enable stuck at 1,
+  equivalent at the specified clocks (signoff_9, signoff_10); signoff_8's draw also left the lane clock-gate enable stuck at 1,
   which the same own check catches ([runs/bench.rst](runs/bench.rst)).
-- The top's hand-off views (`make LEVEL=fuling_tcc views`, run fuling_tcc_views_2) are built from the open top of
-  finish_8 (19 files with their manifest); its slow view carries the setup miss.
+- The top's hand-off views (`make LEVEL=fuling_tcc views`, run fuling_tcc_views_2) were built from the open top of
+  finish_8 on the old outline (19 files with their manifest) and have not been built from finish_9.
