@@ -71,3 +71,13 @@ $(OUT)/eco_skew.odb: $(STAMPS)/eco_skew
 	  STAGE_IN=$(OUT)/eco_skew_edit/eco_skew_edit.odb $(OPENROAD) -log $(OUT)/logs/eco_skew_shift.log flow/eco_shift.tcl
 	DROUTE_NAME=eco_skew STAGE_IN=$(OUT)/eco_skew_shift/eco_shift.odb $(OPENROAD) -log $(OUT)/logs/eco_skew.log \
 	  flow/fuling_tcc/eco_droute.tcl
+
+# eco_final: the last round on the fourth's routed database, with no wire changed: cells swapped for their variants of
+# another threshold voltage only (flow/fuling_tcc/eco_final.tcl); the finish stage reads it with FINISH_FROM =
+# eco_final
+.PHONY: eco_final
+eco_final: $(OUT)/eco_final.odb
+$(STAMPS)/eco_final: $(OUT)/eco_skew.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/eco_final.tcl $(SDC_FUNC),$(call stage_vars,ECOFINAL))
+$(OUT)/eco_final.odb: $(STAMPS)/eco_final
+	STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_final.log flow/fuling_tcc/eco_final.tcl

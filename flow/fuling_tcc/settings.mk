@@ -156,9 +156,10 @@ export FINISH_VIEW_CORNERS :=
 # input, which the level above must then meet (flow/finish_view.tcl)
 export FINISH_VIEW_INPUT_SLEW_MAX_PS := 100
 export FINISH_VIEW_INPUT_SLEW_MIN_PS := 10
-# the finish stage reads the fourth repair round (flow/fuling_tcc/eco_skew.tcl), which follows the third
-# (flow/fuling_tcc/eco_wire.tcl) and the second (flow/fuling_tcc/eco_round.tcl) on the eco stage's database
-FINISH_FROM := eco_skew
+# the finish stage reads the last round (flow/fuling_tcc/eco_final.tcl), which follows the fourth
+# (flow/fuling_tcc/eco_skew.tcl), the third (flow/fuling_tcc/eco_wire.tcl) and the second
+# (flow/fuling_tcc/eco_round.tcl) on the eco stage's database
+FINISH_FROM := eco_final
 # setup margin of that round (its own prefix, so that the eco stage's settings and stamp stay as they are)
 export ECOROUND_SETUP_MARGIN := 40
 # the third round: wires over ECOWIRE_DELAY_PS on paths within ECOWIRE_SLACK_PS of a miss at SS, and load pins over
@@ -225,6 +226,18 @@ export ECOSKEW_STRIP_INSET_UM := 1.2
 # ECOSKEW_TAP_SLEW_PS of slew at SS are not used
 export ECOSKEW_HOLD_MARGIN_PS := 20
 export ECOSKEW_TAP_SLEW_PS := 60
+# the last round, with no wire changed (threshold swaps only): the pixel branch's delay stages of ECOFINAL_PIXEL_CELL
+# take ECOFINAL_PIXEL_SLOW one at a time while pix_ready's worst setup slack is under ECOFINAL_PIXEL_SLACK_PS and
+# every pixel register stays within ECOFINAL_PIXEL_LIMIT_PS of the mean clock arrival (sign-off allows port registers
+# 50 ps; on finish_9 its clock check read the mean to 0.1 ps of the session's, 781.2 ps); setup repaired by threshold
+# swaps to ECOFINAL_SETUP_MARGIN; a swap that leaves less than ECOFINAL_HOLD_MARGIN_PS of hold at FF is put back. On
+# the fourth round's database of the build at 826ea18 one stage moved the pixel registers 7.2 ps later
+export ECOFINAL_PIXEL_CELL := BUFx4_ASAP7_75t_L
+export ECOFINAL_PIXEL_SLOW := BUFx4_ASAP7_75t_R
+export ECOFINAL_PIXEL_SLACK_PS := 10
+export ECOFINAL_PIXEL_LIMIT_PS := 40
+export ECOFINAL_SETUP_MARGIN := 10
+export ECOFINAL_HOLD_MARGIN_PS := 5
 # the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the test clock muxes moved in the tree,
 # and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS. The RTL gates the scan outputs with
 # test_mode, so ECO_SCAN_OUT_GATE is left unset; the placement stage buffers test_mode at its pin.

@@ -1,0 +1,285 @@
+# The last repair round on the routed top (eco_skew.odb), with no wire changed: every edit swaps a cell for its
+# variant of another threshold voltage, which in this kit has the same size, pins and pin shapes (checked below), so
+# that the routed wires stay as they are and the timing that this session reads on the extracted wires is the timing
+# of the final database.
+#
+# Cause (finish of the build at 826ea18, runs fuling_tcc_eco_skew_8 and fuling_tcc_finish_10): every repair round
+# ends with a full detailed route, and the route moves the worst paths by up to 40 ps against what the round read
+# before it. eco_skew repaired setup to +1.0 ps; its route left -42.4 ps (return_bank[3] into the gather FIFO heads,
+# through cells of the regular and low threshold) and -24.1 ps on pix_ready into the pixel queue, whose registers
+# the fourth round had set to the mean clock arrival (+4 ps after it once routed) and whose cells are all of the
+# super-low threshold already.
+#
+# 1. The pixel branch: the delay line ahead of clkbuf_pixel_start (clkbuf_delay_*, ECOFINAL_PIXEL_CELL) takes its
+#    stages of the regular threshold (ECOFINAL_PIXEL_SLOW), one at a time from the end nearest the pixel registers,
+#    while the worst setup slack of the paths from pix_ready stays under ECOFINAL_PIXEL_SLACK_PS and every pixel
+#    register stays within ECOFINAL_PIXEL_LIMIT_PS of the mean clock arrival (sign-off holds port registers within
+#    50 ps of it); a stage that does not raise the worse of the input's and the outputs' slack is put back.
+# 2. Setup: repair_timing with the threshold swap as its only move, to ECOFINAL_SETUP_MARGIN.
+# 2b. Slew: the driver of a pin over its slew limit takes the super-low threshold where that lowers the slew.
+# 3. Hold: each swapped cell whose pins' hold slack at FF falls under ECOFINAL_HOLD_MARGIN_PS is put back.
+# Writes eco_final.odb; the finish stage reads it.
+source flow/open.tcl
+set_dont_use $::env(DONT_USE)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set extract_spef $::env(OUT)/eco_final_in.spef
+set extract_corners {slow fast}
+source flow/extract.tcl
+puts "eco_final: extracted"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# The resizer's cell swap calls the global router's callbacks, which need its incremental mode (without it the swap
+# crashed in GlobalRouter::addDirtyNet); the global routes that it marks are never written back.
+global_route -start_incremental
+
+# every swap goes through here: same size, same pins with the same shapes, else the session stops
+set swapped {}
+proc same_shape {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set others {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend others [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $boxes] ne [lsort $others]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc swap_to {inst master_name} {
+  set db [ord::get_db]
+  set new [$db findMaster $master_name]
+  if {$new eq "NULL"} {
+    error "eco_final: no master $master_name"
+  }
+  set old [$inst getMaster]
+  if {![same_shape $old $new]} {
+    error "eco_final: [$old getName] and $master_name differ in size or pins"
+  }
+  replace_cell [$inst getName] $master_name
+}
+
+# --- 1. the pixel branch -------------------------------------------------------------------------------------
+proc clock_pins_of_leaves {pattern} {
+  global block
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $names
+}
+# the pixel registers' offsets from the mean clock arrival at SS, midway between early and late, as sign-off's
+# clock check reads them: {first last mean}
+proc pixel_offsets {names} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set top [dict get $means slow]
+  set first 1e9
+  set last -1e9
+  foreach pin_name $names {
+    set pin [sta::find_pin $pin_name]
+    set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set first [expr {min($first, $time - $top)}]
+    set last [expr {max($last, $time - $top)}]
+  }
+  return [lmap value [list $first $last $top] {expr {$value * 1e12}}]
+}
+proc port_slack {ports} {
+  set worst 1e9
+  foreach port $ports {
+    set worst [expr {min($worst, [get_property $port slack_max])}]
+  }
+  return $worst
+}
+set pix_in [get_ports pix_ready]
+set pix_out [get_ports {pix_valid pix_data[*] pix_last}]
+set pixel_names [clock_pins_of_leaves clkbuf_pixel_leaf_*]
+set pixel_start [$block findInst clkbuf_pixel_start]
+if {![llength $pixel_names] || $pixel_start eq "NULL"} {
+  error "eco_final: no pixel branch found (clkbuf_pixel_leaf_*, clkbuf_pixel_start)"
+}
+# the delay line, nearest the pixel registers first
+set stages {}
+set net [[$pixel_start findITerm A] getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set inst [$driver getInst]
+  if {![string match clkbuf_delay_* [$inst getName]] && ![string match eco_pixel_delay_* [$inst getName]]} {
+    break
+  }
+  lappend stages $inst
+  set net [[$inst findITerm A] getNet]
+}
+lassign [pixel_offsets $pixel_names] first last top
+set in_slack [port_slack $pix_in]
+set out_slack [port_slack $pix_out]
+puts [format "eco_final: pixel registers %.1f to %.1f ps from the mean clock arrival (%.1f ps at SS), %d delay stages;\
+  pix_ready slack %.1f ps, pixel outputs %.1f ps" $first $last $top [llength $stages] $in_slack $out_slack]
+foreach stage $stages {
+  if {$in_slack >= $::env(ECOFINAL_PIXEL_SLACK_PS)} {
+    break
+  }
+  set old [[$stage getMaster] getName]
+  if {[string match $::env(ECOFINAL_PIXEL_SLOW) $old]} {
+    continue
+  }
+  if {$old ne $::env(ECOFINAL_PIXEL_CELL)} {
+    continue
+  }
+  swap_to $stage $::env(ECOFINAL_PIXEL_SLOW)
+  lassign [pixel_offsets $pixel_names] new_first new_last top
+  set new_in [port_slack $pix_in]
+  set new_out [port_slack $pix_out]
+  if {max(abs($new_first), abs($new_last)) > $::env(ECOFINAL_PIXEL_LIMIT_PS) ||
+      min($new_in, $new_out) <= min($in_slack, $out_slack)} {
+    swap_to $stage $old
+    puts [format "eco_final: %s back to %s (pixel registers %.1f to %.1f ps, pix_ready %.1f ps, outputs %.1f ps)" \
+            [$stage getName] $old $new_first $new_last $new_in $new_out]
+    break
+  }
+  set in_slack $new_in
+  set out_slack $new_out
+  set first $new_first
+  set last $new_last
+  dict set swapped [$stage getName] $old
+  puts [format "eco_final: %s to %s: pixel registers %.1f to %.1f ps from the mean, pix_ready %.1f ps, outputs %.1f ps" \
+          [$stage getName] $::env(ECOFINAL_PIXEL_SLOW) $first $last $in_slack $out_slack]
+}
+
+# --- 2. setup, by threshold swaps only -------------------------------------------------------------------------
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECOFINAL_SETUP_MARGIN) -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco_final: repair made $name"
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    if {![same_shape [[ord::get_db] findMaster $old] [$inst getMaster]]} {
+      error "eco_final: repair swapped $name from $old to $new, which differ in size or pins"
+    }
+    if {![dict exists $swapped $name]} {
+      dict set swapped $name $old
+    }
+    incr count
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "eco_final: repair changed the number of cells"
+}
+puts "eco_final: setup repair swapped $count cells"
+
+# --- 2b. slew: the driver of each pin over its slew limit takes the super-low threshold where that lowers the slew
+proc slew_violators {} {
+  with_output_to_variable report { report_check_types -max_slew -violators -digits 2 }
+  set found {}
+  foreach {line pin slew} [regexp -all -inline -line {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $report] {
+    dict set found $pin $slew
+  }
+  return $found
+}
+set violators [slew_violators]
+puts "eco_final: [dict size $violators] pins over their slew limit"
+dict for {pin_name slew} $violators {
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set old [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $old -> stem vt]} {
+    puts "eco_final: $pin_name ($slew ps) driven by $old, left"
+    continue
+  }
+  swap_to $inst ${stem}SL
+  set after [slew_violators]
+  set new_slew [expr {[dict exists $after $pin_name] ? [dict get $after $pin_name] : 0}]
+  if {[dict exists $after $pin_name] && $new_slew >= $slew} {
+    swap_to $inst $old
+    puts "eco_final: $pin_name ($slew ps): its driver [$inst getName] kept $old"
+    continue
+  }
+  if {![dict exists $swapped [$inst getName]]} {
+    dict set swapped [$inst getName] $old
+  }
+  puts [format "eco_final: %s (%s ps): driver %s from %s to %sSL, %s" $pin_name $slew [$inst getName] $old $stem \
+          [expr {[dict exists $after $pin_name] ? "$new_slew ps" : "within its limit"}]]
+}
+puts "eco_final: [dict size [slew_violators]] pins over their slew limit after the driver swaps"
+
+# --- 3. hold: swaps put back where the hold slack at FF fell under the margin -------------------------------------
+set put_back 0
+dict for {name old} $swapped {
+  set inst [$block findInst $name]
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$worst < $::env(ECOFINAL_HOLD_MARGIN_PS)} {
+    swap_to $inst $old
+    incr put_back
+    puts [format "eco_final: %s back to %s (hold %.1f ps at FF)" $name $old $worst]
+  }
+}
+puts "eco_final: [expr {[dict size $swapped] - $put_back}] cells swapped, $put_back put back for hold"
+puts "eco_final: after"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+lassign [pixel_offsets $pixel_names] first last top
+puts [format "eco_final: pixel registers %.1f to %.1f ps from the mean clock arrival (%.1f ps at SS)" $first $last $top]
+report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+
+write_db $::env(OUT)/eco_final.odb
