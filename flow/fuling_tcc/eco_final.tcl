@@ -10,14 +10,18 @@
 # the fourth round had set to the mean clock arrival (+4 ps after it once routed) and whose cells are all of the
 # super-low threshold already.
 #
-# 1. The pixel branch: the delay line ahead of clkbuf_pixel_start (clkbuf_delay_*, ECOFINAL_PIXEL_CELL) takes its
-#    stages of the regular threshold (ECOFINAL_PIXEL_SLOW), one at a time from the end nearest the pixel registers,
-#    while the worst setup slack of the paths from pix_ready stays under ECOFINAL_PIXEL_SLACK_PS and every pixel
-#    register stays within ECOFINAL_PIXEL_LIMIT_PS of the mean clock arrival (sign-off holds port registers within
-#    50 ps of it); a stage that does not raise the worse of the input's and the outputs' slack is put back.
-# 2. Setup: repair_timing with the threshold swap as its only move, to ECOFINAL_SETUP_MARGIN.
+# 1. The pixel branch: the registers that end pix_ready's paths under ECOFINAL_PIXEL_SLACK_PS take the super-low
+#    threshold (a shorter setup time); then the delay line ahead of clkbuf_pixel_start (clkbuf_delay_*,
+#    ECOFINAL_PIXEL_CELL) takes the regular threshold (ECOFINAL_PIXEL_SLOW), one stage at a time from the end nearest
+#    the pixel registers, while the worst setup slack of the paths from pix_ready stays under ECOFINAL_PIXEL_SLACK_PS
+#    and every pixel register stays within ECOFINAL_PIXEL_LIMIT_PS of the mean clock arrival (sign-off holds port
+#    registers within 50 ps of it); a stage that does not raise the worse of the input's and the outputs' slack, or
+#    that leaves pix_ready's hold slack at FF under ECOFINAL_HOLD_MARGIN_PS, is put back.
+# 2. Setup: the cells of the regular and low threshold on the paths under ECOFINAL_SETUP_MARGIN take the super-low
+#    threshold, in rounds (at most ECOFINAL_SETUP_ROUNDS).
 # 2b. Slew: the driver of a pin over its slew limit takes the super-low threshold where that lowers the slew.
-# 3. Hold: each swapped cell whose pins' hold slack at FF falls under ECOFINAL_HOLD_MARGIN_PS is put back.
+# 3. Hold: each swapped cell whose pins' hold slack at FF falls under ECOFINAL_HOLD_MARGIN_PS, with the scan enable
+#    at 0 or at 1, is put back.
 # Writes eco_final.odb; the finish stage reads it.
 source flow/open.tcl
 set_dont_use $::env(DONT_USE)
@@ -33,9 +37,25 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# The resizer's cell swap calls the global router's callbacks, which need its incremental mode (without it the swap
-# crashed in GlobalRouter::addDirtyNet); the global routes that it marks are never written back.
-global_route -start_incremental
+# Cells are swapped in the database (dbInst swapMaster), which the timer follows. The resizer's own swap is not used:
+# it calls the global router's incremental callbacks, which crashed without -start_incremental and with it took
+# away the routed wires of every net at a swapped cell (finish_11: 62 nets without wires, which sign-off's
+# parasitics and lvs checks found, signoff_12).
+proc routed_nets {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_before [routed_nets]
+puts "eco_final: $routed_before nets of two or more pins with a wire"
 
 # every swap goes through here: same size, same pins with the same shapes, else the session stops
 set swapped {}
@@ -76,7 +96,7 @@ proc swap_to {inst master_name} {
   if {![same_shape $old $new]} {
     error "eco_final: [$old getName] and $master_name differ in size or pins"
   }
-  replace_cell [$inst getName] $master_name
+  $inst swapMaster $new
 }
 
 # --- 1. the pixel branch -------------------------------------------------------------------------------------
@@ -144,6 +164,33 @@ set in_slack [port_slack $pix_in]
 set out_slack [port_slack $pix_out]
 puts [format "eco_final: pixel registers %.1f to %.1f ps from the mean clock arrival (%.1f ps at SS), %d delay stages;\
   pix_ready slack %.1f ps, pixel outputs %.1f ps" $first $last $top [llength $stages] $in_slack $out_slack]
+# The registers that end pix_ready's paths under ECOFINAL_PIXEL_SLACK_PS take the super-low threshold first: their
+# setup time at SS is about 8 ps shorter there at the 98 ps of data slew that these paths end with (35 against 27 ps),
+# which costs no port skew. (Scan flops are dont_use, so the resizer's swap leaves them.)
+set ends {}
+foreach path_end [find_timing_paths -from $pix_in -path_delay max -corner slow -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $::env(ECOFINAL_PIXEL_SLACK_PS)] {
+  set end_pin [get_property $path_end endpoint]
+  if {[catch {get_cells -of_objects $end_pin} cell] || ![llength $cell]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  dict set ends [$inst getName] $inst
+}
+set fast_ends 0
+dict for {name inst} $ends {
+  set old [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $old -> stem vt]} {
+    continue
+  }
+  swap_to $inst ${stem}SL
+  dict set swapped $name $old
+  incr fast_ends
+}
+set in_slack [port_slack $pix_in]
+set out_slack [port_slack $pix_out]
+puts [format "eco_final: %d registers that end pix_ready's paths to the super-low threshold: pix_ready %.1f ps,\
+  pixel outputs %.1f ps" $fast_ends $in_slack $out_slack]
 foreach stage $stages {
   if {$in_slack >= $::env(ECOFINAL_PIXEL_SLACK_PS)} {
     break
@@ -159,11 +206,12 @@ foreach stage $stages {
   lassign [pixel_offsets $pixel_names] new_first new_last top
   set new_in [port_slack $pix_in]
   set new_out [port_slack $pix_out]
+  set new_hold [get_property $pix_in slack_min]
   if {max(abs($new_first), abs($new_last)) > $::env(ECOFINAL_PIXEL_LIMIT_PS) ||
-      min($new_in, $new_out) <= min($in_slack, $out_slack)} {
+      min($new_in, $new_out) <= min($in_slack, $out_slack) || $new_hold < $::env(ECOFINAL_HOLD_MARGIN_PS)} {
     swap_to $stage $old
-    puts [format "eco_final: %s back to %s (pixel registers %.1f to %.1f ps, pix_ready %.1f ps, outputs %.1f ps)" \
-            [$stage getName] $old $new_first $new_last $new_in $new_out]
+    puts [format "eco_final: %s back to %s (pixel registers %.1f to %.1f ps, pix_ready %.1f ps, outputs %.1f ps, pix_ready\
+      hold %.1f ps)" [$stage getName] $old $new_first $new_last $new_in $new_out $new_hold]
     break
   }
   set in_slack $new_in
@@ -176,34 +224,55 @@ foreach stage $stages {
 }
 
 # --- 2. setup, by threshold swaps only -------------------------------------------------------------------------
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -sequence vt_swap -setup_margin $::env(ECOFINAL_SETUP_MARGIN) -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    error "eco_final: repair made $name"
+# Each round takes the paths under ECOFINAL_SETUP_MARGIN at SS (one for each endpoint) and gives every cell on them
+# of the regular or low threshold its super-low variant; rounds go on while any cell changes.
+proc faster_master {inst} {
+  set old [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $old -> stem vt]} {
+    return ""
   }
-  set old [dict get $before $name]
-  set new [[$inst getMaster] getName]
-  if {$old ne $new} {
-    if {![same_shape [[ord::get_db] findMaster $old] [$inst getMaster]]} {
-      error "eco_final: repair swapped $name from $old to $new, which differ in size or pins"
+  set new [[ord::get_db] findMaster ${stem}SL]
+  if {$new eq "NULL" || ![same_shape [$inst getMaster] $new]} {
+    return ""
+  }
+  return ${stem}SL
+}
+set setup_swaps 0
+for {set round 1} {$round <= $::env(ECOFINAL_SETUP_ROUNDS)} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max $::env(ECOFINAL_SETUP_MARGIN)]
+  set changed 0
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set target [faster_master $inst]
+      if {$target eq ""} {
+        continue
+      }
+      set name [$inst getName]
+      if {![dict exists $swapped $name]} {
+        dict set swapped $name [[$inst getMaster] getName]
+      }
+      swap_to $inst $target
+      incr changed
     }
-    if {![dict exists $swapped $name]} {
-      dict set swapped $name $old
-    }
-    incr count
+  }
+  incr setup_swaps $changed
+  puts [format "eco_final: setup round %d: %d paths under %s ps, %d cells swapped" $round [llength $path_ends] \
+          $::env(ECOFINAL_SETUP_MARGIN) $changed]
+  report_worst_slack -max -digits 1
+  if {!$changed} {
+    break
   }
 }
-if {[llength [$block getInsts]] != [dict size $before]} {
-  error "eco_final: repair changed the number of cells"
-}
-puts "eco_final: setup repair swapped $count cells"
+puts "eco_final: setup repair swapped $setup_swaps cells"
 
 # --- 2b. slew: the driver of each pin over its slew limit takes the super-low threshold where that lowers the slew
 proc slew_violators {} {
@@ -248,8 +317,16 @@ dict for {pin_name slew} $violators {
 puts "eco_final: [dict size [slew_violators]] pins over their slew limit after the driver swaps"
 
 # --- 3. hold: swaps put back where the hold slack at FF fell under the margin -------------------------------------
+# Checked with the scan enable at 0 (func) and again at 1, where the scan inputs are timed: a faster register shortens
+# the shift path to the next flop's scan input too. (The shift mode's own port budgets are not loaded here; sign-off
+# and flat timing read them.)
 set put_back 0
+foreach scan_enable {0 1} {
+set_case_analysis $scan_enable [get_ports scan_en]
 dict for {name old} $swapped {
+  if {[[[$block findInst $name] getMaster] getName] eq $old} {
+    continue
+  }
   set inst [$block findInst $name]
   set worst 1e9
   foreach iterm [$inst getITerms] {
@@ -268,9 +345,11 @@ dict for {name old} $swapped {
   if {$worst < $::env(ECOFINAL_HOLD_MARGIN_PS)} {
     swap_to $inst $old
     incr put_back
-    puts [format "eco_final: %s back to %s (hold %.1f ps at FF)" $name $old $worst]
+    puts [format "eco_final: %s back to %s (hold %.1f ps at FF with scan enable %d)" $name $old $worst $scan_enable]
   }
 }
+}
+set_case_analysis 0 [get_ports scan_en]
 puts "eco_final: [expr {[dict size $swapped] - $put_back}] cells swapped, $put_back put back for hold"
 puts "eco_final: after"
 report_worst_slack -max -digits 1
@@ -282,4 +361,9 @@ puts [format "eco_final: pixel registers %.1f to %.1f ps from the mean clock arr
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
 
+set routed_after [routed_nets]
+if {$routed_after != $routed_before} {
+  error "eco_final: $routed_before nets had a wire before the swaps and $routed_after after"
+}
+puts "eco_final: $routed_after nets of two or more pins with a wire, as before"
 write_db $::env(OUT)/eco_final.odb

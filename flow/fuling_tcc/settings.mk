@@ -226,17 +226,22 @@ export ECOSKEW_STRIP_INSET_UM := 1.2
 # ECOSKEW_TAP_SLEW_PS of slew at SS are not used
 export ECOSKEW_HOLD_MARGIN_PS := 20
 export ECOSKEW_TAP_SLEW_PS := 60
-# the last round, with no wire changed (threshold swaps only): the pixel branch's delay stages of ECOFINAL_PIXEL_CELL
+# the last round, with no wire changed (threshold swaps only): the registers that end pix_ready's paths under
+# ECOFINAL_PIXEL_SLACK_PS take the super-low threshold, then the pixel branch's delay stages of ECOFINAL_PIXEL_CELL
 # take ECOFINAL_PIXEL_SLOW one at a time while pix_ready's worst setup slack is under ECOFINAL_PIXEL_SLACK_PS and
-# every pixel register stays within ECOFINAL_PIXEL_LIMIT_PS of the mean clock arrival (sign-off allows port registers
-# 50 ps; on finish_9 its clock check read the mean to 0.1 ps of the session's, 781.2 ps); setup repaired by threshold
-# swaps to ECOFINAL_SETUP_MARGIN; a swap that leaves less than ECOFINAL_HOLD_MARGIN_PS of hold at FF is put back. On
-# the fourth round's database of the build at 826ea18 one stage moved the pixel registers 7.2 ps later
+# every pixel register stays within ECOFINAL_PIXEL_LIMIT_PS of the mean clock arrival; setup repaired by threshold
+# swaps to ECOFINAL_SETUP_MARGIN (at most ECOFINAL_SETUP_ROUNDS rounds); a swap that leaves less than
+# ECOFINAL_HOLD_MARGIN_PS of hold at FF is put back. On the fourth round's database of the build at 826ea18 one stage
+# moved the pixel registers 7.2 ps later. Sign-off allows port registers 50 ps from the mean, and its clock check read
+# the pixel registers' offset as the session measures it (signoff_11: 5.6 ps, the session 2.1 to 5.6 ps). Flat timing
+# reads pix_ready's paths 13.2 ps worse than the session (flat_6: -9.5 ps against +3.7 ps, its reference taken from a
+# mean that counts the partitions' registers), so the round aims at 16 ps.
 export ECOFINAL_PIXEL_CELL := BUFx4_ASAP7_75t_L
 export ECOFINAL_PIXEL_SLOW := BUFx4_ASAP7_75t_R
-export ECOFINAL_PIXEL_SLACK_PS := 10
-export ECOFINAL_PIXEL_LIMIT_PS := 40
+export ECOFINAL_PIXEL_SLACK_PS := 16
+export ECOFINAL_PIXEL_LIMIT_PS := 45
 export ECOFINAL_SETUP_MARGIN := 10
+export ECOFINAL_SETUP_ROUNDS := 10
 export ECOFINAL_HOLD_MARGIN_PS := 5
 # the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the test clock muxes moved in the tree,
 # and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS. The RTL gates the scan outputs with
