@@ -72,12 +72,22 @@ $(OUT)/eco_skew.odb: $(STAMPS)/eco_skew
 	DROUTE_NAME=eco_skew STAGE_IN=$(OUT)/eco_skew_shift/eco_shift.odb $(OPENROAD) -log $(OUT)/logs/eco_skew.log \
 	  flow/fuling_tcc/eco_droute.tcl
 
-# eco_final: the last round on the fourth's routed database, with no wire changed: cells swapped for their variants of
+# eco_slew: a fifth round on the fourth's routed database whose detailed route keeps the wires that it does not touch
+# (flow/fuling_tcc/eco_slew.tcl): the pixel branch's first delay stages slowed, slew and hold repaired, the changed
+# nets routed again
+.PHONY: eco_slew
+eco_slew: $(OUT)/eco_slew.odb
+$(STAMPS)/eco_slew: $(OUT)/eco_skew.odb FORCE
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/eco_slew.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ECOSLEW) $(call stage_vars,ECOFINAL) $(call stage_vars,ROUTE))
+$(OUT)/eco_slew.odb: $(STAMPS)/eco_slew
+	STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_slew.log flow/fuling_tcc/eco_slew.tcl
+
+# eco_final: the last round on the fifth's routed database, with no wire changed: cells swapped for their variants of
 # another threshold voltage only (flow/fuling_tcc/eco_final.tcl); the finish stage reads it with FINISH_FROM =
 # eco_final
 .PHONY: eco_final
 eco_final: $(OUT)/eco_final.odb
-$(STAMPS)/eco_final: $(OUT)/eco_skew.odb FORCE
+$(STAMPS)/eco_final: $(OUT)/eco_slew.odb FORCE
 	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/eco_final.tcl $(SDC_FUNC),$(call stage_vars,ECOFINAL))
 $(OUT)/eco_final.odb: $(STAMPS)/eco_final
-	STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_final.log flow/fuling_tcc/eco_final.tcl
+	STAGE_IN=$(OUT)/eco_slew.odb $(OPENROAD) -log $(OUT)/logs/eco_final.log flow/fuling_tcc/eco_final.tcl
