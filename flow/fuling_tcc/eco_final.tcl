@@ -29,10 +29,10 @@ set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-set extract_spef $::env(OUT)/eco_final_in.spef
-set extract_corners {slow fast}
-source flow/extract.tcl
-puts "eco_final: extracted"
+# the wires extracted in a session of their own (flow/fuling_tcc/extract_in.tcl), which keeps the router's patches
+read_spef -corner slow $::env(OUT)/eco_final_in.spef
+read_spef -corner fast $::env(OUT)/eco_final_in.spef
+puts "eco_final: extracted wires read"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -78,8 +78,10 @@ $(OUT)/eco_skew.odb: $(STAMPS)/eco_skew
 .PHONY: eco_slew
 eco_slew: $(OUT)/eco_slew.odb
 $(STAMPS)/eco_slew: $(OUT)/eco_skew.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/eco_slew.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ECOSLEW) $(call stage_vars,ECOFINAL) $(call stage_vars,ROUTE))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/extract_in.tcl flow/fuling_tcc/eco_slew.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ECOSLEW) $(call stage_vars,ECOFINAL) $(call stage_vars,ROUTE))
 $(OUT)/eco_slew.odb: $(STAMPS)/eco_slew
+	EXTRACT_SPEF=$(OUT)/eco_slew_in.spef STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_slew_extract.log \
+	  flow/fuling_tcc/extract_in.tcl
 	STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_slew.log flow/fuling_tcc/eco_slew.tcl
 
 # eco_final: the last round on the fifth's routed database, with no wire changed: cells swapped for their variants of
@@ -88,6 +90,8 @@ $(OUT)/eco_slew.odb: $(STAMPS)/eco_slew
 .PHONY: eco_final
 eco_final: $(OUT)/eco_final.odb
 $(STAMPS)/eco_final: $(OUT)/eco_slew.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/eco_final.tcl $(SDC_FUNC),$(call stage_vars,ECOFINAL))
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/extract_in.tcl flow/fuling_tcc/eco_final.tcl $(SDC_FUNC),$(call stage_vars,ECOFINAL))
 $(OUT)/eco_final.odb: $(STAMPS)/eco_final
+	EXTRACT_SPEF=$(OUT)/eco_final_in.spef STAGE_IN=$(OUT)/eco_slew.odb $(OPENROAD) -log $(OUT)/logs/eco_final_extract.log \
+	  flow/fuling_tcc/extract_in.tcl
 	STAGE_IN=$(OUT)/eco_slew.odb $(OPENROAD) -log $(OUT)/logs/eco_final.log flow/fuling_tcc/eco_final.tcl
