@@ -373,5 +373,66 @@ channel. Three misses remain, each with its cause found:
   delay line again on the extracted wires and takes the hold buffers off ``pix_ready`` ahead of hold repair.
 - Hold -4.0 ps at FF on ``pix_data[15]``'s scan input, from the same capture move.
 
-A build with these fixes (the scan pins from the floorplan on) was started beside sign-off; its figures are not in
-this record.
+A build with these fixes (the scan pins from the floorplan on) was started beside sign-off; its figures follow.
+
+The build at 826ea18 and the last round
+---------------------------------------
+
+The build with the three fixes (scan inputs above ``u_part0``'s scan pins, the fourth round's capture side off, the
+pixel branch set again on the extracted wires) ran from the floorplan on 12 threads (runs place_20 to finish_10).
+
+==============================  ======================================================================================
+run                             result
+==============================  ======================================================================================
+place_20, cts_20                -51.5 ps at placement; the tree stage +3.3 ps and hold +7.5 ps: the ``scan_in[3]``
+                                miss of cts_19 (-164.7 ps) is gone
+grt_19                          after repair -100.9 ps (TNS -1.57 ns), hold -3.2 ps, no overflow
+drt_10                          0 violations in 56 min on 12 threads
+eco_5, eco_round_3              extracted -111.8 and -13.4 ps; after each round's repair +10.1 and +3.0 ps at
+                                estimate; both full reroutes clean
+eco_wire_4                      extracted +0.9 ps; 83 wires split by 104 repeaters, 58 of them legalized more than 5 um
+                                from their points (worst 19.5 um); -22.5 ps at estimate after its repairs
+eco_skew_8                      extracted -121.8 ps (``u_rmw.return_bank[3]`` into the gather FIFO heads, through
+                                eco_wire_4's repeaters); pixel registers 28 ps after the mean, one delay stage out to
+                                +2 ps; ``return_bank[3]`` clocked 168 ps earlier; hold after the moves -99.7 ps, and
+                                hold repair put 8 buffers in series on ``return_bank[3]``'s output; +1.0 ps at
+                                estimate
+finish_10                       setup -42.4 ps (the same path) and -24.1 ps on ``pix_ready`` into the pixel queue;
+                                hold +1.8 ps; slew over the limit on 9 pins
+==============================  ======================================================================================
+
+Sign-off of finish_10 (signoff_11) passed every clock item: port skew 5.6 ps at SS and clock pin slew 45.6 ps at TT,
+against 64.6 ps and 65.9 ps on finish_9. Its hold passes (+1.8 ps at FF). Open were setup (-42.4 ps on 28
+endpoints) and slew (9 pins).
+
+Cause. Every repair round ends with a full detailed route, and that route moves the worst paths by up to 120 ps
+against what the round read before it: eco_wire_4 read -22.5 ps at estimate and -121.8 ps once routed; eco_skew_8
+read +1.0 ps and -42.4 ps. A round that changes wires cannot close what its own reroute opens. The ``return_bank[3]``
+path runs through cells of the regular and low threshold; the ``pix_ready`` paths are all of the super-low threshold
+except their end registers, whose setup time at 98 ps of data slew is 35 ps (27 ps at the super-low threshold).
+
+Fix: a last round that changes no wire (``flow/fuling_tcc/eco_final.tcl``, the ``eco_final`` stage). The kit's
+threshold variants have the same size, pins and pin shapes, which the round checks for every swap, so the routed
+wires stay valid and the extracted parasitics stay those of the final database. It gives the registers at the end of
+``pix_ready``'s paths the super-low threshold, moves the pixel registers later by giving delay stages of their branch
+the regular threshold (within 45 ps of the mean, and while ``pix_ready``'s hold at FF keeps 5 ps), repairs setup by
+threshold swaps in rounds, and puts back every swap that leaves less than 5 ps of hold at FF with the scan enable at 0
+or at 1.
+
+The first form of the round (eco_final_2, commit 99b4460) used the resizer's swap. That swap goes through the global
+router's incremental callbacks, and they took the routed wires off the 62 nets at swapped cells: finish_11 read +0.3
+ps on wires that were not there, and sign-off (signoff_12, stopped) failed parasitics (62 nets without parasitics)
+and lvs. The round now swaps in the database directly, and checks that every routed net keeps its wire (58,201 before
+and after, eco_final_3).
+
+==============================  ======================================================================================
+run                             result
+==============================  ======================================================================================
+eco_final_3                     83 end registers of ``pix_ready``'s paths to the super-low threshold (-24.1 to -16.0
+                                ps), three pixel stages to the regular threshold (+4.9 ps; the registers +24.1 to
+                                +27.6 ps from the mean; a fourth stage left ``pix_ready``'s hold at 4.6 ps), 56 cells
+                                in one setup round, one slew driver; 2 swaps put back for hold
+finish_12                       setup +4.9 ps at SS, hold +1.8 ps at FF, as the round read; slew over the limit on 8
+                                pins
+==============================  ======================================================================================
+

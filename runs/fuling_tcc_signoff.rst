@@ -253,3 +253,36 @@ mutants     passes; survivors ``apb_bridge.held_write`` and ``tile_sched.gate_ho
 ==========  ============================================================================================================
 
 Diagnosis and fixes are in ``runs/fuling_tcc_eco.rst`` (The top on the 441.36 x 303.60 um outline).
+
+Runs signoff_11 to signoff_13: the build at 826ea18 and the last round
+-----------------------------------------------------------------------
+
+signoff_11, on finish_10 (``-j 8 --record``; the build with the scan inputs above ``u_part0``'s scan pins, the fourth
+round's capture side off and the pixel branch set again on the extracted wires): **SIGNOFF FAIL**, 26 checks pass.
+
+==========  ============================================================================================================
+check       result
+==========  ============================================================================================================
+slack       setup -42.4 ps at SS in func on 28 of 17,894 endpoints (``u_rmw.return_bank[3]`` into the gather FIFO
+            heads, and ``pix_ready`` into the pixel queue); hold passes at every corner and mode (+1.8 ps at FF)
+electrical  slew over 0.32 ns on 9 pins at SS (``wire8058/A`` 0.426 ns), 7 at TT and FF
+clocks      every item passes: port skew 5.6 ps at SS, 19.3 ps at TT, 35.2 ps at FF (limit 50 ps); clock pin slew
+            45.6 ps at TT (limit 60 ps). The check failed on its pending row alone, under which nothing failed
+drc         passes (2,086 s; 279 of 1,395 windows)
+lvs         passes
+routing     passes
+ir          passes: VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (estimates)
+==========  ============================================================================================================
+
+signoff_12, on finish_11 (the first form of the last round, whose resizer swaps took the wires of 62 nets), was
+stopped after 23 checks: parasitics failed (62 of 58,201 loaded nets with no or partial parasitics, all at the cells
+that the round swapped) and lvs failed. That is how the lost wires were found.
+
+signoff_13, on finish_12 (the last round of commit c5dfcc1, which swaps in the database): slack passes (45 of
+45 items: setup and hold in both modes at SS, TT and FF), clocks pass (13 of 13), parasitics pass; electrical is open
+(slew over 0.32 ns on 8 pins at SS). The verdict is **SIGNOFF FAIL** with 25 checks passing: routing failed (minimum
+area, 16,620 markers on M2 to M6; corner spacing, 4,029 on M2 to M5; 11 more), drc failed (corner spacing on M2 and
+M3, V1 enclosure by M2) and lvs failed (8 wires, vias or pins of the database missing from the GDS). The round had
+extracted the wires in its own session before writing its database, and the extraction drops the detailed router's
+patches. The rounds that keep the routed wires now read their extraction from a session of its own
+(flow/fuling_tcc/extract_in.tcl).

@@ -141,3 +141,23 @@ fuling_tcc_idle_5,5117334+,fuling_tcc,idle power,,,,,,,"1.32% (3.218 of 244.680 
 fuling_tcc_summed_ir_5,a61e742,fuling_tcc,summed ir,,,,,,,"1.88% at most (u_part3 VDD: top 1.51% + partition 0.36%) on signoff_10's drop and tcc_part_signoff_5's, fed at the new strap crossings; top VDD 1.53% VSS 1.38% VDDPHY 1.85%"
 fuling_tcc_eco_skew_7,826ea18,fuling_tcc,eco,-0.2256,-0.2256,0.0100,,,,"edit session of the fourth round alone on eco_wire_3's database (not routed, not the build; 4 threads): the pixel branch's delay line one stage shorter (clkbuf_delay_33), the pixel registers from 815.5 to 819.2 ps to 789.7 to 793.3 ps against a mean of 780.6 to 780.9 ps at SS; hold buffer hold17364 taken off pix_ready; six launch groups as eco_skew_6; estimate -225.6 ps on scan_in[3] alone, hold +10.0 ps after repair"
 fuling_tcc_signoff_10,5117334+,fuling_tcc,signoff,-0.1570,-0.1570,-0.0040,,0,,"SIGNOFF FAIL on finish_9 (-j 6 --record; the 441.36 x 303.60 um outline): 26 pass incl. drc (2691 s; 279 of 1395 windows) lvs routing ir (VDD 1.53% VSS 1.38% VDDPHY 1.85%) rtl equiv mutants levels goals; failed: clocks (port skew 64.6 ps on the pixel registers, clock pin slew 65.9 ps at TT on 24 pins; no pending row then); open: slack (setup -157.0 ps at SS on scan_in[3] into u_part0 alone, -38.3 ps at TT; hold -4.0 ps at FF on pix_data[15]/SI) and electrical (1 pin, wire8324/A 0.325 ns); runs/signoff.csv holds its figures"
+fuling_tcc_place_20,826ea18,fuling_tcc,place,-0.0515,-0.7701,,,,,"the build with the scan inputs above u_part0's scan pins (a8b825e), the fourth round's capture side off (7ba8e7f) and its pixel branch rebalance (826ea18), 12 threads: timing-driven global placement diverged and reverted to iteration 380 (overflow 0.192); -51.5 ps at SS (place_19: -69.9 ps)"
+fuling_tcc_cts_20,826ea18,fuling_tcc,cts,0.0033,0,0.0075,,,,tree of place_20: setup +3.3 ps and hold +7.5 ps on placement estimates; the scan_in[3] miss of cts_19 (-164.7 ps) gone with the scan pins above u_part0
+fuling_tcc_grt_19,826ea18,fuling_tcc,route,-0.1009,-1.5668,-0.0032,0,,,"global route with repair: first route -75.3 ps (TNS -1.56 ns) and hold -224.3 ps, after repair -100.9 ps (TNS -1.57 ns) and hold -3.2 ps; no overflow (21.8% of the resources used)"
+fuling_tcc_drt_10,826ea18,fuling_tcc,route,,,,0,0,,detailed route of grt_19: 0 violations in 56 min on 12 threads beside sign-off run signoff_10
+fuling_tcc_eco_5,826ea18,fuling_tcc,eco,0.0101,0,0.0032,,0,,"hold in shift first (eco_shift: -99.8 to -12.9 ps with the 25 ps port margin); eco stage extracted -111.8 ps and hold -17.9 ps, after repair +10.1 ps and hold +3.2 ps at estimate; 2 delay stages taken from ahead of the test clock muxes; full reroute 0 violations"
+fuling_tcc_eco_round_3,826ea18,fuling_tcc,eco,0.0030,0,0.0100,,0,,"second round: extracted -13.4 ps (TNS -0.037 ns) and hold +2.5 ps (eco_round_2 on the build of 5117334: -152.6 ps); repair to +3.0 ps, 106 cells new or moved; full reroute 0 violations"
+fuling_tcc_eco_wire_4,826ea18,fuling_tcc,eco,-0.0225,-0.1302,0.0101,,0,,"third round: extracted +0.9 ps and hold -15.5 ps; 83 wires split by 104 repeaters (58 legalized more than 5 um from their points, worst 19.5 um); slew repair -40.7 ps, setup repair -22.5 ps (TNS -0.130 ns) at estimate; full reroute 0 violations"
+fuling_tcc_eco_skew_8,826ea18,fuling_tcc,eco,0.0010,0,0.0100,,0,,"fourth round: extracted -121.8 ps (TNS -0.909 ns; u_rmw.return_bank[3] into the gather FIFO heads, through eco_wire_4's repeaters) and hold +4.5 ps; pixel registers 786.0 ps against a mean of 758.1 ps, one delay stage out (clkbuf_delay_31) to 760.1 ps; hold buffer off pix_ready; 4 launch groups; after the moves -114.1 ps and hold -99.7 ps, after repair +1.0 ps and hold +10.0 ps at estimate (18 hold buffers, 8 of them in series on return_bank[3]'s output); shift hold -23.4 to +10.0 ps; full reroute 0 violations"
+fuling_tcc_finish_10,826ea18,fuling_tcc,finish,-0.0424,-0.4552,0.0018,,,,"extracted after eco_skew_8: setup -42.4 ps (return_bank[3] into g_fifo[3]'s heads, through 8 hold buffers and a 41 fF wire) and -24.1 ps on pix_ready into the pixel queue (registers 2.1 to 5.6 ps after the mean); hold +1.8 ps; slew over the limit on 9 pins (wire8058/A 0.426 ns)"
+fuling_tcc_signoff_11,826ea18,fuling_tcc,signoff,-0.0424,,0.0018,,0,,"SIGNOFF FAIL on finish_10 (-j 8 --record): 26 pass incl. drc (2086 s; 279 of 1395 windows) lvs routing rtl equiv ir (VDD 1.53% VSS 1.38% VDDPHY 1.85%) and every clock item (port skew 5.6 ps at SS; clock pin slew 45.6 ps at TT); the clocks check failed only on its pending row, which nothing under it failed; open: slack (setup -42.4 ps at SS in func on 28 of 17894 endpoints; hold passes, +1.8 ps at FF) and electrical (slew over 0.32 ns on 9 pins at SS)"
+fuling_tcc_eco_final_1,99b4460,fuling_tcc,eco,0.0037,0,0.0018,,,,"experiment sessions of the last round on eco_skew_8's database with the resizer's threshold swap (not the build; 4 threads): with a 30 ps limit 3 pixel stages and -3.3 ps; with 40 ps 4 stages (pixel registers +31.2 to +34.7 ps from the mean), 25 setup swaps and 4 driver swaps, +3.7 ps and hold +1.8 ps; 8 pins over the slew limit"
+fuling_tcc_eco_final_2,99b4460,fuling_tcc,eco,0.0037,0,0.0018,,,,"the last round as a stage (make) on eco_skew_8: as in eco_final_1 with 40 ps; the resizer's swaps took the wires of the 62 nets at swapped cells, which the session did not check"
+fuling_tcc_finish_11,99b4460,fuling_tcc,finish,0.0003,0,0.0018,,,,"extracted after eco_final_2: setup +0.3 ps and hold +1.8 ps, read with 62 nets without wires (not extracted); not a valid result"
+fuling_tcc_signoff_12,78b5a46,fuling_tcc,signoff,,,,,,,"on finish_11 (-j 8 --record), stopped after 23 checks: parasitics failed (62 of 58201 loaded nets with no or partial parasitics, all at the cells that eco_final_2 swapped) and lvs failed; that found the lost wires"
+fuling_tcc_flat_6,78b5a46,fuling_tcc,flat,-0.0095,-0.0146,,,,,"flat timing on finish_11 (62 nets without wires; not valid): SS func -9.5 ps on pix_ready into the pixel queue, whose reference counts the partitions' registers into the mean (13.2 ps worse than the round's session); FF shift failed on unannotated drivers"
+fuling_tcc_eco_final_3,c5dfcc1,fuling_tcc,eco,0.0049,0,0.0018,,,,"the last round with the database's own swap and its own setup rounds: 83 registers that end pix_ready's paths to SLVT (-24.1 to -16.0 ps), 3 pixel stages to RVT (registers +24.1 to +27.6 ps from the mean; a fourth left pix_ready's hold at 4.6 ps), 56 cells in one setup round, 1 slew driver, 2 swaps put back for hold; setup +4.9 ps and hold +1.8 ps; 58201 routed nets before and after"
+fuling_tcc_finish_12,c5dfcc1,fuling_tcc,finish,0.0049,0,0.0018,,,,"extracted after eco_final_3: setup +4.9 ps and hold +1.8 ps at SS and FF in func, as the round read; slew over the limit on 8 pins"
+fuling_tcc_inc_1,c5dfcc1,fuling_tcc,eco,,,,,,,"experiment (not the build): slew repair on eco_skew_8's extracted wires (17 buffers in 25 nets) with an incremental global and detailed route that keeps the other wires; detailed route iteration 0 17 min on 6 threads with 1744 violations (the router's patches that the extraction in the same session had dropped, as found later); killed by the kernel's OOM killer in iteration 1, with two other detailed routes running; run again on 8 threads and stopped in iteration 1 (1490 violations at 20%) when the fifth round took its place"
+release_2,16add69,both,make signoff,,,,,,,"clean-checkout make signoff THREADS=12 (nice 19) from 14:51: the partition rebuilt by 15:52 and SIGNOFF PASS at 16:06 (29 pass); the top to global route by 16:42 (-261.8 ps, TNS -11.57 ns, against -100.9 ps in grt_19 from the same files: the top's placement does not repeat between runs); its detailed route killed by the OOM killer at 16:55 (the run was given the first place for it), so the run ended without a verdict"
+fuling_tcc_signoff_13,c5dfcc1,fuling_tcc,signoff,0.0049,0,0.0018,,,,"SIGNOFF FAIL on finish_12 (-j 8 --record): 25 pass; slack passes (45 of 45 items; setup +4.9 ps at SS, hold +1.8 ps at FF), clocks pass (13 of 13), parasitics pass; open: electrical (slew over 0.32 ns on 8 pins at SS); failed: routing (Min_Area 16620 markers on M2 to M6, Corner_Spacing 4029 on M2 to M5 and 11 more), drc (M2.S.6, M3.S.6, V1.M2.EN.2 and more; 8 wires of the database missing from the GDS) and lvs (the same 8 wires): eco_final_3 wrote its database after extracting in the same session, which drops the detailed router's patches"
