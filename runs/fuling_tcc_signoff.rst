@@ -281,7 +281,7 @@ that the round swapped) and lvs failed. That is how the lost wires were found.
 signoff_13, on finish_12 (the last round of commit c5dfcc1, which swaps in the database): slack passes (45 of
 45 items: setup and hold in both modes at SS, TT and FF), clocks pass (13 of 13), parasitics pass; electrical is open
 (slew over 0.32 ns on 8 pins at SS). The verdict is **SIGNOFF FAIL** with 25 checks passing: routing failed (minimum
-area, 16,620 markers on M2 to M6; corner spacing, 4,029 on M2 to M5; 11 more), drc failed (corner spacing on M2 and
+area, 16,620 markers on M2 to M6; corner spacing, 4,029 on M2 to M5; 10 more), drc failed (corner spacing on M2 and
 M3, V1 enclosure by M2) and lvs failed (8 wires, vias or pins of the database missing from the GDS). The round had
 extracted the wires in its own session before writing its database, and the extraction drops the detailed router's
 patches. The rounds that keep the routed wires now read their extraction from a session of its own
