@@ -74,7 +74,9 @@ $(OUT)/eco_skew.odb: $(STAMPS)/eco_skew
 
 # eco_slew: a fifth round on the fourth's routed database whose detailed route keeps the wires that it does not touch
 # (flow/fuling_tcc/eco_slew.tcl): the pixel branch's first delay stages slowed, slew and hold repaired, the changed
-# nets routed again
+# nets routed again. Not in the chain: in its first run (eco_slew_1) the detailed router stopped in its third
+# iteration with DRT-1231, a flop's D pin without an access point, next to a new hold buffer; eco_final reads the
+# fourth round's database.
 .PHONY: eco_slew
 eco_slew: $(OUT)/eco_slew.odb
 $(STAMPS)/eco_slew: $(OUT)/eco_skew.odb FORCE
@@ -84,14 +86,14 @@ $(OUT)/eco_slew.odb: $(STAMPS)/eco_slew
 	  flow/fuling_tcc/extract_in.tcl
 	STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_slew.log flow/fuling_tcc/eco_slew.tcl
 
-# eco_final: the last round on the fifth's routed database, with no wire changed: cells swapped for their variants of
-# another threshold voltage only (flow/fuling_tcc/eco_final.tcl); the finish stage reads it with FINISH_FROM =
+# eco_final: the last round on the fourth's routed database, with no wire changed: cells swapped for their variants
+# of another threshold voltage only (flow/fuling_tcc/eco_final.tcl); the finish stage reads it with FINISH_FROM =
 # eco_final
 .PHONY: eco_final
 eco_final: $(OUT)/eco_final.odb
-$(STAMPS)/eco_final: $(OUT)/eco_slew.odb FORCE
+$(STAMPS)/eco_final: $(OUT)/eco_skew.odb FORCE
 	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/extract_in.tcl flow/fuling_tcc/eco_final.tcl $(SDC_FUNC),$(call stage_vars,ECOFINAL))
 $(OUT)/eco_final.odb: $(STAMPS)/eco_final
-	EXTRACT_SPEF=$(OUT)/eco_final_in.spef STAGE_IN=$(OUT)/eco_slew.odb $(OPENROAD) -log $(OUT)/logs/eco_final_extract.log \
+	EXTRACT_SPEF=$(OUT)/eco_final_in.spef STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_final_extract.log \
 	  flow/fuling_tcc/extract_in.tcl
-	STAGE_IN=$(OUT)/eco_slew.odb $(OPENROAD) -log $(OUT)/logs/eco_final.log flow/fuling_tcc/eco_final.tcl
+	STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_final.log flow/fuling_tcc/eco_final.tcl

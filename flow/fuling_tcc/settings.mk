@@ -226,7 +226,8 @@ export ECOSKEW_STRIP_INSET_UM := 1.2
 # ECOSKEW_TAP_SLEW_PS of slew at SS are not used
 export ECOSKEW_HOLD_MARGIN_PS := 20
 export ECOSKEW_TAP_SLEW_PS := 60
-# the fifth round, whose detailed route keeps the wires that it does not touch (flow/fuling_tcc/eco_slew.tcl): the
+# the fifth round (not in the chain, see rules.mk), whose detailed route keeps the wires that it does not touch
+# (flow/fuling_tcc/eco_slew.tcl): the
 # first ECOSLEW_PIXEL_STAGES stages of the pixel branch's delay line take ECOFINAL_PIXEL_SLOW before hold repair to
 # ECOSLEW_HOLD_MARGIN (the last round stopped at three, where pix_ready's hold at FF reached 4.6 ps, eco_final_3; with five
 # the pixel registers stood 38.5 to 42.0 ps after the mean in eco_final_1, within sign-off's 50 ps), and slew is repaired with
