@@ -436,3 +436,12 @@ finish_12                       setup +4.9 ps at SS, hold +1.8 ps at FF, as the 
                                 pins
 ==============================  ======================================================================================
 
+What the last round cannot do: it changes no wire, so it cannot buffer the 8 nets over the slew limit, and it cannot
+lengthen the short paths from ``pix_ready``, whose hold at FF (4.6 ps) stopped it at three pixel stages. Flat timing
+reads the ``pix_ready`` paths about 13 ps worse than the round's session, since its reference register is the one
+nearest a mean that counts the partitions' registers. A fifth round that keeps every wire it does not touch
+(``flow/fuling_tcc/eco_slew.tcl``: five pixel stages slowed ahead of hold repair, slew repair, only the changed nets
+routed again) was tried as eco_slew_1: it kept 58,161 of 58,201 wires and its detailed route went from 1,759 to 252
+violations in two iterations, then stopped with DRT-1231, the D pin of ``bridge_rdata[8]`` without an access point
+beside a new hold buffer. It is out of the chain, and the last round reads the fourth round's database.
+
