@@ -443,5 +443,5 @@ nearest a mean that counts the partitions' registers. A fifth round that keeps e
 (``flow/fuling_tcc/eco_slew.tcl``: five pixel stages slowed ahead of hold repair, slew repair, only the changed nets
 routed again) was tried as eco_slew_1: it kept 58,161 of 58,201 wires and its detailed route went from 1,759 to 252
 violations in two iterations, then stopped with DRT-1231, the D pin of ``bridge_rdata[8]`` without an access point
-beside a new hold buffer. It is out of the chain, and the last round reads the fourth round's database.
+(the cause is not analysed). It is out of the chain, and the last round reads the fourth round's database.
 

@@ -161,4 +161,4 @@ fuling_tcc_finish_12,c5dfcc1,fuling_tcc,finish,0.0049,0,0.0018,,,,"extracted aft
 fuling_tcc_inc_1,c5dfcc1,fuling_tcc,eco,,,,,,,"experiment (not the build): slew repair on eco_skew_8's extracted wires (17 buffers in 25 nets) with an incremental global and detailed route that keeps the other wires; detailed route iteration 0 17 min on 6 threads with 1744 violations (the router's patches that the extraction in the same session had dropped, as found later); killed by the kernel's OOM killer in iteration 1, with two other detailed routes running; run again on 8 threads and stopped in iteration 1 (1490 violations at 20%) when the fifth round took its place"
 release_2,16add69,both,make signoff,,,,,,,"clean-checkout make signoff THREADS=12 (nice 19) from 14:51: the partition rebuilt by 15:52 and SIGNOFF PASS at 16:06 (29 pass); the top to global route by 16:42 (-261.8 ps, TNS -11.57 ns, against -100.9 ps in grt_19 from the same files: the top's placement does not repeat between runs); its detailed route killed by the OOM killer at 16:55 (the run was given the first place for it), so the run ended without a verdict"
 fuling_tcc_signoff_13,c5dfcc1,fuling_tcc,signoff,0.0049,0,0.0018,,,,"SIGNOFF FAIL on finish_12 (-j 8 --record): 25 pass; slack passes (45 of 45 items; setup +4.9 ps at SS, hold +1.8 ps at FF), clocks pass (13 of 13), parasitics pass; open: electrical (slew over 0.32 ns on 8 pins at SS); failed: routing (Min_Area 16620 markers on M2 to M6, Corner_Spacing 4029 on M2 to M5 and 10 more), drc (M2.S.6, M3.S.6, V1.M2.EN.2 and more; 8 wires of the database missing from the GDS) and lvs (the same 8 wires): eco_final_3 wrote its database after extracting in the same session, which drops the detailed router's patches"
-fuling_tcc_eco_slew_1,1a6628d,fuling_tcc,eco,,,,,,,"fifth round on eco_skew_8 with a detailed route that keeps untouched wires: 5 pixel delay stages to RVT, 17 slew buffers in 25 nets, 19 hold buffers (estimate: setup -42.4 ps, hold +10.0 ps); 58161 of 58201 wires kept; detailed route iterations 0 and 1 (10 and about 8 min on 12 threads) gave 1759 and 252 violations, then stopped in iteration 2 with DRT-1231 (bridge_rdata[8]'s D pin without an access point); taken out of the chain"
+fuling_tcc_eco_slew_1,1a6628d,fuling_tcc,eco,,,,,,,"fifth round on eco_skew_8 with a detailed route that keeps untouched wires: 5 pixel delay stages to RVT, 17 slew buffers in 25 nets, 19 hold buffers (estimate: setup -42.4 ps, hold +10.0 ps); 58161 of 58201 wires kept; detailed route iterations 0 and 1 (10 and about 8 min on 12 threads) gave 1759 and 252 violations, then stopped in iteration 2 with DRT-1231 (bridge_rdata[8]'s D pin without an access point; cause not analysed); taken out of the chain"

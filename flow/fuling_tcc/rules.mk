@@ -75,7 +75,7 @@ $(OUT)/eco_skew.odb: $(STAMPS)/eco_skew
 # eco_slew: a fifth round on the fourth's routed database whose detailed route keeps the wires that it does not touch
 # (flow/fuling_tcc/eco_slew.tcl): the pixel branch's first delay stages slowed, slew and hold repaired, the changed
 # nets routed again. Not in the chain: in its first run (eco_slew_1) the detailed router stopped in its third
-# iteration with DRT-1231, a flop's D pin without an access point, next to a new hold buffer; eco_final reads the
+# iteration with DRT-1231, a flop's D pin without an access point (cause not analysed); eco_final reads the
 # fourth round's database.
 .PHONY: eco_slew
 eco_slew: $(OUT)/eco_slew.odb

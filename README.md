@@ -94,8 +94,12 @@ timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the part
 repair (`make LEVEL=fuling_tcc grt`) is a stage of its own ahead of detailed routing, and a second repair round
 (`make LEVEL=fuling_tcc eco_round`), a third that splits long wires (`make LEVEL=fuling_tcc eco_wire`) and a fourth
 that sets the pixel registers' clock branch to the mean clock arrival again and clocks the worst launch registers
-earlier (`make LEVEL=fuling_tcc eco_skew`) follow the eco stage, each with a full detailed reroute. `THREADS` sets
-the thread count. The project's own checks are `make check-scan-shift`, `check-reset-unknowns`,
+earlier (`make LEVEL=fuling_tcc eco_skew`) follow the eco stage, each with a full detailed reroute. A fifth round
+(`make LEVEL=fuling_tcc eco_slew`) repairs slew and hold and routes only the nets that it changes, keeping every other
+wire, and the last round (`make LEVEL=fuling_tcc eco_final`) changes no wire at all: it swaps cells for their
+variants of another threshold voltage, which have the same size and pin shapes, to close setup on the final wires.
+Both read their input's extraction from a session of their own, since extraction drops the detailed router's
+patches from the database that it reads. `THREADS` sets the thread count. The project's own checks are `make check-scan-shift`, `check-reset-unknowns`,
 `check-gather-latency`, `check-clock-gating`, `check-flat-timing`, `check-vt-share`, `check-idle-power` and
 `check-summed-ir` ([runs/checks_sim.rst](runs/checks_sim.rst), [runs/checks_impl.rst](runs/checks_impl.rst)).
 `make LEVEL=<level> views` collects a level's hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF,
