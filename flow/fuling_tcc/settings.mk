@@ -250,7 +250,10 @@ export ECOFINAL_PIXEL_SLACK_PS := 16
 export ECOFINAL_PIXEL_LIMIT_PS := 45
 export ECOFINAL_SETUP_MARGIN := 10
 export ECOFINAL_SETUP_ROUNDS := 10
-export ECOFINAL_HOLD_MARGIN_PS := 5
+# The hold margin of the round is 3 ps over the SDC's 10 ps of hold uncertainty: at 5 ps the fourth pixel stage stayed
+# out at 4.6 ps of hold on pix_ready (eco_final_4), and flat timing then read pix_ready's paths at -6.4 ps (flat_7),
+# about 7 ps short, which that stage gives (eco_final_1: +6.9 ps)
+export ECOFINAL_HOLD_MARGIN_PS := 3
 # the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the test clock muxes moved in the tree,
 # and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS. The RTL gates the scan outputs with
 # test_mode, so ECO_SCAN_OUT_GATE is left unset; the placement stage buffers test_mode at its pin.
