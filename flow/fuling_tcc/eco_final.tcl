@@ -16,7 +16,8 @@
 #    the pixel registers, while the worst setup slack of the paths from pix_ready stays under ECOFINAL_PIXEL_SLACK_PS
 #    and every pixel register stays within ECOFINAL_PIXEL_LIMIT_PS of the mean clock arrival (sign-off holds port
 #    registers within 50 ps of it); a stage that does not raise the worse of the input's and the outputs' slack, or
-#    that leaves pix_ready's hold slack at FF under ECOFINAL_HOLD_MARGIN_PS, is put back.
+#    that leaves pix_ready's hold slack at FF under ECOFINAL_HOLD_MARGIN_PS, is put back. The buffers on pix_ready's
+#    paths with less than ECOFINAL_PIXEL_HOLD_PS of hold then take the regular threshold where setup allows.
 # 2. Setup: the cells of the regular and low threshold on the paths under ECOFINAL_SETUP_MARGIN take the super-low
 #    threshold, in rounds (at most ECOFINAL_SETUP_ROUNDS).
 # 2b. Slew: the driver of a pin over its slew limit takes the super-low threshold where that lowers the slew.
@@ -222,6 +223,49 @@ foreach stage $stages {
   puts [format "eco_final: %s to %s: pixel registers %.1f to %.1f ps from the mean, pix_ready %.1f ps, outputs %.1f ps" \
           [$stage getName] $::env(ECOFINAL_PIXEL_SLOW) $first $last $in_slack $out_slack]
 }
+
+# --- 1b. hold on pix_ready's short paths ----------------------------------------------------------------------
+# The later pixel clock shortens the hold of pix_ready's short paths, at SS more than at FF. Sign-off times each
+# corner in a session of its own, whose reference register for the port budgets can differ from the one that this
+# session takes for both corners at once: with four stages the session read the hold of pix_ready into
+# tile_pixels_done above 3 ps and sign-off -3.3 ps at SS (signoff_15, through two hold buffers of the super-low
+# threshold). So the buffers on pix_ready's paths with less than ECOFINAL_PIXEL_HOLD_PS of hold take the regular
+# threshold, where their outputs keep ECOFINAL_PIXEL_SLACK_PS of setup slack more than the delay that the swap adds is
+# likely to take (ECOFINAL_PIXEL_SLOW_COST_PS).
+set slowed_buffers 0
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -from $pix_in -path_delay min -corner $corner -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $::env(ECOFINAL_PIXEL_HOLD_PS)] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set old [[$inst getMaster] getName]
+      if {![regexp {^(BUF\S*_ASAP7_75t_)(SL|L)$} $old -> stem vt]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] ||
+          $setup < $::env(ECOFINAL_PIXEL_SLACK_PS) + $::env(ECOFINAL_PIXEL_SLOW_COST_PS)} {
+        continue
+      }
+      if {[$inst getName] in [lmap stage $stages {$stage getName}]} {
+        continue
+      }
+      swap_to $inst ${stem}R
+      if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] $old
+      }
+      incr slowed_buffers
+      puts [format "eco_final: %s on pix_ready's short path (%s) from %s to %sR, setup slack at its output %.1f ps" \
+              [$inst getName] $corner $old $stem $setup]
+    }
+  }
+}
+puts [format "eco_final: %d buffers slowed on pix_ready's short paths: pix_ready hold %.1f ps, setup %.1f ps" \
+        $slowed_buffers [get_property $pix_in slack_min] [port_slack $pix_in]]
 
 # --- 2. setup, by threshold swaps only -------------------------------------------------------------------------
 # Each round takes the paths under ECOFINAL_SETUP_MARGIN at SS (one for each endpoint) and gives every cell on them

@@ -254,6 +254,11 @@ export ECOFINAL_SETUP_ROUNDS := 10
 # out at 4.6 ps of hold on pix_ready (eco_final_4), and flat timing then read pix_ready's paths at -6.4 ps (flat_7),
 # about 7 ps short, which that stage gives (eco_final_1: +6.9 ps)
 export ECOFINAL_HOLD_MARGIN_PS := 3
+# the buffers on pix_ready's paths with less than ECOFINAL_PIXEL_HOLD_PS of hold take the regular threshold where the
+# setup slack at their outputs is ECOFINAL_PIXEL_SLOW_COST_PS over ECOFINAL_PIXEL_SLACK_PS: sign-off read pix_ready
+# into tile_pixels_done at -3.3 ps of hold at SS (signoff_15) where this session read more than 3 ps
+export ECOFINAL_PIXEL_HOLD_PS := 15
+export ECOFINAL_PIXEL_SLOW_COST_PS := 20
 # the top's own edits on the routed database (flow/fuling_tcc/eco_edits.tcl): the test clock muxes moved in the tree,
 # and clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS. The RTL gates the scan outputs with
 # test_mode, so ECO_SCAN_OUT_GATE is left unset; the placement stage buffers test_mode at its pin.
