@@ -233,7 +233,10 @@ foreach stage $stages {
 # threshold, where their outputs keep ECOFINAL_PIXEL_SLACK_PS of setup slack more than the delay that the swap adds is
 # likely to take (ECOFINAL_PIXEL_SLOW_COST_PS).
 set slowed_buffers 0
+set stage_names [lmap stage $stages {$stage getName}]
 foreach corner {slow fast} {
+  # the candidates are collected first: a swap changes the timing graph under the paths' points
+  set candidates {}
   foreach path_end [find_timing_paths -from $pix_in -path_delay min -corner $corner -group_path_count 100 \
                       -endpoint_path_count 1 -slack_max $::env(ECOFINAL_PIXEL_HOLD_PS)] {
     foreach point [get_property $path_end points] {
@@ -242,26 +245,29 @@ foreach corner {slow fast} {
         continue
       }
       set inst [sta::sta_to_db_inst $cell]
-      set old [[$inst getMaster] getName]
-      if {![regexp {^(BUF\S*_ASAP7_75t_)(SL|L)$} $old -> stem vt]} {
-        continue
+      if {[regexp {^BUF\S*_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]] && [$inst getName] ni $stage_names} {
+        dict set candidates [$inst getName] [get_full_name $pin]
       }
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] ||
-          $setup < $::env(ECOFINAL_PIXEL_SLACK_PS) + $::env(ECOFINAL_PIXEL_SLOW_COST_PS)} {
-        continue
-      }
-      if {[$inst getName] in [lmap stage $stages {$stage getName}]} {
-        continue
-      }
-      swap_to $inst ${stem}R
-      if {![dict exists $swapped [$inst getName]]} {
-        dict set swapped [$inst getName] $old
-      }
-      incr slowed_buffers
-      puts [format "eco_final: %s on pix_ready's short path (%s) from %s to %sR, setup slack at its output %.1f ps" \
-              [$inst getName] $corner $old $stem $setup]
     }
+  }
+  dict for {name pin_name} $candidates {
+    set inst [$block findInst $name]
+    set old [[$inst getMaster] getName]
+    if {![regexp {^(BUF\S*_ASAP7_75t_)(SL|L)$} $old -> stem vt]} {
+      continue
+    }
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {![string is double -strict $setup] ||
+        $setup < $::env(ECOFINAL_PIXEL_SLACK_PS) + $::env(ECOFINAL_PIXEL_SLOW_COST_PS)} {
+      continue
+    }
+    swap_to $inst ${stem}R
+    if {![dict exists $swapped $name]} {
+      dict set swapped $name $old
+    }
+    incr slowed_buffers
+    puts [format "eco_final: %s on pix_ready's short path (%s) from %s to %sR, setup slack at its output %.1f ps" \
+            $name $corner $old $stem $setup]
   }
 }
 puts [format "eco_final: %d buffers slowed on pix_ready's short paths: pix_ready hold %.1f ps, setup %.1f ps" \
