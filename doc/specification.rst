@@ -640,117 +640,116 @@ hold the scan enable at the flops' SE pins rather than at the port.
      - in 400 ps (``rst_n``)
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +224.5 / +427.8
-     - +504.0 / +278.0
-     - +230.4 / +419.7
-     - +501.6 / +279.0
-     - +214.9 / +434.9
-     - +496.6 / +283.2
-     - +212.9 / +436.7
-     - +492.1 / +286.3
+     - +210.3 / +449.7
+     - +509.5 / +274.3
+     - +177.6 / +478.2
+     - +480.1 / +297.9
+     - +233.5 / +429.4
+     - +521.9 / +263.9
+     - +178.4 / +477.4
+     - +480.9 / +297.1
    * - broadcast
      - ``bc_valid``, ``bc_slot``, ``bc_addr``, ``bc_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +347.7 / +189.5
-     - +604.3 / +110.9
-     - +218.1 / +268.6
-     - +521.8 / +164.1
-     - +359.8 / +175.1
-     - +608.0 / +105.8
-     - +220.1 / +265.6
-     - +523.1 / +161.9
+     - +371.2 / +205.5
+     - +605.2 / +122.1
+     - +221.1 / +314.0
+     - +500.3 / +186.4
+     - +370.7 / +206.0
+     - +604.8 / +122.5
+     - +220.8 / +313.6
+     - +500.0 / +185.5
    * - term load
      - ``tl_valid``, ``tl_addr``, ``tl_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +293.6 / +201.0
-     - +557.7 / +139.4
-     - +151.8 / +293.3
-     - +478.2 / +202.6
-     - +305.1 / +187.4
-     - +561.3 / +135.2
-     - +152.9 / +290.8
-     - +479.4 / +200.9
+     - +319.5 / +178.3
+     - +580.4 / +132.1
+     - +146.1 / +315.8
+     - +475.6 / +206.6
+     - +317.8 / +180.7
+     - +578.8 / +133.6
+     - +145.4 / +318.2
+     - +474.8 / +208.5
    * - control inputs
      - ``ctl_start``, ``ctl_slot``, ``ctl_term_words``, ``ctl_shift``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +116.1 / +335.0
-     - +372.1 / +217.5
-     - +127.1 / +322.4
-     - +375.1 / +213.9
-     - +20.7 / +439.5
-     - +295.3 / +305.1
-     - +21.7 / +438.2
-     - +296.0 / +304.3
+     - +151.5 / +329.2
+     - +441.9 / +223.0
+     - +149.9 / +331.1
+     - +440.7 / +224.4
+     - +44.2 / +492.2
+     - +353.6 / +310.4
+     - +43.4 / +493.0
+     - +353.0 / +311.0
    * - done
      - ``ctl_done``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +125.3 / +525.0
-     - +474.0 / +281.2
-     - +152.7 / +492.4
-     - +492.1 / +256.3
-     - +318.4 / +346.6
-     - +607.9 / +171.4
-     - +228.4 / +418.4
-     - +561.9 / +208.8
+     - +105.4 / +543.4
+     - +460.2 / +297.9
+     - +135.4 / +518.1
+     - +472.7 / +284.9
+     - +339.1 / +327.7
+     - +625.4 / +159.9
+     - +310.5 / +352.7
+     - +618.9 / +163.3
    * - results
      - ``res_valid``, ``res_index``, ``res_data``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +157.9 / +375.8
-     - +468.5 / +203.8
-     - +75.7 / +408.9
-     - +435.7 / +219.1
-     - +119.1 / +382.4
-     - +452.2 / +197.0
-     - +143.1 / +340.0
-     - +472.5 / +162.4
+     - +134.6 / +366.6
+     - +471.4 / +195.9
+     - +84.9 / +362.2
+     - +431.4 / +193.0
+     - +128.7 / +361.3
+     - +457.2 / +186.3
+     - +120.4 / +347.0
+     - +437.1 / +180.5
    * - result permission
      - ``res_ready``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +228.1 / +433.4
-     - +494.7 / +267.2
-     - +122.3 / +513.0
-     - +410.6 / +340.3
-     - +227.7 / +430.3
-     - +486.0 / +281.3
-     - +52.5 / +574.7
-     - +414.4 / +347.0
+     - +202.1 / +460.1
+     - +483.4 / +282.5
+     - +146.3 / +498.7
+     - +440.6 / +323.1
+     - +119.3 / +525.9
+     - +435.7 / +327.4
+     - +296.1 / +376.2
+     - +506.3 / +257.8
    * - scan
      - ``scan_in``, ``scan_out``
      - in 400 ps, out 300 ps
      - 600 ps, 700 ps
      - mean ``clk`` arrival at the registers
-     - -176.4 / +176.4
-     - +38.5 / +101.5
-     - +537.9 / +176.4
-     - +720.1 / +101.5
-     - +534.9 / +181.8
-     - +720.1 / +101.1
-     - +333.6 / +181.8
-     - +611.6 / +101.1
+     - +149.4 / +101.4
+     - +285.8 / +84.3
+     - +525.6 / +183.2
+     - +712.8 / +101.8
+     - +525.6 / +181.4
+     - +712.8 / +100.9
+     - +341.7 / +181.4
+     - +614.6 / +100.9
 
 Each slack cell gives the worst setup and the worst hold slack in ps (setup / hold) at that corner, in ``func``, of the
 paths through the group's pins of that copy, as flat timing of both levels reads them with every copy in its placed
-orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_5 on the
-final files of runs tcc_part_finish_3 and fuling_tcc_finish_9, the top on the 441.36 x 303.60 um outline after its
-fourth repair round). Every group meets its budget in every copy at both corners except the scan inputs of
-``u_part0`` at SS (-176.4 ps, ``scan_in[3]``): the top's scan input pins stood on the north edge above the west
-column, 330 um from ``u_part0``'s scan pins, and commit a8b825e places them above those pins; that build is not yet
-measured. The control inputs of ``u_part2`` and ``u_part3``, which missed by up to 36.9 ps on the old outline (run
-fuling_tcc_flat_4), where their nets ran in a 0.98 um band along the die's north edge, now meet with +20.7 and +21.7
-ps. The least margin elsewhere is +20.7 ps of setup (``u_part2`` control at SS). The partition's timing views take
-an input's setup at 100 ps of input slew and its hold at 10 ps, and carry ``max_transition`` 100 ps on each data input.
+orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_9 on the
+final files of runs tcc_part_finish_3 and fuling_tcc_finish_15, the top on the 441.36 x 303.60 um outline after its
+last repair round, commit 6a7b6c8). Every group meets its budget in every copy at both corners. The scan inputs of
+``u_part0``, which missed by 176.4 ps while the top's scan input pins stood above the west column (run
+fuling_tcc_flat_5), meet with +149.4 ps since those pins stand above the partition's scan pins (commit a8b825e). The
+least margin is +43.4 ps of setup (``u_part3`` control at SS), and the least hold +84.3 ps (``u_part0`` scan at FF).
+The partition's timing views take an input's setup at 100 ps of input slew and its hold at 10 ps, and carry
+``max_transition`` 100 ps on each data input.
 The partition and the top are built with the abstract, typical-only SRAM views and the project's PHY views, so these
 figures are estimates.
 
@@ -844,12 +843,11 @@ wires        placement estimates (``estimate_parasitics -placement``), also on t
 ===========  ========================================================================================================
 
 On the final netlists of both levels, the top with its clock tree on the 441.36 x 303.60 um outline (runs
-tcc_part_finish_3 and fuling_tcc_finish_9, files at commit 5117334 with the fourth round of a8b825e),
-``make check-idle-power`` gives 3.22 mW between swaths against 244.7 mW at full load, 1.32%, within the 15% target
-(run fuling_tcc_idle_5, ``runs/checks_impl.rst``); the build on the old outline at commit d40013a read 1.30% (run
-fuling_tcc_idle_4). Every figure of this check is an estimate, because its activity comes from the RTL and its
-corner rests on the kit's typical-only SRAM views. The top is not closed at that build
-(``README.md``), and its repair may still change these figures a little.
+tcc_part_finish_3 and fuling_tcc_finish_14, commit e4a5923), ``make check-idle-power`` gives 3.157 mW between swaths
+against 244.726 mW at full load, 1.29%, within the 15% target (run fuling_tcc_idle_8, ``runs/checks_impl.rst``); the
+build at 5117334 read 1.32% (run fuling_tcc_idle_5). Every figure of this check is an estimate, because its activity
+comes from the RTL and its corner rests on the kit's typical-only SRAM views. The top is not signed off at that build
+(``README.md``).
 
 Reference model and test vectors
 ================================

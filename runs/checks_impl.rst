@@ -414,3 +414,33 @@ partition's tcc_part_signoff_5, each run in a clone of its own with 2 threads be
 - ``make check-summed-ir`` (run fuling_tcc_summed_ir_5) on signoff_10's drop and tcc_part_signoff_5's, whose sources
   are the new crossings: 1.88% at most (``u_part3`` VDD: top 1.51% plus partition 0.36%); passes. The top's own drop is
   VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (estimates).
+
+The top after the last repair round (files at e4a5923)
+------------------------------------------------------
+
+On the final files of runs tcc_part_finish_3 and fuling_tcc_finish_14 (the stages to eco_skew_8 from the files of
+826ea18, the last round eco_final_5 with four pixel stages), each run with 2 or 3 threads beside the sign-off run:
+
+- ``make LEVEL=fuling_tcc check-flat-timing`` (run fuling_tcc_flat_8): **passes**, 0 unconstrained endpoints in every
+  run. SS func setup +0.6 ps (``pix_ready`` into the pixel queue; every partition group +43.4 ps or more, the scan
+  inputs of ``u_part0`` +149.4 ps) and hold +12.9 ps; SS shift setup +832.1 ps and hold +14.0 ps; FF func and FF
+  shift hold +1.8 ps. Port figures at SS / FF: ``pix`` setup +0.6 / +140.8 ps and hold +12.9 / +28.7 ps; ``apb``
+  setup +5.15 / +5.56 ns and hold +132.5 / +68.9 ps; ``rx_capture`` setup +1.56 / +1.66 ns and hold +19.0 / +12.3 ps.
+  With three pixel stages (finish_13, run flat_7) SS func failed by 6.4 ps on ``pix_ready``, and every other run
+  passed.
+- ``make LEVEL=fuling_tcc check-vt-share`` (run fuling_tcc_vt_8): 1,460 SLVT of 198,506 cells, 0.74% (passes).
+- ``make LEVEL=fuling_tcc check-scan-shift`` (run fuling_tcc_scan_8): the four chains shift, 4,951 to 4,956 flops a
+  chain (passes).
+- ``make LEVEL=fuling_tcc check-idle-power`` (run fuling_tcc_idle_8): 3.157 mW between swaths against 244.726 mW
+  busy, 1.29% (passes; estimate).
+- ``make check-summed-ir`` (run fuling_tcc_summed_ir_6) on signoff_15's drop and tcc_part_signoff_5's: 1.88% at most
+  (``u_part1`` VDD: top 1.53% plus partition 0.36%); passes.
+
+On finish_15 (commit 6a7b6c8: the same wires, three buffers on ``pix_ready``'s short path of the regular threshold):
+
+- ``make LEVEL=fuling_tcc check-flat-timing`` (run fuling_tcc_flat_9): **passes**, 0 unconstrained endpoints in every
+  run. SS func setup +0.7 ps (``pix_ready`` into the pixel queue) and hold +19.0 ps; SS shift setup +832.1 ps and hold
+  +20.3 ps; FF func and FF shift hold +1.8 ps. ``pix`` hold +44.7 ps at SS and +36.5 ps at FF (+12.9 and +28.7 ps in
+  flat_8); the other port and partition figures as in flat_8.
+- ``make LEVEL=fuling_tcc check-vt-share`` (run fuling_tcc_vt_9): 1,459 SLVT of 198,506 cells, 0.73% (passes).
+- ``make LEVEL=fuling_tcc check-scan-shift`` (run fuling_tcc_scan_9): the four chains shift, 4,951 to 4,956 flops a chain (passes).

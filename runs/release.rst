@@ -36,3 +36,25 @@ threads, the session's build 8, and timing-driven global placement differs betwe
 figures. Second, flat timing reads the ``ctl_shift`` paths into the partitions 126 ps worse (-258.9 ps) than
 sign-off does through the partition's timing views (-133.1 ps). The flat figure is the acceptance check. The cause
 (the view's arc for ``ctl_shift`` against the copy's own wires and clock) has not been analysed.
+
+Run release_2: ``make signoff THREADS=12`` from a fresh clone of commit 16add69 with an empty build folder, started at
+14:51 on 25 December under ``nice 19`` beside the session's own top build, and given the first place for the
+kernel's OOM killer.
+
+============================  =========================================================================================
+step                          result
+============================  =========================================================================================
+tcc_part, synthesis to finish  done by 15:52 (61 min)
+tcc_part, signoff run          **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt, levels, faults not
+                               applicable), done at 16:06
+fuling_tcc, synthesis to       placement 16:15, tree 16:23, global route 16:42 (-261.8 ps, TNS -11.57 ns, hold -15.5
+global route                   ps after repair; the session's build of the same files read -100.9 ps, grt_19)
+fuling_tcc, detailed route     killed by the OOM killer at about 16:55, with two other detailed routes of the session
+                               running; the recipe's loop then ran the top's checks on missing files, and the run
+                               ended without a verdict
+============================  =========================================================================================
+
+The run shows again that the top's placement does not repeat between runs of the same files, and that a
+clean-checkout run with the top's five rounds (about 5 h from the floorplan in the session's build, place_20 to
+finish_14) and both sign-off runs does not fit in one session beside other work. Release 1.0 is not marked.
+

@@ -162,3 +162,23 @@ fuling_tcc_inc_1,c5dfcc1,fuling_tcc,eco,,,,,,,"experiment (not the build): slew 
 release_2,16add69,both,make signoff,,,,,,,"clean-checkout make signoff THREADS=12 (nice 19) from 14:51: the partition rebuilt by 15:52 and SIGNOFF PASS at 16:06 (29 pass); the top to global route by 16:42 (-261.8 ps, TNS -11.57 ns, against -100.9 ps in grt_19 from the same files: the top's placement does not repeat between runs); its detailed route killed by the OOM killer at 16:55 (the run was given the first place for it), so the run ended without a verdict"
 fuling_tcc_signoff_13,c5dfcc1,fuling_tcc,signoff,0.0049,0,0.0018,,,,"SIGNOFF FAIL on finish_12 (-j 8 --record): 25 pass; slack passes (45 of 45 items; setup +4.9 ps at SS, hold +1.8 ps at FF), clocks pass (13 of 13), parasitics pass; open: electrical (slew over 0.32 ns on 8 pins at SS); failed: routing (Min_Area 16620 markers on M2 to M6, Corner_Spacing 4029 on M2 to M5 and 10 more), drc (M2.S.6, M3.S.6, V1.M2.EN.2 and more; 8 wires of the database missing from the GDS) and lvs (the same 8 wires): eco_final_3 wrote its database after extracting in the same session, which drops the detailed router's patches"
 fuling_tcc_eco_slew_1,1a6628d,fuling_tcc,eco,,,,,,,"fifth round on eco_skew_8 with a detailed route that keeps untouched wires: 5 pixel delay stages to RVT, 17 slew buffers in 25 nets, 19 hold buffers (estimate: setup -42.4 ps, hold +10.0 ps); 58161 of 58201 wires kept; detailed route iterations 0 and 1 (10 and about 8 min on 12 threads) gave 1759 and 252 violations, then stopped in iteration 2 with DRT-1231 (bridge_rdata[8]'s D pin without an access point; cause not analysed); taken out of the chain"
+fuling_tcc_eco_final_4,6f6a6fe,fuling_tcc,eco,0.0049,0,0.0018,,,,"the last round on eco_skew_8 with its extraction in a session of its own: as eco_final_3 (83 end registers of pix_ready's paths to SLVT, 3 pixel stages, 56 setup swaps, 2 put back for hold at 5 ps; a fourth stage left pix_ready's hold at 4.6 ps); setup +4.9 ps, hold +1.8 ps; 58201 routed nets before and after"
+fuling_tcc_finish_13,6f6a6fe,fuling_tcc,finish,0.0049,0,0.0018,,,,"extracted after eco_final_4: setup +4.9 ps, hold +1.8 ps; slew over the limit on 8 pins"
+fuling_tcc_signoff_14,e4a5923,fuling_tcc,signoff,0.0133,0,0.0018,,0,,"SIGNOFF OPEN on finish_13 (-j 10 --record): 28 pass incl. slack (setup +13.3 ps at SS in func, +91.8 ps at TT; hold +1.8 ps at FF in func and shift), clocks (port skew 27.7 ps at SS, 28.4 ps at FF; clock pin slew 45.6 ps at TT), routing, drc (1466 s), lvs, ir (VDD 1.53% VSS 1.38% VDDPHY 1.85%), rtl, equiv, mutants (93.3%); open: electrical (slew over 0.32 ns on 8 pins at SS, 7 at TT and FF; wire8058/A 0.426 ns)"
+fuling_tcc_flat_7,6f6a6fe,fuling_tcc,flat,-0.0064,-0.0083,0.0018,,,,"flat timing of both levels on finish_13: SS func -6.4 ps on pix_ready into the pixel queue (3 endpoints; every partition group passes, least +43.4 ps at u_part3 control); SS shift, FF func and FF shift pass (hold +1.8 ps at FF); 0 unconstrained endpoints"
+fuling_tcc_vt_7,6f6a6fe,fuling_tcc,vt,,,,,,,"SLVT 1460 of 198506 cells (0.74%) on the final netlists of finish_13, the partition counted four times"
+fuling_tcc_scan_7,6f6a6fe,fuling_tcc,scan shift,,,,,,,the four chains shift on the final top of finish_13: 4951 to 4956 flops a chain
+fuling_tcc_eco_final_5,e4a5923,fuling_tcc,eco,0.0118,0,0.0018,,,,"the last round with a 3 ps hold margin: 85 end registers of pix_ready's paths to SLVT, 4 pixel stages (registers +31.3 to +34.9 ps from the mean; a fifth would leave pix_ready's hold at -3.2 ps), 56 setup swaps, 1 slew driver, none put back; setup +11.8 ps, hold +1.8 ps; 58201 routed nets before and after"
+fuling_tcc_finish_14,e4a5923,fuling_tcc,finish,0.0118,0,0.0018,,,,extracted after eco_final_5: setup +11.8 ps at SS and hold +1.8 ps at FF in func; slew over the limit on 8 pins
+fuling_tcc_idle_7,6f6a6fe,fuling_tcc,idle power,,,,,,,1.29% (3.157 of 244.726 mW) on the final databases of both levels (finish_13 and the partition's) with the top's clock tree (estimate)
+fuling_tcc_flat_8,e4a5923,fuling_tcc,flat,0.0006,0,0.0018,,,,flat timing of both levels on finish_14: passes; SS func setup +0.6 ps (pix_ready into the pixel queue; partition groups +43.4 ps or more; u_part0 scan +149.4 ps) and hold +12.9 ps; SS shift +832.1 / +14.0 ps; FF func and shift hold +1.8 ps; 0 unconstrained endpoints in every run
+fuling_tcc_vt_8,e4a5923,fuling_tcc,vt,,,,,,,"SLVT 1460 of 198506 cells (0.74%) on the final netlists of finish_14, the partition counted four times"
+fuling_tcc_scan_8,e4a5923,fuling_tcc,scan shift,,,,,,,the four chains shift on the final top of finish_14: 4951 to 4956 flops a chain
+fuling_tcc_idle_8,e4a5923,fuling_tcc,idle power,,,,,,,1.29% (3.157 of 244.726 mW) on the final databases of both levels (finish_14 and the partition's) with the top's clock tree (estimate)
+fuling_tcc_signoff_15,e4a5923,fuling_tcc,signoff,0.0201,0,-0.0033,,0,,"SIGNOFF FAIL on finish_14 (-j 10 --record): 27 pass incl. clocks (port skew 34.9 ps at SS), routing, drc (1508 s), lvs, ir, rtl, equiv, mutants; failed: slack, one hold path at SS in func, pix_ready into tile_pixels_done -3.3 ps (setup +20.1 ps at SS, hold +1.8 ps at FF); open: electrical (slew over 0.32 ns on 8 pins at SS)"
+fuling_tcc_summed_ir_6,e4a5923,fuling_tcc,summed ir,,,,,,,1.88% at most (top plus partition at each copy's supply pins) on signoff_15's drop (VDD 1.53% VSS 1.38%) and tcc_part_signoff_5's
+fuling_tcc_eco_final_6,6a7b6c8,fuling_tcc,eco,0.0118,0,0.0018,,,,"the last round as eco_final_5 and then the three buffers on pix_ready's short path to tile_pixels_done (hold14469, hold9558, place8053; setup slack at their outputs 93 to 116 ps) from SLVT to RVT: pix_ready hold 36.4 ps in the session; setup +11.8 ps, hold +1.8 ps; 58201 routed nets before and after"
+fuling_tcc_finish_15,6a7b6c8,fuling_tcc,finish,0.0118,0,0.0018,,,,extracted after eco_final_6: setup +11.8 ps at SS and hold +1.8 ps at FF in func; slew over the limit on 8 pins
+fuling_tcc_flat_9,6a7b6c8,fuling_tcc,flat,0.0007,0,0.0018,,,,flat timing of both levels on finish_15: passes; SS func setup +0.7 ps (pix_ready into the pixel queue) and hold +19.0 ps (pix +44.7 ps); SS shift +832.1 / +20.3 ps; FF func and shift hold +1.8 ps (pix +36.5 ps at FF); 0 unconstrained endpoints in every run
+fuling_tcc_vt_9,6a7b6c8,fuling_tcc,vt,,,,,,,"SLVT 1459 of 198506 cells (0.73%) on the final netlists of finish_15, the partition counted four times"
+fuling_tcc_scan_9,6a7b6c8,fuling_tcc,scan shift,,,,,,,the four chains shift on the final top of finish_15: 4951 to 4956 flops a chain
