@@ -7,12 +7,10 @@ Fuling-TCC is delivered as one hard block, ``fuling_tcc``, that holds four copie
 supply, clock, test and connect the block. Ports, registers and their behaviour are in the Fuling-TCC interface, and
 the design itself in the Fuling-TCC specification.
 
-The block is not signed off. The top was built again on the outline below (files at commit 5117334, with the fourth
-repair round of a8b825e); its whole sign-off run (run fuling_tcc_signoff_10) gives SIGNOFF FAIL, with setup at SS
-open on one endpoint (``scan_in[3]`` into ``u_part0``, -157.0 ps), hold at FF on one scan input (-4.0 ps), slew on one
-pin, and the clock check (port skew of the pixel registers, clock pin slew at TT) failing; the other 26 checks pass.
-The scan input pins are placed above ``u_part0`` from commit a8b825e, as the pin table below gives; the build measured
-here had them above the west column. Figures from runs name the run; a run named with "old outline" was made on the
+The block is not signed off. The top was built again on the outline below with the scan input pins above
+``u_part0``'s scan pins (files at 826ea18 to the fourth repair round, and the last round of commit 6a7b6c8); flat
+timing of both levels passes on it (run fuling_tcc_flat_9), and its whole sign-off run (fuling_tcc_signoff_16) gives
+SIGNOFF OPEN with slew over the limit on 8 pins open; the other 28 checks pass. Figures from runs name the run; a run named with "old outline" was made on the
 447.36 x 299.28 um outline, and one named with "earlier outline" on that of 474.44 x 279.84 um. Figures that rest on
 the kit's abstract SRAM views or on the project's PHY views are estimates.
 
@@ -98,14 +96,14 @@ Figure (1.5:1 outline)             Value                                        
 =================================  ==========================================================  =====================
 partition drop                     0.36%, fed at the crossings of the top's M7 straps over     tcc_part_signoff_5
                                    its M6 pins (estimate)
-top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_10
+top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_16
                                    estimate)
-top plus partition                 1.88% at most (``u_part3`` VDD), against 3%                 fuling_tcc_summed_ir_5
+top plus partition                 1.88% at most (``u_part1`` VDD), against 3%                 fuling_tcc_summed_ir_6
                                                                                                (``make
                                                                                                check-summed-ir``)
 partition power                    32.0 mW at TT over the workload (estimate)                  tcc_part_signoff_3
-standard-cell power, both levels   244.7 mW at full load, 3.22 mW between swaths, 1.32%        fuling_tcc_idle_5 on
-                                   (estimate, RTL activity)                                    fuling_tcc_finish_9
+standard-cell power, both levels   244.7 mW at full load, 3.16 mW between swaths, 1.29%        fuling_tcc_idle_8 on
+                                   (estimate, RTL activity)                                    fuling_tcc_finish_14
 =================================  ==========================================================  =====================
 
 The SRAMs draw 105 mW by the specification's figures (1.5 mW per spectrum bank, 3 mW per term bank, 2 mW per intensity
@@ -127,8 +125,8 @@ The three clocks are asynchronous to each other. ``rx_clk`` is recovered inside 
 Inside the block ``clk`` runs from its pin down the vertical channel to a root at the centre of the partition array,
 where one clock gate feeds the four partitions and the other branches feed the west column and the pixel registers.
 The tree balances the top's registers against the partitions' register arrival. On the final database of the
-current build the top's registers see ``clk`` at a mean of 781.2 ps after the pin at SS and 483.6 ps at FF, and the
-partition clock pins at about 522 ps at SS (run fuling_tcc_finish_9). The fourth repair round clocks the launch
+current build the top's registers see ``clk`` at a mean of 758.1 ps after the pin at SS and 470.4 ps at FF (run
+fuling_tcc_finish_15). The fourth repair round clocks the launch
 registers of the worst paths earlier from taps of their own branch (eight registers in run fuling_tcc_eco_skew_6),
 and from commit 826ea18 sets the pixel registers' branch to the mean arrival again on the extracted wires
 (``runs/fuling_tcc_eco.rst``). The block's
@@ -194,8 +192,8 @@ Chain length                       Flops a chain                 Run
 each partition                     707 or 708                    scan shift check on the partition's final netlist
                                                                  of run tcc_part_finish_3 (run tcc_part_scan_1)
 top, partitions included           4,951 to 4,956                scan shift check on the final top with its
-                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_5 on
-                                                                 fuling_tcc_finish_9)
+                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_9 on
+                                                                 fuling_tcc_finish_15)
 =================================  ============================  =====================================================
 
 Views
@@ -247,18 +245,15 @@ The partition's views of the plan outline come from its final database of run tc
 sign-off (runs tcc_part_signoff_3 and tcc_part_signoff_4); its Liberty views take an input's setup at 100 ps of input
 slew and its hold at 10 ps, and give each data input ``max_transition`` 100 ps, which the top must meet. The top's
 views were last built from its final database of run fuling_tcc_finish_8 on the old outline (run fuling_tcc_views_2,
-files at commit d40013a), which does not pass sign-off; they have not been built from finish_9.
+files at commit d40013a), which does not pass sign-off; they have not been built from the current build.
 
 Known limits
 ============
 
-- The block is not signed off. Its sign-off run on finish_9 (fuling_tcc_signoff_10) leaves open: setup at SS,
-  -157.0 ps on ``scan_in[3]`` into ``u_part0`` (its pin stood above the west column); hold at FF, -4.0 ps on
-  ``pix_data[15]``'s scan input; slew over 0.32 ns on one pin; and the clock check, with the pixel registers 64.6 ps
-  after the mean clock arrival at SS (limit 50 ps) and 65.9 ps of clock pin slew at TT on 24 of them (limit 60 ps).
-  Flat timing of both levels reads -176.4 ps at SS in ``func`` on the same scan path and -4.0 ps of hold at FF; every
-  other group passes (run fuling_tcc_flat_5). The fixes of commits a8b825e, 7ba8e7f and 826ea18 are not yet measured
-  once routed.
+- The block is not signed off. Its sign-off run on finish_15 (fuling_tcc_signoff_16) leaves slew over 0.32 ns open on
+  8 pins (0.426 ns at worst), inputs of repeaters on long top wires. Flat timing of both levels passes (run
+  fuling_tcc_flat_9), with +0.7 ps of setup on ``pix_ready``'s paths at SS. The pixel registers stand 31 to 35 ps
+  after the mean clock arrival at SS, within sign-off's 50 ps.
 - The kit's SRAM views are abstract and typical only, and the PHY's views are written from its data sheet. Timing,
   power and drop figures that rest on them are estimates, and the SRAM arcs carry a 10% derate.
 - The kit ships no layout for the SRAMs, and the PHY has an abstract only, so their cells are empty in the GDS and

@@ -445,3 +445,31 @@ routed again) was tried as eco_slew_1: it kept 58,161 of 58,201 wires and its de
 violations in two iterations, then stopped with DRT-1231, the D pin of ``bridge_rdata[8]`` without an access point
 (the cause is not analysed). It is out of the chain, and the last round reads the fourth round's database.
 
+
+The last round's pixel stages against flat timing and hold
+-----------------------------------------------------------
+
+With its extraction read from a session of its own (eco_final_4), the last round kept every wire, and sign-off of
+finish_13 passed everything but the slew (signoff_14, SIGNOFF OPEN). Flat timing of that build read ``pix_ready``'s
+setup at -6.4 ps (flat_7): its reference register stands nearest the mean over every register of both levels, and it
+reads these paths about 13 ps worse than the round's session. The round had stopped at three pixel stages, where the
+fourth left 4.6 ps of hold on ``pix_ready`` against its 5 ps margin.
+
+==============================  ======================================================================================
+run                             result
+==============================  ======================================================================================
+eco_final_5, finish_14          hold margin 3 ps over the SDC's 10 ps of hold uncertainty: four stages, the pixel
+                                registers +31.3 to +34.9 ps from the mean; setup +11.8 ps, hold +1.8 ps
+flat_8                          passes: setup +0.6 ps at SS on ``pix_ready``, hold +1.8 ps at FF
+signoff_15                      SIGNOFF FAIL: hold -3.3 ps at SS on ``pix_ready`` into ``tile_pixels_done`` (one
+                                endpoint), through two hold buffers of the super-low threshold; the round's session,
+                                with both corners loaded and one reference register for both, had read that hold
+                                above 3 ps. Slew open on 8 pins
+eco_final_6, finish_15          the buffers on ``pix_ready``'s paths with less than 15 ps of hold take the regular
+                                threshold where their outputs have 36 ps of setup slack: ``hold14469``, ``hold9558``
+                                and ``place8053`` (93 to 116 ps of setup slack), ``pix_ready``'s hold 36.4 ps in the
+                                session; setup +11.8 ps, hold +1.8 ps
+flat_9                          passes: setup +0.7 ps at SS, ``pix`` hold +44.7 ps at SS and +36.5 ps at FF
+signoff_16                      **SIGNOFF OPEN**: 28 checks pass (setup +20.1 ps at SS, hold +19.0 ps at SS and +1.8
+                                ps at FF; port skew 34.9 ps at SS); slew over 0.32 ns on 8 pins open
+==============================  ======================================================================================

@@ -286,3 +286,26 @@ M3, V1 enclosure by M2) and lvs failed (8 wires, vias or pins of the database mi
 extracted the wires in its own session before writing its database, and the extraction drops the detailed router's
 patches. The rounds that keep the routed wires now read their extraction from a session of its own
 (flow/fuling_tcc/extract_in.tcl).
+
+Runs signoff_14 to signoff_16: the last round keeping the router's patches
+---------------------------------------------------------------------------
+
+==========  ==========  ===============================================================================================
+run         build       result
+==========  ==========  ===============================================================================================
+signoff_14  finish_13   **SIGNOFF OPEN** (-j 10, commit e4a5923's configuration): 28 pass, among them slack (setup
+            (6f6a6fe)   +13.3 ps at SS, hold +1.8 ps at FF), clocks (port skew 27.7 ps at SS), routing, drc (1,466 s),
+                        lvs and ir; open: electrical (slew over 0.32 ns on 8 pins at SS)
+signoff_15  finish_14   **SIGNOFF FAIL**: 27 pass (setup +20.1 ps at SS; clocks, port skew 34.9 ps; drc 1,508 s);
+            (e4a5923)   failed: slack, one hold path at SS, ``pix_ready`` into ``tile_pixels_done``, -3.3 ps; open:
+                        electrical (8 pins)
+signoff_16  finish_15   **SIGNOFF OPEN** (-j 12, --record): 28 pass, among them slack (setup +20.1 ps at SS and +95.3
+            (6a7b6c8)   ps at TT; hold +19.0 ps at SS and +1.8 ps at FF in func and shift), clocks (port skew 34.9 ps
+                        at SS, 3.4 ps at TT, 26.2 ps at FF; clock pin slew 45.6 ps at TT), routing, drc (1,368 s; 279
+                        of 1,395 windows), lvs, ir (VDD 1.53%, VSS 1.38%, VDDPHY 1.85%), rtl, equiv and mutants
+                        (93.3%; survivors ``apb_bridge.held_write`` and ``tile_sched.gate_hold[1]``); open:
+                        electrical (slew over 0.32 ns on 8 pins at SS, 7 at TT and FF; ``wire8058/A`` 0.426 ns)
+==========  ==========  ===============================================================================================
+
+Flat timing of both levels fails on finish_13 (flat_7: -6.4 ps on ``pix_ready`` at SS) and passes on finish_14 and
+finish_15 (flat_8, flat_9). runs/signoff.csv holds signoff_16's figures.

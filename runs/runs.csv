@@ -182,3 +182,4 @@ fuling_tcc_finish_15,6a7b6c8,fuling_tcc,finish,0.0118,0,0.0018,,,,extracted afte
 fuling_tcc_flat_9,6a7b6c8,fuling_tcc,flat,0.0007,0,0.0018,,,,flat timing of both levels on finish_15: passes; SS func setup +0.7 ps (pix_ready into the pixel queue) and hold +19.0 ps (pix +44.7 ps); SS shift +832.1 / +20.3 ps; FF func and shift hold +1.8 ps (pix +36.5 ps at FF); 0 unconstrained endpoints in every run
 fuling_tcc_vt_9,6a7b6c8,fuling_tcc,vt,,,,,,,"SLVT 1459 of 198506 cells (0.73%) on the final netlists of finish_15, the partition counted four times"
 fuling_tcc_scan_9,6a7b6c8,fuling_tcc,scan shift,,,,,,,the four chains shift on the final top of finish_15: 4951 to 4956 flops a chain
+fuling_tcc_signoff_16,6a7b6c8,fuling_tcc,signoff,0.0201,0,0.0018,,0,,"SIGNOFF OPEN on finish_15 (-j 12 --record): 28 pass incl. slack (setup +20.1 ps at SS, +95.3 ps at TT; hold +19.0 ps at SS, +1.8 ps at FF in func and shift), clocks (port skew 34.9 ps at SS; clock pin slew 45.6 ps at TT), routing, drc (1368 s; 279 of 1395 windows), lvs, ir (VDD 1.53% VSS 1.38% VDDPHY 1.85%), rtl, equiv, mutants (93.3%); open: electrical (slew over 0.32 ns on 8 pins at SS, 7 at TT and FF; wire8058/A 0.426 ns); runs/signoff.csv holds its figures"
