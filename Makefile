@@ -54,9 +54,10 @@ export PARTITIONS := $(basename $(notdir $(filter %.lef,$(BUILT_VIEWS))))
 
 YOSYS := yosys -q
 # OpenROAD's thread count: a level's settings pin it for each stage (FLOW_THREADS on the stage's target), since the
-# placer's and the routers' results depend on it; THREADS where none is pinned
+# placer's and the routers' results depend on it; THREADS where none is pinned. The scripts set no count of their
+# own. flow/openroad.sh fixes the address-space layout and the environment, so that a stage repeats byte for byte.
 FLOW_THREADS = $(THREADS)
-OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
+OPENROAD = flow/openroad.sh -no_init -exit -threads $(FLOW_THREADS)
 STAMPS := $(OUT)/stamps
 
 # the stamp holds a hash of the named files and variables, and is rewritten only when that hash changes
@@ -184,28 +185,66 @@ include $(wildcard scripts/*_checks.mk)
 # hand-off views
 include flow/handoff.mk
 
-# Sign-off from a clean checkout: each level to GDS with its eco stage, the whole signoff run at each level, then the
-# project's own checks on the final files of both levels. Every step runs, and the target fails if any step failed or a
-# verdict is not SIGNOFF PASS.
-SIGNOFF_LEVEL_CHECKS := check-scan-shift check-reset-unknowns check-gather-latency check-clock-gating check-flat-timing \
-  check-vt-share check-summed-ir
+# Sign-off from a clean checkout: each level to GDS with its eco stages, the whole signoff run at each level, and the
+# project's own checks. Steps that do not wait for each other run side by side (make -j): the RTL checks and the
+# top's synthesis beside the partition's flow, the partition's sign-off and scan check beside the top's flow, and the
+# top's sign-off beside its checks on the final files. Every step runs, each with its log, its start, end and exit
+# status in build/make_signoff; the target fails if any step failed (a sign-off step fails unless its verdict is
+# SIGNOFF PASS).
+# Threads: the flow's stages have theirs pinned (flow/LEVEL/settings.mk); the partition's sign-off takes
+# SIGNOFF_PART_JOBS while the top's flow runs at 12, and the top's sign-off SIGNOFF_TOP_JOBS beside its checks.
+SIGNOFF_LOG := build/make_signoff
+SIGNOFF_PART_JOBS := 3
+SIGNOFF_TOP_JOBS := 8
+SIGNOFF_CHECK_THREADS := 2
+SIGNOFF_RTL_CHECKS := check-reset-unknowns check-gather-latency check-clock-gating
+SIGNOFF_TOP_CHECKS := check-scan-shift check-flat-timing check-vt-share
 SIGNOFF_POWER := POWER_TOP_DB=build/fuling_tcc/final.odb POWER_PART_DB=build/tcc_part/final.odb \
   POWER_PART_LIB=build/tcc_part/tcc_part_typical.lib
-.PHONY: signoff
-signoff: CI_THREADS = $(THREADS)
+SIGNOFF_STEPS := part-finish top-synth $(SIGNOFF_RTL_CHECKS) part-signoff part-check-scan-shift top-finish top-signoff \
+  $(addprefix top-,$(SIGNOFF_TOP_CHECKS)) top-check-idle-power top-check-summed-ir
+signoff_make = env $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))),\
+  $(if $(filter MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL,$(name)),,-u $(name))) $(MAKE) THREADS=$(SIGNOFF_CHECK_THREADS) LEVEL=$(1)
+# a step: its command's output to its log, then a line with its times and exit status; the step itself never fails,
+# so that the steps after it run
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOG)
+	@echo "$@ started $$(date -u +%FT%TZ)"
+	@start=$$(date +%s); { $(1); } > $(SIGNOFF_LOG)/$(@:so-%=%).log 2>&1; status=$$?; \
+	  echo "$(@:so-%=%) $$status $$(date -u -d @$$start +%FT%TZ) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start ))" \
+	    > $(SIGNOFF_LOG)/$(@:so-%=%).status; \
+	  echo "$@ ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) min"
+endef
+.PHONY: signoff $(addprefix so-,$(SIGNOFF_STEPS))
 signoff:
-	@failed=""; \
-	for level in tcc_part fuling_tcc; do \
-	  $(call level_make,$$level) finish || failed="$$failed $$level:finish"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) | tee build/signoff_$$level.log; \
-	  tail -n 1 build/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level:signoff"; \
+	@rm -rf $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory -j 16 $(addprefix so-,$(SIGNOFF_STEPS))
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  if [ ! -f $(SIGNOFF_LOG)/$$step.status ]; then failed="$$failed $$step(no status)"; \
+	  elif [ "$$(cut -d' ' -f2 $(SIGNOFF_LOG)/$$step.status)" != 0 ]; then failed="$$failed $$step"; fi; \
 	done; \
-	$(call level_make,tcc_part) check-scan-shift || failed="$$failed tcc_part:check-scan-shift"; \
-	for check in $(SIGNOFF_LEVEL_CHECKS); do \
-	  $(call level_make,fuling_tcc) $$check || failed="$$failed fuling_tcc:$$check"; \
-	done; \
-	$(call level_make,fuling_tcc) $(SIGNOFF_POWER) check-idle-power || failed="$$failed fuling_tcc:check-idle-power"; \
+	cat $(SIGNOFF_LOG)/*.status; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+so-part-finish:
+	$(call signoff_step,$(call signoff_make,tcc_part) finish)
+so-top-synth:
+	$(call signoff_step,$(call signoff_make,fuling_tcc) synth)
+$(addprefix so-,$(SIGNOFF_RTL_CHECKS)):
+	$(call signoff_step,$(call signoff_make,fuling_tcc) $(@:so-%=%))
+so-part-signoff: so-part-finish
+	$(call signoff_step,signoff run signoff/tcc_part.toml -j $(SIGNOFF_PART_JOBS) && tail -n 1 $(SIGNOFF_LOG)/part-signoff.log | grep -q '^SIGNOFF PASS')
+so-part-check-scan-shift: so-part-finish
+	$(call signoff_step,$(call signoff_make,tcc_part) check-scan-shift)
+so-top-finish: so-part-finish so-top-synth
+	$(call signoff_step,$(call signoff_make,fuling_tcc) finish)
+so-top-signoff: so-top-finish
+	$(call signoff_step,signoff run signoff/fuling_tcc.toml -j $(SIGNOFF_TOP_JOBS) && tail -n 1 $(SIGNOFF_LOG)/top-signoff.log | grep -q '^SIGNOFF PASS')
+$(addprefix so-top-,$(SIGNOFF_TOP_CHECKS)): so-top-finish
+	$(call signoff_step,$(call signoff_make,fuling_tcc) $(@:so-top-%=%))
+so-top-check-idle-power: so-top-finish
+	$(call signoff_step,$(call signoff_make,fuling_tcc) $(SIGNOFF_POWER) check-idle-power)
+so-top-check-summed-ir: so-top-signoff so-part-signoff
+	$(call signoff_step,$(call signoff_make,fuling_tcc) check-summed-ir)
 
 # checks, by default on the placed database
 CHECK_DB ?= $(OUT)/place.odb

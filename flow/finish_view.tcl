@@ -1,4 +1,3 @@
-set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # One corner a session: with several loaded, the fast view would take the slow clock-to-output.

@@ -1,4 +1,3 @@
-set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # libraries at both corners

@@ -5,7 +5,6 @@
 # the pin from its log to the file and runs the next attempt (at most ECOSLEW_ROUTE_ATTEMPTS). Then the antenna
 # check, the check that every net of two or more pins has a wire, fill and the supply connections. Writes
 # eco_slew.odb.
-set_thread_count $::env(THREADS)
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)

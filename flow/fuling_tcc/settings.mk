@@ -287,13 +287,14 @@ export ECO_SLEW_MARGIN := 20
 # inputs into the registers behind the test clock mux missed hold by 115.2 ps at SS in shift in the second sign-off run
 export ECO_SHIFT_FIRST := 1
 
-# Thread counts, pinned for each stage at those of the build of release 1.0 (its logs): the top's placement from one
-# database differs between counts (-26.7 ps at 4 threads, -51.5 ps at 6 in place_20, -90.9 ps at 12 in the
-# clean-checkout run release_2, from byte-identical synthesis, floorplan, supply grid and partition views). A pinned
-# count is needed but not enough: two runs at 4 threads were byte-identical (place_rep_1), but a run at 6 beside
-# another run differed from place_20 (place_rep_2). The stamps do not hold the count: after changing one, clean the
-# level.
+# Thread counts, pinned for each stage, since the placer's and the routers' results depend on the count (from
+# byte-identical inputs the top's placement read -26.7 ps at 4 threads, -51.5 ps at 6 and -90.9 ps at 12). With the
+# count pinned, a stage repeats byte for byte only through flow/openroad.sh, which fixes the address-space layout and
+# the environment (place_rep_2 and det_1: runs with a randomized layout differ even at one thread). The stages from
+# placement on run at 12: the detailed routes of the route and eco stages took 51 and 47 min at 6 (finish_19's logs),
+# and at 12 those of the later rounds took 25 to 30 min. The stamps do not hold the count: after changing one, clean
+# the level.
 $(OUT)/floorplan.odb: FLOW_THREADS := 2
-$(addprefix $(OUT)/,scan.odb pdn.odb place.odb cts.odb grt.odb route.odb eco_shift.odb eco.odb): FLOW_THREADS := 6
+$(addprefix $(OUT)/,scan.odb pdn.odb place.odb cts.odb grt.odb route.odb eco_shift.odb eco.odb): FLOW_THREADS := 12
 $(addprefix $(OUT)/,eco_round.odb eco_wire.odb eco_skew.odb eco_slew.odb eco_final.odb final.odb): FLOW_THREADS := 12
 

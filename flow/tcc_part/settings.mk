@@ -90,7 +90,8 @@ export FINISH_VIEW_INPUT_SLEW_MIN_PS := 10
 FINISH_FROM := eco
 
 # Thread counts, pinned for each stage at those of the build of release 1.0 (its logs: 8 in every stage), since the
-# placer's and the routers' results depend on the count (flow/fuling_tcc/settings.mk gives the top's runs). The stamps
-# do not hold the count: after changing one, clean the level.
+# placer's and the routers' results depend on the count (flow/fuling_tcc/settings.mk gives the top's runs, and
+# flow/openroad.sh what else a stage needs to repeat). The stamps do not hold the count: after changing one, clean the
+# level.
 $(addprefix $(OUT)/,floorplan.odb scan.odb pdn.odb place.odb cts.odb route.odb eco_shift.odb eco.odb final.odb): FLOW_THREADS := 8
 

@@ -1,4 +1,3 @@
-set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # typical libraries, the database and its placement parasitics
