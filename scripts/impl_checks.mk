@@ -67,3 +67,30 @@ SUMMED_SUPPLY := 0.7
 check-summed-ir:
 	$(PYTHON) scripts/summed_ir.py --top-run $(SUMMED_TOP_RUN) $(foreach run,$(SUMMED_PART_RUN),--part-run $(run)) \
 	  --limits signoff/fuling_tcc.limits.toml signoff/tcc_part.limits.toml --supply $(SUMMED_SUPPLY)
+
+# repeatability: the level's first global placement run twice from one database (by default the supply grid's,
+# pdn.odb) through the flow's OpenROAD command, at REPEAT_THREADS; the two location lists must be identical.
+# REPEAT_OPENROAD replaces the command (the plain openroad, with a randomized layout, is the bad input). The database
+# is read as it stands and is never a prerequisite.
+REPEAT_DB ?= $(OUT)/pdn.odb
+REPEAT_THREADS ?= 1
+REPEAT_OPENROAD ?= flow/openroad.sh
+REPEAT_OUT := $(IMPL_OUT)/repeat_place_$(LEVEL)
+.PHONY: check-repeat-place
+check-repeat-place:
+	@test -f $(REPEAT_DB) || { echo "REPEAT FAIL: no $(REPEAT_DB)"; exit 1; }
+	@rm -rf $(REPEAT_OUT); mkdir -p $(REPEAT_OUT)
+	@for run in a b; do \
+	  REPEAT_LOCATIONS=$(REPEAT_OUT)/locations_$$run.txt STAGE_IN=$(REPEAT_DB) OUT=$(REPEAT_OUT) \
+	    $(REPEAT_OPENROAD) -no_init -exit -threads $(REPEAT_THREADS) scripts/repeat_place.tcl \
+	    > $(REPEAT_OUT)/run_$$run.log 2>&1 & \
+	done; wait
+	@for run in a b; do \
+	  grep -q '^REPEAT [1-9][0-9]* instances' $(REPEAT_OUT)/run_$$run.log || { echo "REPEAT FAIL: run $$run did not finish (log $(REPEAT_OUT)/run_$$run.log)"; exit 1; }; \
+	  grep -m1 '^ *0 |' $(REPEAT_OUT)/run_$$run.log | sed "s/^/run $$run, first iteration: /"; \
+	done
+	@if cmp -s $(REPEAT_OUT)/locations_a.txt $(REPEAT_OUT)/locations_b.txt; then \
+	  echo "REPEAT PASS: two placements from $(REPEAT_DB) at $(REPEAT_THREADS) thread(s) through $(REPEAT_OPENROAD) are identical ($$(wc -l < $(REPEAT_OUT)/locations_a.txt) instances)"; \
+	else \
+	  echo "REPEAT FAIL: $$(diff $(REPEAT_OUT)/locations_a.txt $(REPEAT_OUT)/locations_b.txt | grep -c '^<') of $$(wc -l < $(REPEAT_OUT)/locations_a.txt) instances placed otherwise"; exit 1; \
+	fi
