@@ -69,9 +69,10 @@ check-summed-ir:
 	  --limits signoff/fuling_tcc.limits.toml signoff/tcc_part.limits.toml --supply $(SUMMED_SUPPLY)
 
 # repeatability: the level's first global placement run twice from one database (by default the supply grid's,
-# pdn.odb) through the flow's OpenROAD command, at REPEAT_THREADS; the two location lists must be identical.
-# REPEAT_OPENROAD replaces the command (the plain openroad, with a randomized layout, is the bad input). The database
-# is read as it stands and is never a prerequisite.
+# pdn.odb) through the flow's OpenROAD command, at REPEAT_THREADS, the second run with one more variable in its
+# environment (REPEAT_NOISE, as a session's shell or sign-off's would add); the two location lists must be identical.
+# REPEAT_OPENROAD replaces the command (the plain openroad, with a randomized layout and the whole environment, is the
+# bad input). The database is read as it stands and is never a prerequisite.
 REPEAT_DB ?= $(OUT)/pdn.odb
 REPEAT_THREADS ?= 1
 REPEAT_OPENROAD ?= flow/openroad.sh
@@ -81,7 +82,8 @@ check-repeat-place:
 	@test -f $(REPEAT_DB) || { echo "REPEAT FAIL: no $(REPEAT_DB)"; exit 1; }
 	@rm -rf $(REPEAT_OUT); mkdir -p $(REPEAT_OUT)
 	@for run in a b; do \
-	  REPEAT_LOCATIONS=$(REPEAT_OUT)/locations_$$run.txt STAGE_IN=$(REPEAT_DB) OUT=$(REPEAT_OUT) \
+	  if [ $$run = b ]; then noise=REPEAT_NOISE=$$(printf '%064d' 0); else noise=; fi; \
+	  env $$noise REPEAT_LOCATIONS=$(REPEAT_OUT)/locations_$$run.txt STAGE_IN=$(REPEAT_DB) OUT=$(REPEAT_OUT) \
 	    $(REPEAT_OPENROAD) -no_init -exit -threads $(REPEAT_THREADS) scripts/repeat_place.tcl \
 	    > $(REPEAT_OUT)/run_$$run.log 2>&1 & \
 	done; wait
