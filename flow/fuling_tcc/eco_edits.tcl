@@ -294,7 +294,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 puts "eco: after the early slew repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+# Without buffer removal, as in eco_wire and eco_skew: on the placement of the clean-checkout run release_4 the first
+# removal of a buffer under the incremental global route stopped the stage with GRT-0703 (no segment of the merged
+# route at a pin); with -skip_buffer_removal the same database repaired from -182.2 to +1.6 ps (eco_fix_1).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+  -skip_buffer_removal
 puts "eco: after the early setup repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -50,7 +50,9 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 # The eco stage's setup repair reached -0.4 ps on its estimates and the rerouted block read -147.5 ps (finish_4), so
 # this round repairs to a wider margin, ECOROUND_SETUP_MARGIN.
-repair_timing -setup -setup_margin $::env(ECOROUND_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+# Without buffer removal, which can stop the round with GRT-0703 under the incremental global route (eco_edits.tcl).
+repair_timing -setup -setup_margin $::env(ECOROUND_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+  -skip_buffer_removal
 puts "eco_round: after setup repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

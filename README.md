@@ -110,15 +110,12 @@ its window), the next attempt routes that pin's net anew too. The last round (`m
 changes no wire at all: it swaps cells for their variants of another threshold voltage, which have the same size and
 pin shapes, to close setup on the final wires, to clock the pixel registers later and the partitions earlier, and it
 reads its input's extraction from a session of its own, since extraction drops the detailed router's patches from
-the database that it reads. `THREADS` sets the thread count of sign-off and of the checks; each stage's OpenROAD thread count is pinned in the
-level's settings at that of the release 1.0 build (6 and 12 at the top, 8 in the partition), since the placer's
-result depends on the count (runs place_rep_1 and place_rep_2); at one count it still did not always repeat. The project's own checks are `make check-scan-shift`, `check-reset-unknowns`,
+the database that it reads. `THREADS` sets the thread count of the checks; each stage's OpenROAD thread count is pinned in the level's settings (12 at the top from placement on, 8 in the partition), and every stage runs OpenROAD through `flow/openroad.sh`, which fixes the address-space layout and passes only the variables that the flow's scripts read: the placer's result follows the order of objects in memory, and with a randomized layout two runs of the top's first global placement from one database differed even at one thread (runs det_1, det_2). Through the wrapper the runs repeat (`make LEVEL=fuling_tcc check-repeat-place`, runs repeat_1 to repeat_4); a checkout in another folder still places otherwise, since the folder's path is on the heap too. The project's own checks are `make check-scan-shift`, `check-reset-unknowns`,
 `check-gather-latency`, `check-clock-gating`, `check-flat-timing`, `check-vt-share`, `check-idle-power` and
 `check-summed-ir` ([runs/checks_sim.rst](runs/checks_sim.rst), [runs/checks_impl.rst](runs/checks_impl.rst)).
 `make LEVEL=<level> views` collects a level's hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF,
 SDC by mode, and at the top the PHY's views) in `build/<level>/handoff` (`make handoff` for both levels), and
-`make signoff` builds both levels to GDS from a clean checkout, runs the whole `signoff run` at each and the
-project's own checks, and fails unless every verdict is SIGNOFF PASS and every check passes.
+`make signoff` builds both levels to GDS from a clean checkout, runs the whole `signoff run` at each and the project's own checks, and fails unless every verdict is SIGNOFF PASS and every check passes; its steps run side by side where they do not wait for each other (the RTL checks and the top's synthesis beside the partition's flow, the partition's sign-off beside the top's flow, the top's sign-off beside its checks), each with its log and a status line of start, end and exit code in `build/make_signoff`.
 
 The project needs these installed tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD,
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the ASAP7 platform under `$FLOW_HOME`.
