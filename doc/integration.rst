@@ -258,10 +258,11 @@ Known limits
   which counts the port budget from the mean clock arrival over every register of both levels. The pixel registers
   stand 40.8 to 44.5 ps after the top's mean clock arrival at SS, within sign-off's 50 ps (port skew 44.5 ps in
   fuling_tcc_signoff_18).
-- The top's placement depends on OpenROAD's thread count, and at one count it did not always repeat (runs
-  fuling_tcc_place_rep_1 and place_rep_2). The flow pins each stage's count at that of the released build; a rebuild
-  from a clean checkout (``make signoff``) has not completed in one run, so that it gives the released figures is not
-  shown.
+- The top's placement depends on OpenROAD's thread count and on the order of objects in memory, which moves with the
+  address-space layout, the environment and the checkout's folder (runs det_1, det_2). The flow pins each stage's
+  count and runs OpenROAD with a fixed layout and only its own variables (``flow/openroad.sh``); two runs from one
+  folder repeat (``make check-repeat-place``). A rebuild from a clean checkout (``make signoff``) has not completed
+  in one run (release_4), so that it gives the released figures is not shown.
 - The kit's SRAM views are abstract and typical only, and the PHY's views are written from its data sheet. Timing,
   power and drop figures that rest on them are estimates, and the SRAM arcs carry a 10% derate.
 - The kit ships no layout for the SRAMs, and the PHY has an abstract only, so their cells are empty in the GDS and

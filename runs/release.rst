@@ -9,7 +9,7 @@ any failure.
 ============================  =========================================================================================
 step                          result
 ============================  =========================================================================================
-tcc_part, synthesis to finish  done by 11:00 (48 min)
+tcc_part, flow to finish       done by 11:00 (48 min)
 tcc_part, signoff run          **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt, levels, faults not
                                applicable), done at 11:15
 fuling_tcc, synthesis to       place 11:24, tree 11:32, global route 11:40 (setup -243.4 ps after the stage), detailed
@@ -44,7 +44,7 @@ kernel's OOM killer.
 ============================  =========================================================================================
 step                          result
 ============================  =========================================================================================
-tcc_part, synthesis to finish  done by 15:52 (61 min)
+tcc_part, flow to finish       done by 15:52 (61 min)
 tcc_part, signoff run          **SIGNOFF PASS** (29 checks pass; frozen, antenna, rebuilt, levels, faults not
                                applicable), done at 16:06
 fuling_tcc, synthesis to       placement 16:15, tree 16:23, global route 16:42 (-261.8 ps, TNS -11.57 ns, hold -15.5
@@ -58,6 +58,35 @@ The run shows again that the top's placement does not repeat between runs of the
 clean-checkout run with the top's five rounds (about 5 h from the floorplan in the session's build, place_20 to
 finish_14) and both sign-off runs does not fit in one session beside other work. Release 1.0 is not marked.
 
+
+Run release_4: ``make signoff`` from a fresh clone of commit 839740e with an empty HOME and an empty build folder,
+started at 01:28 on 26 December with the machine otherwise idle (CI ran beside it under ``nice 19``). This commit
+runs every OpenROAD stage through ``flow/openroad.sh`` (fixed address-space layout, only the flow's variables),
+pins the top's stages from placement at 12 threads, and runs the steps of ``make signoff`` side by side.
+
+============================  =========================================================================================
+step                          result
+============================  =========================================================================================
+RTL checks                    reset unknowns, gather latency (4 cycles), clock gating: pass, within 15 s, beside the
+                              partition's flow
+tcc_part, flow to finish       33.6 min (01:28 to 02:02); ``final.odb`` is byte-identical to the released partition's
+                              (tcc_part_finish_3), which the plain openroad at 8 threads had built
+tcc_part, signoff run         **SIGNOFF PASS** (29 checks pass, record 21 of 21: setup +12.2 ps, hold +5.6 ps), 20 min
+                              beside the top's flow; scan shift passes
+fuling_tcc, synthesis          25 s, beside the partition's flow
+fuling_tcc, floorplan to      46 min (02:02 to 02:49): placement -37.8 ps (the released build -51.5 ps), tree -5.6 ps,
+detailed route                global route with repair -287.9 ps (TNS -11.87 ns; the released build -100.9 ps), worst
+                              paths in the intensity accumulator's FIFOs; detailed route 24 min, 0 violations
+fuling_tcc, eco               stopped at 02:53 with GRT-0703 in its early setup repair (``eco_edits.tcl``): the first
+                              buffer removal under the incremental global route found no segment of the merged route
+                              at a pin
+verdict                       ``make signoff failed: top-finish top-signoff ...``, exit 2 after 5,289 s (1 h 28 min)
+============================  =========================================================================================
+
+The stop is a fault of the flow that the released build's placement had not met. Run eco_fix_1 repeated it on the
+run's ``eco_shift.odb`` and showed that without buffer removal the same repair goes from -182.2 to +1.6 ps; commit
+36e64d8 repairs setup without buffer removal in the eco stage and the second round, as the third and fourth rounds
+already did. The run was then resumed in its folder at 36e64d8 (below).
 
 Release 1.0
 ===========
@@ -95,11 +124,12 @@ Open:
   (16add69) lost the top's detailed route to the OOM killer. The flow from a clean checkout (about 1 h for the
   partition, about 5 h for the top with its five repair rounds, and both sign-off runs) does not fit in one session,
   and the released build was made stage by stage by make from committed files, not in one run.
-- The top's placement does not repeat between runs: from byte-identical inputs it read -51.5 ps at 6 threads
-  (place_20, the released build), -90.9 ps at 12 (release_2) and -26.7 ps at 4. Two runs at 4 threads were
-  byte-identical (place_rep_1), but one at 6 threads beside another run read -1,622.9 ps (place_rep_2). The flow pins
-  each stage's count at the released build's from the commit after this record; the other cause of the spread is not
-  analysed, and no rebuild has shown the released figures.
+- The top's placement did not repeat between runs: from byte-identical inputs it read -51.5 ps at 6 threads
+  (place_20, the released build), -90.9 ps at 12 (release_2) and -26.7 ps at 4, and one run at 6 threads read
+  -1,622.9 ps (place_rep_2). The cause beyond the thread count is the order of objects in memory, which followed the
+  randomized address-space layout and the environment (det_1, det_2); from 0a5a736 every stage runs through
+  ``flow/openroad.sh`` and two runs repeat (repeat_1 to repeat_4). The released build was made before that, so no
+  rebuild can give its exact bytes; release_4 rebuilt the partition byte for byte, and its top placed otherwise.
 - ``pix_ready``'s setup margin in flat timing is +12.1 ps at SS, the least of the top's port budgets.
 - Two mutants survive sign-off's draw (``tile_sched.gate_hold[1]`` stuck at 1, caught by ``make
   check-clock-gating``; ``apb_bridge.held_write`` inverted, equivalent at the specified clocks).

@@ -141,17 +141,19 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 `signoff/pending` lists no item: both levels give SIGNOFF PASS, and the project's own checks pass on the final
 build. What is still open:
 
-- The clean-checkout `make signoff` has not completed in one run, and the top's results do not repeat between runs.
-  From byte-identical synthesis, floorplan, supply grid and partition views the top's placement read -51.5 ps at 6
-  threads (place_20, the released build), -90.9 ps at 12 (release_2) and -26.7 ps at 4. Two runs at 4 threads gave
-  byte-identical databases (place_rep_1), but a run at 6 threads beside another run met no divergence where place_20
-  had reverted to a snapshot, and read -1,622.9 ps (place_rep_2); the tree stage run again at 6 threads on the
-  released placement gave the same slack (+3.3 ps setup, +7.5 ps hold) in a database that differs in its bytes
-  (cts_rep_1). Each stage's thread count is now pinned at the released build's; the other cause of the spread is not
-  analysed. A clean-checkout run (about 1 h for the partition, about 5 h for the top with
-  its five repair rounds, and both sign-off runs) does not fit in one session, so that a rebuild gives the released
-  figures is not shown; the signed-off build was made stage by stage by make from committed files (the stages to
-  eco_skew_8 at 826ea18, the fifth and last rounds at c860c83).
+- The clean-checkout `make signoff` has not completed in one run. The spread between the top's runs had a cause
+  beyond the thread count: the placer follows the order of objects in memory, which moved with the randomized
+  address-space layout and with the environment, so that two runs of the top's first global placement from one
+  database differed even at one thread (det_1). Every stage now runs OpenROAD through `flow/openroad.sh` (fixed
+  layout, only the flow's variables), and two runs repeat (`make check-repeat-place`, repeat_1 to repeat_4); a
+  checkout in another folder still places otherwise (det_2). The clean-checkout run release_4 (839740e) rebuilt the
+  partition byte for byte with the released partition and signed it off with the recorded figures, but its top
+  placed otherwise than the released build (global route -287.9 ps against -100.9 ps) and its eco stage stopped at
+  GRT-0703 in the setup repair's buffer removal; commit 36e64d8 repairs without buffer removal there, and the run
+  was resumed from the eco stage in its folder (release_4r, [runs/release.rst](runs/release.rst)). So a rebuild that
+  gives the released figures is not shown, and the released build itself was made stage by stage by make from
+  committed files before the fixed layout (the stages to eco_skew_8 at 826ea18, the fifth and last rounds at
+  c860c83).
 - The margin of `pix_ready`'s setup paths in flat timing is +12.1 ps at SS (flat_13). Flat timing takes its reference
   register for the port budget nearest the mean over every register of both levels, the partitions' included, and
   reads those paths about 15 ps worse than the last round's session; the round buys the margin with the pixel
