@@ -233,14 +233,16 @@ $(addprefix so-,$(SIGNOFF_RTL_CHECKS)):
 	$(call signoff_step,$(call signoff_make,fuling_tcc) $(@:so-%=%))
 so-part-signoff: so-part-finish
 	$(call signoff_step,signoff run signoff/tcc_part.toml -j $(SIGNOFF_PART_JOBS) && tail -n 1 $(SIGNOFF_LOG)/part-signoff.log | grep -q '^SIGNOFF PASS')
+# the scan checks read the final netlists, never a placed one that they would write when a level has no final.v
+SIGNOFF_SCAN_NETLISTS := SCAN_NETLIST_tcc_part=build/tcc_part/final.v SCAN_NETLIST_fuling_tcc=build/fuling_tcc/final.v
 so-part-check-scan-shift: so-part-finish
-	$(call signoff_step,$(call signoff_make,tcc_part) check-scan-shift)
+	$(call signoff_step,$(call signoff_make,tcc_part) $(SIGNOFF_SCAN_NETLISTS) check-scan-shift)
 so-top-finish: so-part-finish so-top-synth
 	$(call signoff_step,$(call signoff_make,fuling_tcc) finish)
 so-top-signoff: so-top-finish
 	$(call signoff_step,signoff run signoff/fuling_tcc.toml -j $(SIGNOFF_TOP_JOBS) && tail -n 1 $(SIGNOFF_LOG)/top-signoff.log | grep -q '^SIGNOFF PASS')
 $(addprefix so-top-,$(SIGNOFF_TOP_CHECKS)): so-top-finish
-	$(call signoff_step,$(call signoff_make,fuling_tcc) $(@:so-top-%=%))
+	$(call signoff_step,$(call signoff_make,fuling_tcc) $(SIGNOFF_SCAN_NETLISTS) $(@:so-top-%=%))
 so-top-check-idle-power: so-top-finish
 	$(call signoff_step,$(call signoff_make,fuling_tcc) $(SIGNOFF_POWER) check-idle-power)
 so-top-check-summed-ir: so-top-signoff so-part-signoff
