@@ -80,6 +80,9 @@ detailed route                global route with repair -287.9 ps (TNS -11.87 ns;
 fuling_tcc, eco               stopped at 02:53 with GRT-0703 in its early setup repair (``eco_edits.tcl``): the first
                               buffer removal under the incremental global route found no segment of the merged route
                               at a pin
+top's checks                  failed for want of the final files, except scan shift, which read a netlist written
+                              from the placed database and passed; from 9032055 the scan checks of ``make signoff``
+                              name the final netlists and fail without them
 verdict                       ``make signoff failed: top-finish top-signoff ...``, exit 2 after 5,289 s (1 h 28 min)
 ============================  =========================================================================================
 
