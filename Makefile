@@ -279,9 +279,9 @@ CI_BENCH_THREADS := 2
 CI_OUT := build/ci
 level_make = env $(foreach name,$(sort $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))),\
   $(if $(filter MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL,$(name)),,-u $(name))) $(MAKE) THREADS=$(CI_THREADS) LEVEL=$(1)
-.PHONY: ci-model ci-part-function ci-top-function ci-part-place ci-part ci-top-synth ci-top
+.PHONY: ci-model ci-part-function ci-top-function ci-part-place ci-part ci-top-synth ci-top ci-top-repeat
 ci:
-	$(MAKE) -j 6 --output-sync=target ci-model ci-part-function ci-top-function ci-part ci-top-synth ci-top
+	$(MAKE) -j 6 --output-sync=target ci-model ci-part-function ci-top-function ci-part ci-top-synth ci-top ci-top-repeat
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -304,6 +304,10 @@ ci-top-synth:
 
 ci-top: ci-part-place ci-top-synth
 	$(call level_make,fuling_tcc) PART_STAGE=place place check-floorplan early
+
+# the top's first global placement twice from its supply grid's database, one thread each: the runs must repeat
+ci-top-repeat: ci-top
+	$(call level_make,fuling_tcc) PART_STAGE=place check-repeat-place
 
 clean-level:
 	rm -rf $(OUT)

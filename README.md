@@ -88,7 +88,7 @@ The test command, which CI runs from a clean checkout, is
 It runs the model's self-tests and the case check, `signoff run --only lock,design,bench,coverage` at both levels with
 mutants at the top, the partition flow through placement with the floorplan and scan check and `signoff run --early`
 on the placed database, and the top's synthesis, floorplan and placement with the same checks, the top reading
-partition views written from the partition's placed database (`PART_STAGE=place`). The jobs run side by side with
+partition views written from the partition's placed database (`PART_STAGE=place`), and then the top's first global placement run twice from its supply grid's database, which must repeat (`check-repeat-place`). The jobs run side by side with
 about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the partition's bench), and the time is
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
