@@ -262,7 +262,9 @@ Known limits
   address-space layout, the environment and the checkout's folder (runs det_1, det_2). The flow pins each stage's
   count and runs OpenROAD with a fixed layout and only its own variables (``flow/openroad.sh``); two runs from one
   folder repeat (``make check-repeat-place``). A rebuild from a clean checkout (``make signoff``) has not completed
-  in one run (release_4), so that it gives the released figures is not shown.
+  in one run: release_4 stopped in the top's eco stage at GRT-0703, and release_4r, resumed after the fix, built both
+  levels but gave the top +0.3 ps of setup in sign-off and -1.2 ps in flat timing, so a rebuild that gives the
+  released figures is not shown.
 - The kit's SRAM views are abstract and typical only, and the PHY's views are written from its data sheet. Timing,
   power and drop figures that rest on them are estimates, and the SRAM arcs carry a 10% derate.
 - The kit ships no layout for the SRAMs, and the PHY has an abstract only, so their cells are empty in the GDS and

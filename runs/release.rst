@@ -89,7 +89,46 @@ verdict                       ``make signoff failed: top-finish top-signoff ...`
 The stop is a fault of the flow that the released build's placement had not met. Run eco_fix_1 repeated it on the
 run's ``eco_shift.odb`` and showed that without buffer removal the same repair goes from -182.2 to +1.6 ps; commit
 36e64d8 repairs setup without buffer removal in the eco stage and the second round, as the third and fourth rounds
-already did. The run was then resumed in its folder at 36e64d8 (below).
+already did. The run was then resumed in its folder at 36e64d8:
+
+Run release_4r: ``make signoff`` again in release_4's folder after ``git pull`` to 36e64d8, at 03:16 on 26 December.
+Every stage up to ``eco_shift`` was up to date, so the top's flow went on from the eco stage on release_4's routed
+database; the partition's sign-off and the RTL checks ran again.
+
+============================  =========================================================================================
+step                          result
+============================  =========================================================================================
+tcc_part                      up to date; signoff run **SIGNOFF PASS** again (29 checks, record 21 of 21), 19 min;
+                              scan shift passes
+fuling_tcc, eco stage to      156 min (03:16 to 05:52). Setup at SS on each round's extracted wires, and after its
+finish                        repair on estimates: eco -255.8 to +1.6 ps; eco_round -93.8 to -12.6 ps; eco_wire -76.3
+                              to -98.2 ps; eco_skew -83.6 to +1.6 ps; eco_slew -82.5 to -27.5 ps (its first route
+                              attempt stopped at DRT-1231, the second reached 0 violations); eco_final -57.0 to +0.3
+                              ps, hold +4.1 ps, 0 slew pins, 210 cells swapped. Each round's detailed route read 60 to
+                              80 ps worse than its repair's estimate
+fuling_tcc, own checks        scan shift, SLVT share (1.00%), idle power (1.29%, 3.156 of 244.635 mW) pass; flat
+                              timing **fails** setup at SS in func by 1.2 ps (``ctl_term_words[0]`` into
+                              ``u_part3/term_words_q[0]``; ``u_part2`` -0.1 ps), hold +18.3 ps there; SS shift, FF
+                              func (setup +151.3 ps, hold +4.1 ps) and FF shift pass
+fuling_tcc, signoff run        **SIGNOFF FAIL** on record alone: 29 checks pass, among them slack (setup +0.3 ps at SS,
+                              hold +4.1 ps at FF), electrical, clocks (port skew 40.1 ps at SS), drc, lvs, routing,
+                              ir (VDD 1.53%, VSS 1.38%, VDDPHY 1.85%, estimates), rtl, equiv and mutants; record fails
+                              on setup_slack_ns (0.3 ps against the released 30.1 ps, beyond 20 ps); summed drop 1.88%
+                              passes
+verdict                       ``make signoff failed: top-signoff top-check-flat-timing``, exit 2 after 11,324 s
+                              (3 h 9 min, 03:16 to 06:25)
+============================  =========================================================================================
+
+Both levels were built to GDS from a clean checkout, the partition byte for byte as released. The top's build
+differs from the released one, as its placement did: it meets every bar of its sign-off run, but with 0.3 ps of setup
+margin in sign-off and -1.2 ps in flat timing of both levels, so the record check (within 20 ps of the released
++30.1 ps) and the acceptance check fail. Release 1.0 stays the build of c860c83.
+
+Measured times for a whole run at these commits: the partition 33.6 min, the top's synthesis beside it, the top from
+floorplan to detailed route 46 min, its eco_shift 2 min, its six rounds and finish 156 min, the two sign-off runs and
+the own checks beside them 32 min: about 4 h 30 min in all on this machine, which one session can hold when nothing
+stops it. The flow now repeats in one folder (check-repeat-place); whether a whole second run gives this build's bytes
+has not been run.
 
 Release 1.0
 ===========

@@ -149,11 +149,17 @@ build. What is still open:
   checkout in another folder still places otherwise (det_2). The clean-checkout run release_4 (839740e) rebuilt the
   partition byte for byte with the released partition and signed it off with the recorded figures, but its top
   placed otherwise than the released build (global route -287.9 ps against -100.9 ps) and its eco stage stopped at
-  GRT-0703 in the setup repair's buffer removal; commit 36e64d8 repairs without buffer removal there, and the run
-  was resumed from the eco stage in its folder (release_4r, [runs/release.rst](runs/release.rst)). So a rebuild that
-  gives the released figures is not shown, and the released build itself was made stage by stage by make from
-  committed files before the fixed layout (the stages to eco_skew_8 at 826ea18, the fifth and last rounds at
-  c860c83).
+  GRT-0703 in the setup repair's buffer removal. Commit 36e64d8 repairs without buffer removal there, and the run,
+  resumed in its folder (release_4r), finished the top: its sign-off run passes 29 checks (setup +0.3 ps at SS, hold
+  +4.1 ps at FF, drc, lvs, ir) and fails record alone (setup 0.3 ps against the released 30.1 ps), the own checks
+  pass except flat timing (setup -1.2 ps at SS in func, `ctl_term_words[0]` into `u_part3`), so `make signoff` ends
+  non-zero. A whole run takes about 4 h 30 min ([runs/release.rst](runs/release.rst)). So a rebuild that gives the
+  released figures is not shown, and the released build was made stage by stage by make from committed files before
+  the fixed layout (the stages to eco_skew_8 at 826ea18, the fifth and last rounds at c860c83).
+- The top's closure depends on its placement. On release_4's placement each round's detailed route read 60 to 80 ps
+  worse than its repair's estimate, and only the last round's threshold swaps brought setup to +0.3 ps; that round
+  times the partitions through their views, so it did not see the flat-timing miss into them (`ctl_term_words[0]`,
+  -1.2 ps; release_4r).
 - The margin of `pix_ready`'s setup paths in flat timing is +12.1 ps at SS (flat_13). Flat timing takes its reference
   register for the port budget nearest the mean over every register of both levels, the partitions' included, and
   reads those paths about 15 ps worse than the last round's session; the round buys the margin with the pixel
