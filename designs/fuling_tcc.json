@@ -87,17 +87,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets,receive_release",
       "+test=reset_random +seed=1 +verilator+rand+reset+2",
-      "+test=frames",
-      "+test=overflow",
-      "+test=stalls",
+      "+test=frames,sender_headers",
+      "+test=overflow,overflow_errors",
+      "+test=stalls,long_stall",
       "+test=terms",
       "+test=apb_reset",
       "+test=wideband",
       "+test=short_groups",
       "+test=index",
-      "+test=core_reset_apb"
+      "+test=core_reset_apb,core_reset_pslverr"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,9 +90,11 @@ module fuling_tcc_tb;
   // errors
   int errors = 0;
   string test_name;
+  string test_list;
 
-  // watchdog
+  // watchdog, counted from the start of the running test
   real time_limit_us = 100.0;
+  realtime test_start = 0.0;
 
   // case files
   typedef struct {
@@ -122,6 +124,9 @@ module fuling_tcc_tb;
   logic sampled_pready = 0;
   logic sampled_pslverr = 0;
   logic [31:0] sampled_prdata = 0;
+  logic sampled_core_reset = 0;
+  logic core_reset_at_pclk = 0;
+  realtime pclk_rise = 0.0;
   int apb_wait_limit = 4000;
   int apb_presetn_low = 0;
 
@@ -130,6 +135,7 @@ module fuling_tcc_tb;
   logic apb_error = 0;
   logic apb_aborted = 0;
   int apb_waits = 0;
+  logic apb_core_reset = 0;
 
   // status
   logic [31:0] status = 0;
@@ -197,7 +203,7 @@ module fuling_tcc_tb;
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
-        $display("%0d errors in %s", errors, test_name);
+        $display("%0d errors in %s", errors, test_list);
         $display("BENCH FAIL");
       end
       $finish;
@@ -340,6 +346,7 @@ module fuling_tcc_tb;
       if (!apb_aborted) begin
         apb_rdata = sampled_prdata;
         apb_error = sampled_pslverr;
+        apb_core_reset = sampled_core_reset;
         #1;
       end
       apb_psel_next = 1'b0;
@@ -639,9 +646,9 @@ module fuling_tcc_tb;
       if (data[31:16] - base_rejected != 16'(count_rejected))
         error($sformatf("%s: RX_ERRORS[31:16] rose by %0d, expected %0d", where, 16'(data[31:16] - base_rejected),
                         count_rejected));
-      if (status_released(status) - base_released != 8'(count_good + count_aborted))
+      if (status_released(status) - base_released != 8'(count_good + count_aborted + count_rejected))
         error($sformatf("%s: RELEASED rose by %0d, expected %0d", where, 8'(status_released(status) - base_released),
-                        count_good + count_aborted));
+                        count_good + count_aborted + count_rejected));
       if (status_tiles_out(status) - base_tiles_out != 16'(tiles_matched - base_matched))
         error($sformatf("%s: TILES_OUT rose by %0d, %0d tiles came out", where,
                         16'(status_tiles_out(status) - base_tiles_out), tiles_matched - base_matched));
@@ -1073,7 +1080,7 @@ module fuling_tcc_tb;
       send_goods(c, 1);
       drain("frame one word long");
 
-      // wrong magic, with a good header as its first payload word
+      // wrong magic, with a good header as its first payload word; a rejected header is released at once
       header = frame_memory[c.frame_base];
       wait_sender_room(room);
       send_idle(gap_cycles);
@@ -1081,6 +1088,7 @@ module fuling_tcc_tb;
       send_word(header);
       queue_words(c, 0, 2, FRAME_WORDS - 2);
       wire_frames++;
+      frames_started++;
       count_rejected++;
       send_goods(c, 1);
       drain("bad magic");
@@ -1091,11 +1099,12 @@ module fuling_tcc_tb;
       send_word({header[63:48], 16'd383, header[31:0]});
       queue_words(c, 1, 1, FRAME_WORDS - 1);
       wire_frames++;
+      frames_started++;
       count_rejected++;
       send_goods(c, 1);
       drain("bad length");
 
-      // rx_valid low for one cycle inside a frame: a short frame, then a rejected header
+      // rx_valid low for one cycle inside a frame: a short frame, then a rejected header, each released once
       if (frame_memory[c.frame_base + 2 * FRAME_WORDS + 101][63:32] == 32'h7CC1_0180)
         fatal("payload word 101 of tile 2 looks like a header");
       wait_sender_room(room);
@@ -1104,7 +1113,7 @@ module fuling_tcc_tb;
       send_idle(1);
       queue_words(c, 2, 101, FRAME_WORDS - 101);
       wire_frames += 2;
-      frames_started++;
+      frames_started += 2;
       count_aborted++;
       count_rejected++;
       send_goods(c, 2);
@@ -1694,6 +1703,355 @@ module fuling_tcc_tb;
       drain("good tiles after the random resets");
     endtask
 
+    // bench state, cleared between the tests of one run
+    static task automatic next_test();
+      stop_sender();
+      ready_mode = 0;
+      while (pending() != 0 || in_frame)
+        @(posedge pclk);
+      expected.delete();
+      first_pixel_cycle.delete();
+      first_pixel_time.delete();
+      idle_noise = 1'b0;
+      rx_period_ps = 2000;
+      gap_cycles = 1;
+      next_tile = 0;
+      frames_started = 0;
+      wire_frames = frames_ended;
+      frame_next = 0;
+      pixel_next = 0;
+      term_next = 0;
+      count_good = 0;
+      count_aborted = 0;
+      count_rejected = 0;
+      test_start = $realtime;
+    endtask
+
+    // Four tiles offered by the sender rule with pix_ready high, then pix_ready low for 1,000 cycles from pixel
+    // 1,004 of the first. The next two tiles meanwhile wait in both buffers for the column pass, so they must
+    // still leave in order, the older first.
+    static task automatic stall_before_tile_end(input case_t c, input string where);
+      int first;
+      first = tiles_matched;
+      fork
+        send_goods(c, 4);
+        begin
+          while (tiles_matched == first && collected_count < TILE_PIXELS - 21)
+            @(negedge clk);
+          if (tiles_matched != first)
+            fatal($sformatf("%s: the first tile left before the stall", where));
+          ready_mode = 1;
+          repeat (1000)
+            @(posedge clk);
+          ready_mode = 0;
+        end
+      join
+      drain(where, 40.0);
+    endtask
+
+    static task automatic run_long_stall();
+      case_t small_case;
+      case_t index;
+      time_limit_us = 400.0;
+      load_case("small", small_case);
+      load_case("index", index);
+      bring_up(small_case);
+      stall_before_tile_end(small_case, "pix_ready low 1,000 cycles with 20 pixels left");
+
+      // one tile more, so that the oldest of the next four takes the other buffer
+      send_goods(small_case, 1);
+      drain("one tile between the stalls");
+      stall_before_tile_end(small_case, "pix_ready low 1,000 cycles with the buffers exchanged");
+
+      // 16 words a lane, so that each tile computes in a few dozen cycles
+      load_terms(index);
+      configure(index);
+      stall_before_tile_end(index, "pix_ready low 1,000 cycles with 20 pixels left, 16 words a lane");
+
+      ready_mode = 2;
+      ready_percent = 5;
+      send_goods(index, 4);
+      drain("pix_ready high one cycle in twenty", 150.0);
+      ready_mode = 0;
+    endtask
+
+    // The link corrupts one bit of the headers of frames 2 and 4, which the sender does not know: it keeps the rule
+    // and counts every frame that it starts.
+    static task automatic run_sender_headers();
+      case_t c;
+      bit room;
+      logic [63:0] header;
+      time_limit_us = 150.0;
+      load_case("small", c);
+      bring_up(c);
+      for (int n = 0; n < 6; n++) begin
+        wait_sender_room(room, 20.0);
+        header = frame_memory[c.frame_base + (n % c.tiles) * FRAME_WORDS];
+        if (n == 1 || n == 3) begin
+          // one bit of the magic, then one of the length
+          send_idle(gap_cycles);
+          send_word(header ^ (n == 1 ? 64'h0004_0000_0000_0000 : 64'h0000_0100_0000_0000));
+          queue_words(c, n % c.tiles, 1, FRAME_WORDS - 1);
+          wire_frames++;
+          count_rejected++;
+        end else begin
+          queue_frame(c, n % c.tiles, gap_cycles);
+          expect_tile(c, n % c.tiles);
+          count_good++;
+        end
+        frames_started++;
+      end
+      drain("six frames by the sender rule, two with a corrupted header");
+    endtask
+
+    // rst_n falls at every point of a SHIFT access in half-nanosecond steps. An access whose apb_pready rises at a
+    // pclk edge with rst_n low must end with pslverr, however far the bridge had got.
+    static task automatic run_core_reset_pslverr();
+      case_t c;
+      real duration;
+      real offset;
+      int steps;
+      int in_reset;
+      bit read;
+      string access;
+      time_limit_us = 600.0;
+      load_case("small", c);
+      bring_up(c);
+      bridge_time(duration);
+      steps = int'((duration + 12.0) / 0.5);
+      in_reset = 0;
+      for (int trial = 0; trial < 2 * steps; trial++) begin
+        read = trial % 2 == 1;
+        access = read ? "read" : "write";
+        offset = 0.25 + 0.5 * (trial / 2);
+        wait_ready_idle();
+        #2;
+        fork
+          apb_transfer(!read, SHIFT, 32'd5);
+          begin
+            @(posedge pclk);
+            #1;
+            #(offset);
+            assert_core_reset();
+            #50;
+            rst_n_next = 1'b1;
+            -> pins_changed;
+          end
+        join
+        if (apb_aborted)
+          error("SHIFT access aborted without presetn");
+        else if (apb_core_reset) begin
+          in_reset++;
+          if (!apb_error)
+            error($sformatf("SHIFT %s answered with rst_n low ended with pslverr 0 (rst_n fell %0.2f ns into it)",
+                            access, offset));
+        end
+      end
+      note($sformatf("%0d of %0d SHIFT accesses were answered with rst_n low", in_reset, 2 * steps));
+      if (in_reset < 4)
+        error($sformatf("only %0d accesses were answered with rst_n low", in_reset));
+      wait_ready_idle();
+      check_clk_registers(" after the rst_n sweep");
+    endtask
+
+    // Both buffers and both slots are taken with pix_ready low, so the fifth frame fills the FIFO and overflows.
+    // kind 0: one more frame overflows; kind 1: two frames with a bad header follow, both while the FIFO is full.
+    static task automatic overflow_then(input case_t c, input int kind, input int gap);
+      logic [63:0] header;
+      string where;
+      where = kind == 0 ? $sformatf("two overflowed frames %0d idle cycles apart", gap) :
+                          $sformatf("an overflowed frame and two bad headers %0d idle cycles apart", gap);
+      take_snapshot();
+      ready_mode = 1;
+      for (int n = 0; n < 4; n++) begin
+        queue_frame(c, n % c.tiles, gap_cycles);
+        frames_started++;
+        expect_tile(c, n % c.tiles);
+        count_good++;
+      end
+      queue_frame(c, 1, gap_cycles);
+      frames_started++;
+      count_aborted++;
+      if (kind == 0) begin
+        queue_frame(c, 2, gap);
+        frames_started++;
+        count_aborted++;
+      end else begin
+        for (int n = 0; n < 2; n++) begin
+          header = frame_memory[c.frame_base + n * FRAME_WORDS];
+          send_idle(gap);
+          send_word(n == 0 ? {16'h7CC0, header[47:0]} : {header[63:48], 16'd385, header[31:0]});
+          queue_words(c, n, 1, FRAME_WORDS - 1);
+          wire_frames++;
+          frames_started++;
+          count_rejected++;
+        end
+      end
+      while (pending() != 0)
+        #100;
+      #1000;
+      read_status();
+      if (status_released(status) - base_released != 8'd2 || tiles_matched != base_matched)
+        error($sformatf("%s: STATUS %08h with pix_ready low, expected 2 released and no tile out", where, status));
+      ready_mode = 0;
+      drain(where, 60.0);
+    endtask
+
+    static task automatic run_overflow_errors();
+      case_t c;
+      time_limit_us = 300.0;
+      load_case("small", c);
+      bring_up(c);
+      for (int gap = 1; gap <= 4; gap++)
+        overflow_then(c, 0, gap);
+      overflow_then(c, 1, 1);
+      overflow_then(c, 1, 3);
+      send_goods(c, 2);
+      drain("good tiles after the overflows");
+    endtask
+
+    // first pclk edge at or after t
+    static function automatic realtime pclk_edge_after(input realtime t);
+      realtime next;
+      next = pclk_rise;
+      while (next < t)
+        next += 10.0;
+      return next;
+    endfunction
+
+    // One frame, and a receive-path reset whose effect begins offset ns after its last word reaches the pins. kind
+    // 0: rx_rst_n; 1: presetn; 2: a CTRL write of RX_EN = 0. The last two act at a pclk edge, so the recovered
+    // clock is first moved to put that edge at the offset.
+    static task automatic receive_reset_after_frame(input case_t c, input int kind, input real offset, input int tile,
+                                                    output bit kept);
+      string name;
+      bit room;
+      int unsigned last_word;
+      int unsigned rises;
+      realtime acting;
+      realtime predicted;
+      realtime reached;
+      logic [31:0] data;
+      logic [15:0] good;
+      logic [15:0] aborted;
+      logic [15:0] rejected;
+      logic [7:0] released;
+      logic [15:0] tiles_out;
+      int out;
+      name = kind == 0 ? "rx_rst_n" : kind == 1 ? "presetn" : "RX_EN = 0";
+
+      take_snapshot();
+      wait_sender_room(room);
+
+      // queue the frame just after a rising edge of rx_clk
+      rises = cycles_sent;
+      while (cycles_sent == rises)
+        #0.1;
+      predicted = rise_time + 2.0 * (gap_cycles + FRAME_WORDS) + 0.15;
+      if (kind != 0) begin
+        acting = pclk_edge_after(predicted + offset);
+        stretch_ps = int'((acting - predicted - offset) * 1000.0);
+        predicted += stretch_ps / 1000.0;
+      end
+      queue_frame(c, tile, gap_cycles);
+      frames_started++;
+      expect_tile(c, tile);
+      expected[$].optional = 1'b1;
+      last_word = words_sent + FRAME_WORDS;
+      while (words_sent < last_word)
+        #0.1;
+      #0.3;
+
+      case (kind)
+        0: begin
+          #(word_time + offset - $realtime);
+          reached = $realtime - word_time;
+          rx_rst_n_next = 1'b0;
+          -> pins_changed;
+          #50;
+          rx_rst_n_next = 1'b1;
+          -> pins_changed;
+        end
+        1: begin
+          #(acting - 0.5 - $realtime);
+          presetn_next = 1'b0;
+          -> pins_changed;
+          phy_cfg_model = PHY_CFG_RESET;
+          rx_enable_model = 1'b0;
+          @(posedge pclk);
+          reached = $realtime - word_time;
+          #49.5;
+          presetn_next = 1'b1;
+          -> pins_changed;
+          enable_receive();
+        end
+        default: begin
+          #(acting - 1.0 - $realtime);
+          fork
+            apb_transfer(1'b1, CTRL, 32'd0, 1);
+            begin
+              @(posedge pclk);
+              reached = $realtime - word_time;
+            end
+          join
+          rx_enable_model = 1'b0;
+          if (apb_error || apb_aborted)
+            error("CTRL write of RX_EN = 0 failed");
+          #40;
+          enable_receive();
+        end
+      endcase
+      if (reached < offset - 0.3 || reached > offset + 0.3)
+        fatal($sformatf("%s placed %0.2f ns after the last word, %0.2f ns wanted", name, reached, offset));
+
+      // the frame is released exactly once, whether its tile is kept or discarded
+      drain($sformatf("%s %0.2f ns after the last word", name, reached), 30.0, 0);
+      reg_read(RX_GOOD, data);
+      good = data[15:0] - base_good;
+      reg_read(RX_ERRORS, data);
+      aborted = data[15:0] - base_aborted;
+      rejected = data[31:16] - base_rejected;
+      read_status();
+      released = status_released(status) - base_released;
+      tiles_out = status_tiles_out(status) - base_tiles_out;
+      out = tiles_matched - base_matched;
+      if (released != 8'd1)
+        error($sformatf("%s %0.2f ns after the last word: RELEASED rose by %0d for one frame", name, reached,
+                        released));
+      if (good > 16'd1 || out != int'(good) || tiles_out != good)
+        error($sformatf("%s %0.2f ns after the last word: RX_GOOD rose by %0d, TILES_OUT by %0d, %0d tiles came out",
+                        name, reached, good, tiles_out, out));
+      if (aborted != 16'd0 || rejected != 16'd0)
+        error($sformatf("%s %0.2f ns after the last word: RX_ERRORS rose by %04h_%04h, %s", name, reached, rejected,
+                        aborted, "a receive reset counts no error"));
+      frames_started = status_released(status);
+      kept = good == 16'd1;
+    endtask
+
+    // a receive reset that begins 3 to 23 ns after a lone frame's last word at the pins, in steps of half a ns
+    static task automatic run_receive_release();
+      case_t c;
+      bit kept;
+      int kept_count;
+      time_limit_us = 900.0;
+      load_case("small", c);
+      bring_up(c);
+      for (int kind = 0; kind < 3; kind++) begin
+        kept_count = 0;
+        for (int step = 0; step <= 40; step++) begin
+          receive_reset_after_frame(c, kind, 3.0 + 0.5 * step, step % c.tiles, kept);
+          kept_count += kept;
+        end
+        note($sformatf("receive reset kind %0d: %0d tiles kept, %0d discarded", kind, kept_count, 41 - kept_count));
+        if (kept_count == 0 || kept_count == 41)
+          error("the sweep did not reach both a kept and a discarded tile");
+      end
+      sender_resync();
+      take_snapshot();
+      send_goods(c, 2);
+      drain("good tiles after the receive resets");
+    endtask
+
   endclass
 
   // Input pins take the bench's values when it signals a change. Verilator does not wake combinational logic for a
@@ -1724,7 +2082,7 @@ module fuling_tcc_tb;
 
   initial begin
     #1;
-    while ($realtime < time_limit_us * 1000.0)
+    while ($realtime - test_start < time_limit_us * 1000.0)
       #1000;
     bench::fatal($sformatf("watchdog: %s still running after %0.1f us", test_name, time_limit_us));
   end
@@ -1733,6 +2091,13 @@ module fuling_tcc_tb;
     sampled_pready <= apb_pready;
     sampled_pslverr <= apb_pslverr;
     sampled_prdata <= apb_prdata;
+    sampled_core_reset <= core_reset_at_pclk;
+  end
+
+  // core reset level at the pclk edge that raises apb_pready, seen by the master with the response
+  always @(posedge pclk) begin
+    core_reset_at_pclk = !rst_n;
+    pclk_rise = $realtime;
   end
 
   always @(negedge pclk) begin
@@ -1790,13 +2155,33 @@ module fuling_tcc_tb;
     end
   end
 
+  // +test= names one test or several separated by commas, run in turn from power-on
   initial begin
     int seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string names[$];
+    int from;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    bench::note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0)
+        bench::next_test();
+      test_name = names[i];
+      bench::note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+      run_test();
+    end
+    bench::finish_bench();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": bench::run_workload();
       "resets": bench::run_resets();
@@ -1810,9 +2195,13 @@ module fuling_tcc_tb;
       "short_groups": bench::run_short_groups();
       "index": bench::run_index();
       "core_reset_apb": bench::run_core_reset_apb();
+      "long_stall": bench::run_long_stall();
+      "sender_headers": bench::run_sender_headers();
+      "core_reset_pslverr": bench::run_core_reset_pslverr();
+      "overflow_errors": bench::run_overflow_errors();
+      "receive_release": bench::run_receive_release();
       default: bench::fatal({"unknown test ", test_name});
     endcase
-    bench::finish_bench();
-  end
+  endtask
 
 endmodule

@@ -20,6 +20,13 @@ package phy_feed_pkg;
   int unsigned frame_words = 0;
   logic [6:0] cfg_seen = 7'd0;
 
+  // last rising edge, and the time the last word reached the pins
+  realtime rise_time = 0.0;
+  realtime word_time = 0.0;
+
+  // stretches the next low phase of the recovered clock once, to move its phase while the link is idle
+  int unsigned stretch_ps = 0;
+
   function automatic void send_idle(int unsigned cycles);
     repeat (cycles) beats.push_back({1'b0, 64'd0});
   endfunction

@@ -20,7 +20,8 @@ module rx_phy (
       #10;
     #($urandom_range(1999, 0) * 1ps);
     forever begin
-      #((phy_feed_pkg::rx_period_ps / 2) * 1ps);
+      #((phy_feed_pkg::rx_period_ps / 2 + phy_feed_pkg::stretch_ps) * 1ps);
+      phy_feed_pkg::stretch_ps = 0;
       rx_clk = 1'b1;
       #((phy_feed_pkg::rx_period_ps - phy_feed_pkg::rx_period_ps / 2) * 1ps);
       rx_clk = 1'b0;
@@ -29,6 +30,7 @@ module rx_phy (
 
   // data and valid move 60 to 240 ps after each rising edge
   always @(posedge rx_clk) begin
+    phy_feed_pkg::rise_time = $realtime;
     delay_ps = $urandom_range(240, 60);
     beat = 65'd0;
     if (phy_feed_pkg::beats.size() > 0)
@@ -52,6 +54,8 @@ module rx_phy (
       #(delay_ps * 1ps);
       rx_data = beat[63:0];
       rx_valid = beat[64];
+      if (beat[64])
+        phy_feed_pkg::word_time = $realtime;
     end
   end
 

@@ -16,6 +16,7 @@ module apb_regs (
   output logic [1:0]  phy_cdr_bw,
   output logic        phy_term_en,
 
+  input  logic        core_up,
   output logic        bridge_start,
   input  logic        bridge_busy,
   input  logic        bridge_ok,
@@ -94,7 +95,8 @@ module apb_regs (
       end else if (waiting && !bridge_busy) begin
         waiting <= 1'b0;
         ready <= 1'b1;
-        apb_pslverr <= !bridge_ok;
+        // a clk-register access answered while the core is in reset ends with an error, whatever the bridge took
+        apb_pslverr <= !bridge_ok || !core_up;
         apb_prdata <= bridge_rdata;
       end
     end

@@ -62,6 +62,7 @@ module fuling_tcc (
   logic             tile_discard;
   logic             tile_active;
   logic             frame_dropped;
+  logic             header_rejected;
   logic             beat_valid;
   logic             beat_slot;
   logic [8:0]       beat_address;
@@ -241,6 +242,7 @@ module fuling_tcc (
     .tile_discard   (tile_discard),
     .tile_active    (tile_active),
     .frame_dropped  (frame_dropped),
+    .header_rejected (header_rejected),
     .beat_valid     (beat_valid),
     .beat_slot      (beat_slot),
     .beat_address   (beat_address),
@@ -281,6 +283,7 @@ module fuling_tcc (
     .phy_eq       (phy_eq),
     .phy_cdr_bw   (phy_cdr_bw),
     .phy_term_en  (phy_term_en),
+    .core_up      (pclk_core_up),
     .bridge_start (bridge_start),
     .bridge_busy  (bridge_busy),
     .bridge_ok    (bridge_ok),
@@ -332,6 +335,7 @@ module fuling_tcc (
     .tile_good              (tile_good),
     .tile_discard           (tile_discard),
     .frame_dropped          (frame_dropped),
+    .header_rejected        (header_rejected),
     .fill_slot              (fill_slot),
     .fill_slot_free         (fill_slot_free),
     .receive_busy           (word_valid || beat_valid || bc_valid),

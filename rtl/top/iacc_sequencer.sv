@@ -58,6 +58,8 @@ module iacc_sequencer (
   logic [1:0]    drained;
   logic          row_choice;
   logic          column_choice;
+  logic          row_turn;
+  logic          column_turn;
 
   // post-reset clear of all four banks, one row of each per cycle
   always_ff @(posedge clk) begin
@@ -118,9 +120,11 @@ module iacc_sequencer (
     end
   end
 
-  // at most one buffer waits for each engine
-  assign row_choice = (state[1] == ROW_WAIT);
-  assign column_choice = (state[1] == COLUMN_WAIT);
+  // Each engine takes the buffer that waits for it. Tiles use the buffers in turn, so when both wait, the one whose
+  // turn it is (the other buffer from the engine's last pass) holds the older tile and goes first.
+  assign row_choice = ((state[0] == ROW_WAIT) && (state[1] == ROW_WAIT)) ? row_turn : (state[1] == ROW_WAIT);
+  assign column_choice = ((state[0] == COLUMN_WAIT) && (state[1] == COLUMN_WAIT)) ? column_turn :
+                         (state[1] == COLUMN_WAIT);
   assign row_start = (state[row_choice] == ROW_WAIT) && !row_busy;
   assign column_start = (state[column_choice] == COLUMN_WAIT) && !column_busy;
   assign row_buffer = row_choice;
@@ -128,6 +132,20 @@ module iacc_sequencer (
   assign row_band = band[row_choice];
   assign column_band = band[column_choice];
   assign column_pix_shift = pix_shift[column_choice];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_turn <= 1'b0;
+      column_turn <= 1'b0;
+    end else begin
+      if (row_start) begin
+        row_turn <= !row_choice;
+      end
+      if (column_start) begin
+        column_turn <= !column_choice;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +162,8 @@ module iacc_sequencer (
     end
   end
 
-  // buffer life: accumulate, drain the results in flight, row pass, column pass with clear, free
+  // buffer life: accumulate, drain the results in flight, row pass, column pass with clear, free; a buffer waiting
+  // for an engine moves on only when the engine takes it
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (!rst_n) begin
@@ -167,7 +186,7 @@ module iacc_sequencer (
             end
           end
           ROW_WAIT: begin
-            if (row_start) begin
+            if (row_start && (row_buffer == 1'(b))) begin
               state[b] <= ROW;
             end
           end
@@ -177,7 +196,7 @@ module iacc_sequencer (
             end
           end
           COLUMN_WAIT: begin
-            if (column_start) begin
+            if (column_start && (column_buffer == 1'(b))) begin
               state[b] <= COLUMN;
             end
           end

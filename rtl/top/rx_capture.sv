@@ -25,8 +25,12 @@ module rx_capture (
   logic [8:0]  word_count;
   logic [63:0] held_data;
   logic        held_start;
+  logic [15:0] aborts_pending;
+  logic [15:0] notices_pending;
   logic        abort_pending;
   logic        notice_pending;
+  logic        abort_event;
+  logic        notice_event;
 
   logic        header_good;
   logic        held_valid;
@@ -112,23 +116,21 @@ module rx_capture (
     end
   end
 
-  // pending entries, written when the FIFO has room
+  // Pending entries, written when the FIFO has room, aborts first: each aborted frame and each rejected header gets an
+  // entry of its own, however many arrive while earlier ones wait. The counts wrap at 2^16 like the RX_ERRORS fields,
+  // and a wrap loses a multiple of 2^16 entries, which leaves those fields and RELEASED as they would be.
+  assign abort_event = overflow || (frame_end && !held_valid);
+  assign notice_event = (state == LOOK) && capture_valid && !header_good;
+  assign abort_pending = (aborts_pending != 16'd0);
+  assign notice_pending = (notices_pending != 16'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      abort_pending <= 1'b0;
-      notice_pending <= 1'b0;
+      aborts_pending <= 16'd0;
+      notices_pending <= 16'd0;
     end else begin
-      if (overflow || (frame_end && !held_valid)) begin
-        abort_pending <= 1'b1;
-      end else if (entry_write) begin
-        abort_pending <= 1'b0;
-      end
-
-      if ((state == LOOK) && capture_valid && !header_good) begin
-        notice_pending <= 1'b1;
-      end else if (entry_write && !abort_pending) begin
-        notice_pending <= 1'b0;
-      end
+      aborts_pending <= aborts_pending + {15'd0, abort_event} - {15'd0, entry_write && abort_pending};
+      notices_pending <= notices_pending + {15'd0, notice_event} - {15'd0, entry_write && !abort_pending};
     end
   end
 

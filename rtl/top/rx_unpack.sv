@@ -16,6 +16,7 @@ module rx_unpack (
   output logic        tile_discard,
   output logic        tile_active,
   output logic        frame_dropped,
+  output logic        header_rejected,
 
   output logic        beat_valid,
   output logic        beat_slot,
@@ -52,6 +53,7 @@ module rx_unpack (
   assign tile_claim = open_tile;
   assign tile_discard = close_tile;
   assign frame_dropped = word_take && word_abort && !word_start && !tile_active;
+  assign header_rejected = word_take && word_abort && word_start;
   assign tile_complete = extra_pending && last_beat;
 
   // three words make four beats
@@ -138,7 +140,7 @@ module rx_unpack (
       if (close_tile || frame_dropped) begin
         rx_aborted <= rx_aborted + 16'd1;
       end
-      if (word_take && word_abort && word_start) begin
+      if (header_rejected) begin
         rx_rejected <= rx_rejected + 16'd1;
       end
     end

@@ -12,6 +12,7 @@ module tile_sched (
   input  logic        tile_good,
   input  logic        tile_discard,
   input  logic        frame_dropped,
+  input  logic        header_rejected,
   output logic        fill_slot,
   output logic        fill_slot_free,
   input  logic        receive_busy,
@@ -62,7 +63,9 @@ module tile_sched (
   // start when a full slot, a free buffer and idle partitions meet and no term write waits
   assign start_now = (slot_state[start_slot] == FULL) && buffer_free[buffer_select] && !computing && !term_pending;
   assign all_done = computing && ((done_seen | done_in) == 4'b1111);
-  assign fill_release = tile_discard || (!receive_rst_n && (slot_state[fill_slot] == FILLING));
+  // A receive reset frees a slot that is still filling, unless its tile completes in the same cycle: the slot is then
+  // full, and its tile is computed and released once.
+  assign fill_release = tile_discard || (!receive_rst_n && (slot_state[fill_slot] == FILLING) && !tile_good);
   assign fill_slot_free = (slot_state[fill_slot] == FREE);
 
   // slot states
@@ -129,15 +132,15 @@ module tile_sched (
   end
 
   // status
-  // An aborted frame that left no word in a slot still counts once in released, so that the sender's count of
-  // frames in flight stays exact. A rejected header is not a frame and does not count.
+  // Every frame counts once in released: a tile computed or discarded, an aborted frame that left no word in a slot,
+  // and a rejected header, which is released at once. The sender's count of frames in flight then stays exact.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released <= 8'd0;
       tiles_out <= 16'd0;
       idle <= 1'b0;
     end else begin
-      released <= released + {7'd0, all_done} + {7'd0, fill_release || frame_dropped};
+      released <= released + {7'd0, all_done} + {7'd0, fill_release || frame_dropped} + {7'd0, header_rejected};
       if (tile_pixels_done) begin
         tiles_out <= tiles_out + 16'd1;
       end
