@@ -77,9 +77,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_rx_fifo.u_read_gray_sync.meta*]
 
 # receive FIFO, tags
-# The two tag flops of an entry are written on rx_clk and read on clk only after the write pointer that covers the
-# entry has passed its two-flop synchronizer, so they are bounded by those two core periods.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_rx_fifo.read_tags*]
+# The two tag flops of an entry are written on rx_clk at the edge that launches the write pointer covering the entry.
+# The pointer has no lower bound: it can reach its first synchronizer stage just after the launch and be sampled at
+# the next clk edge, and the tags are first read into read_tags two clk edges after that sample. Bounded to one core
+# period, the tags keep a whole core period against the clock latencies that -ignore_clock_latency leaves out and the
+# pointer's early arrival.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cells u_rx_fifo.read_tags*]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_cells u_rx_fifo.read_tags*]
 
 # APB bridge, request into clk
@@ -88,10 +91,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells 
 set_false_path -hold -from [get_clocks pclk] -to [get_cells u_apb_bridge.u_request_sync.meta*]
 
 # APB bridge, held access into clk
-# Write flag, address and data are held in pclk flops from the request toggle until the acknowledge returns, and the
-# clk end reads them only after the toggle has passed its two-flop synchronizer, so they are bounded by those two core
-# periods.
-set_max_delay 2000 -ignore_clock_latency -from [get_cells u_apb_bridge.held_*] -to [get_clocks clk]
+# Write flag, address and data are written into pclk flops at the edge that toggles the request, and held until the
+# acknowledge returns. The toggle has no lower bound: it can be sampled at the first clk edge after the launch, and
+# the clk end first uses the held access two clk edges after that sample. Bounded to one core period, the held flops
+# keep a whole core period against the clock latencies that -ignore_clock_latency leaves out and the toggle's early
+# arrival.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb_bridge.held_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_apb_bridge.held_*] -to [get_clocks clk]
 
 # APB bridge, acknowledge into pclk
@@ -100,8 +105,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb_bridge.u_acknowledge_sync.meta*]
 
 # APB bridge, held response into pclk
-# The response flag and read data are written one core cycle ahead of the acknowledge toggle and then held, and the
-# pclk end takes them only after the toggle has passed its synchronizer, two APB periods later.
+# The response flag and read data are written at the clk edge that toggles the acknowledge and then held, and the pclk
+# end takes them only after the toggle has passed its two-flop synchronizer, two APB periods after its first sample.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb_bridge.response_*] -to [get_clocks pclk]
 set_false_path -hold -from [get_cells u_apb_bridge.response_*] -to [get_clocks pclk]
 
