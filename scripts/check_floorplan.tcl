@@ -79,7 +79,10 @@ set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
 judge slvt_share [expr {$cells > 0 && $slvt_share <= 35.0}] [format "%.1f%% of %d cells, at most 35%%" $slvt_share $cells]
 
 # macros: orientation, placement, halo, overlap
+# The PHY's keep-out (FLOOR_PHY_HALO) is a placement blockage with no rows in place of an instance halo, so it is held
+# to that width and to a blockage that covers it.
 set halo [expr {round($::env(FLOOR_HALO) * $dbu)}]
+set phy_halo [expr {[info exists ::env(FLOOR_PHY_HALO)] ? round($::env(FLOOR_PHY_HALO) * $dbu) : -1}]
 set keepouts {}
 set macro_faults {}
 foreach inst $macros {
@@ -95,6 +98,24 @@ foreach inst $macros {
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend macro_faults "$name outside the core"
+  }
+  if {$phy_halo >= 0 && [[$inst getMaster] getName] eq "rx_phy"} {
+    set x0 [expr {max([$box xMin] - $phy_halo, [$core xMin])}]
+    set y0 [expr {max([$box yMin] - $phy_halo, [$core yMin])}]
+    set x1 [expr {min([$box xMax] + $phy_halo, [$core xMax])}]
+    set y1 [expr {min([$box yMax] + $phy_halo, [$core yMax])}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend macro_faults "$name keep-out of $::env(FLOOR_PHY_HALO) um without a placement blockage"
+    }
+    lappend keepouts [list $name $x0 $y0 $x1 $y1]
+    continue
   }
   set instance_halo [$inst getHalo]
   if {$instance_halo eq "NULL" || min([$instance_halo xMin], [$instance_halo yMin], [$instance_halo xMax], [$instance_halo yMax]) < $halo} {

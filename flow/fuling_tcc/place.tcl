@@ -164,3 +164,6 @@ if {[llength [$port_net getITerms]] > 1} {
   [$buffer findITerm Y] connect $test_mode_net
   puts "test_mode's [llength [$test_mode_net getITerms]] loads on [$buffer getName]"
 }
+
+# the PHY's own supply
+check_power_grid -net VDDPHY -error_file $::env(OUT)/reports/grid_VDDPHY.rpt
