@@ -82,7 +82,9 @@ Pixel port
 Each tile gives 1,024 pixels in the order n = 32 x + y (x outer). ``pix_valid``, once raised, stays high with
 ``pix_data`` and ``pix_last`` unchanged until the pixel is taken. ``pix_ready`` may be low for any number of cycles and
 may change in any cycle; no pixel is lost or repeated. ``pix_last`` is 1 on pixel 1,023 of every tile and 0 otherwise.
-With ``pix_ready`` held high a tile leaves at one pixel a cycle. Tiles leave in the order in which they were accepted.
+With ``pix_ready`` held high a tile leaves at one pixel a cycle, except that up to 3 empty cycles can follow its first 4
+pixels when the previous tile's last pixel waited for ``pix_ready``. Tiles leave in the order in which they were
+accepted.
 
 Partition ``tcc_part``
 ======================
@@ -174,8 +176,8 @@ APB registers
 
 The slave follows the AMBA APB protocol with ``apb_pready`` and ``apb_pslverr``. Addresses are byte addresses of
 32-bit words; ``apb_paddr[1:0]`` is ignored. Unmapped addresses read 0 and ignore writes, with ``apb_pslverr`` = 0.
-Writes to read-only registers and reads of TERM_DATA behave the same way. Bits outside a register's fields read 0
-and are ignored on write, and the range checks below look only at the field bits.
+Writes to read-only registers and reads of TERM_DATA behave the same way while the core is out of reset. Bits outside a
+register's fields read 0 and are ignored on write, and the range checks below look only at the field bits.
 
 ======  ==========  ======  ======  =====================================================================  ============
 Offset  Name        Access  Domain  Fields                                                                 Reset
@@ -202,31 +204,39 @@ Field           Meaning
 ==============  ======================================================================================
 READY           the core is out of reset and the post-reset clear of the intensity banks is done
 IDLE            no tile anywhere: FIFO, slots, partitions, buffers and pixel output all empty
-RELEASED        8-bit wrapping count of input slots released since core reset, discarded tiles included
+RELEASED        8-bit wrapping count of frames released since core reset: tiles computed or discarded, aborted
+                frames that reached no slot, and rejected headers
 TILES_OUT       16-bit wrapping count of tiles whose last pixel has left
 RX_GOOD         16-bit count of tiles accepted into a slot (all 384 payload words, 512 beats broadcast)
 RX_ERRORS low   16-bit count of aborted frames: short, long and overflow
 RX_ERRORS high  16-bit count of rejected headers (wrong magic or length)
 ==============  ======================================================================================
 
-The counters wrap and are cleared by a core reset only.
+The counters wrap and are cleared by a core reset only. A read returns the fields of one ``clk`` cycle within the
+access, and each field follows the event it counts within 2 ``clk`` cycles. A computed tile counts in RELEASED when the
+last of its four ``ctl_done`` pulses reaches the top, and a tile in a filling slot when a receive reset frees the slot.
+Every other frame counts in RELEASED and RX_ERRORS when ``rx_unpack`` reads the FIFO entry that ends it. A tile counts
+in RX_GOOD when its last beat is broadcast and in TILES_OUT when its last pixel is taken, and IDLE rises within 2
+cycles of the last of these events.
 
 Access timing
 -------------
 
-ID, CTRL and PHY_CFG complete in the access phase with no wait state. The ``clk`` registers go through the bridge (a
-toggle request and acknowledge with held address and data) and complete with wait states, several ``pclk`` cycles for
-a ``clk`` register. ``apb_pready`` is low while the APB logic is in reset, and an access first seen in its access phase
-(``apb_psel`` and ``apb_penable`` high) is started, so an access in the first ``pclk`` cycle after ``presetn`` rises
-completes with wait states.
+ID, CTRL and PHY_CFG complete in the access phase with no wait state. A write to CTRL or PHY_CFG takes effect at the
+``pclk`` edge that ends its setup phase, or at the edge that ends the first cycle of its access phase when the access is
+first seen there. The ``clk`` registers go through the bridge (a toggle request and acknowledge with held address and
+data) and complete with wait states, several ``pclk`` cycles for a ``clk`` register. ``apb_pready`` is low while the APB
+logic is in reset, and an access first seen in its access phase (``apb_psel`` and ``apb_penable`` high) is started, so
+an access in the first ``pclk`` cycle after ``presetn`` rises completes with wait states.
 
 An access ends with ``apb_pslverr`` = 1 and changes nothing when:
 
 - it writes PHY_CFG while CTRL.RX_EN = 1;
 - it writes TERM_WORDS with 0 or a value above 1,024 in [10:0];
 - it writes BAND with a value above 16 in [4:0];
-- it reaches a ``clk`` register while the core is in reset, or a core reset interrupts it. Such an access is never
-  reissued, and whether an interrupted write took effect is not defined.
+- it reaches a ``clk`` register while the core is in reset, or its ``apb_pready`` rises while the core reset is
+  asserted, as it does when a core reset interrupts it. Such an access is never reissued, and whether an interrupted
+  write took effect is not defined.
 
 Configuration
 -------------
@@ -248,9 +258,12 @@ pending. The term banks are not cleared by any reset.
 Sender rule
 -----------
 
-A sender may start a frame only while (frames started) - RELEASED <= 1, that is with at most two frames unreleased,
-the new one included. After any reset the sender waits for STATUS.READY = 1 and STATUS.IDLE = 1 and takes RELEASED as
-its count.
+A sender may start a frame only while (frames started) - RELEASED <= 1, that is with at most two frames unreleased, the
+new one included. Every frame started counts, one whose header the link corrupted included, because a rejected header is
+released. The difference is taken as a signed 8-bit number. RELEASED wraps at 256, and a frame that the link splits into
+two bursts is released once for each burst, so RELEASED can run ahead of the frames started and the signed difference
+then only lets the sender start earlier. After any reset the sender waits for STATUS.READY = 1 and STATUS.IDLE = 1 and
+takes RELEASED as its count.
 
 Where requests meet
 ===================
@@ -290,7 +303,8 @@ Where requests meet
      - Not started. ``apb_pready`` stays low.
    * - APB access in the first ``pclk`` cycle after ``presetn`` rises
      - Started and completed with wait states.
-   * - ``clk``-register access while ``rst_n`` is low, or interrupted by ``rst_n``
+   * - ``clk``-register access while ``rst_n`` is low, or with ``rst_n`` asserted before its ``apb_pready``
+       rises
      - Ends with ``apb_pready`` = 1 and ``apb_pslverr`` = 1 and is not reissued.
    * - ``clk``-register access in the first ``pclk`` cycle after ``rst_n`` rises
      - Waits until the core reset has been released in ``pclk`` and then completes normally.
@@ -300,8 +314,12 @@ Where requests meet
      - Not affected.
    * - FIFO full when a word must be written
      - Overflow. The frame is aborted, an abort entry is written when there is room and the rest of the
-       frame is dropped until ``rx_valid`` falls. The tile is discarded, and RX_ERRORS[15:0] and RELEASED
-       increment.
+       frame is dropped until ``rx_valid`` falls. When ``rx_unpack`` reads the abort entry, the frame's tile,
+       if it has one, is discarded, and RX_ERRORS[15:0] and RELEASED increment. Every overflowed frame is
+       counted, also when several overflow while an earlier abort entry still waits for room, and so is every
+       rejected header, however many arrive while the FIFO is full. A receive reset that empties the FIFO
+       before the abort entry is read leaves the frame out of RX_ERRORS, and RELEASED then counts it only
+       if its tile had started to fill a slot.
    * - FIFO empty
      - ``rx_unpack`` waits and nothing is lost.
    * - Start word reaches ``rx_unpack`` with no free slot
@@ -313,9 +331,10 @@ Where requests meet
      - Aborted as above and counted in RX_ERRORS[15:0]. Two frames with no idle cycle between them make one
        long frame.
    * - Bad header (wrong magic or length)
-     - The frame is dropped until ``rx_valid`` falls and counted in RX_ERRORS[31:16]. No slot is used.
+     - The frame is dropped until ``rx_valid`` falls, counted in RX_ERRORS[31:16] and released at once
+       (RELEASED increments). No slot is used.
    * - Start tag in the middle of a tile
-     - The old tile is discarded (RELEASED increments) and the new one is received.
+     - The old tile is discarded (RX_ERRORS[15:0] and RELEASED increment) and the new one is received.
    * - Words while the receive domain is in reset
      - Ignored. After the release no header is accepted until ``rx_valid`` has been low for a cycle.
    * - ``pix_ready`` low

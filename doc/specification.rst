@@ -397,10 +397,12 @@ Reset         Logic held in reset
               ``clk`` the FIFO read side and the frame state of ``rx_unpack``
 ============  ==========================================================================================
 
-The receive-domain reset is ``!rx_rst_n || !RX_EN || core reset``. The minimum assertion of every reset, alone or
+The receive-domain reset is ``!rx_rst_n || !RX_EN || core reset``. When it comes from ``presetn`` or a write of
+RX_EN = 0, it takes effect at the ``pclk`` edge at which RX_EN falls. The minimum assertion of every reset, alone or
 together, is 50 ns. That is five periods of the slowest clock (``pclk`` in ``func``, every clock in ``shift``), which
 covers the two-flop release of each synchronizer, the crossing of a reset into the other domain of each crossing and the
-four cycles of the partition gate. A shorter reset is not specified.
+four cycles of the partition gate. A shorter reset is not specified. ``rx_clk`` must run whenever the receive domain is
+out of reset, and for at least 50 ns within every receive reset (``rx_rst_n``, RX_EN = 0 or core reset) before it ends.
 
 Effect of each reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -422,8 +424,10 @@ Effect of each reset alone
   crossing the bridge when ``presetn`` fell may or may not take effect.
 
 ``rx_rst_n`` alone
-  The capture stops, the FIFO is emptied, and a tile being received is discarded as above. Everything behind the slots
-  continues. After the release the capture waits for ``rx_valid`` low before it accepts a header.
+  The capture stops, the FIFO is emptied, and a tile being received is discarded as above. A receive reset that takes
+  effect less than 30 ns after a frame's last word at the PHY pins may keep or discard its tile, and RELEASED increments
+  once either way. Everything behind the slots continues. After the release the capture waits for ``rx_valid`` low
+  before it accepts a header.
 
 After any reset a sender waits for STATUS.READY = 1 and STATUS.IDLE = 1 and takes RELEASED as its count of released
 frames.
