@@ -123,10 +123,10 @@ eased.
        so a sender that polls it can queue a third tile. The FIFO overflows in the 530 cycles before a slot
        frees, and the tile is lost though the sender kept the rule.
      - serious
-     - STATUS.RELEASED counts released slots, discarded tiles included, and a sender keeps at most two
-       frames unreleased, the new one included.
-     - bench ``+test=workload`` (tiles offered by the rule) and ``+test=overflow`` (a sender that breaks
-       it)
+     - STATUS.RELEASED counts released frames, discarded tiles and rejected headers included, and a sender
+       keeps at most two frames unreleased, the new one included.
+     - bench ``+test=workload`` (tiles offered by the rule), ``+test=overflow`` (a sender that breaks it)
+       and ``+test=sender_headers`` (headers corrupted on the link)
    * - B3
      - With no defined frame boundary, a receive reset released in mid-frame lets a payload word pass as a
        header, giving a wrong tile or a lasting misalignment.
@@ -140,7 +140,7 @@ eased.
        is low is undefined.
      - serious
      - Such an access ends with ``apb_pready`` = 1 and ``apb_pslverr`` = 1 and is never reissued.
-     - bench ``+test=core_reset_apb`` and ``+test=resets``
+     - bench ``+test=core_reset_apb``, ``+test=core_reset_pslverr`` and ``+test=resets``
    * - B5
      - SHIFT, TERM_WORDS and BAND crossing to ``clk`` as static settings return to reset values on
        ``presetn`` alone, at an edge unrelated to ``clk``, so a tile can start with a term count of 0 or

@@ -2,17 +2,16 @@ Top-level bench, coverage and mutants
 =====================================
 
 The bench (``tb/fuling_tcc_tb.sv``) runs twelve times under ``signoff run signoff/fuling_tcc.toml --only
-lock,design,bench,coverage,mutants``. The partition is tested in place by the same bench through
-``designs/tcc_part.json`` (instance ``dut.u_part0``, all four copies simulated).
+lock,design,bench,coverage,mutants``. A run may name several tests (``+test=stalls,long_stall``), which run in turn,
+each from power-on with its own watchdog, since the design check allows twelve runs. The partition is tested in place
+by the same bench through ``designs/tcc_part.json`` (instance ``dut.u_part0``, all four copies simulated).
 
 Figures
 -------
 
 The figures below come from ``signoff run signoff/fuling_tcc.toml -j 4 --only lock,design,bench,coverage,mutants`` at
-commit 0e0d94b with the short-groups change described under Mutants. All five checks pass. ``signoff run
-signoff/tcc_part.toml -j 4 --only lock,design,bench,coverage`` on the same tree passes its four checks, with 100% of
-the partition's lines (255) and branches (85) covered. Gate-level runs, mutants of the partition's own configuration and
-``make check-idle-power`` were not run.
+commit b60e1f4 (run fuling_tcc_function_15). All five checks pass. The partition's whole sign-off run on the same
+tree (tcc_part_signoff_6) passes its bench and coverage as well. Gate-level runs of the top were not part of this run.
 
 ==========================================  =======================  =========================================
 figure                                      value                    note
@@ -22,12 +21,10 @@ bench_wideband_tile_cycles (BAND = 16)      1,491                    reported on
 bench_short_groups_tile_cycles              1,626                    one- and two-term groups, reported only
 busy window                                 988,440 to 996,360 ns
 idle window (link idle, rx_clk running)     997,720 to 1,000,700 ns
-twelve runs, sum of wall times              9.3 s                    limit 40 s together
-coverage, lines                             100%                     1,106 of 1,106
-coverage, branches                          99.8%                    462 of 463, the else of
-                                                                     ``iacc_sequencer.sv:170`` not reached
+coverage, lines                             100%                     1,112 of 1,112
+coverage, branches                          100%                     467 of 467
 mutants, all modules                        28 of 30                 bar 26, one more proved equivalent
-mutants, control logic                      20 of 20                 bar 14, one more proved equivalent
+mutants, control logic                      19 of 20                 bar 14, the lane gate enable survives
 ==========================================  =======================  =========================================
 
 The tile interval alternates because the two intensity buffers are used in turn and the row and column passes of one
@@ -85,23 +82,34 @@ for result room.
 Faults found by the bench
 -------------------------
 
-======================  ==============================================================  =========
-run                     failing case                                                    fixed in
-======================  ==============================================================  =========
-test=resets             a payload word taken as a header after a receive-domain reset   8283c96
-                        in mid-frame (RX_ERRORS[31:16] rose by one)
-test=core_reset_apb     a clk-register access cut by rst_n ended without pslverr, as     a818d23
-                        the reset acknowledge toggle looked like an acknowledge
-test=reset_random       rx_rst_n one cycle after a tile's last beat lost beat 511,       ecaeb5c
-                        yet the slot was marked full and RX_GOOD counted it
-======================  ==============================================================  =========
+======================================  ===============================================================  =========
+run                                     failing case                                                     fixed in
+======================================  ===============================================================  =========
+test=resets                             a payload word taken as a header after a receive-domain reset    8283c96
+                                        in mid-frame (RX_ERRORS[31:16] rose by one)
+test=core_reset_apb                     a clk-register access cut by rst_n ended without pslverr, as     a818d23
+                                        the reset acknowledge toggle looked like an acknowledge
+test=reset_random                       rx_rst_n one cycle after a tile's last beat lost beat 511,       ecaeb5c
+                                        yet the slot was marked full and RX_GOOD counted it
+test=stalls,long_stall                  pix_ready low for 1,000 cycles with 20 pixels of a tile left     b60e1f4
+                                        lost the tile after next: one column_start moved both waiting
+                                        buffers to their column pass
+test=frames,sender_headers              two headers that the link corrupted left a sender that keeps     b60e1f4
+                                        the sender rule stuck, since rejected headers were not released
+test=core_reset_apb,core_reset_pslverr  a SHIFT access whose apb_pready rose after rst_n fell ended      b60e1f4
+                                        with apb_pslverr = 0 (rst_n 39 to 41 ns into the access)
+test=overflow,overflow_errors           a second overflowed frame or rejected header while the first     b60e1f4
+                                        entry waited for room was not counted
+test=resets,receive_release             a receive reset 12 ns after a frame's last word at the PHY       b60e1f4
+                                        pins counted two releases for one kept tile
+======================================  ===============================================================  =========
 
 Mutants
 -------
 
-The draw of 30 mutants over all modules and 20 in control logic passes its bars. Before the change below the same draw
-left three survivors (``apb_bridge.held_write``, ``tile_sched.gate_hold[1]`` and ``result_port.next_lane``), and an
-earlier draw also left the lane clock-gate enable stuck at 1.
+The draw of 30 mutants over all modules and 20 in control logic passes its bars. At b60e1f4 it leaves three survivors:
+``apb_bridge.held_write``, ``tile_sched.gate_hold[1]`` and the lane clock-gate enable stuck at 1, which an earlier
+draw had proved equivalent. Before the change below an earlier draw left ``result_port.next_lane`` as well.
 
 ``result_port.next_lane`` stuck at 1 in the logic of ``found`` (mutant 99, in ``u_part1``) is now caught by
 test=short_groups. With it, a partition whose next lane is 0 finds no result while only lane 1 holds one, so lane 1 can
@@ -124,9 +132,9 @@ mutant                                  outcome                reason
                                                                first ``pclk`` cycle, and a deferred access is
                                                                issued two ``pclk`` edges after its start, when
                                                                the flag is right again.
-lane clock-gate enable stuck at 1       proved equivalent      The lane's registers load more often, but its
-(mutant 95 in this draw)                                       valid flags stay 0 and its sums and results load
-                                                               only with a valid term.
+lane clock-gate enable stuck at 1       survives at b60e1f4,   The lane's registers load more often, but its
+(mutant 95)                             proved equivalent in   valid flags stay 0 and its sums and results load
+                                        an earlier draw        only with a valid term.
 ======================================  =====================  ================================================
 
 The gating rule that ``gate_hold`` serves is now stated in the specification (Clock tree). The bench cannot check it,
@@ -137,7 +145,7 @@ edges against 112,493 without the mutant. The rule's effect is on the power betw
 ``make check-idle-power`` measures. The project's own ``make check-clock-gating`` now checks the rule cycle by cycle
 outside the bench and fails on this mutant, with 893,268 partition edges against the rule and 3,000 in the swath gap
 (``runs/checks_sim.rst``, Clock gating). Sign-off's draw still counts the mutant as a survivor. The same check also
-fails with the lane gate's enable tied to 1, the mutant that the draw proved equivalent.
+fails with the lane gate's enable tied to 1 (mutant 95).
 
 For ``held_write``, a copy of the RTL with the mutant passed test=index, terms, resets, apb_reset and core_reset_apb
 at 1.0 ns. With ``clk`` at 4 ns and at 5 ns the index run read TERM_ADDR wrong after the term load, and at 5 ns a

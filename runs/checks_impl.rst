@@ -393,7 +393,7 @@ On the final files of runs tcc_part_finish_3 and fuling_tcc_finish_8 and the top
   (``u_part1`` VDD: top 1.60% plus partition 0.34%); passes. The top's drop is unchanged by the fourth round.
 
 The top on the 441.36 x 303.60 um outline (files at 5117334, fourth round of a8b825e)
-------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------
 
 On the final files of runs tcc_part_finish_3 and fuling_tcc_finish_9, the top's sign-off run signoff_10 and the
 partition's tcc_part_signoff_5, each run in a clone of its own with 2 threads beside the flow:
@@ -467,3 +467,30 @@ each run with 2 to 8 threads beside the sign-off run:
   busy, 1.29% (passes; estimate).
 - ``make check-summed-ir`` (run fuling_tcc_summed_ir_7) on signoff_18's drop and tcc_part_signoff_5's: 1.88% at most
   (``u_part1`` VDD: top 1.53% plus partition 0.36%); passes.
+
+PHY keep-out and VDDPHY grid
+----------------------------
+
+``make check-floorplan`` holds the PHY to its own keep-out, ``FLOOR_PHY_HALO`` (10 um), and to a placement blockage
+that covers it, since the floorplan keeps the PHY clear with a row-free blockage rather than an instance halo. Every
+other macro is held to ``FLOOR_HALO`` (2 um) as before. The top's placement stage runs ``check_power_grid`` on VDDPHY
+as well as on VDD and VSS, and stops on an unconnected shape or pin.
+
+Both were run once on a bad input (runs fuling_tcc_check_fp_1 and fuling_tcc_grid_1, top files of ddfce96):
+
+==========================================================  ==============================  ==============================
+input                                                       check                           result
+==========================================================  ==============================  ==============================
+top place.odb as built                                      ``make check-floorplan``        ok, 0 faults, 0 cells in a
+                                                                                            keep-out
+the same with the PHY's blockage cut to 2 um east of the    ``make check-floorplan``        FAIL macros (keep-out of 10 um
+PHY and one cell moved 5 um east of it                                                      without a placement blockage),
+                                                                                            FAIL keep-out cells (1 cell)
+the same bad database                                       the check of 9ea532a            ok (2 um halo only)
+top pdn.odb as built                                        ``check_power_grid -net``       PSM-0040, all shapes connected
+                                                            ``VDDPHY``
+the same with the VDDPHY vias and the shapes below M9       ``check_power_grid -net``       PSM-0069, check failed; PSM-0039
+removed                                                     ``VDDPHY``                      ``u_phy/VDDPHY`` unconnected
+==========================================================  ==============================  ==============================
+
+The bad databases were written by scratch scripts outside the repository.
