@@ -732,7 +732,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where the kept cells leave no site within reach of a new cell (DPL-0036 on four repeaters in eco_wire_5), the
+# legalizer runs again with every cell free to move; the round reroutes every net, so moved cells cost no wire.
+if {[catch {detailed_placement} message]} {
+  puts "eco_skew: $message; legalized again with the kept cells free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
