@@ -13,7 +13,10 @@ and the last round of commit c860c83). Its whole sign-off run (fuling_tcc_signof
 partition's (tcc_part_signoff_5) too, and flat timing of both levels passes (run fuling_tcc_flat_13). Figures from
 runs name the run; a run named with "old outline" was made on the 447.36 x 299.28 um outline, and one named with
 "earlier outline" on that of 474.44 x 279.84 um. Figures that rest on the kit's abstract SRAM views or on the
-project's PHY views are estimates.
+project's PHY views are estimates. The figures and views on this page are those of the release 1.0 build (commit
+c860c83). The top's RTL has changed since (commit b60e1f4, five units of the receive path, the intensity sequencer
+and the APB registers), and the build of the changed top, with its runs, is described in the README. Hand-off views
+of that build have not been written.
 
 Outline and pins
 ================

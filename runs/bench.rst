@@ -10,7 +10,7 @@ Figures
 -------
 
 The figures below come from ``signoff run signoff/fuling_tcc.toml -j 4 --only lock,design,bench,coverage,mutants`` at
-commit b60e1f4 (run fuling_tcc_function_15). All five checks pass. The partition's whole sign-off run on the same
+commit b60e1f4 (run fuling_tcc_function_1). All five checks pass. The partition's whole sign-off run on the same
 tree (tcc_part_signoff_6) passes its bench and coverage as well. Gate-level runs of the top were not part of this run.
 
 ==========================================  =======================  =========================================

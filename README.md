@@ -8,27 +8,37 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 
 ![Routed top level on the 1.5:1 outline](doc/images/fuling_tcc_routed.png)
 
-The design is **signed off at both levels**. The partition `tcc_part` gives **SIGNOFF PASS** on the 1.5:1 outline
-(170.1 x 141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at
-25eb4eb after its timing views were rewritten (tcc_part_signoff_4), at a61e742 with the supply sources of the top's new
-floorplan (tcc_part_signoff_5), and again from a clean checkout of 16add69 (release_2), with the same figures. The top
-`fuling_tcc` stands on a 441.36 x 303.60 um die (1.454:1). It was built from the floorplan with the scan inputs above
-`u_part0`'s scan pins (runs place_20 to eco_skew_8, files of 826ea18), then finished by two rounds on the routed
-database: a fifth that splits the 19 nets whose routed wires ran too long for the slew limit past the PHY's keep-out
-or round a partition, and routes only the nets that it changes among the kept wires (eco_slew_3), and a last one that
-changes no wire, swapping cells for their variants of another threshold voltage only, among them 9 of the 12 stages
-of the partitions' clock delay line, which brings the mean clock arrival over both levels earlier (eco_final_10,
-finish_19, commit c860c83). On that build the top's whole sign-off run with `--record` (fuling_tcc_signoff_18) gives
-**SIGNOFF PASS**: all 29 checks pass, among them slack (setup +30.1 ps at SS, hold +1.7 ps at FF, both modes, every
-corner), electrical (no pin over the slew or capacitance limit), clocks (port skew 44.5 ps at SS against 50 ps, clock
-pin slew 45.6 ps at TT against 60 ps), drc, lvs, routing, ir, rtl, equiv and mutants; and **flat timing of both
-levels passes**, the specification's acceptance check (run fuling_tcc_flat_13: setup +12.1 ps at SS, hold +1.7 ps at
-FF, in func and shift, every endpoint timed). The project's own checks pass on it (scan shift, SLVT share, idle
-power, summed drop; runs scan_10, vt_11, idle_9, summed_ir_7). The picture above is the routed top of finish_19 (`make
+The release build of the design, at commit c860c83, is **signed off at both levels**; the top's RTL has changed since
+(commit b60e1f4, below), and **the top's layout of the changed RTL is not yet signed off**. The partition `tcc_part`,
+whose files the change leaves as they are, gives **SIGNOFF PASS** on the 1.5:1 outline (170.1 x 141.48 um): at commit
+0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at 25eb4eb after its timing views were
+rewritten (tcc_part_signoff_4), at a61e742 with the supply sources of the top's new floorplan (tcc_part_signoff_5),
+from a clean checkout of 16add69 (release_2), and rebuilt on a new machine from the files of 9ea532a with the bench of
+b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), each with the same figures. The top `fuling_tcc` stands on a 441.36 x
+303.60 um die (1.454:1). Its release build was made from the floorplan with the scan inputs above `u_part0`'s scan pins
+(runs place_20 to eco_skew_8, files of 826ea18), then finished by two rounds on the routed database: a fifth that
+splits the 19 nets whose routed wires ran too long for the slew limit past the PHY's keep-out or round a partition,
+and routes only the nets that it changes among the kept wires (eco_slew_3), and a last one that changes no wire,
+swapping cells for their variants of another threshold voltage only, among them 9 of the 12 stages of the partitions'
+clock delay line, which brings the mean clock arrival over both levels earlier (eco_final_10, finish_19, commit
+c860c83). On that build the top's whole sign-off run with `--record` (fuling_tcc_signoff_18) gives **SIGNOFF PASS**:
+all 29 checks pass, among them slack (setup +30.1 ps at SS, hold +1.7 ps at FF, both modes, every corner),
+electrical (no pin over the slew or capacitance limit), clocks (port skew 44.5 ps at SS against 50 ps, clock pin slew
+45.6 ps at TT against 60 ps), drc, lvs, routing, ir, rtl, equiv and mutants; and **flat timing of both levels
+passes**, the specification's acceptance check (run fuling_tcc_flat_13: setup +12.1 ps at SS, hold +1.7 ps at FF, in
+func and shift, every endpoint timed). The project's own checks pass on it (scan shift, SLVT share, idle power, summed
+drop; runs scan_10, vt_11, idle_9, summed_ir_7). The picture above is the routed top of finish_19 (`make
 LEVEL=fuling_tcc image IMAGE_STAGE=final`); the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png).
 
-**Release 1.0** is this build, at commit c860c83 (record in [runs/release.rst](runs/release.rst)): `signoff run
+The top of the changed RTL (files of cc06b23, with the legalization fallback of 729420f from its third round on) was
+built on the same floorplan through the flow's stages from synthesis: placement -109.9 ps (place_21), tree +1.5 ps
+(cts_20), global route with its repair -152.5 ps and hold -32.0 ps (grt_20), then the repair rounds on the routed
+database, whose detailed routes read -46.5 ps (eco_6), -9.0 ps (eco_round_4) and -178.7 ps (eco_wire_6, whose
+legalization fell back to moving every cell), and the fourth round's repair brought the estimate to +21.3 ps
+(eco_skew_9). Its final database, sign-off run and own checks are open (`signoff/pending`, Open items).
+
+**Release 1.0** is the release build, at commit c860c83 (record in [runs/release.rst](runs/release.rst)): `signoff run
 --release` gives SIGNOFF PASS at both levels (run release_3: 29 checks at the partition, 30 at the top, each
 recording the same figures as the signed-off runs), and `make handoff` built both levels' hand-off views from it
 (run fuling_tcc_views_3). Open at release: the clean-checkout `make signoff` has not completed in one run, so that a
@@ -39,16 +49,25 @@ CI runs coverage (90% of lines and branches) from that commit on. One change sin
 partitions' scan ports in the top's RTL (`scan_in` to `u_part0` to `u_part3`) and gates `scan_out` with
 `test_mode`. Its reasons are the top's second sign-off run, whose equiv and rtl checks found the partitions'
 `scan_in` pins rewired by the stitcher, and the bench's check that `scan_out` is 0 in func mode, which the final
-netlist failed in the first run.
+netlist failed in the first run. Commit b60e1f4 changes five units of the top, each for a bench test that failed on
+the RTL before it and passes after it ([runs/bench.rst](runs/bench.rst), Faults found by the bench):
+`iacc_sequencer` (an engine takes only the buffer that it reads, the older tile first; test `long_stall`),
+`tile_sched` and `rx_unpack` (a rejected header counts once in RELEASED; `sender_headers`), `apb_regs` (a
+`clk`-register access answered in core reset ends with `apb_pslverr`; `core_reset_pslverr`), `rx_capture` (each
+overflowed frame and rejected header gets its own FIFO entry; `overflow_errors`) and `tile_sched` (a receive reset in
+the cycle in which a slot fills releases it once; `receive_release`). Commit a5c5226 bounds the receive FIFO's tags
+and the bridge's held access to one core period again, with the reason derived in the constraints.
 
 ## Targets and measured results
 
 Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
 repeated at 25eb4eb (tcc_part_signoff_4), a61e742 (tcc_part_signoff_5) and from a clean checkout of 16add69
-(release_2). Figures of the top come from its build on the 441.36 x 303.60 um outline at commit c860c83 (the stages
-to eco_skew_8 from the files of 826ea18, which c860c83 keeps, the fifth round eco_slew_3 and the last round
-eco_final_10): runs fuling_tcc_finish_19, fuling_tcc_signoff_18, fuling_tcc_flat_13 and the own checks recorded in
-[runs/checks_impl.rst](runs/checks_impl.rst). Every figure that rests on the kit's abstract, typical-only SRAM views or
+(release_2), and again at b60e1f4 (tcc_part_signoff_6). Figures of the top's layout come from its release build on
+the 441.36 x 303.60 um outline at commit c860c83, that is of the RTL before b60e1f4 (the stages to eco_skew_8 from the
+files of 826ea18, which c860c83 keeps, the fifth round eco_slew_3 and the last round eco_final_10): runs
+fuling_tcc_finish_19, fuling_tcc_signoff_18, fuling_tcc_flat_13 and the own checks recorded in
+[runs/checks_impl.rst](runs/checks_impl.rst). The bench figures (throughput, coverage, mutants) come from the RTL of
+b60e1f4 (fuling_tcc_function_1), with the same tile intervals as before. Every figure that rests on the kit's abstract, typical-only SRAM views or
 on the project's PHY views is an estimate.
 
 | Target | Limit | Measured | Source |
@@ -93,7 +112,7 @@ about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the p
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
 a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, at 850d3eb in 12 minutes 47 seconds, at b2a5dc0 in 15 minutes 19 seconds beside the top's sign-off run, at bdfee0a in 13 minutes 33 seconds beside
-the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, and at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads. The top's timing-driven global
+the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host. The top's timing-driven global
 placement diverges in every run, and when the tool notices this late, placement takes about 8 minutes longer. A stage
 is redone when the content of its inputs changes.
 
@@ -138,34 +157,44 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 ## Open items
 
-`signoff/pending` lists no item: both levels give SIGNOFF PASS, and the project's own checks pass on the final
-build. What is still open:
+`signoff/pending` lists one item, the top's layout of the changed RTL. What is still open:
 
-- The clean-checkout `make signoff` has not completed in one run. The spread between the top's runs had a cause
-  beyond the thread count: the placer follows the order of objects in memory, which moved with the randomized
-  address-space layout and with the environment, so that two runs of the top's first global placement from one
-  database differed even at one thread (det_1). Every stage now runs OpenROAD through `flow/openroad.sh` (fixed
-  layout, only the flow's variables), and two runs repeat (`make check-repeat-place`, repeat_1 to repeat_4); a
-  checkout in another folder still places otherwise (det_2). The clean-checkout run release_4 (839740e) rebuilt the
-  partition byte for byte with the released partition and signed it off with the recorded figures, but its top
-  placed otherwise than the released build (global route -287.9 ps against -100.9 ps) and its eco stage stopped at
-  GRT-0703 in the setup repair's buffer removal. Commit 36e64d8 repairs without buffer removal there, and the run,
-  resumed in its folder (release_4r), finished the top: its sign-off run passes 29 checks (setup +0.3 ps at SS, hold
-  +4.1 ps at FF, drc, lvs, ir) and fails record alone (setup 0.3 ps against the released 30.1 ps), the own checks
-  pass except flat timing (setup -1.2 ps at SS in func, `ctl_term_words[0]` into `u_part3`), so `make signoff` ends
-  non-zero. A whole run takes about 4 h 30 min ([runs/release.rst](runs/release.rst)). So a rebuild that gives the
-  released figures is not shown, and the released build was made stage by stage by make from committed files before
-  the fixed layout (the stages to eco_skew_8 at 826ea18, the fifth and last rounds at c860c83).
+- The top of the RTL of b60e1f4 has no final database yet, so its sign-off run, flat timing and own checks were not
+  run on it. Its flow on a new machine took 38 minutes for the partition and, at the top, 13 minutes from synthesis
+  to the tree, 36 minutes of global route (its hold repair runs on one thread), 26 minutes of detailed route and 29 to
+  39 minutes for each repair round with its full reroute; its third round first stopped at DPL-0036 (eco_wire_5), and
+  ran again with the legalization fallback of 729420f (eco_wire_6), whose detailed route then read -178.7 ps,
+  against its estimate of +39.1 ps. A whole build from an empty machine with
+  sign-off takes about 6 h, longer than the time in which this build was made. The release build's figures above are
+  of the RTL before b60e1f4, whose changes lie in five control units of the top and leave the datapath, the
+  partition, the floorplan and the grid as they were.
+- The clean-checkout `make signoff` has not given the released figures in one run. Every stage runs OpenROAD through
+  `flow/openroad.sh` (fixed address-space layout, only the flow's variables), two runs of the top's first global
+  placement repeat (`make check-repeat-place`, repeat_1 to repeat_4), and the top's stages from floorplan to placement,
+  run a second time in the same folder, gave a byte-identical placed database (place_21); a checkout in another
+  folder still places otherwise (det_2). The clean-checkout run release_4 with its resumption release_4r (36e64d8)
+  finished both levels: the partition signed off with the recorded figures, and the top passed 29 checks and failed
+  record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2 ps (`ctl_term_words[0]` into
+  `u_part3`) ([runs/release.rst](runs/release.rst)).
 - The top's closure depends on its placement. On release_4's placement each round's detailed route read 60 to 80 ps
-  worse than its repair's estimate, and only the last round's threshold swaps brought setup to +0.3 ps; that round
-  times the partitions through their views, so it did not see the flat-timing miss into them (`ctl_term_words[0]`,
-  -1.2 ps; release_4r).
+  worse than its repair's estimate; on place_21's the eco stage read -46.5 ps against its estimate of +20.4 ps, and
+  eco_round -9.0 ps against +34.5 ps. The last round times the partitions through their views, so it does not see a
+  flat-timing miss into them (`ctl_term_words[0]`, -1.2 ps; release_4r).
 - The margin of `pix_ready`'s setup paths in flat timing is +12.1 ps at SS (flat_13). Flat timing takes its reference
   register for the port budget nearest the mean over every register of both levels, the partitions' included, and
   reads those paths about 15 ps worse than the last round's session; the round buys the margin with the pixel
   registers 40.8 to 44.5 ps after the top's mean (sign-off allows 50 ps), the end registers of those paths at the
   super-low threshold and the partitions' clock made earlier. The path itself (`pix_ready` through 11 cells of the
   super-low threshold to the pixel queue) is not restructured.
-- Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1),
-  which `make check-clock-gating` catches outside sign-off, and `apb_bridge.held_write` inverted, which is
-  equivalent at the specified clocks (signoff_9 to signoff_18; [runs/bench.rst](runs/bench.rst)).
+- Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1) and,
+  at b60e1f4, a lane's clock-gate enable stuck at 1, both of which `make check-clock-gating` catches outside
+  sign-off, and `apb_bridge.held_write` inverted, which is equivalent at the specified clocks (fuling_tcc_function_1;
+  [runs/bench.rst](runs/bench.rst)).
+- Known weaknesses of the receive path and its status, found by reading the RTL and not changed: a frame that the link
+  splits into two bursts is released twice (the short frame and the rejected header of its second burst), which the
+  sender rule's signed difference absorbs; a receive reset that loses a frame before it reaches a slot leaves it out
+  of RELEASED; IDLE does not see a frame still in `rx_capture` or in its pointer's synchronizer, so it can read 1
+  for a few cycles while a frame enters; the pending abort and notice counts of `rx_capture` wrap at 2^16, which
+  leaves the 16-bit and 8-bit counters as they would be. The bench does not test the signed difference of the
+  sender rule, and it reaches the state in which both intensity buffers wait for the column pass by timing alone,
+  since it may not look inside the design.
