@@ -35,8 +35,11 @@ The top of the changed RTL (files of cc06b23, with the legalization fallback of 
 built on the same floorplan through the flow's stages from synthesis: placement -109.9 ps (place_21), tree +1.5 ps
 (cts_20), global route with its repair -152.5 ps and hold -32.0 ps (grt_20), then the repair rounds on the routed
 database, whose detailed routes read -46.5 ps (eco_6), -9.0 ps (eco_round_4) and -178.7 ps (eco_wire_6, whose
-legalization fell back to moving every cell), and the fourth round's repair brought the estimate to +21.3 ps
-(eco_skew_9). Its final database, sign-off run and own checks are open (`signoff/pending`, Open items).
+legalization fell back to moving every cell) and -91.9 ps with hold +8.0 ps (eco_skew_9, from a repair estimate of
++21.3 ps). The fifth round (eco_slew_5) found 11 pins over its 280 ps slew bound, 9 of them inputs of the third
+round's repeaters (worst 531.1 ps), and its first routing attempt stopped at DRT-1231 as that round allows for; its
+second attempt, the last round and the finish stage had not ended when these figures were taken. Its final database,
+sign-off run and own checks are open (`signoff/pending`, Open items).
 
 **Release 1.0** is the release build, at commit c860c83 (record in [runs/release.rst](runs/release.rst)): `signoff run
 --release` gives SIGNOFF PASS at both levels (run release_3: 29 checks at the partition, 30 at the top, each
@@ -112,7 +115,7 @@ about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the p
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
 a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, at 850d3eb in 12 minutes 47 seconds, at b2a5dc0 in 15 minutes 19 seconds beside the top's sign-off run, at bdfee0a in 13 minutes 33 seconds beside
-the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host. The top's timing-driven global
+the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host, and at 4b4ea76 in 40 minutes 30 seconds, the same way beside the top's detailed routing. The top's timing-driven global
 placement diverges in every run, and when the tool notices this late, placement takes about 8 minutes longer. A stage
 is redone when the content of its inputs changes.
 
@@ -164,8 +167,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
   to the tree, 36 minutes of global route (its hold repair runs on one thread), 26 minutes of detailed route and 29 to
   39 minutes for each repair round with its full reroute; its third round first stopped at DPL-0036 (eco_wire_5), and
   ran again with the legalization fallback of 729420f (eco_wire_6), whose detailed route then read -178.7 ps,
-  against its estimate of +39.1 ps. A whole build from an empty machine with
-  sign-off takes about 6 h, longer than the time in which this build was made. The release build's figures above are
+  against its estimate of +39.1 ps; the fourth round's route read -91.9 ps (eco_skew_9). A whole build from an empty machine with sign-off takes about 6 h here. The
+  release build's figures above are
   of the RTL before b60e1f4, whose changes lie in five control units of the top and leave the datapath, the
   partition, the floorplan and the grid as they were.
 - The clean-checkout `make signoff` has not given the released figures in one run. Every stage runs OpenROAD through
@@ -180,7 +183,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
   worse than its repair's estimate; on place_21's the eco stage read -46.5 ps against its estimate of +20.4 ps, and
   eco_round -9.0 ps against +34.5 ps. The last round times the partitions through their views, so it does not see a
   flat-timing miss into them (`ctl_term_words[0]`, -1.2 ps; release_4r).
-- The margin of `pix_ready`'s setup paths in flat timing is +12.1 ps at SS (flat_13). Flat timing takes its reference
+- On the release build the margin of `pix_ready`'s setup paths in flat timing is +12.1 ps at SS (flat_13). Flat timing takes its reference
   register for the port budget nearest the mean over every register of both levels, the partitions' included, and
   reads those paths about 15 ps worse than the last round's session; the round buys the margin with the pixel
   registers 40.8 to 44.5 ps after the top's mean (sign-off allows 50 ps), the end registers of those paths at the
