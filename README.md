@@ -37,8 +37,9 @@ built on the same floorplan through the flow's stages from synthesis: placement 
 database, whose detailed routes read -46.5 ps (eco_6), -9.0 ps (eco_round_4) and -178.7 ps (eco_wire_6, whose
 legalization fell back to moving every cell) and -91.9 ps with hold +8.0 ps (eco_skew_9, from a repair estimate of
 +21.3 ps). The fifth round (eco_slew_5) found 11 pins over its 280 ps slew bound, 9 of them inputs of the third
-round's repeaters (worst 531.1 ps), and its first routing attempt stopped at DRT-1231 as that round allows for; its
-second attempt, the last round and the finish stage had not ended when these figures were taken. Its final database,
+round's repeaters (worst 531.1 ps), and its first two routing attempts stopped at DRT-1231, each at another pin, as
+that round allows for; its third attempt, the last round and the finish stage had not ended when these figures were
+taken. Its final database,
 sign-off run and own checks are open (`signoff/pending`, Open items).
 
 **Release 1.0** is the release build, at commit c860c83 (record in [runs/release.rst](runs/release.rst)): `signoff run
