@@ -276,6 +276,7 @@ proc free_point {points s} {
 }
 set followed 0
 set shifted 0
+set on_macro 0
 set repeater_targets {}
 dict for {net_name entry} $wires {
   set driver [dict get $entry driver]
@@ -303,11 +304,23 @@ dict for {net_name entry} $wires {
   set length [path_length $points]
   set pieces [expr {max(2, int(ceil(sqrt(max($delay, 1.0) / $piece_target))),
                         int(ceil($length / double($dbu) / $::env(ECOWIRE_PIECE_UM))))}]
+  # the repeaters' points first: a wire whose path has no point off the macros is kept (its repeater would stand on a
+  # macro, where the legalizer finds no site near it: DPL-0036 on four such repeaters in eco_wire_5)
+  set points_of {}
+  for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+    dict set points_of $k [free_point $points [expr {$length * $k / double($pieces)}]]
+  }
+  if {[llength [lsearch -all -index 2 [dict values $points_of] -1]]} {
+    incr on_macro
+    puts [format "eco_wire: %s kept (%.0f ps, path %.0f um on %s with no point off a macro)" $net_name $delay \
+            [expr {$length / double($dbu)}] $source]
+    continue
+  }
   # from the far end back to the driver: each repeater takes the loads of the one before it
   set pins $loads
   set placed {}
   for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
-    lassign [free_point $points [expr {$length * $k / double($pieces)}]] x y moved_by
+    lassign [dict get $points_of $k] x y moved_by
     if {$moved_by != 0} {
       incr shifted
     }
@@ -348,7 +361,7 @@ dict for {net_name entry} $wires {
           [join $placed " "]]
 }
 puts "eco_wire: $split wires split by $repeaters repeaters; $followed followed their guides; $shifted repeaters moved\
-  along the path off a macro"
+  along the path off a macro; $on_macro wires kept with no point off a macro"
 
 # --- 2. repairs, with the changed nets estimated on M2 ----------------------------------------------------------
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]

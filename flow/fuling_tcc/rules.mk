@@ -77,11 +77,13 @@ $(OUT)/eco_skew.odb: $(STAMPS)/eco_skew
 # nets whose routed wires are too long for the slew limit split by a buffer at the middle of their path, hold
 # repaired, the changed nets and their neighbours' nets routed again. The route runs up to ECOSLEW_ROUTE_ATTEMPTS
 # times: an attempt that stops at DRT-1231 ends with code 3, its pin (from its log) is listed in eco_slew_pins.txt, and
-# the next attempt routes that pin's net anew too. eco_final reads eco_slew.odb.
+# the next attempt routes that pin's net anew too. When every attempt stopped so, every signal wire goes and the
+# whole block is routed again on its guides (flow/fuling_tcc/eco_droute.tcl, as in eco_skew). eco_final reads
+# eco_slew.odb.
 .PHONY: eco_slew
 eco_slew: $(OUT)/eco_slew.odb
 $(STAMPS)/eco_slew: $(OUT)/eco_skew.odb FORCE
-	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/extract_in.tcl flow/fuling_tcc/eco_slew.tcl flow/fuling_tcc/eco_slew_route.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ECOSLEW) $(call stage_vars,ROUTE) FLOOR_HALO)
+	$(call stamp,$< $(OPEN_SCRIPTS) flow/extract.tcl flow/fuling_tcc/extract_in.tcl flow/fuling_tcc/eco_slew.tcl flow/fuling_tcc/eco_slew_route.tcl flow/fuling_tcc/eco_droute.tcl $(SDC_FUNC),$(call stage_vars,ECO) $(call stage_vars,ECOSLEW) $(call stage_vars,ROUTE) FLOOR_HALO)
 $(OUT)/eco_slew.odb: $(STAMPS)/eco_slew
 	EXTRACT_SPEF=$(OUT)/eco_slew_in.spef STAGE_IN=$(OUT)/eco_skew.odb $(OPENROAD) -log $(OUT)/logs/eco_slew_extract.log \
 	  flow/fuling_tcc/extract_in.tcl
@@ -98,7 +100,9 @@ $(OUT)/eco_slew.odb: $(STAMPS)/eco_slew
 	    echo "eco_slew: DRT-1231 again at $$pin, whose net was routed anew"; exit 1; fi; \
 	  printf '%s\n' "$$pin" >> $(OUT)/eco_slew_pins.txt; \
 	done; \
-	echo "eco_slew: every one of $(ECOSLEW_ROUTE_ATTEMPTS) route attempts stopped at DRT-1231"; exit 1
+	echo "eco_slew: every one of $(ECOSLEW_ROUTE_ATTEMPTS) route attempts stopped at DRT-1231; every wire routed anew"; \
+	DROUTE_NAME=eco_slew STAGE_IN=$(OUT)/eco_slew_edit.odb $(OPENROAD) -log $(OUT)/logs/eco_slew_full.log \
+	  flow/fuling_tcc/eco_droute.tcl
 
 # eco_final: the last round on the fifth's routed database, with no wire changed: cells swapped for their variants
 # of another threshold voltage only (flow/fuling_tcc/eco_final.tcl); the finish stage reads it with FINISH_FROM =
