@@ -14,6 +14,11 @@
 # routing layer, so that the repairs don't count on upper-layer wires again. Then slew, setup and functional hold are
 # repaired as in the second round, each scan output gets a port buffer, the new and resized cells are legalized
 # around the others, and the block is routed again on its guides. Writes eco_wire.odb, which the finish stage reads.
+#
+# With ECOWIRE_SPLIT = 0 the wires are found and listed but none is split, and the round repairs as the second does.
+# On the top of b60e1f4 the splits made the routed paths slower (eco_wire_7: -189.2 ps after the route from an
+# estimate of +39.1 ps; on the worst path a repeater at its point still had 74 ps of wire ahead of it and 70 ps in
+# it, where the whole wire had taken 49 ps), so the build runs without them.
 source flow/open.tcl
 set_dont_use $::env(DONT_USE)
 
@@ -277,6 +282,8 @@ proc free_point {points s} {
 set followed 0
 set shifted 0
 set on_macro 0
+set shifted_far 0
+set not_split 0
 set repeater_targets {}
 dict for {net_name entry} $wires {
   set driver [dict get $entry driver]
@@ -313,6 +320,25 @@ dict for {net_name entry} $wires {
   if {[llength [lsearch -all -index 2 [dict values $points_of] -1]]} {
     incr on_macro
     puts [format "eco_wire: %s kept (%.0f ps, path %.0f um on %s with no point off a macro)" $net_name $delay \
+            [expr {$length / double($dbu)}] $source]
+    continue
+  }
+  # A repeater moved along the path by more than ECOWIRE_MAX_SHIFT of a piece no longer divides the wire: in
+  # eco_wire_7 one moved 54 um along a 139 um path stood beside the far load, and its driver still drove the whole wire
+  # (119 ps of wire and 79 ps in the repeater on the worst path, -189.2 ps once routed).
+  set worst_shift 0
+  foreach point [dict values $points_of] {
+    set worst_shift [expr {max($worst_shift, [lindex $point 2])}]
+  }
+  if {$worst_shift > $::env(ECOWIRE_MAX_SHIFT) * $length / double($pieces)} {
+    incr shifted_far
+    puts [format "eco_wire: %s kept (%.0f ps, path %.0f um on %s, a repeater's point %.0f um off its place)" \
+            $net_name $delay [expr {$length / double($dbu)}] $source [expr {$worst_shift / double($dbu)}]]
+    continue
+  }
+  if {!$::env(ECOWIRE_SPLIT)} {
+    incr not_split
+    puts [format "eco_wire: %s kept (%.0f ps, path %.0f um on %s; ECOWIRE_SPLIT is 0)" $net_name $delay \
             [expr {$length / double($dbu)}] $source]
     continue
   }
@@ -361,7 +387,8 @@ dict for {net_name entry} $wires {
           [join $placed " "]]
 }
 puts "eco_wire: $split wires split by $repeaters repeaters; $followed followed their guides; $shifted repeaters moved\
-  along the path off a macro; $on_macro wires kept with no point off a macro"
+  along the path off a macro; wires kept: $on_macro with no point off a macro, $shifted_far with a point too far off\
+  its place, $not_split for ECOWIRE_SPLIT = 0"
 
 # --- 2. repairs, with the changed nets estimated on M2 ----------------------------------------------------------
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]

@@ -171,6 +171,10 @@ export ECOROUND_SETUP_MARGIN := 40
 # and takes a reference 20.7 ps earlier than timing through the views (flat_2: apb_paddr[3] into
 # u_apb_bridge.held_address[1] at FF in shift, -21.1 ps flat against -0.4 ps through the views). A margin of 30 ps
 # on every shift path was tried and stopped: hold repair had not ended after 24 min.
+# ECOWIRE_SPLIT = 0 lists the wires and splits none (flow/fuling_tcc/eco_wire.tcl gives the run that led to it); a wire
+# whose repeater would stand more than ECOWIRE_MAX_SHIFT of a piece off its place is never split
+export ECOWIRE_SPLIT := 0
+export ECOWIRE_MAX_SHIFT := 0.25
 export ECOWIRE_DELAY_PS := 40
 export ECOWIRE_SLACK_PS := 60
 export ECOWIRE_SLEW_PS := 250
