@@ -7,16 +7,14 @@ Fuling-TCC is delivered as one hard block, ``fuling_tcc``, that holds four copie
 supply, clock, test and connect the block. Ports, registers and their behaviour are in the Fuling-TCC interface, and
 the design itself in the Fuling-TCC specification.
 
-The block is signed off at both levels. The top was built on the outline below with the scan input pins above
-``u_part0``'s scan pins (files at 826ea18 to the fourth repair round; the fifth round, which splits the long nets,
-and the last round of commit c860c83). Its whole sign-off run (fuling_tcc_signoff_18) gives SIGNOFF PASS, the
-partition's (tcc_part_signoff_5) too, and flat timing of both levels passes (run fuling_tcc_flat_13). Figures from
+The block is signed off at both levels. The top of the RTL of commit b60e1f4 was built from the files of commit
+1e5db6e on the outline below, with the scan input pins above ``u_part0``'s scan pins (runs fuling_tcc_place_21 to
+fuling_tcc_eco_final_11 and fuling_tcc_finish_20). Its whole sign-off run (fuling_tcc_signoff_19) gives SIGNOFF PASS,
+the partition's (tcc_part_signoff_6) too, and flat timing of both levels passes (run fuling_tcc_flat_14). Figures from
 runs name the run; a run named with "old outline" was made on the 447.36 x 299.28 um outline, and one named with
 "earlier outline" on that of 474.44 x 279.84 um. Figures that rest on the kit's abstract SRAM views or on the
-project's PHY views are estimates. The figures and views on this page are those of the release 1.0 build (commit
-c860c83). The top's RTL has changed since (commit b60e1f4, five units of the receive path, the intensity sequencer
-and the APB registers), and the build of the changed top, with its runs, is described in the README. Hand-off views
-of that build have not been written.
+project's PHY views are estimates. Release 1.0 (commit c860c83) is the build of the RTL before b60e1f4; its figures
+are in its runs (fuling_tcc_signoff_18, fuling_tcc_flat_13).
 
 Outline and pins
 ================
@@ -100,14 +98,14 @@ Figure (1.5:1 outline)             Value                                        
 =================================  ==========================================================  =====================
 partition drop                     0.36%, fed at the crossings of the top's M7 straps over     tcc_part_signoff_5
                                    its M6 pins (estimate)
-top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_18
+top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_19
                                    estimate)
-top plus partition                 1.88% at most (``u_part1`` VDD), against 3%                 fuling_tcc_summed_ir_7
+top plus partition                 1.88% at most (``u_part1`` VDD), against 3%                 fuling_tcc_summed_ir_8
                                                                                                (``make
                                                                                                check-summed-ir``)
 partition power                    32.0 mW at TT over the workload (estimate)                  tcc_part_signoff_3
-standard-cell power, both levels   244.7 mW at full load, 3.16 mW between swaths, 1.29%        fuling_tcc_idle_9 on
-                                   (estimate, RTL activity)                                    fuling_tcc_finish_19
+standard-cell power, both levels   244.9 mW at full load, 3.27 mW between swaths, 1.33%        fuling_tcc_idle_10 on
+                                   (estimate, RTL activity)                                    fuling_tcc_finish_20
 =================================  ==========================================================  =====================
 
 The SRAMs draw 105 mW by the specification's figures (1.5 mW per spectrum bank, 3 mW per term bank, 2 mW per intensity
@@ -129,9 +127,9 @@ The three clocks are asynchronous to each other. ``rx_clk`` is recovered inside 
 Inside the block ``clk`` runs from its pin down the vertical channel to a root at the centre of the partition array,
 where one clock gate feeds the four partitions and the other branches feed the west column and the pixel registers.
 The tree balances the top's registers against the partitions' register arrival. On the final database of the
-current build the top's port registers see ``clk`` at a mean of 710.0 ps after the pin at SS, 531.9 ps at TT and
-433.1 ps at FF (sign-off's clock check, run fuling_tcc_signoff_18 on fuling_tcc_finish_19). The last round makes 9
-of the 12 stages of the partitions' clock delay line faster, so that the partitions' registers, and the mean over
+current build the top's port registers see ``clk`` at a mean of 761.6 ps after the pin at SS, 572.4 ps at TT and
+467.4 ps at FF (sign-off's clock check, run fuling_tcc_signoff_19 on fuling_tcc_finish_20). The last round makes 3
+of the 13 stages of the partitions' clock delay line faster, so that the partitions' registers, and the mean over
 both levels from which flat timing counts the port budgets, come earlier (``runs/fuling_tcc_eco.rst``). The fourth repair round clocks the launch
 registers of the worst paths earlier from taps of their own branch (eight registers in run fuling_tcc_eco_skew_6),
 and from commit 826ea18 sets the pixel registers' branch to the mean arrival again on the extracted wires
@@ -197,9 +195,9 @@ Chain length                       Flops a chain                 Run
 =================================  ============================  =====================================================
 each partition                     707 or 708                    scan shift check on the partition's final netlist
                                                                  of run tcc_part_finish_3 (run tcc_part_scan_1)
-top, partitions included           4,951 to 4,956                scan shift check on the final top with its
-                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_10 on
-                                                                 fuling_tcc_finish_19)
+top, partitions included           4,959 to 4,964                scan shift check on the final top with its
+                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_11 on
+                                                                 fuling_tcc_finish_20)
 =================================  ============================  =====================================================
 
 Views
@@ -250,24 +248,27 @@ that setting, or in a tool that cannot source the file and takes ``-clock <clock
 The partition's views of the plan outline come from its final database of run tcc_part_finish_3, which passes
 sign-off (runs tcc_part_signoff_3 and tcc_part_signoff_4); its Liberty views take an input's setup at 100 ps of input
 slew and its hold at 10 ps, and give each data input ``max_transition`` 100 ps, which the top must meet. The top's
-views come from its final database of run fuling_tcc_finish_19, which passes sign-off (fuling_tcc_signoff_18):
-``make handoff`` built both levels' views from those builds (run fuling_tcc_views_3), each Liberty corner in a session
+views come from its final database of run fuling_tcc_finish_20, which passes sign-off (fuling_tcc_signoff_19):
+``make handoff`` built both levels' views from those builds (run fuling_tcc_views_4), each Liberty corner in a session
 of its own.
 
 Known limits
 ============
 
-- The margin of ``pix_ready``'s setup paths is +12.1 ps at SS in flat timing of both levels (run fuling_tcc_flat_13),
+- The top's setup margin at SS is +1.2 ps in sign-off (fuling_tcc_signoff_19) and +5.1 ps in flat timing of both
+  levels (fuling_tcc_flat_14), both on the partitions' control inputs from the top (``ctl_shift[2]`` into
+  ``u_part3``).
+- The margin of ``pix_ready``'s setup paths is +9.8 ps at SS in flat timing of both levels (run fuling_tcc_flat_14),
   which counts the port budget from the mean clock arrival over every register of both levels. The pixel registers
-  stand 40.8 to 44.5 ps after the top's mean clock arrival at SS, within sign-off's 50 ps (port skew 44.5 ps in
-  fuling_tcc_signoff_18).
+  stand 37.2 to 40.9 ps after the top's mean clock arrival at SS in the last round's session, within sign-off's 50
+  ps (port skew 40.9 ps in fuling_tcc_signoff_19).
 - The top's placement depends on OpenROAD's thread count and on the order of objects in memory, which moves with the
   address-space layout, the environment and the checkout's folder (runs det_1, det_2). The flow pins each stage's
   count and runs OpenROAD with a fixed layout and only its own variables (``flow/openroad.sh``); two runs from one
   folder repeat (``make check-repeat-place``). A rebuild from a clean checkout (``make signoff``) has not completed
   in one run: release_4 stopped in the top's eco stage at GRT-0703, and release_4r, resumed after the fix, built both
   levels but gave the top +0.3 ps of setup in sign-off and -1.2 ps in flat timing, so a rebuild that gives the
-  released figures is not shown.
+  signed-off figures is not shown; the build of b60e1f4 ran its stages in one folder.
 - The kit's SRAM views are abstract and typical only, and the PHY's views are written from its data sheet. Timing,
   power and drop figures that rest on them are estimates, and the SRAM arcs carry a 10% derate.
 - The kit ships no layout for the SRAMs, and the PHY has an abstract only, so their cells are empty in the GDS and

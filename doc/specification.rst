@@ -644,118 +644,119 @@ hold the scan enable at the flops' SE pins rather than at the port.
      - in 400 ps (``rst_n``)
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +220.3 / +449.5
-     - +540.5 / +248.3
-     - +187.3 / +478.1
-     - +510.9 / +272.1
-     - +243.5 / +429.1
-     - +552.9 / +237.9
-     - +188.2 / +477.3
-     - +511.7 / +271.2
+     - +156.1 / +485.9
+     - +454.3 / +311.9
+     - +149.6 / +491.5
+     - +447.5 / +317.6
+     - +134.5 / +506.8
+     - +442.9 / +321.7
+     - +129.0 / +511.9
+     - +436.0 / +327.1
    * - broadcast
      - ``bc_valid``, ``bc_slot``, ``bc_addr``, ``bc_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +380.9 / +204.1
-     - +635.8 / +95.3
-     - +230.8 / +314.0
-     - +531.0 / +161.4
-     - +380.4 / +204.6
-     - +635.5 / +95.6
-     - +230.5 / +313.5
-     - +530.6 / +160.5
+     - +404.1 / +160.0
+     - +624.6 / +89.5
+     - +265.8 / +263.5
+     - +534.9 / +154.5
+     - +403.1 / +160.2
+     - +623.8 / +89.5
+     - +264.8 / +263.9
+     - +534.3 / +154.4
    * - term load
      - ``tl_valid``, ``tl_addr``, ``tl_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +329.2 / +178.3
-     - +611.0 / +106.3
-     - +155.9 / +315.8
-     - +506.2 / +180.9
-     - +327.6 / +180.6
-     - +609.4 / +107.9
-     - +155.1 / +318.2
-     - +505.4 / +182.8
+     - +332.5 / +179.2
+     - +596.8 / +127.9
+     - +156.5 / +316.1
+     - +486.9 / +204.3
+     - +331.4 / +182.8
+     - +595.7 / +130.7
+     - +155.2 / +318.9
+     - +485.8 / +206.3
    * - control inputs
      - ``ctl_start``, ``ctl_slot``, ``ctl_term_words``, ``ctl_shift``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +161.2 / +329.0
-     - +472.5 / +197.2
-     - +159.6 / +330.9
-     - +471.3 / +198.6
-     - +54.0 / +492.1
-     - +384.2 / +284.7
-     - +53.1 / +492.9
-     - +383.6 / +285.3
+     - +170.1 / +346.1
+     - +454.9 / +228.4
+     - +169.1 / +347.2
+     - +454.0 / +229.4
+     - +6.1 / +498.5
+     - +316.8 / +328.3
+     - +5.1 / +499.7
+     - +316.0 / +329.1
    * - done
      - ``ctl_done``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +102.6 / +555.5
-     - +432.5 / +330.1
-     - +134.9 / +528.2
-     - +446.7 / +315.8
-     - +339.5 / +337.1
-     - +600.1 / +190.2
-     - +310.4 / +362.5
-     - +593.2 / +193.9
+     - +140.5 / +512.8
+     - +490.7 / +272.6
+     - +130.2 / +508.8
+     - +451.5 / +294.0
+     - +308.8 / +355.9
+     - +609.1 / +175.1
+     - +110.8 / +518.5
+     - +467.6 / +296.8
    * - results
      - ``res_valid``, ``res_index``, ``res_data``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +132.4 / +377.0
-     - +445.0 / +227.3
-     - +84.2 / +372.6
-     - +405.1 / +224.4
-     - +125.3 / +371.6
-     - +429.8 / +217.4
-     - +133.0 / +357.4
-     - +422.7 / +211.9
+     - +105.8 / +419.6
+     - +437.9 / +234.3
+     - +73.1 / +406.0
+     - +411.8 / +222.2
+     - +157.9 / +380.0
+     - +473.5 / +210.1
+     - +116.4 / +394.9
+     - +437.7 / +219.8
    * - result permission
      - ``res_ready``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +212.6 / +459.4
-     - +514.9 / +256.1
-     - +153.9 / +500.7
-     - +470.1 / +298.2
-     - +128.2 / +526.6
-     - +465.4 / +302.4
-     - +228.5 / +440.1
-     - +491.9 / +268.0
+     - +170.1 / +459.3
+     - +461.7 / +289.7
+     - +135.3 / +490.7
+     - +422.9 / +328.6
+     - +173.6 / +472.1
+     - +458.6 / +295.7
+     - +174.0 / +460.7
+     - +473.0 / +289.9
    * - scan
      - ``scan_in``, ``scan_out``
      - in 400 ps, out 300 ps
      - 600 ps, 700 ps
      - mean ``clk`` arrival at the registers
-     - +157.8 / +105.3
-     - +298.2 / +72.9
-     - +525.6 / +183.2
-     - +712.8 / +101.8
-     - +525.6 / +182.6
-     - +712.8 / +101.8
-     - +340.8 / +182.6
-     - +588.2 / +101.8
+     - +123.3 / +100.1
+     - +295.2 / +78.5
+     - +538.0 / +188.9
+     - +714.8 / +106.4
+     - +538.4 / +188.9
+     - +719.5 / +106.4
+     - +362.1 / +159.4
+     - +613.5 / +85.3
 
 Each slack cell gives the worst setup and the worst hold slack in ps (setup / hold) at that corner, in ``func``, of the
 paths through the group's pins of that copy, as flat timing of both levels reads them with every copy in its placed
-orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_13 on the
-final files of runs tcc_part_finish_3 and fuling_tcc_finish_19, the top on the 441.36 x 303.60 um outline after its
-last repair round, commit c860c83). The cells are written from that run's logs by ``scripts/budget_table.py``. Every
-group meets its budget in every copy at both corners. The scan inputs of ``u_part0``, which missed by 176.4 ps while
-the top's scan input pins stood above the west column (run fuling_tcc_flat_5), meet with +157.8 ps since those pins
-stand above the partition's scan pins (commit a8b825e). The least margin is +53.1 ps of setup (``u_part3`` control at
-SS), and the least hold +72.9 ps (``u_part0`` scan at FF). The last round makes the partitions' clock earlier through
-the threshold of 9 of the 12 stages of their delay line, which moves the mean clock arrival over both levels, the
-budgets' reference here, earlier: on finish_15 (flat_9) the least setup margin was +43.4 ps and the least hold +84.3
-ps.
+orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_14 on the
+final files of runs tcc_part_finish_4 and fuling_tcc_finish_20, the top of the RTL of b60e1f4 on the 441.36 x 303.60
+um outline after its last repair round, flow files of 1e5db6e). The cells are written from that run's logs by
+``scripts/budget_table.py``. Every group meets its budget in every copy at both corners. The scan inputs of
+``u_part0``, which missed by 176.4 ps while the top's scan input pins stood above the west column (run
+fuling_tcc_flat_5), meet since those pins stand above the partition's scan pins (commit a8b825e). The least margin is
++5.1 ps of setup (``u_part3`` control at SS, ``ctl_shift[2]`` into ``shift_q[2]``), and the least hold +78.5 ps
+(``u_part0`` scan at FF). The last round makes the partitions' clock earlier through the threshold of 3 of the 13
+stages of their delay line (a fourth left -2.2 ps of setup in its session), which moves the mean clock arrival over
+both levels, the budgets' reference here, earlier, and leaves the partitions' inputs from the top with less setup
+margin.
 The partition's timing views take an input's setup at 100 ps of input slew and its hold at 10 ps, and carry
 ``max_transition`` 100 ps on each data input.
 The partition and the top are built with the abstract, typical-only SRAM views and the project's PHY views, so these
@@ -851,11 +852,11 @@ wires        placement estimates (``estimate_parasitics -placement``), also on t
 ===========  ========================================================================================================
 
 On the final netlists of both levels, the top with its clock tree on the 441.36 x 303.60 um outline (runs
-tcc_part_finish_3 and fuling_tcc_finish_19, commit c860c83), ``make check-idle-power`` gives 3.155 mW between swaths
-against 244.727 mW at full load, 1.29%, within the 15% target (run fuling_tcc_idle_9, ``runs/checks_impl.rst``); the
-builds at e4a5923 and 5117334 read 1.29% and 1.32% (runs fuling_tcc_idle_8 and idle_5). Every figure of this check is
+tcc_part_finish_4 and fuling_tcc_finish_20, RTL of b60e1f4, flow files of 1e5db6e), ``make check-idle-power`` gives
+3.267 mW between swaths against 244.920 mW at full load, 1.33%, within the 15% target (run fuling_tcc_idle_10,
+``runs/checks_impl.rst``); the release build of c860c83 read 1.29% (fuling_tcc_idle_9). Every figure of this check is
 an estimate, because its activity comes from the RTL and its corner rests on the kit's typical-only SRAM views. Both
-levels give SIGNOFF PASS at that build (runs tcc_part_signoff_5 and fuling_tcc_signoff_18).
+levels give SIGNOFF PASS at that build (runs tcc_part_signoff_6 and fuling_tcc_signoff_19).
 
 Reference model and test vectors
 ================================

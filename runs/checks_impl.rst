@@ -468,6 +468,26 @@ each run with 2 to 8 threads beside the sign-off run:
 - ``make check-summed-ir`` (run fuling_tcc_summed_ir_7) on signoff_18's drop and tcc_part_signoff_5's: 1.88% at most
   (``u_part1`` VDD: top 1.53% plus partition 0.36%); passes.
 
+The top of the changed RTL (flow files of 1e5db6e)
+--------------------------------------------------
+
+On the final files of runs tcc_part_finish_4 and fuling_tcc_finish_20 (the RTL of b60e1f4, the last round
+eco_final_11), each run with 2 threads beside the sign-off run signoff_19:
+
+- ``make LEVEL=fuling_tcc check-flat-timing`` (run fuling_tcc_flat_14, 583 s): **passes**, 0 unconstrained endpoints
+  in every run. SS func setup +5.1 ps (``ctl_shift[2]`` into ``u_part3/shift_q[2]``, the partition's control group)
+  and hold +20.9 ps; SS shift setup +864.9 ps and hold +20.9 ps; FF func and FF shift hold +5.3 ps. Port figures at
+  SS / FF: ``pix`` setup +9.8 / +135.9 ps and hold +54.4 / +32.8 ps; ``apb`` setup +5.04 / +5.52 ns and hold +130.3 /
+  +66.1 ps; ``rx_capture`` setup +1.57 / +1.68 ns and hold +29.6 / +13.8 ps. Every partition group +5.1 ps of setup
+  or more and +78.5 ps of hold or more (the specification's table, written by ``scripts/budget_table.py``).
+- ``make LEVEL=fuling_tcc check-vt-share`` (run fuling_tcc_vt_12): 4,322 SLVT of 201,738 cells, 2.14% (passes).
+- ``make LEVEL=fuling_tcc check-scan-shift`` (run fuling_tcc_scan_11): the four chains shift, 4,959 to 4,964 flops a
+  chain (passes).
+- ``make LEVEL=fuling_tcc check-idle-power`` (run fuling_tcc_idle_10): 3.267 mW between swaths against 244.920 mW
+  busy, 1.33% (passes; estimate).
+- ``make check-summed-ir`` (run fuling_tcc_summed_ir_8) on signoff_19's drop and tcc_part_signoff_6's: 1.88% at most
+  (``u_part1`` VDD: top 1.53% plus partition 0.36%); passes.
+
 PHY keep-out and VDDPHY grid
 ----------------------------
 

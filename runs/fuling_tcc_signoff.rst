@@ -332,4 +332,30 @@ signoff_18  finish_19   **SIGNOFF PASS** (-j 12, --record): 29 pass. Slack: setu
                         ``tile_sched.gate_hold[1]``). Flat timing of both levels passes on that build (flat_13)
 ==========  ==========  ===============================================================================================
 
-runs/signoff.csv holds signoff_18's figures.
+Run signoff_19: the top of the changed RTL
+-------------------------------------------
+
+The RTL of b60e1f4 (five control units of the top), the constraints of a5c5226 and the flow files of 1e5db6e, built
+on the same outline and floorplan: placement place_21, then the rounds eco_6, eco_round_4, eco_wire_8 (no wire
+split), eco_skew_10, eco_slew_6 and eco_final_11 (``runs/fuling_tcc_eco.rst``), finish_20. The partition is
+tcc_part_finish_4, signed off in tcc_part_signoff_6.
+
+==========  ==========  ===============================================================================================
+run         build       result
+==========  ==========  ===============================================================================================
+signoff_19  finish_20   **SIGNOFF PASS** (-j 8, --record, 1,966 s beside the own checks): 29 pass. Slack: setup +1.2
+            (1e5db6e)   ps at SS (``ctl_shift[2]`` into ``u_part3/ctl_shift[2]``), +102.3 ps at TT and +136.9 ps at
+                        FF (``pix_ready`` into ``pix_last``); hold +20.9 ps at SS, +10.7 ps at TT and +5.3 ps at FF
+                        in func and shift (``u_pix_out.filled[0]`` into ``queue[0][5]``). Electrical: 0 pins over
+                        the slew or capacitance limit at SS, TT and FF. Clocks: port skew 40.9 ps at SS
+                        (``u_pix_out.queue[3][4]`` at 802.4 ps, mean 761.6 ps), 6.2 ps at TT, 20.2 ps at FF; clock
+                        pin slew 44.1 ps at TT. drc 1,957 s, lvs (0 of 61,451 nets open), routing (0 violations),
+                        ir (VDD 1.53%, VSS 1.38%, VDDPHY 1.85%; estimates), rtl, equiv, mutants (93.3% and 95%;
+                        survivors ``apb_bridge.held_write``, ``tile_sched.gate_hold[1]`` and the lane clock-gate
+                        enable). Flat timing of both levels passes on that build (flat_14)
+==========  ==========  ===============================================================================================
+
+runs/signoff.csv holds signoff_19's figures. Against the release build (signoff_18) setup at SS is 28.9 ps less:
+the last round moved 3 of the partitions' 13 clock stages to the super-low threshold, where a fourth left -2.2 ps in
+its session, and the worst path is now a control input of a partition.
+

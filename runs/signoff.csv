@@ -6,19 +6,19 @@ fuling_tcc,bench_idle_to_ns,1.00072e+06
 fuling_tcc,bench_short_groups_tile_cycles,1626
 fuling_tcc,bench_tile_cycles,1320
 fuling_tcc,bench_wideband_tile_cycles,1491
-fuling_tcc,cell_area_um2,8502.3
+fuling_tcc,cell_area_um2,8789.92
 fuling_tcc,core_area_um2,132334
 fuling_tcc,die_area_um2,133997
 fuling_tcc,excepted_endpoints,500
 fuling_tcc,exceptions,26
-fuling_tcc,hold_slack_ns,0.001705
-fuling_tcc,max_delays_ns,13
+fuling_tcc,hold_slack_ns,0.005277
+fuling_tcc,max_delays_ns,11
 fuling_tcc,period_ns,1
-fuling_tcc,power_mw,158.376
-fuling_tcc,setup_slack_ns,0.030098
-fuling_tcc,synth_cells,46808
-fuling_tcc,timed_endpoints,35946
-fuling_tcc,wire_length_um,544739
+fuling_tcc,power_mw,158.445
+fuling_tcc,setup_slack_ns,0.001233
+fuling_tcc,synth_cells,47106
+fuling_tcc,timed_endpoints,36074
+fuling_tcc,wire_length_um,548704
 tcc_part,bench_busy_from_ns,988444
 tcc_part,bench_busy_to_ns,996361
 tcc_part,bench_idle_from_ns,997720

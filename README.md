@@ -8,45 +8,34 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 
 ![Routed top level on the 1.5:1 outline](doc/images/fuling_tcc_routed.png)
 
-The release build of the design, at commit c860c83, is **signed off at both levels**; the top's RTL has changed since
-(commit b60e1f4, below), and **the top's layout of the changed RTL is not yet signed off**. The partition `tcc_part`,
-whose files the change leaves as they are, gives **SIGNOFF PASS** on the 1.5:1 outline (170.1 x 141.48 um): at commit
-0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at 25eb4eb after its timing views were
-rewritten (tcc_part_signoff_4), at a61e742 with the supply sources of the top's new floorplan (tcc_part_signoff_5),
-from a clean checkout of 16add69 (release_2), and rebuilt on a new machine from the files of 9ea532a with the bench of
-b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), each with the same figures. The top `fuling_tcc` stands on a 441.36 x
-303.60 um die (1.454:1). Its release build was made from the floorplan with the scan inputs above `u_part0`'s scan pins
-(runs place_20 to eco_skew_8, files of 826ea18), then finished by two rounds on the routed database: a fifth that
-splits the 19 nets whose routed wires ran too long for the slew limit past the PHY's keep-out or round a partition,
-and routes only the nets that it changes among the kept wires (eco_slew_3), and a last one that changes no wire,
-swapping cells for their variants of another threshold voltage only, among them 9 of the 12 stages of the partitions'
-clock delay line, which brings the mean clock arrival over both levels earlier (eco_final_10, finish_19, commit
-c860c83). On that build the top's whole sign-off run with `--record` (fuling_tcc_signoff_18) gives **SIGNOFF PASS**:
-all 29 checks pass, among them slack (setup +30.1 ps at SS, hold +1.7 ps at FF, both modes, every corner),
-electrical (no pin over the slew or capacitance limit), clocks (port skew 44.5 ps at SS against 50 ps, clock pin slew
-45.6 ps at TT against 60 ps), drc, lvs, routing, ir, rtl, equiv and mutants; and **flat timing of both levels
-passes**, the specification's acceptance check (run fuling_tcc_flat_13: setup +12.1 ps at SS, hold +1.7 ps at FF, in
+The design at the RTL of commit b60e1f4, built from the files of commit 1e5db6e, is **signed off at both levels**.
+The partition `tcc_part`, whose files the RTL change leaves as they are, gives **SIGNOFF PASS** on the 1.5:1 outline
+(170.1 x 141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at
+25eb4eb after its timing views were rewritten (tcc_part_signoff_4), at a61e742 with the supply sources of the top's
+new floorplan (tcc_part_signoff_5), from a clean checkout of 16add69 (release_2), and rebuilt on a new machine from
+the files of 9ea532a with the bench of b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), each with the same figures.
+The top `fuling_tcc` stands on a 441.36 x 303.60 um die (1.454:1), with the scan inputs above `u_part0`'s scan pins.
+It was built through the flow's stages from synthesis (place_21 to eco_round_4 from the files of cc06b23, which
+1e5db6e keeps), then by four rounds on the routed database: a third that repairs slew, setup and hold with every
+wire routed again (eco_wire_8, which splits no wire in this build), a fourth that sets the pixel registers' clock to
+the mean arrival and clocks the worst launch registers earlier (eco_skew_10), a fifth that splits the 13 nets whose
+routed wires ran too long for the slew limit (eco_slew_6), and a last one that changes no wire, swapping cells for
+their variants of another threshold voltage only, among them 3 of the 13 stages of the partitions' clock delay line
+(eco_final_11, finish_20). On that build the top's whole sign-off run with `--record` (fuling_tcc_signoff_19) gives
+**SIGNOFF PASS**: all 29 checks pass, among them slack (setup +1.2 ps at SS, hold +5.3 ps at FF, both modes, every
+corner), electrical (no pin over the slew or capacitance limit), clocks (port skew 40.9 ps at SS against 50 ps, clock
+pin slew 44.1 ps at TT against 60 ps), drc, lvs, routing, ir, rtl, equiv and mutants; and **flat timing of both levels
+passes**, the specification's acceptance check (run fuling_tcc_flat_14: setup +5.1 ps at SS, hold +5.3 ps at FF, in
 func and shift, every endpoint timed). The project's own checks pass on it (scan shift, SLVT share, idle power, summed
-drop; runs scan_10, vt_11, idle_9, summed_ir_7). The picture above is the routed top of finish_19 (`make
+drop; runs scan_11, vt_12, idle_10, summed_ir_8). The picture above is the routed top of finish_20 (`make
 LEVEL=fuling_tcc image IMAGE_STAGE=final`); the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png).
 
-The top of the changed RTL (files of cc06b23, with the legalization fallback of 729420f from its third round on) was
-built on the same floorplan through the flow's stages from synthesis: placement -109.9 ps (place_21), tree +1.5 ps
-(cts_20), global route with its repair -152.5 ps and hold -32.0 ps (grt_20), then the repair rounds on the routed
-database, whose detailed routes read -46.5 ps (eco_6), -9.0 ps (eco_round_4) and -178.7 ps (eco_wire_6, whose
-legalization fell back to moving every cell) and -91.9 ps with hold +8.0 ps (eco_skew_9, from a repair estimate of
-+21.3 ps). The fifth round (eco_slew_5) found 11 pins over its 280 ps slew bound, 9 of them inputs of the third
-round's repeaters (worst 531.1 ps), and its first two routing attempts stopped at DRT-1231, each at another pin, as
-that round allows for; its third attempt, the last round and the finish stage had not ended when these figures were
-taken. Its final database,
-sign-off run and own checks are open (`signoff/pending`, Open items).
-
-**Release 1.0** is the release build, at commit c860c83 (record in [runs/release.rst](runs/release.rst)): `signoff run
---release` gives SIGNOFF PASS at both levels (run release_3: 29 checks at the partition, 30 at the top, each
-recording the same figures as the signed-off runs), and `make handoff` built both levels' hand-off views from it
-(run fuling_tcc_views_3). Open at release: the clean-checkout `make signoff` has not completed in one run, so that a
-rebuild gives the released figures is not shown (Open items below).
+**Release 1.0** is the build of the RTL before b60e1f4, at commit c860c83 (record in
+[runs/release.rst](runs/release.rst)): `signoff run --release` gave SIGNOFF PASS at both levels (run release_3), and
+`make handoff` built both levels' hand-off views from it (run fuling_tcc_views_3). That build's top signed off with
+setup +30.1 ps at SS and hold +1.7 ps at FF (fuling_tcc_signoff_18) and flat timing +12.1 ps (fuling_tcc_flat_13).
+`signoff run --release` has not been run on the build of b60e1f4.
 
 The RTL is frozen at commit acd0ccd. Later RTL changes need a reason from a report, a review or a failing test, and
 CI runs coverage (90% of lines and branches) from that commit on. One change since: commit 2b3fc0e chains the
@@ -66,10 +55,10 @@ and the bridge's held access to one core period again, with the reason derived i
 
 Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
 repeated at 25eb4eb (tcc_part_signoff_4), a61e742 (tcc_part_signoff_5) and from a clean checkout of 16add69
-(release_2), and again at b60e1f4 (tcc_part_signoff_6). Figures of the top's layout come from its release build on
-the 441.36 x 303.60 um outline at commit c860c83, that is of the RTL before b60e1f4 (the stages to eco_skew_8 from the
-files of 826ea18, which c860c83 keeps, the fifth round eco_slew_3 and the last round eco_final_10): runs
-fuling_tcc_finish_19, fuling_tcc_signoff_18, fuling_tcc_flat_13 and the own checks recorded in
+(release_2), and again at b60e1f4 (tcc_part_signoff_6). Figures of the top's layout come from its build of the RTL of
+b60e1f4 on the 441.36 x 303.60 um outline from the files of commit 1e5db6e (the stages to eco_round_4 from the files
+of cc06b23, which 1e5db6e keeps, then eco_wire_8, eco_skew_10, eco_slew_6 and the last round eco_final_11): runs
+fuling_tcc_finish_20, fuling_tcc_signoff_19, fuling_tcc_flat_14 and the own checks recorded in
 [runs/checks_impl.rst](runs/checks_impl.rst). The bench figures (throughput, coverage, mutants) come from the RTL of
 b60e1f4 (fuling_tcc_function_1), with the same tile intervals as before. Every figure that rests on the kit's abstract, typical-only SRAM views or
 on the project's PHY views is an estimate.
@@ -78,25 +67,25 @@ on the project's PHY views is an estimate.
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles | bench `test=workload`, `bench_tile_cycles` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,491 with the wideband list) | 1,491 cycles | bench `test=wideband`; cause in [runs/bench.rst](runs/bench.rst) |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +30.1 ps at SS in func in sign-off (signoff_18), +26.8 ps in the flow (finish_19); flat timing of both levels +12.1 ps (`pix_ready` into the pixel queue; the partition groups +53.1 ps or more; flat_13), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
-| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +1.7 ps at FF in func and in shift (signoff_18; flat timing +1.7 ps, flat_13) |  as above |
-| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_13); shift setup passes at SS (+832.1 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Pixel port budget | 550 ps in and out | setup +12.1 ps at SS, +152.1 ps at FF; hold +46.3 ps at SS, +29.2 ps at FF (flat_13); port skew 44.5 ps at SS against sign-off's 50 ps (signoff_18) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| APB budget | 4 ns in and out | setup +5.15 ns at SS, hold +68.9 ps at FF in func (flat_13) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.56 ns at SS, hold +11.2 ps at FF, no exception (flat_13; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Outline | about 1.5:1, PHY west, pixels east, APB north | 441.36 x 303.60 um, 1.454:1, 133,997 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned, the scan inputs on the north edge above `u_part0` from a8b825e | `make check-floorplan` on the placed top (place_19, place_20) |
-| Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.1% outside the partition array (place_19) | flow floorplan logs |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +1.2 ps at SS in func in sign-off (signoff_19, `ctl_shift[2]` into `u_part3`) and in the flow (finish_20); flat timing of both levels +5.1 ps (`ctl_shift[2]` into `u_part3`'s control inputs; `pix_ready` +9.8 ps; flat_14), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
+| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +5.3 ps at FF in func and in shift (signoff_19; flat timing +5.3 ps, flat_14) |  as above |
+| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_14); shift setup passes at SS (+864.9 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Pixel port budget | 550 ps in and out | setup +9.8 ps at SS, +135.9 ps at FF; hold +54.4 ps at SS, +32.8 ps at FF (flat_14); port skew 40.9 ps at SS against sign-off's 50 ps (signoff_19) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| APB budget | 4 ns in and out | setup +5.04 ns at SS, hold +66.1 ps at FF in func (flat_14) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.57 ns at SS, hold +13.8 ps at FF, no exception (flat_14; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Outline | about 1.5:1, PHY west, pixels east, APB north | 441.36 x 303.60 um, 1.454:1, 133,997 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned, the scan inputs on the north edge above `u_part0` from a8b825e | `make check-floorplan` on the placed top (place_19, place_20, place_21) |
+| Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.1% outside the partition array (place_19); 50.5% with the RTL of b60e1f4 (place_21's floorplan log) | flow floorplan logs |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | partition routed on M2 to M6 with its supply pins on M6; top clock nets on M5 to M7, signals M2 to M7 | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_5); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_18); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_7) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| SLVT share | at most 35% of cells | 0.72% (1,430 of 198,524, four copies; vt_11) | `make check-vt-share` |
-| Idle standard-cell power | at most 15% of full load | 1.29% (3.16 of 244.7 mW) on the final databases of both levels with the top's clock tree (estimate; idle_9) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
+| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_5); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_19); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_8) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| SLVT share | at most 35% of cells | 2.14% (4,322 of 201,738, four copies; vt_12) | `make check-vt-share` |
+| Idle standard-cell power | at most 15% of full load | 1.33% (3.27 of 244.9 mW) on the final databases of both levels with the top's clock tree (estimate; idle_10) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles | `make check-gather-latency` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Control outputs after reset | none unknown | 0 of 101 (Icarus, four-state) | `make check-reset-unknowns` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Clock gating rule | as specified | passes: partition, gather and lane gates closed between swaths (0 edges in the idle window) | `make check-clock-gating` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
-| Scan chains | four, every chain shifts | shift through all four on the final top: 4,951 to 4,956 flops a chain (scan_10) | `make LEVEL=fuling_tcc check-scan-shift` |
+| Scan chains | four, every chain shifts | shift through all four on the final top: 4,959 to 4,964 flops a chain (scan_11) | `make LEVEL=fuling_tcc check-scan-shift` |
 | Partition cells | 22,000 estimated, 44,000 in the limits | 31,864 after synthesis, 35,076 placed | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Top cells | 16,000 estimated, 94,000 in the limits | 46,818 after synthesis | `build/fuling_tcc/reports/synth_stat.txt` |
+| Top cells | 16,000 estimated, 94,000 in the limits | 47,106 after synthesis (signoff_19) | `build/fuling_tcc/reports/synth_stat.txt` |
 
 `LANES` is 2. One lane gives 16,480 partition cells, nearer the 22,000 estimate than the 31,876 of two lanes, but a
 single lane takes about 2,100 cycles a tile and would miss the 1,400-cycle throughput target, so the two-lane partition
@@ -116,20 +105,22 @@ about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the p
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
 a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, at 850d3eb in 12 minutes 47 seconds, at b2a5dc0 in 15 minutes 19 seconds beside the top's sign-off run, at bdfee0a in 13 minutes 33 seconds beside
-the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host, and at 4b4ea76 in 40 minutes 30 seconds, the same way beside the top's detailed routing. The top's timing-driven global
+the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host, at 4b4ea76 in 40 minutes 30 seconds, the same way beside the top's detailed routing, at 471800b in 38 minutes 35 seconds beside the top's third repair round, and at 775b1ef in 16 minutes 18 seconds beside the fifth round's detailed route. The top's timing-driven global
 placement diverges in every run, and when the tool notices this late, placement takes about 8 minutes longer. A stage
 is redone when the content of its inputs changes.
 
 The full flow runs stage by stage: `make LEVEL=tcc_part finish` (synthesis to the final database, GDS, abstract and a
 timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the partition's final views; at the top, global route with its
 repair (`make LEVEL=fuling_tcc grt`) is a stage of its own ahead of detailed routing, and a second repair round
-(`make LEVEL=fuling_tcc eco_round`), a third that splits long wires (`make LEVEL=fuling_tcc eco_wire`) and a fourth
+(`make LEVEL=fuling_tcc eco_round`), a third that can split long wires with repeaters (`make LEVEL=fuling_tcc
+eco_wire`; with `ECOWIRE_SPLIT` = 0, as the build runs it, it lists them, splits none and repairs as the second
+round does) and a fourth
 that sets the pixel registers' clock branch to the mean clock arrival again and clocks the worst launch registers
 earlier (`make LEVEL=fuling_tcc eco_skew`) follow the eco stage, each with a full detailed reroute. A fifth round
 (`make LEVEL=fuling_tcc eco_slew`) takes out buffers that drive nothing, splits each net whose load's slew at SS is
 over 280 ps with a buffer at the middle of its routed path, and routes only the nets that it changes and their
 neighbours' nets among the kept wires; where the detailed router stops at DRT-1231 (a pin without an access point in
-its window), the next attempt routes that pin's net anew too. The last round (`make LEVEL=fuling_tcc eco_final`)
+its window), every wire is routed anew on its guides after `ECOSLEW_ROUTE_ATTEMPTS` (1) such attempts. The last round (`make LEVEL=fuling_tcc eco_final`)
 changes no wire at all: it swaps cells for their variants of another threshold voltage, which have the same size and
 pin shapes, to close setup on the final wires, to clock the pixel registers later and the partitions earlier, and it
 reads its input's extraction from a session of its own, since extraction drops the detailed router's patches from
@@ -161,34 +152,41 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 ## Open items
 
-`signoff/pending` lists one item, the top's layout of the changed RTL. What is still open:
+`signoff/pending` is empty. What is still open:
 
-- The top of the RTL of b60e1f4 has no final database yet, so its sign-off run, flat timing and own checks were not
-  run on it. Its flow on a new machine took 38 minutes for the partition and, at the top, 13 minutes from synthesis
-  to the tree, 36 minutes of global route (its hold repair runs on one thread), 26 minutes of detailed route and 29 to
-  39 minutes for each repair round with its full reroute; its third round first stopped at DPL-0036 (eco_wire_5), and
-  ran again with the legalization fallback of 729420f (eco_wire_6), whose detailed route then read -178.7 ps,
-  against its estimate of +39.1 ps; the fourth round's route read -91.9 ps (eco_skew_9). A whole build from an empty machine with sign-off takes about 6 h here. The
-  release build's figures above are
-  of the RTL before b60e1f4, whose changes lie in five control units of the top and leave the datapath, the
-  partition, the floorplan and the grid as they were.
-- The clean-checkout `make signoff` has not given the released figures in one run. Every stage runs OpenROAD through
-  `flow/openroad.sh` (fixed address-space layout, only the flow's variables), two runs of the top's first global
-  placement repeat (`make check-repeat-place`, repeat_1 to repeat_4), and the top's stages from floorplan to placement,
-  run a second time in the same folder, gave a byte-identical placed database (place_21); a checkout in another
-  folder still places otherwise (det_2). The clean-checkout run release_4 with its resumption release_4r (36e64d8)
-  finished both levels: the partition signed off with the recorded figures, and the top passed 29 checks and failed
-  record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2 ps (`ctl_term_words[0]` into
-  `u_part3`) ([runs/release.rst](runs/release.rst)).
-- The top's closure depends on its placement. On release_4's placement each round's detailed route read 60 to 80 ps
-  worse than its repair's estimate; on place_21's the eco stage read -46.5 ps against its estimate of +20.4 ps, and
-  eco_round -9.0 ps against +34.5 ps. The last round times the partitions through their views, so it does not see a
-  flat-timing miss into them (`ctl_term_words[0]`, -1.2 ps; release_4r).
-- On the release build the margin of `pix_ready`'s setup paths in flat timing is +12.1 ps at SS (flat_13). Flat timing takes its reference
-  register for the port budget nearest the mean over every register of both levels, the partitions' included, and
-  reads those paths about 15 ps worse than the last round's session; the round buys the margin with the pixel
-  registers 40.8 to 44.5 ps after the top's mean (sign-off allows 50 ps), the end registers of those paths at the
-  super-low threshold and the partitions' clock made earlier. The path itself (`pix_ready` through 11 cells of the
+- The top's setup margin is thin: +1.2 ps at SS in sign-off (signoff_19) and +5.1 ps in flat timing (flat_14), both
+  on the partitions' control inputs from the top (`ctl_shift[2]` into `u_part3`). The last round moves stages of the
+  partitions' clock delay line to the super-low threshold while the top's setup stays positive in its session, which
+  makes the partitions' clock earlier and takes the margin from these paths; it stopped at 3 of 13 stages (a fourth
+  left -2.2 ps). The release build had +30.1 ps (signoff_18).
+- The top's closure depends on its placement and on chance in its full reroutes. Each repair round that routes every
+  wire again read worse than its estimate: on place_21 by 67 ps (eco_6), 44 ps (eco_round_4), 44 ps (eco_skew_10);
+  eco_wire_8 read better (-30.6 ps against -42.7 ps on M2 estimates). Repeaters that split long wires made the routed
+  paths slower in eco_wire_6 and eco_wire_7 (-178.7 and -189.2 ps against +39.1 ps), both where a repeater had to move
+  along its path off the macros and where it stood at its point, so the build runs eco_wire without splits; the cause
+  of the slow wire ahead of a repeater at its point (eco_wire_7, `net6114`: 74 ps where the whole wire took 49 ps) was
+  not read further ([runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst)). The legalizer still finds no site for a few
+  of the slew repair's buffers in eco_wire (DPL-0036 on two in eco_wire_8), and the round then legalizes with every
+  cell free (15.3 um at most). The fifth round's incremental route stopped at DRT-1231 at the same pin in eco_slew_5
+  and eco_slew_6, so the stage routes every wire anew after one attempt.
+- The last round times the partitions through their views; flat timing of both levels is the acceptance check and
+  passes on this build, but a miss into a partition that only flat timing sees would not be repaired by the flow
+  (release_4r: `ctl_term_words[0]`, -1.2 ps).
+- The clean-checkout `make signoff` has not given the signed-off figures in one run. Every stage runs OpenROAD
+  through `flow/openroad.sh` (fixed address-space layout, only the flow's variables), two runs of the top's first
+  global placement repeat (`make check-repeat-place`, repeat_1 to repeat_4), and the top's stages from floorplan to
+  placement, run a second time in the same folder, gave a byte-identical placed database (place_21); a checkout in
+  another folder still places otherwise (det_2). The clean-checkout run release_4 with its resumption release_4r
+  (36e64d8, the RTL before b60e1f4) finished both levels: the partition signed off with the recorded figures, and the
+  top passed 29 checks and failed record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2
+  ps ([runs/release.rst](runs/release.rst)). With the RTL of b60e1f4 the flow's stages ran in one folder, resumed
+  across two sessions; a whole build from an empty machine with sign-off takes about 6 h here.
+- `signoff run --release` has not been run on the build of b60e1f4, and its hand-off views are those that `make
+  handoff` wrote in this build's folder (not recorded as a run).
+- The margin of `pix_ready`'s setup paths in flat timing is +9.8 ps at SS (flat_14). Flat timing takes its reference
+  register for the port budget nearest the mean over every register of both levels, the partitions' included; the
+  last round buys the margin with the pixel registers 37.2 to 40.9 ps after the top's mean (sign-off allows 50 ps)
+  and the end registers of those paths at the super-low threshold. The path itself (`pix_ready` through cells of the
   super-low threshold to the pixel queue) is not restructured.
 - Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1) and,
   at b60e1f4, a lane's clock-gate enable stuck at 1, both of which `make check-clock-gating` catches outside
