@@ -181,8 +181,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
   top passed 29 checks and failed record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2
   ps ([runs/release.rst](runs/release.rst)). With the RTL of b60e1f4 the flow's stages ran in one folder, resumed
   across two sessions; a whole build from an empty machine with sign-off takes about 6 h here.
-- `signoff run --release` has not been run on the build of b60e1f4, and its hand-off views are those that `make
-  handoff` wrote in this build's folder (not recorded as a run).
+- `make handoff` wrote both levels' hand-off views from this build (run fuling_tcc_views_4).
 - The margin of `pix_ready`'s setup paths in flat timing is +9.8 ps at SS (flat_14). Flat timing takes its reference
   register for the port budget nearest the mean over every register of both levels, the partitions' included; the
   last round buys the margin with the pixel registers 37.2 to 40.9 ps after the top's mean (sign-off allows 50 ps)
