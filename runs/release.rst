@@ -175,3 +175,33 @@ Open:
 - ``pix_ready``'s setup margin in flat timing is +12.1 ps at SS, the least of the top's port budgets.
 - Two mutants survive sign-off's draw (``tile_sched.gate_hold[1]`` stuck at 1, caught by ``make
   check-clock-gating``; ``apb_bridge.held_write`` inverted, equivalent at the specified clocks).
+
+Release bars on the build of b60e1f4
+====================================
+
+The build of the RTL of b60e1f4 from the files of 1e5db6e: the partition of run tcc_part_finish_4 and the top of run
+fuling_tcc_finish_20, signed off in tcc_part_signoff_6 and fuling_tcc_signoff_19 (``runs/fuling_tcc_signoff.rst``).
+Both release runs ran side by side at commit 8a0213e, each with its own ``--out``, on 26 December.
+
+============================  =========================================================================================
+run                           result
+============================  =========================================================================================
+release_5 (tcc_part)          ``signoff run signoff/tcc_part.toml --release -j 4 --out build/signoff_release/tcc_part``,
+                              909 s: **SIGNOFF PASS**, 29 checks pass (record: 21 figures within its bar of
+                              runs/signoff.csv); frozen, antenna, rebuilt, levels, faults not applicable
+release_5 (fuling_tcc)        ``signoff run signoff/fuling_tcc.toml --release -j 8 --out
+                              build/signoff_release/fuling_tcc``, 2,169 s: **SIGNOFF PASS**, 30 checks pass (record: 22
+                              figures within its bar of signoff_19's; levels reads the partition's PASS); frozen,
+                              antenna, rebuilt, faults not applicable
+============================  =========================================================================================
+
+Closed on this build: both levels give SIGNOFF PASS with the release bars and an empty pending list; flat timing of
+both levels passes in func and shift at SS and FF with every endpoint timed (flat_14: setup +5.1 ps at SS, hold +5.3
+ps at FF); the project's own checks on the layout pass (scan shift, SLVT share 2.14%, idle power 1.33%, summed drop
+1.88%); ``make handoff`` wrote the views (fuling_tcc_views_4). The RTL checks (reset unknowns, gather latency, clock
+gating) pass on the RTL of b60e1f4 at 8a0213e (run fuling_tcc_rtl_checks_1 in ``runs/runs.csv``: 0 unknown
+control outputs, 4 cycles, 0 gate mismatches). Figures that rest on the kit's abstract, typical-only SRAM views or on the project's PHY views are
+estimates.
+
+Open: the setup margin of the top is +1.2 ps at SS in sign-off; the build was made stage by stage by make from
+committed files in one folder, not by one clean-checkout ``make signoff``.

@@ -35,7 +35,9 @@ LEVEL=fuling_tcc image IMAGE_STAGE=final`); the routed partition is pictured in
 [runs/release.rst](runs/release.rst)): `signoff run --release` gave SIGNOFF PASS at both levels (run release_3), and
 `make handoff` built both levels' hand-off views from it (run fuling_tcc_views_3). That build's top signed off with
 setup +30.1 ps at SS and hold +1.7 ps at FF (fuling_tcc_signoff_18) and flat timing +12.1 ps (fuling_tcc_flat_13).
-`signoff run --release` has not been run on the build of b60e1f4.
+On the build of b60e1f4 `signoff run --release` gives SIGNOFF PASS at both levels too (run release_5: 29 checks at the
+partition, 30 at the top, each with its record within the bar), with the RTL checks passing on its RTL
+(fuling_tcc_rtl_checks_1).
 
 The RTL is frozen at commit acd0ccd. Later RTL changes need a reason from a report, a review or a failing test, and
 CI runs coverage (90% of lines and branches) from that commit on. One change since: commit 2b3fc0e chains the
