@@ -37,7 +37,7 @@ LEVEL=fuling_tcc image IMAGE_STAGE=final`); the routed partition is pictured in
 setup +30.1 ps at SS and hold +1.7 ps at FF (fuling_tcc_signoff_18) and flat timing +12.1 ps (fuling_tcc_flat_13).
 On the build of b60e1f4 `signoff run --release` gives SIGNOFF PASS at both levels too (run release_5: 29 checks at the
 partition, 30 at the top, each with its record within the bar), with the RTL checks passing on its RTL
-(fuling_tcc_rtl_checks_1).
+(fuling_tcc_rtl_checks_1), and `make handoff` wrote both levels' hand-off views from it (fuling_tcc_views_4).
 
 The RTL is frozen at commit acd0ccd. Later RTL changes need a reason from a report, a review or a failing test, and
 CI runs coverage (90% of lines and branches) from that commit on. One change since: commit 2b3fc0e chains the
@@ -160,7 +160,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
   on the partitions' control inputs from the top (`ctl_shift[2]` into `u_part3`). The last round moves stages of the
   partitions' clock delay line to the super-low threshold while the top's setup stays positive in its session, which
   makes the partitions' clock earlier and takes the margin from these paths; it stopped at 3 of 13 stages (a fourth
-  left -2.2 ps). The release build had +30.1 ps (signoff_18).
+  left -2.2 ps). The build of c860c83 (release 1.0) had +30.1 ps (signoff_18).
 - The top's closure depends on its placement and on chance in its full reroutes. Each repair round that routes every
   wire again read worse than its estimate: on place_21 by 67 ps (eco_6), 44 ps (eco_round_4), 44 ps (eco_skew_10);
   eco_wire_8 read better (-30.6 ps against -42.7 ps on M2 estimates). Repeaters that split long wires made the routed
@@ -181,9 +181,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
   another folder still places otherwise (det_2). The clean-checkout run release_4 with its resumption release_4r
   (36e64d8, the RTL before b60e1f4) finished both levels: the partition signed off with the recorded figures, and the
   top passed 29 checks and failed record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2
-  ps ([runs/release.rst](runs/release.rst)). With the RTL of b60e1f4 the flow's stages ran in one folder, resumed
-  across two sessions; a whole build from an empty machine with sign-off takes about 6 h here.
-- `make handoff` wrote both levels' hand-off views from this build (run fuling_tcc_views_4).
+  ps ([runs/release.rst](runs/release.rst)). With the RTL of b60e1f4 the flow's stages ran in one folder, in two
+  parts with a pause between them; a whole build from an empty machine with sign-off takes about 6 h here.
 - The margin of `pix_ready`'s setup paths in flat timing is +9.8 ps at SS (flat_14). Flat timing takes its reference
   register for the port budget nearest the mean over every register of both levels, the partitions' included; the
   last round buys the margin with the pixel registers 37.2 to 40.9 ps after the top's mean (sign-off allows 50 ps)
