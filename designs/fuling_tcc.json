@@ -89,14 +89,14 @@
       "+test=workload",
       "+test=resets,receive_release",
       "+test=reset_random +seed=1 +verilator+rand+reset+2",
-      "+test=frames,sender_headers",
-      "+test=overflow,overflow_errors",
+      "+test=frames,sender_headers,split_frame,frame_wrap",
+      "+test=overflow,overflow_errors,lost_two",
       "+test=stalls,long_stall",
-      "+test=terms",
-      "+test=apb_reset",
+      "+test=terms,corrupted_header",
+      "+test=apb_reset,lost_frame",
       "+test=wideband",
       "+test=short_groups",
-      "+test=index",
+      "+test=index,joined_frames",
       "+test=core_reset_apb,core_reset_pslverr"
     ]
   },

@@ -171,6 +171,7 @@ module fuling_tcc_tb;
 
   // sender
   logic [7:0] frames_started = 0;
+  int frames_taken_back = 0;
   int wire_frames = 0;
   int gap_cycles = 1;
   int sender_stop = 0;
@@ -185,10 +186,13 @@ module fuling_tcc_tb;
   logic [15:0] base_rejected = 0;
   logic [7:0] base_released = 0;
   logic [15:0] base_tiles_out = 0;
+  logic [7:0] base_started = 0;
+  int base_taken_back = 0;
   int base_matched = 0;
   int count_good = 0;
   int count_aborted = 0;
   int count_rejected = 0;
+  int count_taken_back = 0;
 
   // configuration
   logic [31:0] shift_model = 0;
@@ -489,9 +493,18 @@ module fuling_tcc_tb;
         error($sformatf("PHY cfg pins %02h, PHY_CFG %02h", cfg_seen, phy_cfg_model[6:0]));
     endtask
 
+    // header bits [31:16] carry the frame number and its complement
+    static function automatic logic [63:0] numbered_header(input case_t c, input int tile, input logic [7:0] number);
+      logic [63:0] header;
+      header = frame_memory[c.frame_base + tile * FRAME_WORDS];
+      return {header[63:32], number, ~number, header[15:0]};
+    endfunction
+
+    // A header queued here is numbered with the frames started so far, so the caller counts the frame after it.
     static task automatic queue_words(input case_t c, input int tile, input int first, input int count);
       for (int i = first; i < first + count; i++)
-        send_word(frame_memory[c.frame_base + tile * FRAME_WORDS + i]);
+        send_word(i == 0 ? numbered_header(c, tile, frames_started)
+                         : frame_memory[c.frame_base + tile * FRAME_WORDS + i]);
     endtask
 
     static task automatic queue_frame(input case_t c, input int tile, input int gap);
@@ -505,26 +518,53 @@ module fuling_tcc_tb;
       frames_started = status_released(status);
     endtask
 
-    // the sender rule: at most two frames unreleased, the new one included
-    static task automatic wait_sender_room(output bit room, input real limit_us = 40.0);
+    // The sender rule: at most two frames unreleased, the new one included. With two unreleased, IDLE = 1 in a
+    // read that begins 30 ns or more after the last word reached the pins means that both were lost, and the
+    // sender takes RELEASED as its count.
+    static task automatic wait_sender_room(output bit room, input real limit_us = 40.0, input bit give_up = 0);
       realtime start;
+      bit wire_quiet;
       logic [7:0] unreleased;
       start = $realtime;
       room = 1'b0;
       forever begin
         if (sender_stop != 0)
           return;
+        wire_quiet = pending() == 0 && !in_frame && $realtime - word_time >= 30.0;
         read_status();
         unreleased = frames_started - status_released(status);
-        if (unreleased > 2)
+        if ($signed(unreleased) < 0)
           error($sformatf("RELEASED %0d is ahead of %0d frames started", status_released(status), frames_started));
-        if (status_ready(status) && unreleased <= 1 && sender_stop == 0) begin
+        if (status_ready(status) && status_idle(status) && unreleased == 8'd2 && wire_quiet) begin
+          note($sformatf("IDLE with frames %0d and %0d unreleased, so the next frame is %0d", 8'(frames_started - 2),
+                         8'(frames_started - 1), status_released(status)));
+          frames_started = status_released(status);
+          frames_taken_back += 2;
+          unreleased = 8'd0;
+        end
+        if (status_ready(status) && $signed(unreleased) <= 1 && sender_stop == 0) begin
           room = 1'b1;
           return;
         end
+        if ($realtime - start > limit_us * 1000.0 && give_up)
+          return;
         if ($realtime - start > limit_us * 1000.0)
           fatal($sformatf("no slot released within %0.1f us (STATUS %08h, %0d frames started)", limit_us, status,
                           frames_started));
+      end
+    endtask
+
+    // no frame unreleased, so that two can start back to back by the rule
+    static task automatic wait_all_released(input real limit_us = 40.0);
+      realtime start;
+      bit room;
+      start = $realtime;
+      wait_sender_room(room, limit_us);
+      while (frames_started != status_released(status)) begin
+        if ($realtime - start > limit_us * 1000.0)
+          fatal($sformatf("frames still unreleased after %0.1f us (STATUS %08h, %0d frames started)", limit_us, status,
+                          frames_started));
+        read_status();
       end
     endtask
 
@@ -583,10 +623,13 @@ module fuling_tcc_tb;
       read_status();
       base_released = status_released(status);
       base_tiles_out = status_tiles_out(status);
+      base_started = frames_started;
+      base_taken_back = frames_taken_back;
       base_matched = tiles_matched;
       count_good = 0;
       count_aborted = 0;
       count_rejected = 0;
+      count_taken_back = 0;
     endtask
 
     // every expected tile out, nothing left behind, counters agree with what was sent
@@ -596,6 +639,10 @@ module fuling_tcc_tb;
       bit mandatory;
       logic [31:0] data;
       start = $realtime;
+
+      // a frame with no tile expected must still reach the FIFO before IDLE can be judged
+      while (pending() != 0 || in_frame || $realtime - word_time < 30.0)
+        #10;
       forever begin
         mandatory = 0;
         foreach (expected[i])
@@ -646,9 +693,12 @@ module fuling_tcc_tb;
       if (data[31:16] - base_rejected != 16'(count_rejected))
         error($sformatf("%s: RX_ERRORS[31:16] rose by %0d, expected %0d", where, 16'(data[31:16] - base_rejected),
                         count_rejected));
-      if (status_released(status) - base_released != 8'(count_good + count_aborted + count_rejected))
-        error($sformatf("%s: RELEASED rose by %0d, expected %0d", where, 8'(status_released(status) - base_released),
-                        count_good + count_aborted + count_rejected));
+      if (frames_taken_back - base_taken_back != count_taken_back)
+        error($sformatf("%s: the sender took back %0d frames at IDLE, expected %0d", where,
+                        frames_taken_back - base_taken_back, count_taken_back));
+      if (status_released(status) - base_released != 8'(frames_started - base_started))
+        error($sformatf("%s: RELEASED rose by %0d, %0d frames started", where,
+                        8'(status_released(status) - base_released), 8'(frames_started - base_started)));
       if (status_tiles_out(status) - base_tiles_out != 16'(tiles_matched - base_matched))
         error($sformatf("%s: TILES_OUT rose by %0d, %0d tiles came out", where,
                         16'(status_tiles_out(status) - base_tiles_out), tiles_matched - base_matched));
@@ -1080,9 +1130,10 @@ module fuling_tcc_tb;
       send_goods(c, 1);
       drain("frame one word long");
 
-      // wrong magic, with a good header as its first payload word; a rejected header is released at once
-      header = frame_memory[c.frame_base];
+      // Wrong magic, with a good header as its first payload word. A rejected header releases nothing, and its
+      // frame is released when the next header skips its number.
       wait_sender_room(room);
+      header = numbered_header(c, 0, frames_started);
       send_idle(gap_cycles);
       send_word({16'h7CC0, header[47:0]});
       send_word(header);
@@ -1095,6 +1146,7 @@ module fuling_tcc_tb;
 
       // wrong length
       wait_sender_room(room);
+      header = numbered_header(c, 1, frames_started);
       send_idle(gap_cycles);
       send_word({header[63:48], 16'd383, header[31:0]});
       queue_words(c, 1, 1, FRAME_WORDS - 1);
@@ -1104,7 +1156,8 @@ module fuling_tcc_tb;
       send_goods(c, 1);
       drain("bad length");
 
-      // rx_valid low for one cycle inside a frame: a short frame, then a rejected header, each released once
+      // rx_valid low for one cycle inside a frame: a short frame, then a rejected header, and the frame is released
+      // once
       if (frame_memory[c.frame_base + 2 * FRAME_WORDS + 101][63:32] == 32'h7CC1_0180)
         fatal("payload word 101 of tile 2 looks like a header");
       wait_sender_room(room);
@@ -1113,13 +1166,13 @@ module fuling_tcc_tb;
       send_idle(1);
       queue_words(c, 2, 101, FRAME_WORDS - 101);
       wire_frames += 2;
-      frames_started += 2;
+      frames_started++;
       count_aborted++;
       count_rejected++;
       send_goods(c, 2);
       drain("gap inside a frame");
 
-      // a header alone is a short frame that reaches no slot, and still counts once in RELEASED
+      // a header alone is a short frame, released once
       wait_sender_room(room);
       send_idle(gap_cycles);
       queue_words(c, 0, 0, 1);
@@ -1129,14 +1182,29 @@ module fuling_tcc_tb;
       send_goods(c, 1);
       drain("header alone");
 
-      // two frames with no idle cycle between them make one long frame
-      wait_sender_room(room);
+      // Two frames with no idle cycle between them make one long frame. The sender starts both by the rule, and the
+      // second is released when the next header skips its number.
+      wait_all_released();
       queue_frame(c, 1, gap_cycles);
+      frames_started++;
       queue_words(c, 2, 0, FRAME_WORDS);
       frames_started++;
       count_aborted++;
       send_goods(c, 1);
       drain("two frames without a gap");
+
+      // a well-formed header whose number the link changed, one behind and then two ahead
+      for (int step = -1; step <= 2; step += 3) begin
+        wait_sender_room(room);
+        send_idle(gap_cycles);
+        send_word(numbered_header(c, 0, frames_started + step));
+        queue_words(c, 0, 1, FRAME_WORDS - 1);
+        wire_frames++;
+        frames_started++;
+        count_rejected++;
+        send_goods(c, 1);
+        drain($sformatf("frame number off by %0d", step));
+      end
 
       // back to back after all of them
       send_goods(c, 3);
@@ -1724,6 +1792,7 @@ module fuling_tcc_tb;
       count_good = 0;
       count_aborted = 0;
       count_rejected = 0;
+      count_taken_back = 0;
       test_start = $realtime;
     endtask
 
@@ -1775,22 +1844,31 @@ module fuling_tcc_tb;
       ready_mode = 0;
     endtask
 
-    // The link corrupts one bit of the headers of frames 2 and 4, which the sender does not know: it keeps the rule
-    // and counts every frame that it starts.
+    // The link corrupts one bit of some headers, which the sender does not know: it keeps the rule and counts every
+    // frame that it starts. A lone corrupted frame is released when the next header skips its number, and after two
+    // in a row the sender takes its count back at IDLE.
     static task automatic run_sender_headers();
       case_t c;
       bit room;
-      logic [63:0] header;
+      logic [63:0] flip;
       time_limit_us = 150.0;
       load_case("small", c);
       bring_up(c);
-      for (int n = 0; n < 6; n++) begin
+      for (int n = 0; n < 14; n++) begin
         wait_sender_room(room, 20.0);
-        header = frame_memory[c.frame_base + (n % c.tiles) * FRAME_WORDS];
-        if (n == 1 || n == 3) begin
-          // one bit of the magic, then one of the length
+        case (n)
+          1: flip = 64'h0004_0000_0000_0000;
+          3: flip = 64'h0000_0100_0000_0000;
+          5: flip = 64'h0000_0000_0200_0000;
+          7: flip = 64'h0000_0000_0001_0000;
+          10: flip = 64'h0000_0000_0100_0000;
+          11: flip = 64'h0000_0000_0080_0000;
+          default: flip = 64'd0;
+        endcase
+        if (flip != 64'd0) begin
+          // magic, length, FRAME, ~FRAME, then FRAME and ~FRAME of two frames in a row
           send_idle(gap_cycles);
-          send_word(header ^ (n == 1 ? 64'h0004_0000_0000_0000 : 64'h0000_0100_0000_0000));
+          send_word(numbered_header(c, n % c.tiles, frames_started) ^ flip);
           queue_words(c, n % c.tiles, 1, FRAME_WORDS - 1);
           wire_frames++;
           count_rejected++;
@@ -1800,8 +1878,19 @@ module fuling_tcc_tb;
           count_good++;
         end
         frames_started++;
+
+        if (n == 1) begin
+          while (pending() != 0 || in_frame)
+            #10;
+          #40;
+          wait_ready_idle();
+          if (status_released(status) - base_released != 8'd1)
+            error($sformatf("RELEASED rose by %0d with frame 0 out and frame 1's header corrupted, expected 1",
+                            8'(status_released(status) - base_released)));
+        end
       end
-      drain("six frames by the sender rule, two with a corrupted header");
+      count_taken_back = 2;
+      drain("fourteen frames by the sender rule, six with a corrupted header");
     endtask
 
     // rst_n falls at every point of a SHIFT access in half-nanosecond steps. An access whose apb_pready rises at a
@@ -1855,7 +1944,9 @@ module fuling_tcc_tb;
     endtask
 
     // Both buffers and both slots are taken with pix_ready low, so the fifth frame fills the FIFO and overflows.
-    // kind 0: one more frame overflows; kind 1: two frames with a bad header follow, both while the FIFO is full.
+    // kind 0: one more frame overflows before its header enters the FIFO, and is released when the next header skips
+    // its number; kind 1: two frames with a bad header follow, both while the FIFO is full, and the sender takes their
+    // numbers back at IDLE.
     static task automatic overflow_then(input case_t c, input int kind, input int gap);
       logic [63:0] header;
       string where;
@@ -1878,7 +1969,7 @@ module fuling_tcc_tb;
         count_aborted++;
       end else begin
         for (int n = 0; n < 2; n++) begin
-          header = frame_memory[c.frame_base + n * FRAME_WORDS];
+          header = numbered_header(c, n, frames_started);
           send_idle(gap);
           send_word(n == 0 ? {16'h7CC0, header[47:0]} : {header[63:48], 16'd385, header[31:0]});
           queue_words(c, n, 1, FRAME_WORDS - 1);
@@ -1894,6 +1985,9 @@ module fuling_tcc_tb;
       if (status_released(status) - base_released != 8'd2 || tiles_matched != base_matched)
         error($sformatf("%s: STATUS %08h with pix_ready low, expected 2 released and no tile out", where, status));
       ready_mode = 0;
+      if (kind == 1)
+        count_taken_back = 2;
+      send_goods(c, 1);
       drain(where, 60.0);
     endtask
 
@@ -2052,6 +2146,232 @@ module fuling_tcc_tb;
       drain("good tiles after the receive resets");
     endtask
 
+    // The link drops rx_valid for a few cycles inside one frame: a short frame, then a burst whose first word fails
+    // the header check. The frame is released once, so that with pix_ready low the sender starts only four of the next
+    // five frames and none overflows.
+    static task automatic run_split_frame();
+      case_t c;
+      bit room;
+      int split;
+      int idle;
+      int tile;
+      int started;
+      logic [31:0] data;
+      logic [63:0] word;
+      string where;
+      time_limit_us = 300.0;
+      load_case("small", c);
+      bring_up(c);
+      for (int trial = 0; trial < 3; trial++) begin
+        case (trial)
+          0: begin
+            split = 1;
+            idle = 3;
+          end
+          1: begin
+            split = FRAME_WORDS - 3;
+            idle = 1;
+          end
+          default: begin
+            split = $urandom_range(FRAME_WORDS - 4, 2);
+            idle = $urandom_range(3, 1);
+          end
+        endcase
+        tile = trial % c.tiles;
+        where = $sformatf("frame split after word %0d for %0d cycles", split, idle);
+        word = frame_memory[c.frame_base + tile * FRAME_WORDS + split + 1];
+        if (word[63:32] == 32'h7CC1_0180)
+          fatal($sformatf("payload word %0d of tile %0d looks like a header", split + 1, tile));
+
+        take_snapshot();
+        wait_sender_room(room);
+        send_idle(gap_cycles);
+        queue_words(c, tile, 0, split + 1);
+        send_idle(idle);
+        queue_words(c, tile, split + 1, FRAME_WORDS - split - 1);
+        wire_frames += 2;
+        frames_started++;
+        count_aborted++;
+        count_rejected++;
+        while (pending() != 0 || in_frame)
+          #10;
+        #40;
+        wait_ready_idle();
+        if (status_released(status) - base_released != 8'd1)
+          error($sformatf("%s: RELEASED rose by %0d, expected 1", where, 8'(status_released(status) - base_released)));
+        reg_read(RX_ERRORS, data);
+        if (data[15:0] - base_aborted != 16'd1 || data[31:16] - base_rejected != 16'd1)
+          error($sformatf("%s: RX_ERRORS rose by %0d aborted and %0d rejected, expected 1 and 1", where,
+                          16'(data[15:0] - base_aborted), 16'(data[31:16] - base_rejected)));
+
+        // two tiles computed and two waiting in the slots leave no room for the fifth
+        ready_mode = 1;
+        started = 0;
+        while (started < 5) begin
+          wait_sender_room(room, 6.0, 1);
+          if (!room)
+            break;
+          queue_frame(c, next_tile % c.tiles, gap_cycles);
+          frames_started++;
+          expect_tile(c, next_tile % c.tiles);
+          count_good++;
+          next_tile++;
+          started++;
+        end
+        if (started != 4)
+          error($sformatf("%s: the sender started %0d of five frames with pix_ready low, expected 4", where, started));
+        while (pending() != 0 || in_frame)
+          #100;
+        #1000;
+        read_status();
+        if (status_released(status) - base_released != 8'd3 || tiles_matched != base_matched)
+          error($sformatf("%s: STATUS %08h with pix_ready low, expected 3 released and no tile out", where, status));
+        ready_mode = 0;
+        send_goods(c, 5 - started);
+        drain(where);
+      end
+    endtask
+
+    // Frame numbers wrap at 256. Short frames of two words carry the count to 253 quickly, then two tiles go
+    // through, frame 255 is lost, and the header of frame 0 must release it.
+    static task automatic run_frame_wrap();
+      case_t c;
+      bit room;
+      time_limit_us = 300.0;
+      load_case("index", c);
+      bring_up(c);
+      while (frames_started != 8'd253) begin
+        wait_sender_room(room);
+        send_idle(gap_cycles);
+        queue_words(c, 0, 0, 2);
+        wire_frames++;
+        frames_started++;
+        count_aborted++;
+      end
+      drain("253 short frames");
+      send_goods(c, 2);
+      lose_frame();
+      send_goods(c, 3);
+      drain("frame 255 lost and frames 0 to 2 after it");
+    endtask
+
+    // link errors under the workload, each on frames that the sender starts by the rule
+    static task automatic lose_frame();
+      bit room;
+      wait_sender_room(room);
+      note($sformatf("frame %0d lost on the link", frames_started));
+      frames_started++;
+      next_tile++;
+    endtask
+
+    static task automatic join_frames(input case_t c);
+      wait_all_released();
+      note($sformatf("frames %0d and %0d joined on the link", frames_started, 8'(frames_started + 1)));
+      queue_frame(c, next_tile % c.tiles, gap_cycles);
+      frames_started++;
+      next_tile++;
+      queue_words(c, next_tile % c.tiles, 0, FRAME_WORDS);
+      frames_started++;
+      next_tile++;
+      count_aborted++;
+    endtask
+
+    static task automatic corrupt_header(input case_t c, input logic [63:0] flip);
+      bit room;
+      wait_sender_room(room);
+      note($sformatf("header of frame %0d corrupted on the link", frames_started));
+      send_idle(gap_cycles);
+      send_word(numbered_header(c, next_tile % c.tiles, frames_started) ^ flip);
+      queue_words(c, next_tile % c.tiles, 1, FRAME_WORDS - 1);
+      wire_frames++;
+      frames_started++;
+      next_tile++;
+      count_rejected++;
+    endtask
+
+    // Nine tiles go ahead of each error and nine follow it. The first two intervals after an error are left out,
+    // since the stream refills from the error.
+    static task automatic print_recovery(input string figure, input int first_after, input real limit_us = 40.0);
+      realtime start;
+      start = $realtime;
+      while (first_pixel_cycle.size() < first_after + 9) begin
+        if ($realtime - start > limit_us * 1000.0)
+          fatal($sformatf("%s: %0d of %0d tiles out after %0.1f us", figure, first_pixel_cycle.size(), first_after + 9,
+                          limit_us));
+        #100;
+      end
+      print_interval(figure, first_after + 2, first_after + 8, 1400.0);
+    endtask
+
+    static task automatic run_joined_frames();
+      case_t c;
+      int after;
+      time_limit_us = 2000.0;
+      load_case("workload", c);
+      bring_up(c);
+      send_goods(c, 9);
+      join_frames(c);
+      after = count_good;
+      send_goods(c, 9);
+      print_recovery("tile_cycles_after_join", after);
+      join_frames(c);
+      after = count_good;
+      send_goods(c, 9);
+      print_recovery("tile_cycles_after_second_join", after);
+      drain("two joins under the workload", 100.0);
+    endtask
+
+    static task automatic run_lost_frame();
+      case_t c;
+      int after;
+      time_limit_us = 2000.0;
+      load_case("workload", c);
+      bring_up(c);
+      send_goods(c, 9);
+      lose_frame();
+      after = count_good;
+      send_goods(c, 9);
+      print_recovery("tile_cycles_after_loss", after);
+      drain("a frame lost under the workload", 100.0);
+    endtask
+
+    // Two frames lost in a row leave the sender with two unreleased, and it takes its count back at IDLE. A single
+    // loss follows, which the next header must release under the numbers taken back.
+    static task automatic run_lost_two();
+      case_t c;
+      int after;
+      time_limit_us = 2000.0;
+      load_case("workload", c);
+      bring_up(c);
+      send_goods(c, 9);
+      lose_frame();
+      lose_frame();
+      count_taken_back = 2;
+      after = count_good;
+      send_goods(c, 9);
+      print_recovery("tile_cycles_after_two_losses", after);
+      lose_frame();
+      after = count_good;
+      send_goods(c, 9);
+      print_recovery("tile_cycles_after_third_loss", after);
+      drain("two frames lost in a row, then one, under the workload", 100.0);
+    endtask
+
+    // one bit of ~FRAME flipped, so that only the complement shows the error
+    static task automatic run_corrupted_header();
+      case_t c;
+      int after;
+      time_limit_us = 2000.0;
+      load_case("workload", c);
+      bring_up(c);
+      send_goods(c, 9);
+      corrupt_header(c, 64'h0000_0000_0004_0000);
+      after = count_good;
+      send_goods(c, 9);
+      print_recovery("tile_cycles_after_bad_header", after);
+      drain("a corrupted header under the workload", 100.0);
+    endtask
+
   endclass
 
   // Input pins take the bench's values when it signals a change. Verilator does not wake combinational logic for a
@@ -2200,6 +2520,12 @@ module fuling_tcc_tb;
       "core_reset_pslverr": bench::run_core_reset_pslverr();
       "overflow_errors": bench::run_overflow_errors();
       "receive_release": bench::run_receive_release();
+      "split_frame": bench::run_split_frame();
+      "frame_wrap": bench::run_frame_wrap();
+      "joined_frames": bench::run_joined_frames();
+      "lost_frame": bench::run_lost_frame();
+      "lost_two": bench::run_lost_two();
+      "corrupted_header": bench::run_corrupted_header();
       default: bench::fatal({"unknown test ", test_name});
     endcase
   endtask
