@@ -123,10 +123,12 @@ eased.
        so a sender that polls it can queue a third tile. The FIFO overflows in the 530 cycles before a slot
        frees, and the tile is lost though the sender kept the rule.
      - serious
-     - STATUS.RELEASED counts released frames, discarded tiles and rejected headers included, and a sender
-       keeps at most two frames unreleased, the new one included.
-     - bench ``+test=workload`` (tiles offered by the rule), ``+test=overflow`` (a sender that breaks it)
-       and ``+test=sender_headers`` (headers corrupted on the link)
+     - STATUS.RELEASED counts every frame that the sender starts once, and a sender keeps at most two frames
+       unreleased, the new one included. Each header carries the sender's frame number, so a frame that the
+       link loses, corrupts or joins to another is released when the next accepted header skips its number.
+     - bench ``+test=workload`` (tiles offered by the rule), ``+test=overflow`` (a sender that breaks it),
+       ``+test=sender_headers`` (headers corrupted on the link) and the link-error tests in
+       ``runs/bench.rst``
    * - B3
      - With no defined frame boundary, a receive reset released in mid-frame lets a payload word pass as a
        header, giving a wrong tile or a lasting misalignment.

@@ -68,7 +68,9 @@ Word           Bits     Content
 =============  =======  ==========================================================================================
 0 (header)     [63:48]  16'h7CC1
 0 (header)     [47:32]  16'd384
-0 (header)     [31:0]   free (a tile tag), not checked
+0 (header)     [31:24]  FRAME, the frame number (see Sender rule)
+0 (header)     [23:16]  ~FRAME, its complement
+0 (header)     [15:0]   free (a tile tag), not checked
 1 to 384       [63:0]   payload word i = words 1 + i: bits [64 i + 63:64 i] of a 24,576-bit little-endian
                         stream in which coefficient k occupies bits [24 k + 23:24 k] as {im[11:0], re[11:0]}
 =============  =======  ==========================================================================================
@@ -204,18 +206,20 @@ Field           Meaning
 ==============  ======================================================================================
 READY           the core is out of reset and the post-reset clear of the intensity banks is done
 IDLE            no tile anywhere: FIFO, slots, partitions, buffers and pixel output all empty
-RELEASED        8-bit wrapping count of frames released since core reset: tiles computed or discarded, aborted
-                frames that reached no slot, and rejected headers
+RELEASED        8-bit wrapping count of frames released since core reset, each frame numbered by the sender
+                once: a tile computed or discarded, and a frame whose number an accepted header skips
 TILES_OUT       16-bit wrapping count of tiles whose last pixel has left
 RX_GOOD         16-bit count of tiles accepted into a slot (all 384 payload words, 512 beats broadcast)
 RX_ERRORS low   16-bit count of aborted frames: short, long and overflow
-RX_ERRORS high  16-bit count of rejected headers (wrong magic or length)
+RX_ERRORS high  16-bit count of rejected headers (wrong magic, length, FRAME complement or frame number)
 ==============  ======================================================================================
 
 The counters wrap and are cleared by a core reset only. A read returns the fields of one ``clk`` cycle within the
 access, and each field follows the event it counts within 2 ``clk`` cycles. A computed tile counts in RELEASED when the
-last of its four ``ctl_done`` pulses reaches the top, and a tile in a filling slot when a receive reset frees the slot.
-Every other frame counts in RELEASED and RX_ERRORS when ``rx_unpack`` reads the FIFO entry that ends it. A tile counts
+last of its four ``ctl_done`` pulses reaches the top, a discarded tile when ``rx_unpack`` reads the FIFO entry that
+ends it or a receive reset frees its filling slot, and a frame whose number is skipped when ``rx_unpack`` accepts the
+header that skips it. An aborted frame or a rejected header counts in RX_ERRORS when ``rx_unpack`` reads the FIFO entry
+that ends it or the header. A tile counts
 in RX_GOOD when its last beat is broadcast and in TILES_OUT when its last pixel is taken, and IDLE rises within 2
 cycles of the last of these events.
 
@@ -258,12 +262,25 @@ pending. The term banks are not cleared by any reset.
 Sender rule
 -----------
 
-A sender may start a frame only while (frames started) - RELEASED <= 1, that is with at most two frames unreleased, the
-new one included. Every frame started counts, one whose header the link corrupted included, because a rejected header is
-released. The difference is taken as a signed 8-bit number. RELEASED wraps at 256, and a frame that the link splits into
-two bursts is released once for each burst, so RELEASED can run ahead of the frames started and the signed difference
-then only lets the sender start earlier. After any reset the sender waits for STATUS.READY = 1 and STATUS.IDLE = 1 and
-takes RELEASED as its count.
+The sender numbers its frames: FRAME in the header is its count of frames started before this one, modulo 256. It may
+start a frame only while (frames started) - RELEASED <= 1, taken as a signed 8-bit number, that is with at most two
+frames unreleased, the new one included.
+
+``rx_unpack`` keeps the number N that it expects next, 0 after a core reset and kept through receive resets. It accepts
+a header only when its magic, length and complement are right and FRAME is N or N + 1 (modulo 256). FRAME = N + 1 means
+that frame N never reached a slot: the link lost it whole, corrupted its header or joined it to the frame before it, or
+it overflowed before its header entered the FIFO. Frame N is then released when the header of frame N + 1 is accepted. N
+becomes FRAME + 1. Any other header is rejected and releases nothing. A frame whose header was accepted is released
+once, when its tile is computed or discarded. So every frame that the sender starts is released once, after any of the
+link errors in the table below, and RELEASED never runs ahead of the frames started. The one exception is a payload word
+after a gap inside a frame that passes every header check, which a random payload does with a probability of 2^-47.
+
+RELEASED falls behind the frames started only for frames lost at the end of the stream, which no later header has
+skipped yet. While (frames started) - RELEASED = 1 the sender starts its next frame as usual, and its header releases
+the lost one. With two frames unreleased the sender waits, and STATUS.IDLE = 1 in a read that begins at least 30 ns
+after the last word of its last frame reached, or would have reached, the PHY pins means that both were lost. Whenever
+the sender reads IDLE = 1 that way, RELEASED equals N and the sender may take RELEASED as its count. It does so in that
+case, so that the stream goes on with the number N, and after any reset, once STATUS.READY = 1 and STATUS.IDLE = 1.
 
 Where requests meet
 ===================
@@ -314,27 +331,40 @@ Where requests meet
      - Not affected.
    * - FIFO full when a word must be written
      - Overflow. The frame is aborted, an abort entry is written when there is room and the rest of the
-       frame is dropped until ``rx_valid`` falls. When ``rx_unpack`` reads the abort entry, the frame's tile,
-       if it has one, is discarded, and RX_ERRORS[15:0] and RELEASED increment. Every overflowed frame is
-       counted, also when several overflow while an earlier abort entry still waits for room, and so is every
-       rejected header, however many arrive while the FIFO is full. A receive reset that empties the FIFO
-       before the abort entry is read leaves the frame out of RX_ERRORS, and RELEASED then counts it only
-       if its tile had started to fill a slot.
+       frame is dropped until ``rx_valid`` falls. When ``rx_unpack`` reads the abort entry, RX_ERRORS[15:0]
+       increments and the frame's tile, if it has one, is discarded and released. A frame that overflowed
+       before its header entered the FIFO has no tile and is released when the next accepted header skips
+       its number. Every overflowed frame is counted, also when several overflow while an earlier abort
+       entry still waits for room, and so is every rejected header, however many arrive while the FIFO is
+       full. A receive reset that empties the FIFO before the abort entry is read leaves the frame out of
+       RX_ERRORS, and RELEASED then counts it only if its tile had started to fill a slot; the sender takes
+       its count back after the reset (Sender rule).
    * - FIFO empty
      - ``rx_unpack`` waits and nothing is lost.
-   * - Start word reaches ``rx_unpack`` with no free slot
+   * - Header reaches ``rx_unpack`` with no free slot
      - ``rx_unpack`` holds the FIFO until a slot is released. If the FIFO fills meanwhile, the next word
        overflows as above.
    * - Short frame (``rx_valid`` low before word 385)
-     - Aborted as above and counted in RX_ERRORS[15:0].
+     - Aborted as above and counted in RX_ERRORS[15:0]. A frame that ends after its header leaves no tile and
+       is released when the next accepted header skips its number.
+   * - Frame split into two bursts (``rx_valid`` low for some cycles inside a frame)
+     - The first burst is a short frame, whose tile is discarded and released. The first word of the second
+       burst fails the header check, so that burst is a bad header and releases nothing: the frame is
+       released once.
    * - Long frame (``rx_valid`` still high after word 385)
      - Aborted as above and counted in RX_ERRORS[15:0]. Two frames with no idle cycle between them make one
-       long frame.
-   * - Bad header (wrong magic or length)
-     - The frame is dropped until ``rx_valid`` falls, counted in RX_ERRORS[31:16] and released at once
-       (RELEASED increments). No slot is used.
-   * - Start tag in the middle of a tile
-     - The old tile is discarded (RX_ERRORS[15:0] and RELEASED increment) and the new one is received.
+       long frame: the first frame's tile is discarded and released, and the second frame is released when
+       the next accepted header skips its number.
+   * - Bad header (wrong magic, length or complement, or FRAME other than N or N + 1)
+     - The frame is dropped until ``rx_valid`` falls and counted in RX_ERRORS[31:16]. It uses no slot and
+       releases nothing; a frame whose own header the link corrupted is released when the next accepted
+       header skips its number.
+   * - Frame lost whole (none of its words reaches the PHY pins)
+     - Nothing is counted. The frame is released when the next accepted header skips its number, or, if no
+       later frame can start, the sender takes its count back at STATUS.IDLE = 1 (Sender rule).
+   * - Header in the middle of a tile
+     - The old tile is discarded (RX_ERRORS[15:0] and RELEASED increment) and the header is then taken as
+       any other.
    * - Words while the receive domain is in reset
      - Ignored. After the release no header is accepted until ``rx_valid`` has been low for a cycle.
    * - ``pix_ready`` low

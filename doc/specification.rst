@@ -17,9 +17,9 @@ Data flow
 
 A tile arrives as a frame of 385 words of 64 bits at 500 MHz: a header and 384 payload words that carry the 1,024
 coefficients at 12 bits per part. ``rx_capture`` registers the words beside the PHY, checks the header and the frame
-length and writes the payload into a 64-entry two-clock FIFO with two tag bits per word (frame start, abort). On the
-core clock ``rx_unpack`` turns every three words into four 48-bit beats of two coefficients, and ``broadcast`` writes
-each beat into the free spectrum slot of all four partitions.
+length and writes the header and the payload into a 64-entry two-clock FIFO with two tag bits per word (frame start,
+abort). On the core clock ``rx_unpack`` checks the header's frame number, turns every three words into four 48-bit beats
+of two coefficients, and ``broadcast`` writes each beat into the free spectrum slot of all four partitions.
 
 Each partition holds a quarter of the term list, 1,024 term words of two terms. When a tile is complete in every
 partition and an intensity buffer is free, ``tile_sched`` starts all four. Each of a partition's two lanes takes one
@@ -42,8 +42,8 @@ Unit               Level      Clock                  Function
                                                      FIFO write, drop of the rest of a bad frame
 ``rx_fifo``        top        ``rx_clk``, ``clk``    64 x 64 two-clock SRAM, 64 x 2 tag flops, Gray pointers
 ``rx_unpack``      top        ``clk``                three words into four beats, slot and beat address,
-                                                     resynchronization on the start tag, discard of an aborted
-                                                     tile
+                                                     frame number check, resynchronization on the start tag,
+                                                     discard of an aborted tile
 ``broadcast``      top        ``clk``                the ``bc_`` bus to the four partitions
 ``tile_sched``     top        ``clk``                slot and buffer states, tile start and done, copied
                                                      configuration, partition clock enable
@@ -429,8 +429,8 @@ Effect of each reset alone
   once either way. Everything behind the slots continues. After the release the capture waits for ``rx_valid`` low
   before it accepts a header.
 
-After any reset a sender waits for STATUS.READY = 1 and STATUS.IDLE = 1 and takes RELEASED as its count of released
-frames.
+After any reset a sender waits for STATUS.READY = 1 and STATUS.IDLE = 1 and takes RELEASED as its count of frames
+started (interface, Sender rule). A receive reset leaves the frame number that ``rx_unpack`` expects as it was.
 
 Ports while the logic behind them is in reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -881,7 +881,8 @@ File                         Content
                              (results a lane gives per tile); ``#`` lines are notes
 ``terms.hex``                TERM_DATA values, 8 hex digits: for partition p = 0 to 3, words 0 to N - 1, quarters
                              0 to 3 (4 N values a partition, written from TERM_ADDR = p << 12)
-``frames.hex``               per tile 385 frame words of 16 hex digits, header tag = tile number
+``frames.hex``               per tile 385 frame words of 16 hex digits, header tag = tile number; the bench's
+                             sender writes FRAME and its complement into header bits [31:16]
 ``pixels.hex``               per tile 1,024 pixels of 4 hex digits in stream order n = 32 x + y
 ``results_p<p>_l<l>.hex``    per tile the lane's results in output order, 11 hex digits =
                              {f[9:0], imaginary[15:0], real[15:0]}

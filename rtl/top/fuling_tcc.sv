@@ -61,8 +61,7 @@ module fuling_tcc (
   logic             tile_good;
   logic             tile_discard;
   logic             tile_active;
-  logic             frame_dropped;
-  logic             header_rejected;
+  logic             frame_skipped;
   logic             beat_valid;
   logic             beat_slot;
   logic [8:0]       beat_address;
@@ -241,8 +240,7 @@ module fuling_tcc (
     .tile_good      (tile_good),
     .tile_discard   (tile_discard),
     .tile_active    (tile_active),
-    .frame_dropped  (frame_dropped),
-    .header_rejected (header_rejected),
+    .frame_skipped  (frame_skipped),
     .beat_valid     (beat_valid),
     .beat_slot      (beat_slot),
     .beat_address   (beat_address),
@@ -334,8 +332,7 @@ module fuling_tcc (
     .tile_claim             (tile_claim),
     .tile_good              (tile_good),
     .tile_discard           (tile_discard),
-    .frame_dropped          (frame_dropped),
-    .header_rejected        (header_rejected),
+    .frame_skipped          (frame_skipped),
     .fill_slot              (fill_slot),
     .fill_slot_free         (fill_slot_free),
     .receive_busy           (word_valid || beat_valid || bc_valid),

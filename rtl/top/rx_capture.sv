@@ -12,6 +12,7 @@ module rx_capture (
 
   localparam logic [15:0] MAGIC = 16'h7CC1;
   localparam logic [15:0] PAYLOAD_WORDS = 16'd384;
+  localparam logic [8:0]  FRAME_WORDS = 9'd385;
 
   typedef enum logic [1:0] {
     WAIT_LOW,
@@ -59,14 +60,18 @@ module rx_capture (
   end
 
   // frame checks
-  assign header_good = (capture_data[63:48] == MAGIC) && (capture_data[47:32] == PAYLOAD_WORDS);
-  assign held_valid = (state == PAYLOAD) && (word_count != 9'd0);
-  assign frame_complete = (word_count == PAYLOAD_WORDS[8:0]);
-  assign word_in = (state == PAYLOAD) && capture_valid && !frame_complete;
+  // The frame number is checked against the expected one on the core side, so only its complement is checked here.
+  assign header_good = (capture_data[63:48] == MAGIC) && (capture_data[47:32] == PAYLOAD_WORDS)
+                       && (capture_data[23:16] == ~capture_data[31:24]);
+  assign held_valid = (state == PAYLOAD);
+  assign frame_complete = (word_count == FRAME_WORDS);
+  assign word_in = ((state == LOOK) && capture_valid && header_good)
+                   || ((state == PAYLOAD) && capture_valid && !frame_complete);
   assign frame_end = (state == PAYLOAD) && (!capture_valid || frame_complete);
 
-  // The held word is written one cycle after capture, tagged abort when the frame proves short or long. A first
-  // word that is also the last loses its start tag, since start with abort marks a rejected header.
+  // The header and every payload word are written one cycle after capture, the last tagged abort when the frame
+  // proves short or long. A header that is also the last word loses its start tag, since start with abort marks a
+  // rejected header.
   assign held_blocked = fifo_full || abort_pending || notice_pending;
   assign held_write = held_valid && !held_blocked;
   assign held_abort = frame_end && (capture_valid || !frame_complete);
@@ -102,7 +107,7 @@ module rx_capture (
       endcase
 
       if (state != PAYLOAD) begin
-        word_count <= 9'd0;
+        word_count <= {8'd0, word_in};
       end else if (word_in) begin
         word_count <= word_count + 9'd1;
       end
@@ -112,14 +117,14 @@ module rx_capture (
   always_ff @(posedge clk) begin
     if (word_in) begin
       held_data <= capture_data;
-      held_start <= (word_count == 9'd0);
+      held_start <= (state == LOOK);
     end
   end
 
   // Pending entries, written when the FIFO has room, aborts first: each aborted frame and each rejected header gets an
   // entry of its own, however many arrive while earlier ones wait. The counts wrap at 2^16 like the RX_ERRORS fields,
   // and a wrap loses a multiple of 2^16 entries, which leaves those fields and RELEASED as they would be.
-  assign abort_event = overflow || (frame_end && !held_valid);
+  assign abort_event = overflow;
   assign notice_event = (state == LOOK) && capture_valid && !header_good;
   assign abort_pending = (aborts_pending != 16'd0);
   assign notice_pending = (notices_pending != 16'd0);

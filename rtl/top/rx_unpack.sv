@@ -15,8 +15,7 @@ module rx_unpack (
   output logic        tile_good,
   output logic        tile_discard,
   output logic        tile_active,
-  output logic        frame_dropped,
-  output logic        header_rejected,
+  output logic        frame_skipped,
 
   output logic        beat_valid,
   output logic        beat_slot,
@@ -34,6 +33,14 @@ module rx_unpack (
   logic [47:0] leftover;
   logic [8:0]  beat_count;
 
+  logic [7:0]  expected;
+  logic [7:0]  frame_number;
+  logic [7:0]  number_step;
+  logic        number_good;
+  logic        header_accept;
+  logic        frame_dropped;
+  logic        header_rejected;
+
   logic        close_tile;
   logic        open_tile;
   logic        data_word;
@@ -42,19 +49,35 @@ module rx_unpack (
   logic        emit;
   logic [47:0] beat_next;
 
-  // a start or abort entry closes an open tile, and a start word waits for a free slot
+  // frame number check
+  // A header may skip one number, that of a frame which never reached a slot, and that frame is released with it.
+  assign frame_number = word_data[31:24];
+  assign number_step = frame_number - expected;
+  assign number_good = (number_step[7:1] == 7'd0);
+  assign header_accept = word_start && !word_abort && number_good;
+
+  // a start or abort entry closes an open tile, and an accepted header waits for a free slot
   assign close_tile = word_valid && !extra_pending && tile_active && (word_start || word_abort);
-  assign open_tile = word_valid && !extra_pending && !tile_active && word_start && !word_abort && fill_slot_free;
-  assign word_take = word_valid && !extra_pending && !(word_start && tile_active) && !(word_start && !word_abort && !fill_slot_free);
-  assign data_word = word_take && !word_abort && (tile_active || word_start);
+  assign open_tile = word_valid && !extra_pending && !tile_active && header_accept && fill_slot_free;
+  assign word_take = word_valid && !extra_pending && !(word_start && tile_active) && !(header_accept && !fill_slot_free);
+  assign data_word = word_take && !word_start && !word_abort && tile_active;
   assign emit = data_word || extra_pending;
   assign last_beat = (beat_count == 9'd511);
 
   assign tile_claim = open_tile;
   assign tile_discard = close_tile;
+  assign frame_skipped = open_tile && number_step[0];
   assign frame_dropped = word_take && word_abort && !word_start && !tile_active;
-  assign header_rejected = word_take && word_abort && word_start;
+  assign header_rejected = word_take && word_start && (word_abort || !number_good);
   assign tile_complete = extra_pending && last_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected <= 8'd0;
+    end else if (open_tile) begin
+      expected <= frame_number + 8'd1;
+    end
+  end
 
   // three words make four beats
   always_comb begin
@@ -121,7 +144,7 @@ module rx_unpack (
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      beat_slot <= open_tile ? fill_slot : slot;
+      beat_slot <= slot;
       beat_address <= beat_count;
       beat_data <= beat_next;
     end

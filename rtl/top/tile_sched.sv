@@ -11,8 +11,7 @@ module tile_sched (
   input  logic        tile_claim,
   input  logic        tile_good,
   input  logic        tile_discard,
-  input  logic        frame_dropped,
-  input  logic        header_rejected,
+  input  logic        frame_skipped,
   output logic        fill_slot,
   output logic        fill_slot_free,
   input  logic        receive_busy,
@@ -132,15 +131,15 @@ module tile_sched (
   end
 
   // status
-  // Every frame counts once in released: a tile computed or discarded, an aborted frame that left no word in a slot,
-  // and a rejected header, which is released at once. The sender's count of frames in flight then stays exact.
+  // Every frame that the sender numbered counts once: a tile computed or discarded, or a number that an accepted header
+  // skipped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released <= 8'd0;
       tiles_out <= 16'd0;
       idle <= 1'b0;
     end else begin
-      released <= released + {7'd0, all_done} + {7'd0, fill_release || frame_dropped} + {7'd0, header_rejected};
+      released <= released + {7'd0, all_done} + {7'd0, fill_release} + {7'd0, frame_skipped};
       if (tile_pixels_done) begin
         tiles_out <= tiles_out + 16'd1;
       end
