@@ -113,7 +113,7 @@ module reset_unknowns_tb;
       check("tile_good", dut.tile_good);
       check("tile_discard", dut.tile_discard);
       check("tile_active", dut.tile_active);
-      check("frame_dropped", dut.frame_dropped);
+      check("frame_skipped", dut.frame_skipped);
       check("beat_valid", dut.beat_valid);
       check("bc_valid", dut.bc_valid);
       check("bridge_start", dut.bridge_start);
