@@ -9,9 +9,10 @@ by the same bench through ``designs/tcc_part.json`` (instance ``dut.u_part0``, a
 Figures
 -------
 
-The figures below come from ``signoff run signoff/fuling_tcc.toml -j 4 --only lock,design,bench,coverage,mutants`` at
-commit b60e1f4 (run fuling_tcc_function_1). All five checks pass. The partition's whole sign-off run on the same
-tree (tcc_part_signoff_6) passes its bench and coverage as well. Gate-level runs of the top were not part of this run.
+The figures below come from ``signoff run signoff/fuling_tcc.toml -j 3 --only lock,design,bench,coverage,mutants`` on
+the RTL of commit 77b062d with the bench of 54952bc (run fuling_tcc_function_2). All five checks pass. Gate-level runs
+of the top were not part of this run. The tile intervals are those of b60e1f4 (fuling_tcc_function_1), and the idle
+window starts and ends 10 and 30 ns later (the cause was not traced).
 
 ==========================================  =======================  =========================================
 figure                                      value                    note
@@ -19,10 +20,11 @@ figure                                      value                    note
 bench_tile_cycles (workload, 8,192 terms)   1,320                    intervals alternate 1,435 and 1,204
 bench_wideband_tile_cycles (BAND = 16)      1,491                    reported only, analysed below
 bench_short_groups_tile_cycles              1,626                    one- and two-term groups, reported only
+bench_tile_cycles_after_join and the rest   1,320                    after each link error, see below
 busy window                                 988,440 to 996,360 ns
-idle window (link idle, rx_clk running)     997,720 to 1,000,700 ns
-coverage, lines                             100%                     1,112 of 1,112
-coverage, branches                          100%                     467 of 467
+idle window (link idle, rx_clk running)     997,730 to 1,000,730 ns
+coverage, lines                             100%                     1,117 of 1,117
+coverage, branches                          100%                     468 of 468
 mutants, all modules                        28 of 30                 bar 26, one more proved equivalent
 mutants, control logic                      19 of 20                 bar 14, the lane gate enable survives
 ==========================================  =======================  =========================================
@@ -102,14 +104,56 @@ test=overflow,overflow_errors           a second overflowed frame or rejected he
                                         entry waited for room was not counted
 test=resets,receive_release             a receive reset 12 ns after a frame's last word at the PHY       b60e1f4
                                         pins counted two releases for one kept tile
+test=frames,...,split_frame             a frame split after word 1 for 3 cycles was released twice, the  77b062d
+                                        sender started a fifth frame with pix_ready low and a tile was
+                                        lost in the overflow
+test=index,joined_frames                two joined frames left RELEASED one behind: 2,040 cycles a tile  77b062d
+                                        after the join, and no release within 40 us after a second join
+test=apb_reset,lost_frame               a frame lost whole left RELEASED one behind: 2,040 cycles a      77b062d
+                                        tile after the loss
+test=overflow,...,lost_two              2,040 cycles a tile after a third loss that followed two lost    77b062d
+                                        in a row
+test=terms,corrupted_header             a header with one complement bit flipped was accepted, giving    77b062d
+                                        1,020 wrong pixels, and not counted in RX_ERRORS[31:16]
+test=frames,...,frame_wrap              frame 255 lost: RELEASED rose by 2 for 3 frames started          77b062d
 ======================================  ===============================================================  =========
+
+Link errors and the sender's count
+----------------------------------
+
+Before commit 77b062d a frame that the link split into two bursts was released twice, and two joined frames or a frame
+lost whole left RELEASED one behind the frames started until a reset. Since the receiver cannot tell a split frame's
+second burst from a corrupted header, nor see a frame lost whole, the header now carries the sender's frame number, and
+a header that skips a number releases the skipped frame (interface, Sender rule). The six tests below were run on the
+RTL of 0ef71e7 and on that of 77b062d with the bench of 54952bc; the intervals are the mean of the last six intervals
+of the nine tiles after each error, from the first-pixel cycles as ``bench_tile_cycles``.
+
+===========================  ==================================================  ==================================
+test                         RTL of 0ef71e7                                      RTL of 77b062d
+===========================  ==================================================  ==================================
+split_frame                  split frame released twice, a fifth frame started   released once, five tiles out
+                             with pix_ready low, one tile lost                   (splits after words 1, 382 and one
+                                                                                 drawn at random)
+joined_frames                2,040 cycles a tile after the join, no release      1,320 and 1,320 cycles a tile
+                             within 40 us after the second join
+lost_frame                   2,040 cycles a tile after the loss                  1,320
+lost_two                     2,040 after a third loss that followed two in a     1,320 and 1,320, the sender taking
+                             row                                                 back two frames at IDLE
+corrupted_header             the frame accepted, 1,020 pixels wrong              rejected, released by the next
+                                                                                 header; 1,320
+frame_wrap                   RELEASED rose by 2 for 3 frames started             frame 255 released by frame 0
+===========================  ==================================================  ==================================
+
+The workload case has SHIFT 21, and ``split_frame`` uses the case ``small`` (TERM_WORDS 64), as no case has fewer term
+words. Two frames lost in a row did not stop the stream on the old RTL either once the bench's sender took its count
+back at IDLE, so ``lost_two`` failed there only at the loss that follows.
 
 Mutants
 -------
 
-The draw of 30 mutants over all modules and 20 in control logic passes its bars. At b60e1f4 it leaves three survivors:
-``apb_bridge.held_write``, ``tile_sched.gate_hold[1]`` and the lane clock-gate enable stuck at 1, which an earlier
-draw had proved equivalent. Before the change below an earlier draw left ``result_port.next_lane`` as well.
+The draw of 30 mutants over all modules and 20 in control logic passes its bars. At b60e1f4 and at 77b062d it leaves
+three survivors: ``apb_bridge.held_write``, ``tile_sched.gate_hold[1]`` and the lane clock-gate enable stuck at 1, which
+an earlier draw had proved equivalent. Before the change below an earlier draw left ``result_port.next_lane`` as well.
 
 ``result_port.next_lane`` stuck at 1 in the logic of ``found`` (mutant 99, in ``u_part1``) is now caught by
 test=short_groups. With it, a partition whose next lane is 0 finds no result while only lane 1 holds one, so lane 1 can

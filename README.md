@@ -8,6 +8,12 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 
 ![Routed top level on the 1.5:1 outline](doc/images/fuling_tcc_routed.png)
 
+Commit 77b062d changes the receive path of the top: each frame header carries the sender's frame number, so that
+STATUS.RELEASED counts every frame that the sender starts once, also after a frame that the link splits, joins to
+another, corrupts or loses whole (interface, Sender rule). The partition's files are unchanged. **The top's layout of
+this RTL is not signed off yet**: it is being built again from synthesis, and `signoff/pending` lists it with the
+figures of the stages that have run. Every layout and sign-off figure below is that of the build of the RTL before it.
+
 The design at the RTL of commit b60e1f4, built from the files of commit 1e5db6e, is **signed off at both levels**.
 The partition `tcc_part`, whose files the RTL change leaves as they are, gives **SIGNOFF PASS** on the 1.5:1 outline
 (170.1 x 141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at
@@ -51,7 +57,11 @@ the RTL before it and passes after it ([runs/bench.rst](runs/bench.rst), Faults 
 `clk`-register access answered in core reset ends with `apb_pslverr`; `core_reset_pslverr`), `rx_capture` (each
 overflowed frame and rejected header gets its own FIFO entry; `overflow_errors`) and `tile_sched` (a receive reset in
 the cycle in which a slot fills releases it once; `receive_release`). Commit a5c5226 bounds the receive FIFO's tags
-and the bridge's held access to one core period again, with the reason derived in the constraints.
+and the bridge's held access to one core period again, with the reason derived in the constraints. Commit 77b062d
+changes `rx_capture` (the header enters the FIFO as the frame's start entry, and the complement of its frame number is
+checked), `rx_unpack` (the frame number check, and the release of a skipped number) and `tile_sched` (what RELEASED
+counts), for the bench tests `split_frame`, `joined_frames`, `lost_frame`, `lost_two`, `corrupted_header` and
+`frame_wrap`, each of which failed on the RTL before it (commit 54952bc; [runs/bench.rst](runs/bench.rst)).
 
 ## Targets and measured results
 
@@ -62,12 +72,13 @@ b60e1f4 on the 441.36 x 303.60 um outline from the files of commit 1e5db6e (the 
 of cc06b23, which 1e5db6e keeps, then eco_wire_8, eco_skew_10, eco_slew_6 and the last round eco_final_11): runs
 fuling_tcc_finish_20, fuling_tcc_signoff_19, fuling_tcc_flat_14 and the own checks recorded in
 [runs/checks_impl.rst](runs/checks_impl.rst). The bench figures (throughput, coverage, mutants) come from the RTL of
-b60e1f4 (fuling_tcc_function_1), with the same tile intervals as before. Every figure that rests on the kit's abstract, typical-only SRAM views or
-on the project's PHY views is an estimate.
+77b062d with the bench of 54952bc (fuling_tcc_function_2), with the same tile intervals as at b60e1f4, and 1,320
+cycles a tile again after each link error of the bench (`bench_tile_cycles_after_join` and the others). Every figure
+that rests on the kit's abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles | bench `test=workload`, `bench_tile_cycles` ([runs/bench.rst](runs/bench.rst)) |
+| Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles, and 1,320 after a split, joined, corrupted or lost frame | bench `test=workload`, `bench_tile_cycles`; tests `joined_frames`, `lost_frame`, `lost_two`, `corrupted_header` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,491 with the wideband list) | 1,491 cycles | bench `test=wideband`; cause in [runs/bench.rst](runs/bench.rst) |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +1.2 ps at SS in func in sign-off (signoff_19, `ctl_shift[2]` into `u_part3`) and in the flow (finish_20); flat timing of both levels +5.1 ps (`ctl_shift[2]` into `u_part3`'s control inputs; `pix_ready` +9.8 ps; flat_14), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
 | Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +5.3 ps at FF in func and in shift (signoff_19; flat timing +5.3 ps, flat_14) |  as above |
@@ -154,8 +165,12 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 ## Open items
 
-`signoff/pending` is empty. What is still open:
+What is still open:
 
+- The top's layout of the RTL of 77b062d is being built from synthesis and has no final database yet.
+  `signoff/pending` (fuling_tcc_layout) gives the figures of the stages that have run. The top's sign-off, flat timing
+  of both levels and the own checks of the layout have not run on it, and the items below that name figures of
+  signoff_19, flat_14 or the eco rounds describe the build of b60e1f4.
 - The top's setup margin is thin: +1.2 ps at SS in sign-off (signoff_19) and +5.1 ps in flat timing (flat_14), both
   on the partitions' control inputs from the top (`ctl_shift[2]` into `u_part3`). The last round moves stages of the
   partitions' clock delay line to the super-low threshold while the top's setup stays positive in its session, which
@@ -189,14 +204,16 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
   and the end registers of those paths at the super-low threshold. The path itself (`pix_ready` through cells of the
   super-low threshold to the pixel queue) is not restructured.
 - Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1) and,
-  at b60e1f4, a lane's clock-gate enable stuck at 1, both of which `make check-clock-gating` catches outside
-  sign-off, and `apb_bridge.held_write` inverted, which is equivalent at the specified clocks (fuling_tcc_function_1;
-  [runs/bench.rst](runs/bench.rst)).
-- Known weaknesses of the receive path and its status, found by reading the RTL and not changed: a frame that the link
-  splits into two bursts is released twice (the short frame and the rejected header of its second burst), which the
-  sender rule's signed difference absorbs; a receive reset that loses a frame before it reaches a slot leaves it out
-  of RELEASED; IDLE does not see a frame still in `rx_capture` or in its pointer's synchronizer, so it can read 1
-  for a few cycles while a frame enters; the pending abort and notice counts of `rx_capture` wrap at 2^16, which
-  leaves the 16-bit and 8-bit counters as they would be. The bench does not test the signed difference of the
-  sender rule, and it reaches the state in which both intensity buffers wait for the column pass by timing alone,
+  at b60e1f4, a lane's clock-gate enable stuck at 1, both of which `make check-clock-gating` catches outside sign-off,
+  and `apb_bridge.held_write` inverted, which is equivalent at the specified clocks (fuling_tcc_function_1 and, at
+  77b062d, fuling_tcc_function_2; [runs/bench.rst](runs/bench.rst)).
+- Known weaknesses of the receive path and its status, found by reading the RTL and not changed: a payload word after
+  a gap inside a frame that passes every header check (magic, length, complement and a frame number of N or N + 1,
+  2^-47 for a random word) is taken as a header, and RELEASED can then run one frame ahead; a receive reset that loses
+  a frame before it reaches a slot leaves it out of RELEASED until the sender takes its count back at IDLE, as the
+  sender rule asks after any reset; IDLE does not see a frame still in `rx_capture` or in its pointer's synchronizer,
+  so it can read 1 for a few cycles while a frame enters; the pending abort and notice counts of `rx_capture` wrap at
+  2^16, which leaves the 16-bit and 8-bit counters as they would be. RELEASED never runs ahead in the bench, so the
+  signed difference of the sender rule is not exercised, a header numbered N + 2 at the wrap from 255 to 0 is not
+  sent, and the bench reaches the state in which both intensity buffers wait for the column pass by timing alone,
   since it may not look inside the design.
