@@ -206,8 +206,8 @@ Field           Meaning
 ==============  ======================================================================================
 READY           the core is out of reset and the post-reset clear of the intensity banks is done
 IDLE            no tile anywhere: FIFO, slots, partitions, buffers and pixel output all empty
-RELEASED        8-bit wrapping count of frames released since core reset, each frame numbered by the sender
-                once: a tile computed or discarded, and a frame whose number an accepted header skips
+RELEASED        8-bit wrapping count of frames released since core reset, each frame once: a tile computed or
+                discarded, or a frame whose number an accepted header skips
 TILES_OUT       16-bit wrapping count of tiles whose last pixel has left
 RX_GOOD         16-bit count of tiles accepted into a slot (all 384 payload words, 512 beats broadcast)
 RX_ERRORS low   16-bit count of aborted frames: short, long and overflow
@@ -216,12 +216,11 @@ RX_ERRORS high  16-bit count of rejected headers (wrong magic, length, FRAME com
 
 The counters wrap and are cleared by a core reset only. A read returns the fields of one ``clk`` cycle within the
 access, and each field follows the event it counts within 2 ``clk`` cycles. A computed tile counts in RELEASED when the
-last of its four ``ctl_done`` pulses reaches the top, a discarded tile when ``rx_unpack`` reads the FIFO entry that
-ends it or a receive reset frees its filling slot, and a frame whose number is skipped when ``rx_unpack`` accepts the
-header that skips it. An aborted frame or a rejected header counts in RX_ERRORS when ``rx_unpack`` reads the FIFO entry
-that ends it or the header. A tile counts
-in RX_GOOD when its last beat is broadcast and in TILES_OUT when its last pixel is taken, and IDLE rises within 2
-cycles of the last of these events.
+last of its four ``ctl_done`` pulses reaches the top, a discarded tile when ``rx_unpack`` reads the FIFO entry that ends
+it or a receive reset frees its filling slot, and a frame whose number is skipped when ``rx_unpack`` accepts the header
+that skips it. An aborted frame counts in RX_ERRORS when ``rx_unpack`` reads the FIFO entry that ends it, and a rejected
+header when ``rx_unpack`` reads it. A tile counts in RX_GOOD when its last beat is broadcast and in TILES_OUT when its
+last pixel is taken, and IDLE rises within 2 cycles of the last of these events.
 
 Access timing
 -------------

@@ -19,7 +19,8 @@ The partition `tcc_part`, whose files the RTL change leaves as they are, gives *
 (170.1 x 141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at
 25eb4eb after its timing views were rewritten (tcc_part_signoff_4), at a61e742 with the supply sources of the top's
 new floorplan (tcc_part_signoff_5), from a clean checkout of 16add69 (release_2), and rebuilt on a new machine from
-the files of 9ea532a with the bench of b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), each with the same figures.
+the files of 9ea532a with the bench of b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), each with the same figures,
+and again with the bench and top RTL of 77b062d around the same files (tcc_part_signoff_7: SIGNOFF PASS, 29 checks).
 The top `fuling_tcc` stands on a 441.36 x 303.60 um die (1.454:1), with the scan inputs above `u_part0`'s scan pins.
 It was built through the flow's stages from synthesis (place_21 to eco_round_4 from the files of cc06b23, which
 1e5db6e keeps), then by four rounds on the routed database: a third that repairs slew, setup and hold with every
@@ -67,7 +68,7 @@ counts), for the bench tests `split_frame`, `joined_frames`, `lost_frame`, `lost
 
 Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
 repeated at 25eb4eb (tcc_part_signoff_4), a61e742 (tcc_part_signoff_5) and from a clean checkout of 16add69
-(release_2), and again at b60e1f4 (tcc_part_signoff_6). Figures of the top's layout come from its build of the RTL of
+(release_2), and again at b60e1f4 (tcc_part_signoff_6) and 77b062d (tcc_part_signoff_7). Figures of the top's layout come from its build of the RTL of
 b60e1f4 on the 441.36 x 303.60 um outline from the files of commit 1e5db6e (the stages to eco_round_4 from the files
 of cc06b23, which 1e5db6e keeps, then eco_wire_8, eco_skew_10, eco_slew_6 and the last round eco_final_11): runs
 fuling_tcc_finish_20, fuling_tcc_signoff_19, fuling_tcc_flat_14 and the own checks recorded in
