@@ -13,7 +13,9 @@
 #     buffer beside the mux, and the delay stages left without a load are removed.
 #  4. Register clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS get a buffer of their own at
 #     their centroid, one for each cluster of such pins on a leaf net.
-#  5. The resizer's parasitics source is set to placement, and slew and setup are repaired ahead of the stage's hold
+#  5. A register that starts a setup miss and stands far from the loads of its outputs, with slack to spare at its
+#     inputs, moves to those loads, and the buffers that its old place needed go.
+#  6. The resizer's parasitics source is set to placement, and slew and setup are repaired ahead of the stage's hold
 #     repair (see the end of this file).
 
 set dbu [$block getDbUnitsPerMicron]
@@ -277,7 +279,224 @@ dict for {net_name iterms} $slow_pins {
 }
 puts "eco: $count clock buffers for slow clock pins"
 
-# 5. Repair on kept-up parasitics. The SPEF that the stage read leaves the resizer's parasitics source at detailed
+# 5. Launch registers far from their loads (between the markers below, which a probe may source on its own).
+# Cause (runs fuling_tcc_place_22 to fuling_tcc_eco_round_5, the RTL of 77b062d): the row engine's stage-4 select
+# u_intensity_acc.u_ifft.u_row.a_q4 was placed at y 244 um beside the stage-4 registers, while its 138 loads (the
+# muxes of shared4 and bypass4) stand beside stages 1 to 3 at y 38 to 70 um. Its paths ran south through three BUFx6f
+# repeaters of the placement stage and back north to u_twiddle4's rows at y 278 to 299 um, over 400 um of wire, and
+# gave every register-to-register miss of the top (-111.9 ps once routed, eco_round_5), while its own D input had
+# 757.9 ps of setup slack. A register that starts a setup miss at SS, with at least move_input_ps of setup slack on
+# each of its inputs and more than move_min_um (Manhattan) from the centroid of the loads that its outputs reach
+# through buffers, moves to that centroid; each buffer of those trees that stands more than move_min_um from the
+# centroid of the loads behind it is taken out (its loads join its input net), and slew repair below buffers the
+# nets again where they stand. The register's clock pin joins the leaf net of the nearest register of its clock
+# domain (the first driver above the clock pin that is not a buffer) within move_clock_reach_um of its new place.
+# The bounds are fixed here, not in the settings: a new variable would change the environment of every stage
+# (flow/openroad.sh), and with it the placement.
+#ECO-MOVE-BEGIN
+set move_input_ps 300
+set move_min_um 60
+set move_clock_reach_um 40
+set move_most 16
+proc eco_manhattan {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+# the loads behind a net through buffers: fills ::move_tree with buffer -> leaf points, returns the leaf points
+proc eco_tree_leaves {net depth} {
+  set points {}
+  if {$depth > 40} {
+    error "eco: buffer tree deeper than 40 at [$net getName]"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[eco_is_buffer $inst]} {
+      set below [eco_tree_leaves [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      dict set ::move_tree [$inst getName] $below
+      set points [concat $points $below]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
+      lappend points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend points [list $x $y]
+  }
+  return $points
+}
+proc eco_centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+proc eco_clock_domain {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![eco_is_buffer $inst]} {
+      return "inst [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+# the path ends are read whole first: a pin's slack read afterwards may run the search again and free them
+set move_starts {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max 0 -sort_by_slack] {
+  set start [get_property $path_end startpoint]
+  if {[string first / [get_full_name $start]] < 0 || [catch {get_cells -of_objects $start} cell] || ![llength $cell]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  if {![dict exists $move_starts $name]} {
+    dict set move_starts $name [get_property $path_end slack]
+  }
+}
+puts "eco: [dict size $move_starts] registers start a setup miss at SS"
+set move_input_limit [sta::time_sta_ui [expr {$move_input_ps * 1e-12}]]
+set moved_registers 0
+set removed_buffers 0
+dict for {name miss} $move_starts {
+  if {$moved_registers >= $move_most} {
+    puts "eco: $move_most registers moved, the rest left"
+    break
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set cell [get_cells $name]
+  set in_slack 1e30
+  set gate 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set in_slack [expr {min($in_slack, $slack)}]
+    }
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+      set gate 1
+    }
+  }
+  if {$gate || $in_slack < $move_input_limit} {
+    continue
+  }
+  set ::move_tree {}
+  set leaves {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set leaves [concat $leaves [eco_tree_leaves [$iterm getNet] 0]]
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  lassign [eco_centroid $leaves] cx cy
+  set clock_pin [$inst findITerm CLK]
+  lassign [$clock_pin getAvgXY] found rx ry
+  set distance [expr {[eco_manhattan $rx $ry $cx $cy] / double($dbu)}]
+  if {$distance <= $move_min_um} {
+    continue
+  }
+  # the leaf net of the nearest register of the same clock domain around the centroid
+  set domain [eco_clock_domain $clock_pin]
+  set reach [expr {$move_clock_reach_um * $dbu}]
+  set near {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_clock [$other findITerm CLK]
+    if {$other_clock eq "NULL" || [$other_clock getNet] eq "NULL" || ![string match *DF* [[$other getMaster] getName]]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set d [eco_manhattan $ox $oy $cx $cy]
+    if {$d <= $reach} {
+      lappend near [list $d $other_clock]
+    }
+  }
+  set leaf_net ""
+  foreach entry [lsort -real -index 0 $near] {
+    set other_clock [lindex $entry 1]
+    if {[eco_clock_domain $other_clock] eq $domain} {
+      set leaf_net [$other_clock getNet]
+      break
+    }
+  }
+  if {$leaf_net eq ""} {
+    puts [format "eco: %s (miss %.1f ps) stands %.1f um from its loads, but no register of its clock domain (%s) within %d um of them; left" \
+            $name $miss $distance $domain $move_clock_reach_um]
+    continue
+  }
+  # buffers far from their own loads go
+  set gone {}
+  dict for {buffer_name points} $::move_tree {
+    set buffer [$block findInst $buffer_name]
+    lassign [eco_centroid $points] bx by
+    lassign [[$buffer findITerm A] getAvgXY] found ax ay
+    if {[eco_manhattan $ax $ay $bx $by] / double($dbu) > $move_min_um} {
+      lappend gone $buffer_name
+    }
+  }
+  foreach buffer_name $gone {
+    set buffer [$block findInst $buffer_name]
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        eco_move $iterm $in_net
+      }
+    }
+    foreach bterm [$out_net getBTerms] {
+      error "eco: buffer $buffer_name drives the port [$bterm getName]"
+    }
+    dict unset before_location $buffer_name
+    odb::dbInst_destroy $buffer
+    if {[$out_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$out_net getWire]
+    }
+    odb::dbNet_destroy $out_net
+    incr removed_buffers
+  }
+  set old_net [[$clock_pin getNet] getName]
+  eco_move $clock_pin $leaf_net
+  lassign [$inst getLocation] old_x old_y
+  eco_place_near $inst [expr {$cx - [[$inst getBBox] getDX] / 2.0}] [expr {$cy - [[$inst getBBox] getDY] / 2.0}]
+  # not locked for legalization below, and counted as moved for the router
+  dict unset before_location $name
+  incr moved_registers
+  puts [format "eco: %s (miss %.1f ps, inputs %.1f ps) moved %.1f um from (%.1f %.1f) to the centroid of its %d loads (%.1f %.1f); %d of its %d tree buffers taken out (%s); clock from %s to %s" \
+          $name $miss $in_slack $distance [expr {$old_x / double($dbu)}] \
+          [expr {$old_y / double($dbu)}] [llength $leaves] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
+          [llength $gone] [dict size $::move_tree] [join $gone " "] $old_net [$leaf_net getName]]
+}
+puts "eco: $moved_registers launch registers moved to their loads, $removed_buffers buffers taken out"
+#ECO-MOVE-END
+
+# 6. Repair on kept-up parasitics. The SPEF that the stage read leaves the resizer's parasitics source at detailed
 # routing, for which it estimates no net that it changes: every repair command printed EST-0027 and timed new and
 # changed nets without their wires, so that the setup repair of run eco_2 claimed +0.3 ps and the routed result read
 # -201.5 ps. With the source set to placement, a net that a repair changes gets a Steiner-tree estimate and every
