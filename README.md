@@ -124,7 +124,7 @@ placement diverges in every run, and when the tool notices this late, placement 
 is redone when the content of its inputs changes.
 
 The full flow runs stage by stage: `make LEVEL=tcc_part finish` (synthesis to the final database, GDS, abstract and a
-timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the partition's final views; at the top, global route with its
+timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the partition's final views. At the top, the eco stage's own edits (`flow/fuling_tcc/eco_edits.tcl`) include moving a register that starts a setup miss to the centroid of its loads, where it stands over 60 um from them and its inputs have 300 ps of slack or more, with its clock pin on the nearest leaf of its clock domain (from commit cd2af5e); global route with its
 repair (`make LEVEL=fuling_tcc grt`) is a stage of its own ahead of detailed routing, and a second repair round
 (`make LEVEL=fuling_tcc eco_round`), a third that can split long wires with repeaters (`make LEVEL=fuling_tcc
 eco_wire`; with `ECOWIRE_SPLIT` = 0, as the build runs it, it lists them, splits none and repairs as the second
