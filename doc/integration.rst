@@ -7,10 +7,12 @@ Fuling-TCC is delivered as one hard block, ``fuling_tcc``, that holds four copie
 supply, clock, test and connect the block. Ports, registers and their behaviour are in the Fuling-TCC interface, and
 the design itself in the Fuling-TCC specification.
 
-The block is signed off at both levels. The top of the RTL of commit b60e1f4 was built from the files of commit
-1e5db6e on the outline below, with the scan input pins above ``u_part0``'s scan pins (runs fuling_tcc_place_21 to
-fuling_tcc_eco_final_11 and fuling_tcc_finish_20). Its whole sign-off run (fuling_tcc_signoff_19) gives SIGNOFF PASS,
-the partition's (tcc_part_signoff_6) too, and flat timing of both levels passes (run fuling_tcc_flat_14). Figures from
+The top of the RTL of commit 77b062d was built from the files of commit cd2af5e on the outline below, with the scan
+input pins above ``u_part0``'s scan pins (runs fuling_tcc_place_23 to fuling_tcc_eco_final_12 and
+fuling_tcc_finish_21). Its whole sign-off run (fuling_tcc_signoff_20) passes 28 checks and fails electrical on one
+pin (323.6 ps of slew against 0.32 ns, listed in the project's open items); the partition gives SIGNOFF PASS
+(tcc_part_signoff_8), and flat timing of both levels passes (run fuling_tcc_flat_15). The build before it, of the RTL
+of b60e1f4, was signed off at both levels (fuling_tcc_signoff_19, fuling_tcc_flat_14). Figures from
 runs name the run; a run named with "old outline" was made on the 447.36 x 299.28 um outline, and one named with
 "earlier outline" on that of 474.44 x 279.84 um. Figures that rest on the kit's abstract SRAM views or on the
 project's PHY views are estimates. Release 1.0 (commit c860c83) is the build of the RTL before b60e1f4; its figures
@@ -98,14 +100,14 @@ Figure (1.5:1 outline)             Value                                        
 =================================  ==========================================================  =====================
 partition drop                     0.36%, fed at the crossings of the top's M7 straps over     tcc_part_signoff_5
                                    its M6 pins (estimate)
-top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_19
+top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_20
                                    estimate)
-top plus partition                 1.88% at most (``u_part1`` VDD), against 3%                 fuling_tcc_summed_ir_8
+top plus partition                 1.88% at most, against 3%                                   fuling_tcc_summed_ir_9
                                                                                                (``make
                                                                                                check-summed-ir``)
 partition power                    32.0 mW at TT over the workload (estimate)                  tcc_part_signoff_3
-standard-cell power, both levels   244.9 mW at full load, 3.27 mW between swaths, 1.33%        fuling_tcc_idle_10 on
-                                   (estimate, RTL activity)                                    fuling_tcc_finish_20
+standard-cell power, both levels   245.7 mW at full load, 3.32 mW between swaths, 1.35%        fuling_tcc_idle_11 on
+                                   (estimate, RTL activity)                                    fuling_tcc_finish_21
 =================================  ==========================================================  =====================
 
 The SRAMs draw 105 mW by the specification's figures (1.5 mW per spectrum bank, 3 mW per term bank, 2 mW per intensity
@@ -127,9 +129,9 @@ The three clocks are asynchronous to each other. ``rx_clk`` is recovered inside 
 Inside the block ``clk`` runs from its pin down the vertical channel to a root at the centre of the partition array,
 where one clock gate feeds the four partitions and the other branches feed the west column and the pixel registers.
 The tree balances the top's registers against the partitions' register arrival. On the final database of the
-current build the top's port registers see ``clk`` at a mean of 761.6 ps after the pin at SS, 572.4 ps at TT and
-467.4 ps at FF (sign-off's clock check, run fuling_tcc_signoff_19 on fuling_tcc_finish_20). The last round makes 3
-of the 13 stages of the partitions' clock delay line faster, so that the partitions' registers, and the mean over
+current build the top's port registers see ``clk`` at a mean of 746.1 ps after the pin at SS, 557.0 ps at TT and
+451.1 ps at FF (sign-off's clock check, run fuling_tcc_signoff_20 on fuling_tcc_finish_21). The last round makes 9
+of the 15 stages of the partitions' clock delay line faster, so that the partitions' registers, and the mean over
 both levels from which flat timing counts the port budgets, come earlier (``runs/fuling_tcc_eco.rst``). The fourth repair round clocks the launch
 registers of the worst paths earlier from taps of their own branch (eight registers in run fuling_tcc_eco_skew_6),
 and from commit 826ea18 sets the pixel registers' branch to the mean arrival again on the extracted wires
@@ -195,9 +197,9 @@ Chain length                       Flops a chain                 Run
 =================================  ============================  =====================================================
 each partition                     707 or 708                    scan shift check on the partition's final netlist
                                                                  of run tcc_part_finish_3 (run tcc_part_scan_1)
-top, partitions included           4,959 to 4,964                scan shift check on the final top with its
-                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_11 on
-                                                                 fuling_tcc_finish_20)
+top, partitions included           4,961 to 4,966                scan shift check on the final top with its
+                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_12 on
+                                                                 fuling_tcc_finish_21)
 =================================  ============================  =====================================================
 
 Views
@@ -248,20 +250,23 @@ that setting, or in a tool that cannot source the file and takes ``-clock <clock
 The partition's views of the plan outline come from its final database of run tcc_part_finish_3, which passes
 sign-off (runs tcc_part_signoff_3 and tcc_part_signoff_4); its Liberty views take an input's setup at 100 ps of input
 slew and its hold at 10 ps, and give each data input ``max_transition`` 100 ps, which the top must meet. The top's
-views come from its final database of run fuling_tcc_finish_20, which passes sign-off (fuling_tcc_signoff_19):
-``make handoff`` built both levels' views from those builds (run fuling_tcc_views_4), each Liberty corner in a session
-of its own.
+views of the last record come from the final database of run fuling_tcc_finish_20 (the RTL of b60e1f4), which
+passes sign-off (fuling_tcc_signoff_19): ``make handoff`` built both levels' views from those builds (run
+fuling_tcc_views_4), each Liberty corner in a session of its own. They have not been written from
+fuling_tcc_finish_21.
 
 Known limits
 ============
 
-- The top's setup margin at SS is +1.2 ps in sign-off (fuling_tcc_signoff_19) and +5.1 ps in flat timing of both
-  levels (fuling_tcc_flat_14), both on the partitions' control inputs from the top (``ctl_shift[2]`` into
-  ``u_part3``).
-- The margin of ``pix_ready``'s setup paths is +9.8 ps at SS in flat timing of both levels (run fuling_tcc_flat_14),
+- The top's setup margin at SS is +14.2 ps in sign-off (fuling_tcc_signoff_20, ``ctl_term_words[3]`` into
+  ``u_part3``) and +17.0 ps in flat timing of both levels (fuling_tcc_flat_15, inside ``u_part2``); hold at FF is
+  +4.4 ps (the pixel queue).
+- One pin of the top is over the slew limit: ``eco_slew_8/A``, 323.6 ps against 0.32 ns at SS
+  (fuling_tcc_signoff_20), on the scan enable of the row engine's ``a_q4``.
+- The margin of ``pix_ready``'s setup paths is +42.1 ps at SS in flat timing of both levels (run fuling_tcc_flat_15),
   which counts the port budget from the mean clock arrival over every register of both levels. The pixel registers
-  stand 37.2 to 40.9 ps after the top's mean clock arrival at SS in the last round's session, within sign-off's 50
-  ps (port skew 40.9 ps in fuling_tcc_signoff_19).
+  stand 20.3 to 24.3 ps after the top's mean clock arrival at SS in the last round's session, within sign-off's 50
+  ps (port skew 24.3 ps in fuling_tcc_signoff_20).
 - The top's placement depends on OpenROAD's thread count and on the order of objects in memory, which moves with the
   address-space layout, the environment and the checkout's folder (runs det_1, det_2). The flow pins each stage's
   count and runs OpenROAD with a fixed layout and only its own variables (``flow/openroad.sh``); two runs from one

@@ -644,119 +644,118 @@ hold the scan enable at the flops' SE pins rather than at the port.
      - in 400 ps (``rst_n``)
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +156.1 / +485.9
-     - +454.3 / +311.9
-     - +149.6 / +491.5
-     - +447.5 / +317.6
-     - +134.5 / +506.8
-     - +442.9 / +321.7
-     - +129.0 / +511.9
-     - +436.0 / +327.1
+     - +313.8 / +381.4
+     - +596.3 / +207.6
+     - +286.3 / +407.1
+     - +570.5 / +229.3
+     - +312.1 / +383.3
+     - +595.1 / +208.9
+     - +224.9 / +462.9
+     - +540.1 / +254.7
    * - broadcast
      - ``bc_valid``, ``bc_slot``, ``bc_addr``, ``bc_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +404.1 / +160.0
-     - +624.6 / +89.5
-     - +265.8 / +263.5
-     - +534.9 / +154.5
-     - +403.1 / +160.2
-     - +623.8 / +89.5
-     - +264.8 / +263.9
-     - +534.3 / +154.4
+     - +326.5 / +244.2
+     - +608.4 / +121.8
+     - +181.8 / +359.0
+     - +499.4 / +196.2
+     - +324.7 / +246.2
+     - +607.1 / +123.2
+     - +181.2 / +359.5
+     - +499.2 / +196.4
    * - term load
      - ``tl_valid``, ``tl_addr``, ``tl_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +332.5 / +179.2
-     - +596.8 / +127.9
-     - +156.5 / +316.1
-     - +486.9 / +204.3
-     - +331.4 / +182.8
-     - +595.7 / +130.7
-     - +155.2 / +318.9
-     - +485.8 / +206.3
+     - +292.9 / +222.9
+     - +609.3 / +108.8
+     - +152.7 / +318.4
+     - +520.0 / +169.0
+     - +289.7 / +225.1
+     - +606.6 / +110.7
+     - +151.2 / +345.1
+     - +518.7 / +198.4
    * - control inputs
      - ``ctl_start``, ``ctl_slot``, ``ctl_term_words``, ``ctl_shift``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +170.1 / +346.1
-     - +454.9 / +228.4
-     - +169.1 / +347.2
-     - +454.0 / +229.4
-     - +6.1 / +498.5
-     - +316.8 / +328.3
-     - +5.1 / +499.7
-     - +316.0 / +329.1
+     - +154.9 / +371.7
+     - +455.0 / +232.8
+     - +151.7 / +375.2
+     - +452.8 / +235.2
+     - +20.4 / +492.0
+     - +345.7 / +304.2
+     - +18.6 / +494.0
+     - +344.4 / +305.6
    * - done
      - ``ctl_done``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +140.5 / +512.8
-     - +490.7 / +272.6
-     - +130.2 / +508.8
-     - +451.5 / +294.0
-     - +308.8 / +355.9
-     - +609.1 / +175.1
-     - +110.8 / +518.5
-     - +467.6 / +296.8
+     - +106.9 / +577.4
+     - +426.6 / +348.6
+     - +108.2 / +579.6
+     - +403.6 / +364.5
+     - +319.3 / +380.4
+     - +582.4 / +219.9
+     - +281.0 / +412.3
+     - +553.1 / +241.8
    * - results
      - ``res_valid``, ``res_index``, ``res_data``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +105.8 / +419.6
-     - +437.9 / +234.3
-     - +73.1 / +406.0
-     - +411.8 / +222.2
-     - +157.9 / +380.0
-     - +473.5 / +210.1
-     - +116.4 / +394.9
-     - +437.7 / +219.8
+     - +147.7 / +364.2
+     - +432.7 / +229.3
+     - +134.7 / +366.4
+     - +415.2 / +230.3
+     - +178.3 / +360.7
+     - +446.4 / +225.6
+     - +138.9 / +344.9
+     - +403.9 / +216.3
    * - result permission
      - ``res_ready``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +170.1 / +459.3
-     - +461.7 / +289.7
-     - +135.3 / +490.7
-     - +422.9 / +328.6
-     - +173.6 / +472.1
-     - +458.6 / +295.7
-     - +174.0 / +460.7
-     - +473.0 / +289.9
+     - +134.0 / +544.9
+     - +500.2 / +286.0
+     - +245.8 / +444.5
+     - +542.7 / +243.0
+     - +406.3 / +304.7
+     - +659.8 / +148.6
+     - +138.0 / +537.9
+     - +461.8 / +302.4
    * - scan
      - ``scan_in``, ``scan_out``
      - in 400 ps, out 300 ps
      - 600 ps, 700 ps
      - mean ``clk`` arrival at the registers
-     - +123.3 / +100.1
-     - +295.2 / +78.5
-     - +538.0 / +188.9
-     - +714.8 / +106.4
-     - +538.4 / +188.9
-     - +719.5 / +106.4
-     - +362.1 / +159.4
-     - +613.5 / +85.3
+     - +84.3 / +129.7
+     - +285.3 / +85.5
+     - +536.8 / +194.7
+     - +715.3 / +112.0
+     - +543.1 / +191.7
+     - +715.3 / +109.1
+     - +405.2 / +191.7
+     - +610.0 / +109.1
 
 Each slack cell gives the worst setup and the worst hold slack in ps (setup / hold) at that corner, in ``func``, of the
 paths through the group's pins of that copy, as flat timing of both levels reads them with every copy in its placed
-orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_14 on the
-final files of runs tcc_part_finish_4 and fuling_tcc_finish_20, the top of the RTL of b60e1f4 on the 441.36 x 303.60
-um outline after its last repair round, flow files of 1e5db6e). The cells are written from that run's logs by
+orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_15 on the
+final files of runs tcc_part_finish_5 and fuling_tcc_finish_21, the top of the RTL of 77b062d on the 441.36 x 303.60
+um outline after its last repair round, flow files of cd2af5e). The cells are written from that run's logs by
 ``scripts/budget_table.py``. Every group meets its budget in every copy at both corners. The scan inputs of
 ``u_part0``, which missed by 176.4 ps while the top's scan input pins stood above the west column (run
 fuling_tcc_flat_5), meet since those pins stand above the partition's scan pins (commit a8b825e). The least margin is
-+5.1 ps of setup (``u_part3`` control at SS, ``ctl_shift[2]`` into ``shift_q[2]``), and the least hold +78.5 ps
-(``u_part0`` scan at FF). The last round makes the partitions' clock earlier through the threshold of 3 of the 13
-stages of their delay line (a fourth left -2.2 ps of setup in its session), which moves the mean clock arrival over
-both levels, the budgets' reference here, earlier, and leaves the partitions' inputs from the top with less setup
-margin.
++18.6 ps of setup (``u_part3`` control at SS), and the least hold +85.5 ps (``u_part0`` scan at FF). The last round
+makes the partitions' clock earlier through the threshold of 9 of the 15 stages of their delay line, which moves the
+mean clock arrival over both levels, the budgets' reference here, earlier, and leaves the partitions' inputs from the
+top with less setup margin.
 The partition's timing views take an input's setup at 100 ps of input slew and its hold at 10 ps, and carry
 ``max_transition`` 100 ps on each data input.
 The partition and the top are built with the abstract, typical-only SRAM views and the project's PHY views, so these
@@ -852,11 +851,11 @@ wires        placement estimates (``estimate_parasitics -placement``), also on t
 ===========  ========================================================================================================
 
 On the final netlists of both levels, the top with its clock tree on the 441.36 x 303.60 um outline (runs
-tcc_part_finish_4 and fuling_tcc_finish_20, RTL of b60e1f4, flow files of 1e5db6e), ``make check-idle-power`` gives
-3.267 mW between swaths against 244.920 mW at full load, 1.33%, within the 15% target (run fuling_tcc_idle_10,
-``runs/checks_impl.rst``); the release build of c860c83 read 1.29% (fuling_tcc_idle_9). Every figure of this check is
-an estimate, because its activity comes from the RTL and its corner rests on the kit's typical-only SRAM views. Both
-levels give SIGNOFF PASS at that build (runs tcc_part_signoff_6 and fuling_tcc_signoff_19).
+tcc_part_finish_5 and fuling_tcc_finish_21, RTL of 77b062d, flow files of cd2af5e), ``make check-idle-power`` gives
+3.317 mW between swaths against 245.660 mW at full load, 1.35%, within the 15% target (run fuling_tcc_idle_11,
+``runs/checks_impl.rst``); the build of b60e1f4 read 1.33% (fuling_tcc_idle_10). Every figure of this check is an
+estimate, because its activity comes from the RTL and its corner rests on the kit's typical-only SRAM views. The partition gives SIGNOFF PASS at that build (tcc_part_signoff_8); the top's sign-off run
+(fuling_tcc_signoff_20) passes 28 checks and fails electrical on one pin (323.6 ps of slew against 0.32 ns).
 
 Reference model and test vectors
 ================================

@@ -514,3 +514,20 @@ removed                                                     ``VDDPHY``          
 ==========================================================  ==============================  ==============================
 
 The bad databases were written by scratch scripts outside the repository.
+
+Own checks on the top of the RTL of 77b062d (finish_21, flow files of cd2af5e)
+------------------------------------------------------------------------------
+
+On the final files of fuling_tcc_finish_21 and tcc_part_finish_5, beside the top's sign-off run:
+
+- flat timing of both levels (fuling_tcc_flat_15, ``make LEVEL=fuling_tcc THREADS=2 check-flat-timing``): passes in
+  all four runs with 0 unconstrained endpoints; setup +17.0 ps at SS in func (``u_part2``'s term store into its
+  gather), +873.9 ps in shift; hold +4.4 ps at FF in func and shift (the pixel queue); the partitions' port groups
+  +18.6 ps of setup (``u_part3`` control at SS) and +85.5 ps of hold or more (the specification's table, written by
+  ``scripts/budget_table.py``); ``pix_ready`` +42.1 ps at SS; APB +5.15 ns at SS, +58.5 ps of hold at FF;
+  ``rx_capture`` +1.63 ns at SS, +12.6 ps of hold at FF.
+- scan shift (fuling_tcc_scan_12): SCAN SHIFT PASS, 4,961 to 4,966 flops a chain.
+- SLVT share (fuling_tcc_vt_13): 2.54%, 5,118 of 201,104 cells, the partition counted four times.
+- idle power (fuling_tcc_idle_11): 1.35%, 3.317 of 245.660 mW (estimate).
+- summed drop (fuling_tcc_summed_ir_9, on fuling_tcc_signoff_20 and tcc_part_signoff_8): 1.88% at most
+  (``u_part1`` VDD), against 3%.

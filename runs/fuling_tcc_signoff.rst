@@ -359,3 +359,28 @@ runs/signoff.csv holds signoff_19's figures. Against the release build (signoff_
 the last round moved 3 of the partitions' 13 clock stages to the super-low threshold, where a fourth left -2.2 ps in
 its session, and the worst path is now a control input of a partition.
 
+
+Sign-off of the top of the RTL of 77b062d (run fuling_tcc_signoff_20)
+=====================================================================
+
+``signoff run signoff/fuling_tcc.toml -j 12 --record --out build/signoff/fuling_tcc`` on finish_21 (flow files of
+cd2af5e, a new machine), 32 min: **SIGNOFF FAIL**, 28 checks pass and electrical fails; frozen, antenna, rebuilt,
+faults and record are not applicable (record wrote its 26 figures to runs/signoff.csv).
+
+==============  ======================================================================================================
+check           result
+==============  ======================================================================================================
+slack           passes: setup +14.2 ps at SS in func (``ctl_term_words[3]`` into ``u_part3``), +873.9 ps in shift;
+                hold +4.4 ps at FF in func and shift (``u_pix_out.queue[2][6]`` into ``queue[3][6]``)
+electrical      fails: ``eco_slew_8/A`` 0.3236 ns of slew at SS against 0.32 ns, in func and shift (1 pin); the
+                fifth round's buffer on ``a_q4``'s scan enable, which the eco stage's move left 268.9 um long
+clocks          passes: port skew 24.3 ps at SS, clock pin slew 38.0 ps; ``clk`` at a mean of 746.1 ps at SS
+ir              passes: VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (estimates)
+drc, lvs        pass: 0 violations in 279 of the die's 1,395 windows; LVS traced to the cells' pins
+mutants         pass, with the survivors of fuling_tcc_function_2 (``held_write``, ``gate_hold[1]``, a lane gate's
+                enable)
+==============  ======================================================================================================
+
+The row fuling_tcc:electrical was written to ``signoff/pending`` while the run went on, and the run's verdict did not
+read it; no whole run has been made with it. ``signoff run signoff/fuling_tcc.toml --only lock,electrical`` with
+the row (run fuling_tcc_electrical_1) reads electrical as OPEN with the same pin.

@@ -10,33 +10,38 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 
 Commit 77b062d changes the receive path of the top: each frame header carries the sender's frame number, so that
 STATUS.RELEASED counts every frame that the sender starts once, also after a frame that the link splits, joins to
-another, corrupts or loses whole (interface, Sender rule). The partition's files are unchanged. **The top's layout of
-this RTL is not signed off yet**: it is being built again from synthesis, and `signoff/pending` lists it with the
-figures of the stages that have run. Every layout and sign-off figure below is that of the build of the RTL before it.
+another, corrupts or loses whole (interface, Sender rule). The partition's files are unchanged. The top of this RTL
+was built again from synthesis, from the files of commit cd2af5e, on a new machine (runs fuling_tcc_place_23 to
+fuling_tcc_eco_final_12 and fuling_tcc_finish_21), around the partition rebuilt there from its unchanged files
+(tcc_part_finish_5). The eco stage of cd2af5e moves the row engine's stage-4 select `a_q4`, which the placer had put
+200 um from its loads and which started every register-to-register miss of the first build of this RTL
+(eco_round_5: -111.9 ps), to its loads; the rounds after it read -39.8 ps (eco_round_6), -15.4 ps (eco_wire_9),
++21.6 ps (eco_skew_11) and +20.4 ps (eco_slew_7) once routed, and the last round +14.2 ps
+([runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst)).
 
-The design at the RTL of commit b60e1f4, built from the files of commit 1e5db6e, is **signed off at both levels**.
-The partition `tcc_part`, whose files the RTL change leaves as they are, gives **SIGNOFF PASS** on the 1.5:1 outline
-(170.1 x 141.48 um): at commit 0ebb18d in run tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at
-25eb4eb after its timing views were rewritten (tcc_part_signoff_4), at a61e742 with the supply sources of the top's
-new floorplan (tcc_part_signoff_5), from a clean checkout of 16add69 (release_2), and rebuilt on a new machine from
-the files of 9ea532a with the bench of b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), each with the same figures,
-and again with the bench and top RTL of 77b062d around the same files (tcc_part_signoff_7: SIGNOFF PASS, 29 checks).
-The top `fuling_tcc` stands on a 441.36 x 303.60 um die (1.454:1), with the scan inputs above `u_part0`'s scan pins.
-It was built through the flow's stages from synthesis (place_21 to eco_round_4 from the files of cc06b23, which
-1e5db6e keeps), then by four rounds on the routed database: a third that repairs slew, setup and hold with every
-wire routed again (eco_wire_8, which splits no wire in this build), a fourth that sets the pixel registers' clock to
-the mean arrival and clocks the worst launch registers earlier (eco_skew_10), a fifth that splits the 13 nets whose
-routed wires ran too long for the slew limit (eco_slew_6), and a last one that changes no wire, swapping cells for
-their variants of another threshold voltage only, among them 3 of the 13 stages of the partitions' clock delay line
-(eco_final_11, finish_20). On that build the top's whole sign-off run with `--record` (fuling_tcc_signoff_19) gives
-**SIGNOFF PASS**: all 29 checks pass, among them slack (setup +1.2 ps at SS, hold +5.3 ps at FF, both modes, every
-corner), electrical (no pin over the slew or capacitance limit), clocks (port skew 40.9 ps at SS against 50 ps, clock
-pin slew 44.1 ps at TT against 60 ps), drc, lvs, routing, ir, rtl, equiv and mutants; and **flat timing of both levels
-passes**, the specification's acceptance check (run fuling_tcc_flat_14: setup +5.1 ps at SS, hold +5.3 ps at FF, in
-func and shift, every endpoint timed). The project's own checks pass on it (scan shift, SLVT share, idle power, summed
-drop; runs scan_11, vt_12, idle_10, summed_ir_8). The picture above is the routed top of finish_20 (`make
+**The top's sign-off of this build is open on one item.** Its whole sign-off run with `--record`
+(fuling_tcc_signoff_20, on finish_21) gives SIGNOFF FAIL: 28 checks pass, among them slack (setup +14.2 ps at SS,
+`ctl_term_words[3]` into `u_part3`; hold +4.4 ps at FF, in the pixel queue; both modes, every corner), clocks (port
+skew 24.3 ps at SS against 50 ps, clock pin slew 38.0 ps against 60 ps), drc, lvs, routing, ir, rtl, equiv, bench,
+coverage and mutants; **electrical fails on one pin**, the input of the fifth round's buffer on `a_q4`'s scan enable
+(`eco_slew_8/A`, 323.6 ps of slew at SS against 0.32 ns, in func and shift), which `signoff/pending` lists with its
+cause. **Flat timing of both levels passes**, the specification's acceptance check (run fuling_tcc_flat_15: setup
++17.0 ps at SS, inside `u_part2`; hold +4.4 ps at FF; func and shift, every endpoint timed), and the project's own
+checks pass on it (scan shift, SLVT share, idle power, summed drop; runs scan_12, vt_13, idle_11, summed_ir_9).
+
+The partition `tcc_part` gives **SIGNOFF PASS** on the 1.5:1 outline (170.1 x 141.48 um): at commit 0ebb18d in run
+tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at 25eb4eb (tcc_part_signoff_4), at a61e742
+(tcc_part_signoff_5), from a clean checkout of 16add69 (release_2), rebuilt from the files of 9ea532a with the bench
+of b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), with the bench and top RTL of 77b062d (tcc_part_signoff_7), and
+rebuilt again on the new machine from the same files (tcc_part_finish_5, tcc_part_signoff_8: SIGNOFF PASS, 29 checks,
+record 21 of 21), each with the same figures. The picture above is the routed top of finish_21 (`make
 LEVEL=fuling_tcc image IMAGE_STAGE=final`); the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png).
+
+The build before it, the RTL of b60e1f4 from the files of commit 1e5db6e (place_21 to eco_final_11, finish_20), was
+**signed off at both levels**: the top's whole sign-off run (fuling_tcc_signoff_19) gave SIGNOFF PASS with setup
++1.2 ps at SS and hold +5.3 ps at FF, and flat timing of both levels passed (fuling_tcc_flat_14: setup +5.1 ps at SS,
+hold +5.3 ps at FF), with the own checks passing (scan_11, vt_12, idle_10, summed_ir_8).
 
 **Release 1.0** is the build of the RTL before b60e1f4, at commit c860c83 (record in
 [runs/release.rst](runs/release.rst)): `signoff run --release` gave SIGNOFF PASS at both levels (run release_3), and
@@ -67,39 +72,38 @@ counts), for the bench tests `split_frame`, `joined_frames`, `lost_frame`, `lost
 ## Targets and measured results
 
 Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
-repeated at 25eb4eb (tcc_part_signoff_4), a61e742 (tcc_part_signoff_5) and from a clean checkout of 16add69
-(release_2), and again at b60e1f4 (tcc_part_signoff_6) and 77b062d (tcc_part_signoff_7). Figures of the top's layout come from its build of the RTL of
-b60e1f4 on the 441.36 x 303.60 um outline from the files of commit 1e5db6e (the stages to eco_round_4 from the files
-of cc06b23, which 1e5db6e keeps, then eco_wire_8, eco_skew_10, eco_slew_6 and the last round eco_final_11): runs
-fuling_tcc_finish_20, fuling_tcc_signoff_19, fuling_tcc_flat_14 and the own checks recorded in
-[runs/checks_impl.rst](runs/checks_impl.rst). The bench figures (throughput, coverage, mutants) come from the RTL of
-77b062d with the bench of 54952bc (fuling_tcc_function_2), with the same tile intervals as at b60e1f4, and 1,320
-cycles a tile again after each link error of the bench (`bench_tile_cycles_after_join` and the others). Every figure
-that rests on the kit's abstract, typical-only SRAM views or on the project's PHY views is an estimate.
+repeated in each partition sign-off run since, the last on the new machine (tcc_part_signoff_8). Figures of the top's
+layout come from its build of the RTL of 77b062d on the 441.36 x 303.60 um outline from the files of commit cd2af5e
+(runs fuling_tcc_place_23 to fuling_tcc_eco_final_12): runs fuling_tcc_finish_21, fuling_tcc_signoff_20,
+fuling_tcc_flat_15 and the own checks recorded in [runs/checks_impl.rst](runs/checks_impl.rst). The bench figures
+(throughput, coverage, mutants) come from the RTL of 77b062d with the bench of 54952bc (fuling_tcc_function_2, and
+again in fuling_tcc_signoff_20), with the same tile intervals as at b60e1f4, and 1,320 cycles a tile again after each
+link error of the bench (`bench_tile_cycles_after_join` and the others). Every figure that rests on the kit's
+abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles, and 1,320 after a split, joined, corrupted or lost frame | bench `test=workload`, `bench_tile_cycles`; tests `joined_frames`, `lost_frame`, `lost_two`, `corrupted_header` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,491 with the wideband list) | 1,491 cycles | bench `test=wideband`; cause in [runs/bench.rst](runs/bench.rst) |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +1.2 ps at SS in func in sign-off (signoff_19, `ctl_shift[2]` into `u_part3`) and in the flow (finish_20); flat timing of both levels +5.1 ps (`ctl_shift[2]` into `u_part3`'s control inputs; `pix_ready` +9.8 ps; flat_14), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
-| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +5.3 ps at FF in func and in shift (signoff_19; flat timing +5.3 ps, flat_14) |  as above |
-| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_14); shift setup passes at SS (+864.9 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Pixel port budget | 550 ps in and out | setup +9.8 ps at SS, +135.9 ps at FF; hold +54.4 ps at SS, +32.8 ps at FF (flat_14); port skew 40.9 ps at SS against sign-off's 50 ps (signoff_19) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| APB budget | 4 ns in and out | setup +5.04 ns at SS, hold +66.1 ps at FF in func (flat_14) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.57 ns at SS, hold +13.8 ps at FF, no exception (flat_14; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +14.2 ps at SS in func in sign-off (signoff_20, `ctl_term_words[3]` into `u_part3`) and in the flow (eco_final_12); flat timing of both levels +17.0 ps (inside `u_part2`; the partitions' control inputs +18.6 ps; `pix_ready` +42.1 ps; flat_15), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
+| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +4.4 ps at FF in func and in shift (signoff_20; flat timing +4.4 ps, flat_15, the pixel queue) |  as above |
+| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_15); shift setup passes at SS (+873.9 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Pixel port budget | 550 ps in and out | setup +42.1 ps at SS, +168.3 ps at FF; hold +39.9 ps at SS, +40.2 ps at FF (flat_15); port skew 24.3 ps at SS against sign-off's 50 ps (signoff_20) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| APB budget | 4 ns in and out | setup +5.15 ns at SS, hold +58.5 ps at FF in func (flat_15) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.63 ns at SS, hold +12.6 ps at FF, no exception (flat_15; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
 | Outline | about 1.5:1, PHY west, pixels east, APB north | 441.36 x 303.60 um, 1.454:1, 133,997 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned, the scan inputs on the north edge above `u_part0` from a8b825e | `make check-floorplan` on the placed top (place_19, place_20, place_21) |
 | Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.1% outside the partition array (place_19); 50.5% with the RTL of b60e1f4 (place_21's floorplan log) | flow floorplan logs |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | partition routed on M2 to M6 with its supply pins on M6; top clock nets on M5 to M7, signals M2 to M7 | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_5); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_19); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_8) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| SLVT share | at most 35% of cells | 2.14% (4,322 of 201,738, four copies; vt_12) | `make check-vt-share` |
-| Idle standard-cell power | at most 15% of full load | 1.33% (3.27 of 244.9 mW) on the final databases of both levels with the top's clock tree (estimate; idle_10) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
+| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_8); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_20); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_9) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| SLVT share | at most 35% of cells | 2.54% (5,118 of 201,104, four copies; vt_13) | `make check-vt-share` |
+| Idle standard-cell power | at most 15% of full load | 1.35% (3.32 of 245.7 mW) on the final databases of both levels with the top's clock tree (estimate; idle_11) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles | `make check-gather-latency` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Control outputs after reset | none unknown | 0 of 101 (Icarus, four-state) | `make check-reset-unknowns` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Clock gating rule | as specified | passes: partition, gather and lane gates closed between swaths (0 edges in the idle window) | `make check-clock-gating` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
-| Scan chains | four, every chain shifts | shift through all four on the final top: 4,959 to 4,964 flops a chain (scan_11) | `make LEVEL=fuling_tcc check-scan-shift` |
+| Scan chains | four, every chain shifts | shift through all four on the final top: 4,961 to 4,966 flops a chain (scan_12) | `make LEVEL=fuling_tcc check-scan-shift` |
 | Partition cells | 22,000 estimated, 44,000 in the limits | 31,864 after synthesis, 35,076 placed | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Top cells | 16,000 estimated, 94,000 in the limits | 47,106 after synthesis (signoff_19) | `build/fuling_tcc/reports/synth_stat.txt` |
+| Top cells | 16,000 estimated, 94,000 in the limits | 47,250 after synthesis (47,240 in signoff_20's count) | `build/fuling_tcc/reports/synth_stat.txt` |
 
 `LANES` is 2. One lane gives 16,480 partition cells, nearer the 22,000 estimate than the 31,876 of two lanes, but a
 single lane takes about 2,100 cycles a tile and would miss the 1,400-cycle throughput target, so the two-lane partition
@@ -119,7 +123,7 @@ about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the p
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
 a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, at 850d3eb in 12 minutes 47 seconds, at b2a5dc0 in 15 minutes 19 seconds beside the top's sign-off run, at bdfee0a in 13 minutes 33 seconds beside
-the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host, at 4b4ea76 in 40 minutes 30 seconds, the same way beside the top's detailed routing, at 471800b in 38 minutes 35 seconds beside the top's third repair round, at 775b1ef in 16 minutes 18 seconds beside the fifth round's detailed route, at 84b9694 in 15 minutes 40 seconds with nothing else running, and at 5f23295 in 18 minutes 43 seconds beside the top's detailed routing. The top's timing-driven global
+the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host, at 4b4ea76 in 40 minutes 30 seconds, the same way beside the top's detailed routing, at 471800b in 38 minutes 35 seconds beside the top's third repair round, at 775b1ef in 16 minutes 18 seconds beside the fifth round's detailed route, at 84b9694 in 15 minutes 40 seconds with nothing else running, and at 5f23295 in 18 minutes 43 seconds beside the top's detailed routing, at f8d8455 in 18 minutes 5 seconds under `nice 19` beside the partition's flow, and at cd2af5e in 29 minutes 59 seconds under `nice 19` beside the top's eco stage. The top's timing-driven global
 placement diverges in every run, and when the tool notices this late, placement takes about 8 minutes longer. A stage
 is redone when the content of its inputs changes.
 
@@ -168,15 +172,25 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 What is still open:
 
-- The top's layout of the RTL of 77b062d is being built from synthesis and has no final database yet.
-  `signoff/pending` (fuling_tcc_layout) gives the figures of the stages that have run. The top's sign-off, flat timing
-  of both levels and the own checks of the layout have not run on it, and the items below that name figures of
-  signoff_19, flat_14 or the eco rounds describe the build of b60e1f4.
-- The top's setup margin is thin: +1.2 ps at SS in sign-off (signoff_19) and +5.1 ps in flat timing (flat_14), both
-  on the partitions' control inputs from the top (`ctl_shift[2]` into `u_part3`). The last round moves stages of the
-  partitions' clock delay line to the super-low threshold while the top's setup stays positive in its session, which
-  makes the partitions' clock earlier and takes the margin from these paths; it stopped at 3 of 13 stages (a fourth
-  left -2.2 ps). The build of c860c83 (release 1.0) had +30.1 ps (signoff_18).
+- **electrical at the top** (`signoff/pending`, fuling_tcc:electrical): one pin over the slew limit in
+  fuling_tcc_signoff_20, `eco_slew_8/A` at 323.6 ps against 0.32 ns at SS, the input of the fifth round's buffer on
+  `a_q4`'s scan enable. The eco stage's move of `a_q4` to its loads, which closes setup on this build, left that pin
+  at the far end of a 268.9 um wire; the fifth round split it and the last round, which changes no wire, swapped its
+  driver to the super-low threshold (345.6 to 323.6 ps). The move does not yet take the moved register's scan enable
+  and scan links into its own slew repair, and no round after the fifth resizes a driver. The top's verdict is
+  SIGNOFF FAIL with this single check failed; the row was written while that run went on, so no whole run has read it;
+  a run of that check alone with the row (`signoff run --only lock,electrical`, fuling_tcc_electrical_1) reads it as
+  OPEN.
+- The hand-off views (`make handoff`) have not been written from finish_21: those of `build/*/handoff` in the last
+  record (fuling_tcc_views_4) are of the build of b60e1f4. Release 1.0 stays the build of c860c83.
+- The top's setup margin is +14.2 ps at SS in sign-off (signoff_20, `ctl_term_words[3]` into `u_part3`) and +17.0 ps
+  in flat timing (flat_15, inside `u_part2`; the partitions' control inputs +18.6 ps). The last round moves stages of
+  the partitions' clock delay line to the super-low threshold while the top's setup stays positive in its session,
+  which makes the partitions' clock earlier and takes margin from these paths; in this build it moved 9 of 15 stages.
+  Hold at FF is +4.4 ps at both levels' flat timing and in sign-off (the pixel queue).
+- The top's placement and tree repeated on a new machine to the picosecond (place_23, cts_22 against place_22,
+  cts_21), but its global route did not (grt_22 -126.2 ps after repair against grt_21 -199.9 ps), so a rebuild
+  elsewhere need not give the figures of this build.
 - The top's closure depends on its placement and on chance in its full reroutes. Each repair round that routes every
   wire again read worse than its estimate: on place_21 by 67 ps (eco_6), 44 ps (eco_round_4), 44 ps (eco_skew_10);
   eco_wire_8 read better (-30.6 ps against -42.7 ps on M2 estimates). Repeaters that split long wires made the routed
@@ -199,15 +213,15 @@ What is still open:
   top passed 29 checks and failed record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2
   ps ([runs/release.rst](runs/release.rst)). With the RTL of b60e1f4 the flow's stages ran in one folder, in two
   parts with a pause between them; a whole build from an empty machine with sign-off takes about 6 h here.
-- The margin of `pix_ready`'s setup paths in flat timing is +9.8 ps at SS (flat_14). Flat timing takes its reference
-  register for the port budget nearest the mean over every register of both levels, the partitions' included; the
-  last round buys the margin with the pixel registers 37.2 to 40.9 ps after the top's mean (sign-off allows 50 ps)
-  and the end registers of those paths at the super-low threshold. The path itself (`pix_ready` through cells of the
-  super-low threshold to the pixel queue) is not restructured.
+- The margin of `pix_ready`'s setup paths in flat timing is +42.1 ps at SS (flat_15), after +9.8 ps on the build of
+  b60e1f4 (flat_14). Flat timing takes its reference register for the port budget nearest the mean over every
+  register of both levels; the last round sets the pixel registers' clock to the top's mean and moves the end
+  registers of those paths to the super-low threshold. The path itself (`pix_ready` through cells of the super-low
+  threshold to the pixel queue) is not restructured.
 - Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1) and,
   at b60e1f4, a lane's clock-gate enable stuck at 1, both of which `make check-clock-gating` catches outside sign-off,
   and `apb_bridge.held_write` inverted, which is equivalent at the specified clocks (fuling_tcc_function_1 and, at
-  77b062d, fuling_tcc_function_2; [runs/bench.rst](runs/bench.rst)).
+  77b062d, fuling_tcc_function_2 and fuling_tcc_signoff_20; [runs/bench.rst](runs/bench.rst)).
 - Known weaknesses of the receive path and its status, found by reading the RTL and not changed: a payload word after
   a gap inside a frame that passes every header check (magic, length, complement and a frame number of N or N + 1,
   2^-47 for a random word) is taken as a header, and RELEASED can then run one frame ahead; a receive reset that loses
