@@ -298,6 +298,9 @@ set move_input_ps 300
 set move_min_um 60
 set move_clock_reach_um 40
 set move_most 16
+# the nets whose pins the move shifts: item 6 estimates them again, since the wires that the stage read were
+# extracted where the register stood
+set ::move_nets {}
 proc eco_manhattan {ax ay bx by} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
@@ -474,6 +477,7 @@ dict for {name miss} $move_starts {
       error "eco: buffer $buffer_name drives the port [$bterm getName]"
     }
     dict unset before_location $buffer_name
+    lappend ::move_nets [$in_net getName]
     odb::dbInst_destroy $buffer
     if {[$out_net getWire] ne "NULL"} {
       odb::dbWire_destroy [$out_net getWire]
@@ -487,6 +491,14 @@ dict for {name miss} $move_starts {
   eco_place_near $inst [expr {$cx - [[$inst getBBox] getDX] / 2.0}] [expr {$cy - [[$inst getBBox] getDY] / 2.0}]
   # not locked for legalization below, and counted as moved for the router
   dict unset before_location $name
+  # every signal net of the register: its outputs' trees and scan links, its data and scan inputs, its scan enable
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $iterm eq $clock_pin || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    lappend ::move_nets [$net getName]
+  }
   incr moved_registers
   puts [format "eco: %s (miss %.1f ps, inputs %.1f ps) moved %.1f um from (%.1f %.1f) to the centroid of its %d loads (%.1f %.1f); %d of its %d tree buffers taken out (%s); clock from %s to %s" \
           $name $miss $in_slack $distance [expr {$old_x / double($dbu)}] \
@@ -509,8 +521,87 @@ if {[info commands est::set_parasitics_src] eq ""} {
 }
 est::set_parasitics_src placement
 puts "eco: changed nets estimated on placement, the others on their extracted wires"
+# The nets of a moved register keep the wires that the stage extracted where it stood, and the resizer counts as
+# changed only the nets whose pins it connects itself: a move does not reach it. Run fuling_tcc_eco_8 moved a_q4
+# 198.9 um and left its scan link at 731.5 ps of slew and its scan enable 268.9 um long, unrepaired by the stage; the
+# scan enable kept one pin over the slew limit to the end (fuling_tcc_signoff_20). Each such net is estimated
+# again on placement here, so that the slew repair below and the stage's own, with the scan enable free, buffer it.
+proc eco_net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
+}
+# in ps, over the pins whose slew is timed (none of a net held by case analysis)
+proc eco_net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no timing pin for $pin_name"
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, [sta::time_ui_sta $slew] * 1e12)}]
+    }
+  }
+  return $worst
+}
+# est::estimate_parasitic_net needs the estimator bound to the block, which a repair command does on its first call
+# (without it the command stopped this stage with a segmentation fault): one repair of a single net comes first, on
+# the first of these nets as read so far.
+set move_estimated {}
+set move_first 1
+foreach net_name [lsort -unique $::move_nets] {
+  set db_net [$block findNet $net_name]
+  if {$db_net eq "NULL"} {
+    # a removed buffer's input net that a later removal merged into the net above it, itself in the list
+    continue
+  }
+  set net [sta::find_net $net_name]
+  if {$net eq "NULL" || $net eq ""} {
+    error "eco: no timing net for $net_name"
+  }
+  if {$move_first} {
+    rsz::repair_net_cmd $net 0 $::env(ECO_SLEW_MARGIN) 0
+    set move_first 0
+  }
+  est::estimate_parasitic_net $net
+  lappend move_estimated $net_name
+}
+foreach net_name $move_estimated {
+  set db_net [$block findNet $net_name]
+  puts [format "eco: moved register's net %s estimated again: %d pins over %.1f um, worst slew %.1f ps" \
+          $net_name [llength [$db_net getITerms]] [eco_net_span $db_net] [eco_net_worst_slew $db_net]]
+}
+puts "eco: [llength $move_estimated] nets of moved registers estimated on placement"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 puts "eco: after the early slew repair"
+foreach net_name $move_estimated {
+  set db_net [$block findNet $net_name]
+  if {$db_net ne "NULL"} {
+    puts [format "eco: moved register's net %s after repair: %d pins over %.1f um, worst slew %.1f ps" \
+            $net_name [llength [$db_net getITerms]] [eco_net_span $db_net] [eco_net_worst_slew $db_net]]
+  }
+}
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 # Without buffer removal, as in eco_wire and eco_skew: on the placement of the clean-checkout run release_4 the first
