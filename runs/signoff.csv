@@ -27,8 +27,8 @@ fuling_tcc,timed_endpoints,36106
 fuling_tcc,wire_length_um,542852
 tcc_part,bench_busy_from_ns,988444
 tcc_part,bench_busy_to_ns,996361
-tcc_part,bench_idle_from_ns,997720
-tcc_part,bench_idle_to_ns,1.00072e+06
+tcc_part,bench_idle_from_ns,997730
+tcc_part,bench_idle_to_ns,1.00073e+06
 tcc_part,bench_short_groups_tile_cycles,1626
 tcc_part,bench_tile_cycles,1320
 tcc_part,bench_wideband_tile_cycles,1491
@@ -39,7 +39,7 @@ tcc_part,excepted_endpoints,0
 tcc_part,exceptions,4
 tcc_part,hold_slack_ns,0.005562
 tcc_part,period_ns,1
-tcc_part,power_mw,31.9877
+tcc_part,power_mw,31.9874
 tcc_part,setup_slack_ns,0.012243
 tcc_part,synth_cells,31864
 tcc_part,timed_endpoints,13545

@@ -236,13 +236,14 @@ export ECOSKEW_TAP_SLEW_PS := 60
 # at FF; the nets of the cells within ECOSLEW_CLEAR_UM of a new cell are routed again with the changed nets. The
 # detailed route (flow/fuling_tcc/eco_slew_route.tcl) is run at most ECOSLEW_ROUTE_ATTEMPTS times: an attempt that
 # stops with DRT-1231 (a pin without an access point in the router's window) has that pin's net routed anew in the
-# next one; when every attempt stopped so, every wire is routed anew. eco_slew_5's attempts stopped at a new pin
-# each time (15 to 20 min each), so one incremental attempt is made before the full route.
+# next one; when every attempt stopped so, every wire is routed anew. Three incremental attempts (15 to 20 min each)
+# come before the full route: the full route moves every wire, and after it in fuling_tcc_eco_slew_8 four pins that
+# had been under the split bound read up to 321.1 ps, which the last round, changing no wire, cannot mend.
 export ECOSLEW_SPLIT_PS := 280
 export ECOSLEW_SPLIT_CELL := BUFx12f_ASAP7_75t_L
 export ECOSLEW_HOLD_MARGIN := 0
 export ECOSLEW_CLEAR_UM := 1.0
-export ECOSLEW_ROUTE_ATTEMPTS := 1
+export ECOSLEW_ROUTE_ATTEMPTS := 3
 # the last round, with no wire changed (threshold swaps only): the registers that end pix_ready's paths under
 # ECOFINAL_PIXEL_SLACK_PS take the super-low threshold, then the pixel branch's delay stages of ECOFINAL_PIXEL_CELL
 # take ECOFINAL_PIXEL_SLOW one at a time while pix_ready's worst setup slack is under ECOFINAL_PIXEL_SLACK_PS and

@@ -123,12 +123,12 @@ about 10 threads in all (6 for each level's flow, 4 for the mutants, 2 for the p
 set by the partition's flow to placement followed by the top's. Measured from a clean clone of a2b4275 with this
 change and an empty HOME, it took 11 minutes 26 seconds and 11 minutes 56 seconds in two runs on this machine beside
 a flow run of the top, against 13 minutes 47 seconds with 8 threads for every job; at commit 263ab05 it passed in 11 minutes 50 seconds, at 850d3eb in 12 minutes 47 seconds, at b2a5dc0 in 15 minutes 19 seconds beside the top's sign-off run, at bdfee0a in 13 minutes 33 seconds beside
-the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host, at 4b4ea76 in 40 minutes 30 seconds, the same way beside the top's detailed routing, at 471800b in 38 minutes 35 seconds beside the top's third repair round, at 775b1ef in 16 minutes 18 seconds beside the fifth round's detailed route, at 84b9694 in 15 minutes 40 seconds with nothing else running, and at 5f23295 in 18 minutes 43 seconds beside the top's detailed routing, at f8d8455 in 18 minutes 5 seconds under `nice 19` beside the partition's flow, and at cd2af5e in 29 minutes 59 seconds under `nice 19` beside the top's eco stage. The top's timing-driven global
+the top's sign-off run, at 5c93391 in 17 minutes 30 seconds beside two flow runs of the top, at f0f831b in 9 minutes 12 seconds beside a detailed route of the top, at bd4870f in 9 minutes 51 seconds, at 0b6cd82, with the repeat check, in 15 minutes 31 seconds under `nice 19` beside a flow run of the top at 12 threads, and at b8d1482, with the five new bench tests and the new floorplan and grid checks, in 23 minutes 52 seconds under `nice 19` beside the top's flow at 12 threads on a machine with about 30% of its time stolen by its host, at 4b4ea76 in 40 minutes 30 seconds, the same way beside the top's detailed routing, at 471800b in 38 minutes 35 seconds beside the top's third repair round, at 775b1ef in 16 minutes 18 seconds beside the fifth round's detailed route, at 84b9694 in 15 minutes 40 seconds with nothing else running, and at 5f23295 in 18 minutes 43 seconds beside the top's detailed routing, at f8d8455 in 18 minutes 5 seconds under `nice 19` beside the partition's flow, at cd2af5e in 29 minutes 59 seconds under `nice 19` beside the top's eco stage, and at c277020 in 21 minutes 55 seconds under `nice 19` beside the top's third repair round. The top's timing-driven global
 placement diverges in every run, and when the tool notices this late, placement takes about 8 minutes longer. A stage
 is redone when the content of its inputs changes.
 
 The full flow runs stage by stage: `make LEVEL=tcc_part finish` (synthesis to the final database, GDS, abstract and a
-timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the partition's final views. At the top, the eco stage's own edits (`flow/fuling_tcc/eco_edits.tcl`) include moving a register that starts a setup miss to the centroid of its loads, where it stands over 60 um from them and its inputs have 300 ps of slack or more, with its clock pin on the nearest leaf of its clock domain (from commit cd2af5e); global route with its
+timing view a corner), then `make LEVEL=fuling_tcc finish`, which reads the partition's final views. At the top, the eco stage's own edits (`flow/fuling_tcc/eco_edits.tcl`) include moving a register that starts a setup miss to the centroid of its loads, where it stands over 60 um from them and its inputs have 300 ps of slack or more, with its clock pin on the nearest leaf of its clock domain (from commit cd2af5e), and every signal net of the moved register estimated again where it now stands, so that the stage's slew repair buffers its scan enable and scan links too (from commit c277020); global route with its
 repair (`make LEVEL=fuling_tcc grt`) is a stage of its own ahead of detailed routing, and a second repair round
 (`make LEVEL=fuling_tcc eco_round`), a third that can split long wires with repeaters (`make LEVEL=fuling_tcc
 eco_wire`; with `ECOWIRE_SPLIT` = 0, as the build runs it, it lists them, splits none and repairs as the second
@@ -138,7 +138,7 @@ earlier (`make LEVEL=fuling_tcc eco_skew`) follow the eco stage, each with a ful
 (`make LEVEL=fuling_tcc eco_slew`) takes out buffers that drive nothing, splits each net whose load's slew at SS is
 over 280 ps with a buffer at the middle of its routed path, and routes only the nets that it changes and their
 neighbours' nets among the kept wires; where the detailed router stops at DRT-1231 (a pin without an access point in
-its window), every wire is routed anew on its guides after `ECOSLEW_ROUTE_ATTEMPTS` (1) such attempts. The last round (`make LEVEL=fuling_tcc eco_final`)
+its window), every wire is routed anew on its guides after `ECOSLEW_ROUTE_ATTEMPTS` (3) such attempts, each routing the pin's net that stopped the one before anew. The last round (`make LEVEL=fuling_tcc eco_final`)
 changes no wire at all: it swaps cells for their variants of another threshold voltage, which have the same size and
 pin shapes, to close setup on the final wires, to clock the pixel registers later and the partitions earlier, and it
 reads its input's extraction from a session of its own, since extraction drops the detailed router's patches from
