@@ -7,12 +7,12 @@ Fuling-TCC is delivered as one hard block, ``fuling_tcc``, that holds four copie
 supply, clock, test and connect the block. Ports, registers and their behaviour are in the Fuling-TCC interface, and
 the design itself in the Fuling-TCC specification.
 
-The top of the RTL of commit 77b062d was built from the files of commit cd2af5e on the outline below, with the scan
-input pins above ``u_part0``'s scan pins (runs fuling_tcc_place_23 to fuling_tcc_eco_final_12 and
-fuling_tcc_finish_21). Its whole sign-off run (fuling_tcc_signoff_20) passes 28 checks and fails electrical on one
-pin (323.6 ps of slew against 0.32 ns, listed in the project's open items); the partition gives SIGNOFF PASS
-(tcc_part_signoff_8), and flat timing of both levels passes (run fuling_tcc_flat_15). The build before it, of the RTL
-of b60e1f4, was signed off at both levels (fuling_tcc_signoff_19, fuling_tcc_flat_14). Figures from
+The top of the RTL of commit 77b062d was built from the files of commit aae730e on the outline below, with the scan
+input pins above ``u_part0``'s scan pins (runs fuling_tcc_place_23 to fuling_tcc_eco_final_14 and
+fuling_tcc_finish_23). It is signed off: its whole sign-off run (fuling_tcc_signoff_21) gives SIGNOFF PASS with 29
+checks, the partition gives SIGNOFF PASS (tcc_part_signoff_9), and flat timing of both levels passes (run
+fuling_tcc_flat_16). The build before it, of the RTL of b60e1f4, was signed off at both levels too
+(fuling_tcc_signoff_19, fuling_tcc_flat_14). Figures from
 runs name the run; a run named with "old outline" was made on the 447.36 x 299.28 um outline, and one named with
 "earlier outline" on that of 474.44 x 279.84 um. Figures that rest on the kit's abstract SRAM views or on the
 project's PHY views are estimates. Release 1.0 (commit c860c83) is the build of the RTL before b60e1f4; its figures
@@ -100,14 +100,14 @@ Figure (1.5:1 outline)             Value                                        
 =================================  ==========================================================  =====================
 partition drop                     0.36%, fed at the crossings of the top's M7 straps over     tcc_part_signoff_5
                                    its M6 pins (estimate)
-top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_20
+top drop                           VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (at most 2.2%;           fuling_tcc_signoff_21
                                    estimate)
-top plus partition                 1.88% at most, against 3%                                   fuling_tcc_summed_ir_9
+top plus partition                 1.88% at most, against 3%                                   fuling_tcc_summed_ir_10
                                                                                                (``make
                                                                                                check-summed-ir``)
 partition power                    32.0 mW at TT over the workload (estimate)                  tcc_part_signoff_3
-standard-cell power, both levels   245.7 mW at full load, 3.32 mW between swaths, 1.35%        fuling_tcc_idle_11 on
-                                   (estimate, RTL activity)                                    fuling_tcc_finish_21
+standard-cell power, both levels   245.6 mW at full load, 3.32 mW between swaths, 1.35%        fuling_tcc_idle_12 on
+                                   (estimate, RTL activity)                                    fuling_tcc_finish_23
 =================================  ==========================================================  =====================
 
 The SRAMs draw 105 mW by the specification's figures (1.5 mW per spectrum bank, 3 mW per term bank, 2 mW per intensity
@@ -129,8 +129,8 @@ The three clocks are asynchronous to each other. ``rx_clk`` is recovered inside 
 Inside the block ``clk`` runs from its pin down the vertical channel to a root at the centre of the partition array,
 where one clock gate feeds the four partitions and the other branches feed the west column and the pixel registers.
 The tree balances the top's registers against the partitions' register arrival. On the final database of the
-current build the top's port registers see ``clk`` at a mean of 746.1 ps after the pin at SS, 557.0 ps at TT and
-451.1 ps at FF (sign-off's clock check, run fuling_tcc_signoff_20 on fuling_tcc_finish_21). The last round makes 9
+current build the top's port registers see ``clk`` at a mean of 748.4 ps after the pin at SS, 559.0 ps at TT and
+453.2 ps at FF (sign-off's clock check, run fuling_tcc_signoff_21 on fuling_tcc_finish_23). The last round makes 8
 of the 15 stages of the partitions' clock delay line faster, so that the partitions' registers, and the mean over
 both levels from which flat timing counts the port budgets, come earlier (``runs/fuling_tcc_eco.rst``). The fourth repair round clocks the launch
 registers of the worst paths earlier from taps of their own branch (eight registers in run fuling_tcc_eco_skew_6),
@@ -198,8 +198,8 @@ Chain length                       Flops a chain                 Run
 each partition                     707 or 708                    scan shift check on the partition's final netlist
                                                                  of run tcc_part_finish_3 (run tcc_part_scan_1)
 top, partitions included           4,961 to 4,966                scan shift check on the final top with its
-                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_12 on
-                                                                 fuling_tcc_finish_21)
+                                                                 ``scan_out`` port buffers (run fuling_tcc_scan_13 on
+                                                                 fuling_tcc_finish_23)
 =================================  ============================  =====================================================
 
 Views
@@ -253,20 +253,18 @@ slew and its hold at 10 ps, and give each data input ``max_transition`` 100 ps, 
 views of the last record come from the final database of run fuling_tcc_finish_20 (the RTL of b60e1f4), which
 passes sign-off (fuling_tcc_signoff_19): ``make handoff`` built both levels' views from those builds (run
 fuling_tcc_views_4), each Liberty corner in a session of its own. They have not been written from
-fuling_tcc_finish_21.
+fuling_tcc_finish_23.
 
 Known limits
 ============
 
-- The top's setup margin at SS is +14.2 ps in sign-off (fuling_tcc_signoff_20, ``ctl_term_words[3]`` into
-  ``u_part3``) and +17.0 ps in flat timing of both levels (fuling_tcc_flat_15, inside ``u_part2``); hold at FF is
-  +4.4 ps (the pixel queue).
-- One pin of the top is over the slew limit: ``eco_slew_8/A``, 323.6 ps against 0.32 ns at SS
-  (fuling_tcc_signoff_20), on the scan enable of the row engine's ``a_q4``.
-- The margin of ``pix_ready``'s setup paths is +42.1 ps at SS in flat timing of both levels (run fuling_tcc_flat_15),
+- The top's setup margin at SS is +2.1 ps in sign-off (fuling_tcc_signoff_21, ``ctl_shift[2]`` into ``u_part3``)
+  and +5.6 ps in flat timing of both levels (fuling_tcc_flat_16, ``pix_ready`` into the pixel queue); hold at FF is
+  +4.6 ps (the pixel queue).
+- The margin of ``pix_ready``'s setup paths is +5.6 ps at SS in flat timing of both levels (run fuling_tcc_flat_16),
   which counts the port budget from the mean clock arrival over every register of both levels. The pixel registers
-  stand 20.3 to 24.3 ps after the top's mean clock arrival at SS in the last round's session, within sign-off's 50
-  ps (port skew 24.3 ps in fuling_tcc_signoff_20).
+  stand 40.1 to 44.2 ps after the top's mean clock arrival at SS in the last round's session, within sign-off's 50
+  ps (port skew 44.2 ps in fuling_tcc_signoff_21).
 - The top's placement depends on OpenROAD's thread count and on the order of objects in memory, which moves with the
   address-space layout, the environment and the checkout's folder (runs det_1, det_2). The flow pins each stage's
   count and runs OpenROAD with a fixed layout and only its own variables (``flow/openroad.sh``); two runs from one

@@ -644,116 +644,116 @@ hold the scan enable at the flops' SE pins rather than at the port.
      - in 400 ps (``rst_n``)
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +313.8 / +381.4
-     - +596.3 / +207.6
-     - +286.3 / +407.1
-     - +570.5 / +229.3
-     - +312.1 / +383.3
-     - +595.1 / +208.9
-     - +224.9 / +462.9
-     - +540.1 / +254.7
+     - +301.6 / +392.5
+     - +587.9 / +216.3
+     - +274.1 / +418.1
+     - +562.2 / +238.0
+     - +299.9 / +394.3
+     - +586.7 / +217.6
+     - +212.8 / +473.9
+     - +531.7 / +263.4
    * - broadcast
      - ``bc_valid``, ``bc_slot``, ``bc_addr``, ``bc_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +326.5 / +244.2
-     - +608.4 / +121.8
-     - +181.8 / +359.0
-     - +499.4 / +196.2
-     - +324.7 / +246.2
-     - +607.1 / +123.2
-     - +181.2 / +359.5
-     - +499.2 / +196.4
+     - +337.1 / +243.2
+     - +613.9 / +124.0
+     - +192.4 / +358.9
+     - +498.3 / +199.0
+     - +335.3 / +245.2
+     - +612.6 / +125.4
+     - +191.8 / +359.3
+     - +497.9 / +199.2
    * - term load
      - ``tl_valid``, ``tl_addr``, ``tl_data``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +292.9 / +222.9
-     - +609.3 / +108.8
-     - +152.7 / +318.4
-     - +520.0 / +169.0
-     - +289.7 / +225.1
-     - +606.6 / +110.7
-     - +151.2 / +345.1
-     - +518.7 / +198.4
+     - +296.0 / +218.9
+     - +609.3 / +112.1
+     - +159.5 / +319.0
+     - +515.7 / +172.5
+     - +293.4 / +221.2
+     - +607.2 / +114.0
+     - +158.0 / +343.8
+     - +515.1 / +198.7
    * - control inputs
      - ``ctl_start``, ``ctl_slot``, ``ctl_term_words``, ``ctl_shift``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +154.9 / +371.7
-     - +455.0 / +232.8
-     - +151.7 / +375.2
-     - +452.8 / +235.2
-     - +20.4 / +492.0
-     - +345.7 / +304.2
-     - +18.6 / +494.0
-     - +344.4 / +305.6
+     - +161.5 / +369.8
+     - +464.1 / +230.5
+     - +158.3 / +373.1
+     - +461.8 / +233.2
+     - +8.8 / +461.2
+     - +343.7 / +297.5
+     - +7.0 / +463.2
+     - +342.5 / +298.8
    * - done
      - ``ctl_done``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +106.9 / +577.4
-     - +426.6 / +348.6
-     - +108.2 / +579.6
-     - +403.6 / +364.5
-     - +319.3 / +380.4
-     - +582.4 / +219.9
-     - +281.0 / +412.3
-     - +553.1 / +241.8
+     - +110.8 / +572.6
+     - +430.0 / +344.2
+     - +119.0 / +565.7
+     - +436.3 / +342.6
+     - +324.3 / +375.5
+     - +588.3 / +214.5
+     - +278.6 / +413.1
+     - +554.9 / +239.0
    * - results
      - ``res_valid``, ``res_index``, ``res_data``
      - out 300 ps
      - 700 ps
      - mean ``clk`` arrival at the registers
-     - +147.7 / +364.2
-     - +432.7 / +229.3
-     - +134.7 / +366.4
-     - +415.2 / +230.3
-     - +178.3 / +360.7
-     - +446.4 / +225.6
-     - +138.9 / +344.9
-     - +403.9 / +216.3
+     - +155.6 / +358.6
+     - +436.2 / +223.4
+     - +114.4 / +377.0
+     - +415.6 / +235.5
+     - +177.5 / +359.3
+     - +447.1 / +223.5
+     - +146.7 / +366.9
+     - +419.3 / +227.8
    * - result permission
      - ``res_ready``
      - in 400 ps
      - 600 ps
      - mean ``clk`` arrival at the registers
-     - +134.0 / +544.9
-     - +500.2 / +286.0
-     - +245.8 / +444.5
-     - +542.7 / +243.0
-     - +406.3 / +304.7
-     - +659.8 / +148.6
-     - +138.0 / +537.9
-     - +461.8 / +302.4
+     - +106.2 / +569.0
+     - +475.3 / +306.2
+     - +200.9 / +482.6
+     - +515.7 / +266.7
+     - +407.3 / +302.9
+     - +658.0 / +150.0
+     - +142.9 / +533.0
+     - +462.7 / +301.4
    * - scan
      - ``scan_in``, ``scan_out``
      - in 400 ps, out 300 ps
      - 600 ps, 700 ps
      - mean ``clk`` arrival at the registers
-     - +84.3 / +129.7
-     - +285.3 / +85.5
-     - +536.8 / +194.7
+     - +92.2 / +123.0
+     - +282.5 / +82.7
+     - +536.9 / +194.7
      - +715.3 / +112.0
-     - +543.1 / +191.7
+     - +543.1 / +191.8
      - +715.3 / +109.1
-     - +405.2 / +191.7
-     - +610.0 / +109.1
+     - +396.4 / +191.8
+     - +606.1 / +109.1
 
 Each slack cell gives the worst setup and the worst hold slack in ps (setup / hold) at that corner, in ``func``, of the
 paths through the group's pins of that copy, as flat timing of both levels reads them with every copy in its placed
-orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_15 on the
-final files of runs tcc_part_finish_5 and fuling_tcc_finish_21, the top of the RTL of 77b062d on the 441.36 x 303.60
-um outline after its last repair round, flow files of cd2af5e). The cells are written from that run's logs by
+orientation and the partition's extracted SPEF on each copy (``make check-flat-timing``, run fuling_tcc_flat_16 on the
+final files of runs tcc_part_finish_5 and fuling_tcc_finish_23, the top of the RTL of 77b062d on the 441.36 x 303.60
+um outline after its last repair round, flow files of aae730e). The cells are written from that run's logs by
 ``scripts/budget_table.py``. Every group meets its budget in every copy at both corners. The scan inputs of
 ``u_part0``, which missed by 176.4 ps while the top's scan input pins stood above the west column (run
 fuling_tcc_flat_5), meet since those pins stand above the partition's scan pins (commit a8b825e). The least margin is
-+18.6 ps of setup (``u_part3`` control at SS), and the least hold +85.5 ps (``u_part0`` scan at FF). The last round
-makes the partitions' clock earlier through the threshold of 9 of the 15 stages of their delay line, which moves the
++7.0 ps of setup (``u_part3`` control at SS), and the least hold +82.7 ps (``u_part0`` scan at FF). The last round
+makes the partitions' clock earlier through the threshold of 8 of the 15 stages of their delay line, which moves the
 mean clock arrival over both levels, the budgets' reference here, earlier, and leaves the partitions' inputs from the
 top with less setup margin.
 The partition's timing views take an input's setup at 100 ps of input slew and its hold at 10 ps, and carry
@@ -851,11 +851,11 @@ wires        placement estimates (``estimate_parasitics -placement``), also on t
 ===========  ========================================================================================================
 
 On the final netlists of both levels, the top with its clock tree on the 441.36 x 303.60 um outline (runs
-tcc_part_finish_5 and fuling_tcc_finish_21, RTL of 77b062d, flow files of cd2af5e), ``make check-idle-power`` gives
-3.317 mW between swaths against 245.660 mW at full load, 1.35%, within the 15% target (run fuling_tcc_idle_11,
+tcc_part_finish_5 and fuling_tcc_finish_23, RTL of 77b062d, flow files of aae730e), ``make check-idle-power`` gives
+3.319 mW between swaths against 245.644 mW at full load, 1.35%, within the 15% target (run fuling_tcc_idle_12,
 ``runs/checks_impl.rst``); the build of b60e1f4 read 1.33% (fuling_tcc_idle_10). Every figure of this check is an
-estimate, because its activity comes from the RTL and its corner rests on the kit's typical-only SRAM views. The partition gives SIGNOFF PASS at that build (tcc_part_signoff_8); the top's sign-off run
-(fuling_tcc_signoff_20) passes 28 checks and fails electrical on one pin (323.6 ps of slew against 0.32 ns).
+estimate, because its activity comes from the RTL and its corner rests on the kit's typical-only SRAM views. The partition gives SIGNOFF PASS at that build (tcc_part_signoff_9), and so does the top
+(fuling_tcc_signoff_21, 29 checks).
 
 Reference model and test vectors
 ================================

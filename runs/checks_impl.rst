@@ -531,3 +531,21 @@ On the final files of fuling_tcc_finish_21 and tcc_part_finish_5, beside the top
 - idle power (fuling_tcc_idle_11): 1.35%, 3.317 of 245.660 mW (estimate).
 - summed drop (fuling_tcc_summed_ir_9, on fuling_tcc_signoff_20 and tcc_part_signoff_8): 1.88% at most
   (``u_part1`` VDD), against 3%.
+
+Own checks on the top of the RTL of 77b062d (finish_23, flow files of aae730e)
+------------------------------------------------------------------------------
+
+On the final files of fuling_tcc_finish_23 and tcc_part_finish_5, beside the top's sign-off run:
+
+- flat timing of both levels (fuling_tcc_flat_16, ``make LEVEL=fuling_tcc THREADS=2 check-flat-timing``): passes in
+  all four runs with 0 unconstrained endpoints; setup +5.6 ps at SS in func (``pix_ready`` into
+  ``u_pix_out.queue[0][7]``), +873.1 ps in shift; hold +16.0 ps at SS and +4.6 ps at FF in func (``queue[2][6]`` into
+  ``queue[3][6]``), +19.9 and +4.6 ps in shift; the partitions' port groups +7.0 ps of setup (``u_part3`` control at
+  SS) and +82.7 ps of hold or more (``u_part0`` scan at FF; the specification's table, written by
+  ``scripts/budget_table.py``); ``pix_ready`` +5.6 ps at SS and +146.8 ps at FF, hold +58.4 / +45.2 ps; APB +5.15 ns
+  at SS, +58.5 ps of hold at FF; ``rx_capture`` +1.63 ns at SS, +10.1 ps of hold at FF.
+- scan shift (fuling_tcc_scan_13): SCAN SHIFT PASS, 4,961 to 4,966 flops a chain.
+- SLVT share (fuling_tcc_vt_14): 2.34%, 4,701 of 201,147 cells, the partition counted four times.
+- idle power (fuling_tcc_idle_12): 1.35%, 3.319 of 245.644 mW (estimate).
+- summed drop (fuling_tcc_summed_ir_10, on fuling_tcc_signoff_21 and tcc_part_signoff_9): 1.88% at most
+  (``u_part1`` VDD), against 3%.

@@ -384,3 +384,30 @@ mutants         pass, with the survivors of fuling_tcc_function_2 (``held_write`
 The row fuling_tcc:electrical was written to ``signoff/pending`` while the run went on, and the run's verdict did not
 read it; no whole run has been made with it. ``signoff run signoff/fuling_tcc.toml --only lock,electrical`` with
 the row (run fuling_tcc_electrical_1) reads electrical as OPEN with the same pin.
+
+
+Sign-off of the top of the RTL of 77b062d with the moved register's nets repaired (run fuling_tcc_signoff_21)
+==============================================================================================================
+
+``signoff run signoff/fuling_tcc.toml -j 10 --record`` on finish_23 (flow files of aae730e), with
+``signoff/pending`` empty, 32 min beside flat timing and the scan check: **SIGNOFF PASS fuling_tcc**, 29 checks pass;
+frozen, antenna, rebuilt, faults and record are not applicable (record wrote its figures to runs/signoff.csv). The
+electrical check that failed on finish_21 (fuling_tcc_signoff_20: ``eco_slew_8/A``, 0.3236 ns) passes.
+
+==============  ======================================================================================================
+check           result
+==============  ======================================================================================================
+slack           passes: setup +2.1 ps at SS in func (``ctl_shift[2]`` into ``u_part3/ctl_shift[2]``), +114.8 ps at
+                TT (``pix_ready`` into ``u_pix_out.queue[0][7]``), +155.8 ps at FF, +873.1 ps in shift at SS; hold
+                +16.0 ps at SS (``u_phy/rx_data[39]`` into ``capture_data[39]``), +10.4 ps at TT and +4.6 ps at FF in
+                func and shift (``u_pix_out.queue[2][6]`` into ``queue[3][6]``)
+electrical      passes: 0 pins over the slew or capacitance limit at SS, TT and FF in func and shift; worst slew
+                ``u_part1/scan_in[2]`` 71.7 ps at SS (its limit 0.1 ns), worst load ``_80023_/Y`` 14.2 fF at FF
+                (limit 23.0 fF)
+clocks          passes: port skew 44.2 ps at SS (``u_pix_out.tail[1]`` at 792.6 ps, mean 748.4 ps), 24.4 ps at TT,
+                7.7 ps at FF; clock pin slew 40.1 ps at TT
+ir              passes: VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (estimates)
+drc, lvs        pass: 0 violations (1,581 s); 0 of 60,849 nets open, 0 shorts
+mutants         pass: 93.3% of all and 95% of control mutants, with the survivors of fuling_tcc_function_2
+                (``held_write``, ``gate_hold[1]``, a lane gate's enable)
+==============  ======================================================================================================

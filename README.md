@@ -11,30 +11,31 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 Commit 77b062d changes the receive path of the top: each frame header carries the sender's frame number, so that
 STATUS.RELEASED counts every frame that the sender starts once, also after a frame that the link splits, joins to
 another, corrupts or loses whole (interface, Sender rule). The partition's files are unchanged. The top of this RTL
-was built again from synthesis, from the files of commit cd2af5e, on a new machine (runs fuling_tcc_place_23 to
-fuling_tcc_eco_final_12 and fuling_tcc_finish_21), around the partition rebuilt there from its unchanged files
-(tcc_part_finish_5). The eco stage of cd2af5e moves the row engine's stage-4 select `a_q4`, which the placer had put
-200 um from its loads and which started every register-to-register miss of the first build of this RTL
-(eco_round_5: -111.9 ps), to its loads; the rounds after it read -39.8 ps (eco_round_6), -15.4 ps (eco_wire_9),
-+21.6 ps (eco_skew_11) and +20.4 ps (eco_slew_7) once routed, and the last round +14.2 ps
+is built from synthesis from the files of commit aae730e (runs fuling_tcc_place_23 to fuling_tcc_route_22 on the files
+of cd2af5e, whose stages up to detailed routing are unchanged since; fuling_tcc_eco_9
+to fuling_tcc_eco_final_14 and fuling_tcc_finish_23), around the partition built from its unchanged files
+(tcc_part_finish_5). The eco stage moves a register that starts a setup miss far from its loads to them (here the row
+engine's stage-4 select `a_q4`, which the placer puts 200 um from its loads), and estimates every net of the moved
+register again where it now runs, so that the stage's slew repair buffers its scan enable and scan links as well as
+its data nets. The last round reads setup +2.1 ps at SS and hold +4.6 ps at FF with no pin over the slew limit
 ([runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst)).
 
-**The top's sign-off of this build is open on one item.** Its whole sign-off run with `--record`
-(fuling_tcc_signoff_20, on finish_21) gives SIGNOFF FAIL: 28 checks pass, among them slack (setup +14.2 ps at SS,
-`ctl_term_words[3]` into `u_part3`; hold +4.4 ps at FF, in the pixel queue; both modes, every corner), clocks (port
-skew 24.3 ps at SS against 50 ps, clock pin slew 38.0 ps against 60 ps), drc, lvs, routing, ir, rtl, equiv, bench,
-coverage and mutants; **electrical fails on one pin**, the input of the fifth round's buffer on `a_q4`'s scan enable
-(`eco_slew_8/A`, 323.6 ps of slew at SS against 0.32 ns, in func and shift), which `signoff/pending` lists with its
-cause. **Flat timing of both levels passes**, the specification's acceptance check (run fuling_tcc_flat_15: setup
-+17.0 ps at SS, inside `u_part2`; hold +4.4 ps at FF; func and shift, every endpoint timed), and the project's own
-checks pass on it (scan shift, SLVT share, idle power, summed drop; runs scan_12, vt_13, idle_11, summed_ir_9).
+**The top is signed off on this build.** Its whole sign-off run with `--record` (fuling_tcc_signoff_21, on
+finish_23) gives **SIGNOFF PASS**: 29 checks pass, among them slack (setup +2.1 ps at SS, `ctl_shift[2]` into
+`u_part3`; hold +4.6 ps at FF, in the pixel queue; both modes, every corner), electrical (no pin over the slew or
+capacitance limit at any corner in either mode), clocks (port skew 44.2 ps at SS against 50 ps, clock pin slew
+40.1 ps against 60 ps), drc, lvs, routing, ir, rtl, equiv, bench, coverage and mutants. **Flat timing of both levels
+passes**, the specification's acceptance check (run fuling_tcc_flat_16: setup +5.6 ps at SS, `pix_ready` into the
+pixel queue; hold +4.6 ps at FF; func and shift, every endpoint timed), and the project's own checks pass on it (scan
+shift, SLVT share, idle power, summed drop; runs scan_13, vt_14, idle_12, summed_ir_10). `signoff/pending` is empty.
 
 The partition `tcc_part` gives **SIGNOFF PASS** on the 1.5:1 outline (170.1 x 141.48 um): at commit 0ebb18d in run
 tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at 25eb4eb (tcc_part_signoff_4), at a61e742
 (tcc_part_signoff_5), from a clean checkout of 16add69 (release_2), rebuilt from the files of 9ea532a with the bench
 of b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), with the bench and top RTL of 77b062d (tcc_part_signoff_7), and
 rebuilt again on the new machine from the same files (tcc_part_finish_5, tcc_part_signoff_8: SIGNOFF PASS, 29 checks,
-record 21 of 21), each with the same figures. The picture above is the routed top of finish_21 (`make
+record 21 of 21; and again with `--record`, tcc_part_signoff_9: SIGNOFF PASS, 28 checks), each with the same
+figures. The picture above is the routed top of finish_23 (`make
 LEVEL=fuling_tcc image IMAGE_STAGE=final`); the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png).
 
@@ -73,11 +74,11 @@ counts), for the bench tests `split_frame`, `joined_frames`, `lost_frame`, `lost
 
 Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
 repeated in each partition sign-off run since, the last on the new machine (tcc_part_signoff_8). Figures of the top's
-layout come from its build of the RTL of 77b062d on the 441.36 x 303.60 um outline from the files of commit cd2af5e
-(runs fuling_tcc_place_23 to fuling_tcc_eco_final_12): runs fuling_tcc_finish_21, fuling_tcc_signoff_20,
-fuling_tcc_flat_15 and the own checks recorded in [runs/checks_impl.rst](runs/checks_impl.rst). The bench figures
+layout come from its build of the RTL of 77b062d on the 441.36 x 303.60 um outline from the files of commit aae730e
+(runs fuling_tcc_place_23 to fuling_tcc_eco_final_14): runs fuling_tcc_finish_23, fuling_tcc_signoff_21,
+fuling_tcc_flat_16 and the own checks recorded in [runs/checks_impl.rst](runs/checks_impl.rst). The bench figures
 (throughput, coverage, mutants) come from the RTL of 77b062d with the bench of 54952bc (fuling_tcc_function_2, and
-again in fuling_tcc_signoff_20), with the same tile intervals as at b60e1f4, and 1,320 cycles a tile again after each
+again in fuling_tcc_signoff_21), with the same tile intervals as at b60e1f4, and 1,320 cycles a tile again after each
 link error of the bench (`bench_tile_cycles_after_join` and the others). Every figure that rests on the kit's
 abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 
@@ -85,25 +86,25 @@ abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles, and 1,320 after a split, joined, corrupted or lost frame | bench `test=workload`, `bench_tile_cycles`; tests `joined_frames`, `lost_frame`, `lost_two`, `corrupted_header` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,491 with the wideband list) | 1,491 cycles | bench `test=wideband`; cause in [runs/bench.rst](runs/bench.rst) |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +14.2 ps at SS in func in sign-off (signoff_20, `ctl_term_words[3]` into `u_part3`) and in the flow (eco_final_12); flat timing of both levels +17.0 ps (inside `u_part2`; the partitions' control inputs +18.6 ps; `pix_ready` +42.1 ps; flat_15), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
-| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +4.4 ps at FF in func and in shift (signoff_20; flat timing +4.4 ps, flat_15, the pixel queue) |  as above |
-| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_15); shift setup passes at SS (+873.9 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Pixel port budget | 550 ps in and out | setup +42.1 ps at SS, +168.3 ps at FF; hold +39.9 ps at SS, +40.2 ps at FF (flat_15); port skew 24.3 ps at SS against sign-off's 50 ps (signoff_20) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| APB budget | 4 ns in and out | setup +5.15 ns at SS, hold +58.5 ps at FF in func (flat_15) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.63 ns at SS, hold +12.6 ps at FF, no exception (flat_15; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +2.1 ps at SS in func in sign-off (signoff_21, `ctl_shift[2]` into `u_part3`) and in the flow (eco_final_14); flat timing of both levels +5.6 ps (`pix_ready` into the pixel queue; the partitions' control inputs +7.0 ps; flat_16), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
+| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +4.6 ps at FF in func and in shift (signoff_21; flat timing +4.6 ps, flat_16, the pixel queue) |  as above |
+| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_16); shift setup passes at SS (+873.1 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Pixel port budget | 550 ps in and out | setup +5.6 ps at SS, +146.8 ps at FF; hold +58.4 ps at SS, +45.2 ps at FF (flat_16); port skew 44.2 ps at SS against sign-off's 50 ps (signoff_21) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| APB budget | 4 ns in and out | setup +5.15 ns at SS, hold +58.5 ps at FF in func (flat_16) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.63 ns at SS, hold +10.1 ps at FF, no exception (flat_16; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
 | Outline | about 1.5:1, PHY west, pixels east, APB north | 441.36 x 303.60 um, 1.454:1, 133,997 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned, the scan inputs on the north edge above `u_part0` from a8b825e | `make check-floorplan` on the placed top (place_19, place_20, place_21) |
 | Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.1% outside the partition array (place_19); 50.5% with the RTL of b60e1f4 (place_21's floorplan log) | flow floorplan logs |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | partition routed on M2 to M6 with its supply pins on M6; top clock nets on M5 to M7, signals M2 to M7 | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_8); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_20); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_9) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| SLVT share | at most 35% of cells | 2.54% (5,118 of 201,104, four copies; vt_13) | `make check-vt-share` |
-| Idle standard-cell power | at most 15% of full load | 1.35% (3.32 of 245.7 mW) on the final databases of both levels with the top's clock tree (estimate; idle_11) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
+| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_8); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_21); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_10) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| SLVT share | at most 35% of cells | 2.34% (4,701 of 201,147, four copies; vt_14) | `make check-vt-share` |
+| Idle standard-cell power | at most 15% of full load | 1.35% (3.32 of 245.6 mW) on the final databases of both levels with the top's clock tree (estimate; idle_12) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles | `make check-gather-latency` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Control outputs after reset | none unknown | 0 of 101 (Icarus, four-state) | `make check-reset-unknowns` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Clock gating rule | as specified | passes: partition, gather and lane gates closed between swaths (0 edges in the idle window) | `make check-clock-gating` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
-| Scan chains | four, every chain shifts | shift through all four on the final top: 4,961 to 4,966 flops a chain (scan_12) | `make LEVEL=fuling_tcc check-scan-shift` |
+| Scan chains | four, every chain shifts | shift through all four on the final top: 4,961 to 4,966 flops a chain (scan_13) | `make LEVEL=fuling_tcc check-scan-shift` |
 | Partition cells | 22,000 estimated, 44,000 in the limits | 31,864 after synthesis, 35,076 placed | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Top cells | 16,000 estimated, 94,000 in the limits | 47,250 after synthesis (47,240 in signoff_20's count) | `build/fuling_tcc/reports/synth_stat.txt` |
+| Top cells | 16,000 estimated, 94,000 in the limits | 47,250 after synthesis (47,240 in signoff_21's count) | `build/fuling_tcc/reports/synth_stat.txt` |
 
 `LANES` is 2. One lane gives 16,480 partition cells, nearer the 22,000 estimate than the 31,876 of two lanes, but a
 single lane takes about 2,100 cycles a tile and would miss the 1,400-cycle throughput target, so the two-lane partition
@@ -172,22 +173,20 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 What is still open:
 
-- **electrical at the top** (`signoff/pending`, fuling_tcc:electrical): one pin over the slew limit in
-  fuling_tcc_signoff_20, `eco_slew_8/A` at 323.6 ps against 0.32 ns at SS, the input of the fifth round's buffer on
-  `a_q4`'s scan enable. The eco stage's move of `a_q4` to its loads, which closes setup on this build, left that pin
-  at the far end of a 268.9 um wire; the fifth round split it and the last round, which changes no wire, swapped its
-  driver to the super-low threshold (345.6 to 323.6 ps). The move does not yet take the moved register's scan enable
-  and scan links into its own slew repair, and no round after the fifth resizes a driver. The top's verdict is
-  SIGNOFF FAIL with this single check failed; the row was written while that run went on, so no whole run has read it;
-  a run of that check alone with the row (`signoff run --only lock,electrical`, fuling_tcc_electrical_1) reads it as
-  OPEN.
-- The hand-off views (`make handoff`) have not been written from finish_21: those of `build/*/handoff` in the last
+- The hand-off views (`make handoff`) have not been written from finish_23: those of `build/*/handoff` in the last
   record (fuling_tcc_views_4) are of the build of b60e1f4. Release 1.0 stays the build of c860c83.
-- The top's setup margin is +14.2 ps at SS in sign-off (signoff_20, `ctl_term_words[3]` into `u_part3`) and +17.0 ps
-  in flat timing (flat_15, inside `u_part2`; the partitions' control inputs +18.6 ps). The last round moves stages of
-  the partitions' clock delay line to the super-low threshold while the top's setup stays positive in its session,
-  which makes the partitions' clock earlier and takes margin from these paths; in this build it moved 9 of 15 stages.
-  Hold at FF is +4.4 ps at both levels' flat timing and in sign-off (the pixel queue).
+- The top's margins are thin: setup +2.1 ps at SS in sign-off (signoff_21, `ctl_shift[2]` into `u_part3`) and
+  +5.6 ps in flat timing (flat_16, `pix_ready` into the pixel queue; the partitions' control inputs +7.0 ps); hold
+  +4.6 ps at FF in both (the pixel queue); port skew 44.2 ps at SS against 50 ps (`u_pix_out.tail[1]`). The last round
+  moves stages of the partitions' clock delay line to the super-low threshold while the top's setup stays positive in
+  its session (8 of 15 in this build), which takes setup margin from the partitions' control inputs, and sets the
+  pixel registers' clock up to 45 ps after the mean to mend `pix_ready`'s setup, which takes port skew margin. The
+  shift hold repair after the fourth round put a buffer on `pix_ready` (`hold19805`, 43.4 ps at SS in func), which
+  the fourth round's own edit had taken off such paths before it (eco_skew_12).
+- The fifth round's incremental route stops at DRT-1231 on a pin of a net that it did not touch
+  (`u_rx_fifo.read_gray[4]/SI` in fuling_tcc_eco_slew_8 and fuling_tcc_eco_slew_9); its second attempt, with that net routed anew, routed
+  clean in fuling_tcc_eco_slew_9. Where every attempt stops, the round routes every wire anew, and that moved four pins of one
+  net from under the split bound to 321.1 ps in fuling_tcc_eco_slew_8, which the last round could not mend.
 - The top's placement and tree repeated on a new machine to the picosecond (place_23, cts_22 against place_22,
   cts_21), but its global route did not (grt_22 -126.2 ps after repair against grt_21 -199.9 ps), so a rebuild
   elsewhere need not give the figures of this build.
@@ -213,15 +212,13 @@ What is still open:
   top passed 29 checks and failed record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2
   ps ([runs/release.rst](runs/release.rst)). With the RTL of b60e1f4 the flow's stages ran in one folder, in two
   parts with a pause between them; a whole build from an empty machine with sign-off takes about 6 h here.
-- The margin of `pix_ready`'s setup paths in flat timing is +42.1 ps at SS (flat_15), after +9.8 ps on the build of
-  b60e1f4 (flat_14). Flat timing takes its reference register for the port budget nearest the mean over every
-  register of both levels; the last round sets the pixel registers' clock to the top's mean and moves the end
-  registers of those paths to the super-low threshold. The path itself (`pix_ready` through cells of the super-low
-  threshold to the pixel queue) is not restructured.
+- Flat timing takes its reference register for the port budget nearest the mean over every register of both
+  levels, and `pix_ready`'s setup paths there are +5.6 ps at SS (flat_16). The path itself (`pix_ready` through cells
+  of the super-low threshold to the pixel queue) is not restructured.
 - Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1) and,
   at b60e1f4, a lane's clock-gate enable stuck at 1, both of which `make check-clock-gating` catches outside sign-off,
   and `apb_bridge.held_write` inverted, which is equivalent at the specified clocks (fuling_tcc_function_1 and, at
-  77b062d, fuling_tcc_function_2 and fuling_tcc_signoff_20; [runs/bench.rst](runs/bench.rst)).
+  77b062d, fuling_tcc_function_2 and fuling_tcc_signoff_21; [runs/bench.rst](runs/bench.rst)).
 - Known weaknesses of the receive path and its status, found by reading the RTL and not changed: a payload word after
   a gap inside a frame that passes every header check (magic, length, complement and a frame number of N or N + 1,
   2^-47 for a random word) is taken as a header, and RELEASED can then run one frame ahead; a receive reset that loses
