@@ -110,7 +110,12 @@ for {set round 0} {$round < $::env(ECO_DELAY_BUFFERS_MAX)} {incr round} {
 }
 puts "eco: $added delay buffers ahead of endpoints that repair left short"
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+# a level's edits may add options, such as -skip_buffer_removal
+if {![info exists ::eco_setup_options]} {
+  set ::eco_setup_options {}
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+  {*}$::eco_setup_options
 
 # Only new and resized cells move: the rest are locked while the new ones are legalized.
 set locked {}
@@ -121,7 +126,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# With no site within reach of a new cell among the kept ones (DPL-0036), every cell is freed and legalized again: the
+# moved cells lose their wires and are routed again.
+if {[catch {detailed_placement} message]} {
+  puts "eco: $message; legalized again with the kept cells free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

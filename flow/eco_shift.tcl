@@ -76,7 +76,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# With no site within reach of a new cell among the kept ones (DPL-0036), every cell is freed and legalized again: the
+# moved cells lose their wires and are routed again.
+if {[catch {detailed_placement} message]} {
+  puts "eco_shift: $message; legalized again with the kept cells free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

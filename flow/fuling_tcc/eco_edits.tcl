@@ -316,7 +316,11 @@ proc eco_tree_leaves {net depth} {
     }
     set inst [$iterm getInst]
     if {[eco_is_buffer $inst]} {
-      set below [eco_tree_leaves [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net eq "NULL"} {
+        continue
+      }
+      set below [eco_tree_leaves $out_net [expr {$depth + 1}]]
       dict set ::move_tree [$inst getName] $below
       set points [concat $points $below]
     } else {
@@ -454,10 +458,13 @@ dict for {name miss} $move_starts {
             $name $miss $distance $domain $move_clock_reach_um]
     continue
   }
-  # buffers far from their own loads go
+  # buffers far from their own loads go, except one that drives a port or no pin
   set gone {}
   dict for {buffer_name points} $::move_tree {
     set buffer [$block findInst $buffer_name]
+    if {![llength $points] || [llength [[[$buffer findITerm Y] getNet] getBTerms]]} {
+      continue
+    }
     lassign [eco_centroid $points] bx by
     lassign [[$buffer findITerm A] getAvgXY] found ax ay
     if {[eco_manhattan $ax $ay $bx $by] / double($dbu) > $move_min_um} {
@@ -508,24 +515,20 @@ dict for {name miss} $move_starts {
 puts "eco: $moved_registers launch registers moved to their loads, $removed_buffers buffers taken out"
 #ECO-MOVE-END
 
-# 6. Repair on kept-up parasitics. The SPEF that the stage read leaves the resizer's parasitics source at detailed
-# routing, for which it estimates no net that it changes: every repair command printed EST-0027 and timed new and
-# changed nets without their wires, so that the setup repair of run eco_2 claimed +0.3 ps and the routed result read
-# -201.5 ps. With the source set to placement, a net that a repair changes gets a Steiner-tree estimate and every
-# other net keeps its extracted wires. On the final database of eco_2 this read the same -201.5 ps before repair,
-# and repair_design then repair_timing reached +10.6 ps in 35 s. Slew and setup are repaired here, ahead of the
-# stage's hold repair, which then keeps the setup slack; the stage's own setup repair at its end finds what hold
-# repair left.
+# 6. Repair on kept-up parasitics. After the SPEF that the stage read, the resizer's parasitics source is detailed
+# routing, for which it estimates no net that it changes (EST-0027): new and changed nets would be timed without
+# wires. With the source set to placement, a net that a repair changes gets a Steiner-tree estimate and every other
+# net keeps its extracted wires. Slew and setup are repaired here, ahead of the stage's hold repair, which then keeps
+# the setup slack; the stage's own setup repair at its end finds what hold repair left.
 if {[info commands est::set_parasitics_src] eq ""} {
   error "eco: this OpenROAD has no est::set_parasitics_src"
 }
 est::set_parasitics_src placement
 puts "eco: changed nets estimated on placement, the others on their extracted wires"
 # The nets of a moved register keep the wires that the stage extracted where it stood, and the resizer counts as
-# changed only the nets whose pins it connects itself: a move does not reach it. Run fuling_tcc_eco_8 moved a_q4
-# 198.9 um and left its scan link at 731.5 ps of slew and its scan enable 268.9 um long, unrepaired by the stage; the
-# scan enable kept one pin over the slew limit to the end (fuling_tcc_signoff_20). Each such net is estimated
-# again on placement here, so that the slew repair below and the stage's own, with the scan enable free, buffer it.
+# changed only the nets whose pins it connects itself, which a move does not. Each such net is therefore estimated
+# again on placement here, so that the slew repair below and the stage's own, with the scan enable free, see its
+# new length and buffer it.
 proc eco_net_span {net} {
   set xs {}
   set ys {}
@@ -565,9 +568,8 @@ proc eco_net_worst_slew {net} {
   }
   return $worst
 }
-# est::estimate_parasitic_net needs the estimator bound to the block, which a repair command does on its first call
-# (without it the command stopped this stage with a segmentation fault): one repair of a single net comes first, on
-# the first of these nets as read so far.
+# est::estimate_parasitic_net needs the estimator bound to the block, which a repair command does on its first call:
+# one repair of a single net comes first, on the first of these nets as read so far.
 set move_estimated {}
 set move_first 1
 foreach net_name [lsort -unique $::move_nets] {
@@ -604,9 +606,9 @@ foreach net_name $move_estimated {
 }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-# Without buffer removal, as in eco_wire and eco_skew: on the placement of the clean-checkout run release_4 the first
-# removal of a buffer under the incremental global route stopped the stage with GRT-0703 (no segment of the merged
-# route at a pin); with -skip_buffer_removal the same database repaired from -182.2 to +1.6 ps (eco_fix_1).
+# Without buffer removal, here and in the stage's last setup repair, as in eco_wire and eco_skew: removing a buffer
+# under the incremental global route can stop the stage with GRT-0703 (no segment of the merged route at a pin).
+set ::eco_setup_options {-skip_buffer_removal}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
   -skip_buffer_removal
 puts "eco: after the early setup repair"

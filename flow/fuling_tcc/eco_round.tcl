@@ -75,7 +75,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# With no site within reach of a new cell among the kept ones (DPL-0036), every cell is freed and legalized again: the
+# round routes every net again.
+if {[catch {detailed_placement} message]} {
+  puts "eco_round: $message; legalized again with the kept cells free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

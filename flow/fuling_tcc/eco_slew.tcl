@@ -366,7 +366,8 @@ dict for {net_name loads} $targets {
   set net [$block findNet $net_name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    error "eco_slew: net $net_name has no driving cell"
+    puts "eco_slew: $net_name is driven by a port, not split"
+    continue
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -376,8 +377,10 @@ dict for {net_name loads} $targets {
   set from [nearest_point $edges {*}[iterm_centre $driver]]
   set to [nearest_point $edges {*}[iterm_centre [lindex $loads 0]]]
   set path [wire_path $edges $from $to]
+  # pieces that meet only through a pin's shape leave no path in the graph: the pins' straight line stands in
   if {![llength $path]} {
-    error "eco_slew: no wire path on $net_name from [$driver getInst] to [[lindex $loads 0] getInst]"
+    set path [list [iterm_centre $driver] [iterm_centre [lindex $loads 0]]]
+    puts "eco_slew: no wire path on $net_name from [[$driver getInst] getName] to [[[lindex $loads 0] getInst] getName]; the line between the pins taken"
   }
   lassign [path_middle $path] mx my total
   lassign [split_point $path $mx $my $total] longer px py
@@ -424,7 +427,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# With no site within reach of a new cell among the kept ones (DPL-0036), the legalizer runs again with the kept cells
+# still locked and a wider reach, since the round keeps their wires.
+if {[catch {detailed_placement} message]} {
+  puts "eco_slew: $message; legalized again with a reach of 1000 by 600 sites"
+  detailed_placement -max_displacement {1000 600}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

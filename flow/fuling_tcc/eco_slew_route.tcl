@@ -16,12 +16,17 @@ if {[file exists $pins_file]} {
   set listed [lsearch -all -inline -not [split [read $handle] \n] {}]
   close $handle
 }
+# the router names a port as PIN/name
 foreach pin_name $listed {
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {[string match PIN/* $pin_name]} {
+    set term [$block findBTerm [string range $pin_name 4 end]]
+  } else {
+    set term [$block findITerm $pin_name]
+  }
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
     error "eco_slew_route: no pin $pin_name with a net (from $pins_file)"
   }
-  set net [$iterm getNet]
+  set net [$term getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -40,10 +45,16 @@ set reports $::env(OUT)/reports
 file mkdir $reports
 # The error that the router raises carries its code only, and the log is written out at exit: the recipe reads the
 # pin's name from this attempt's log.
+# A guide that the router can't join (DRT-0218) or a net left open ends the attempt with exit code 4, and the recipe
+# then routes every wire anew.
 if {[catch {detailed_route -output_drc $reports/eco_slew_drc.rpt -verbose 1} message]} {
   if {[string match *DRT-1231* $message]} {
     puts "eco_slew_route: stopped at DRT-1231"
     exit 3
+  }
+  if {[string match *DRT-0218* $message]} {
+    puts "eco_slew_route: stopped at DRT-0218"
+    exit 4
   }
   error $message
 }
@@ -58,7 +69,8 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $open_nets]} {
-  error "eco_slew_route: [llength $open_nets] nets left without a wire: [lrange $open_nets 0 9]"
+  puts "eco_slew_route: [llength $open_nets] nets left without a wire: [lrange $open_nets 0 9]"
+  exit 4
 }
 puts "eco_slew_route: every net of two or more pins has a wire"
 

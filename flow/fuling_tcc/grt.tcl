@@ -47,7 +47,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# With no site within reach of a new cell among the kept ones (DPL-0036), the legalizer runs again with the kept cells
+# still locked and a wider reach, since the clock tree stays where it was built.
+if {[catch {detailed_placement} message]} {
+  puts "grt: $message; legalized again with a reach of 1000 by 600 sites"
+  detailed_placement -max_displacement {1000 600}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

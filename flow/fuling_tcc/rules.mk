@@ -77,8 +77,10 @@ $(OUT)/eco_skew.odb: $(STAMPS)/eco_skew
 # nets whose routed wires are too long for the slew limit split by a buffer at the middle of their path, hold
 # repaired, the changed nets and their neighbours' nets routed again. The route runs up to ECOSLEW_ROUTE_ATTEMPTS
 # times: an attempt that stops at DRT-1231 ends with code 3, its pin (from its log) is listed in eco_slew_pins.txt, and
-# the next attempt routes that pin's net anew too. When every attempt stopped so, every signal wire goes and the
-# whole block is routed again on its guides (flow/fuling_tcc/eco_droute.tcl, as in eco_skew). eco_final reads
+# the next attempt routes that pin's net anew too. An attempt that stops at a guide it can't join (DRT-0218) or leaves a
+# net open ends with code 4. When every attempt stopped at DRT-1231, or one stopped again at a pin whose net was
+# already routed anew, at a pin that its log does not name, or with code 4, every signal wire goes and the whole block
+# is routed again on its guides (flow/fuling_tcc/eco_droute.tcl, as in eco_skew). eco_final reads
 # eco_slew.odb.
 .PHONY: eco_slew
 eco_slew: $(OUT)/eco_slew.odb
@@ -93,14 +95,15 @@ $(OUT)/eco_slew.odb: $(STAMPS)/eco_slew
 	  ECOSLEW_PINS_FILE=$(OUT)/eco_slew_pins.txt STAGE_IN=$(OUT)/eco_slew_edit.odb $(OPENROAD) \
 	    -log $(OUT)/logs/eco_slew_route_$$attempt.log flow/fuling_tcc/eco_slew_route.tcl; \
 	  status=$$?; \
+	  if [ $$status -eq 4 ]; then echo "eco_slew: attempt $$attempt stopped with a guide not joined or a net left open"; break; fi; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(OUT)/logs/eco_slew_route_$$attempt.log | tail -1); \
-	  if [ -z "$$pin" ]; then echo "eco_slew: DRT-1231 without its pin in the log"; exit 1; fi; \
+	  if [ -z "$$pin" ]; then echo "eco_slew: attempt $$attempt stopped at DRT-1231 without its pin in the log"; break; fi; \
 	  if [ -f $(OUT)/eco_slew_pins.txt ] && grep -qxF "$$pin" $(OUT)/eco_slew_pins.txt; then \
-	    echo "eco_slew: DRT-1231 again at $$pin, whose net was routed anew"; exit 1; fi; \
+	    echo "eco_slew: attempt $$attempt stopped at DRT-1231 again at $$pin, whose net was routed anew"; break; fi; \
 	  printf '%s\n' "$$pin" >> $(OUT)/eco_slew_pins.txt; \
 	done; \
-	echo "eco_slew: every one of $(ECOSLEW_ROUTE_ATTEMPTS) route attempts stopped at DRT-1231; every wire routed anew"; \
+	echo "eco_slew: no incremental route attempt routed clean; every wire routed anew"; \
 	DROUTE_NAME=eco_slew STAGE_IN=$(OUT)/eco_slew_edit.odb $(OPENROAD) -log $(OUT)/logs/eco_slew_full.log \
 	  flow/fuling_tcc/eco_droute.tcl
 

@@ -236,7 +236,8 @@ export ECOSKEW_TAP_SLEW_PS := 60
 # at FF; the nets of the cells within ECOSLEW_CLEAR_UM of a new cell are routed again with the changed nets. The
 # detailed route (flow/fuling_tcc/eco_slew_route.tcl) is run at most ECOSLEW_ROUTE_ATTEMPTS times: an attempt that
 # stops with DRT-1231 (a pin without an access point in the router's window) has that pin's net routed anew in the
-# next one; when every attempt stopped so, every wire is routed anew. Three incremental attempts (15 to 20 min each)
+# next one; when every attempt stopped so, or one stopped again at a pin whose net was already routed anew, every
+# wire is routed anew. Three incremental attempts (15 to 20 min each)
 # come before the full route: the full route moves every wire, and after it in fuling_tcc_eco_slew_8 four pins that
 # had been under the split bound read up to 321.1 ps, which the last round, changing no wire, cannot mend.
 export ECOSLEW_SPLIT_PS := 280
