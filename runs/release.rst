@@ -130,6 +130,46 @@ the own checks beside them 32 min: about 4 h 30 min in all on this machine, whic
 stops it. The flow now repeats in one folder (check-repeat-place); whether a whole second run gives this build's bytes
 has not been run.
 
+Run release_6: ``make signoff`` with an empty build folder on the files of commit a428e2c (RTL of 77b062d), from
+00:27 on 28 December, on a new machine with nothing else running but one CI run under ``nice 19`` (00:50 to 01:08).
+The run started from af50bad, whose files for the partition's stages up to routing and for the top's synthesis are
+those of a428e2c; every later stage read the files of a428e2c.
+
+============================  =========================================================================================
+step                          result
+============================  =========================================================================================
+RTL checks                    reset unknowns, gather latency, clock gating: pass, within 21 s
+tcc_part, flow to finish      42 min (00:27 to 01:09)
+tcc_part, signoff run         **SIGNOFF PASS**, 29 checks pass, record 21 of 21 (setup +12.2 ps, hold +5.6 ps), 24 min;
+                              scan shift passes
+fuling_tcc, synthesis         34 s, beside the partition's flow
+fuling_tcc, floorplan to      77 min (01:09 to 02:26): placement -156.0 ps, tree -78.2 ps, global route -313.7 ps
+detailed route                before repair and -185.9 ps after it (TNS -12.66 ns), detailed route 31 min (peak
+                              23.7 GB), 0 violations
+fuling_tcc, eco stage         eco_shift 2 min; eco 36 min: ``a_q4`` moved 198.9 um as in the stage-by-stage build,
+                              setup -186.2 to +20.5 ps on estimates, 0 violations after the full route
+fuling_tcc, repair rounds     setup at SS as each round read its input's extracted wires, then its estimate after
+                              repair: eco_round -33.9 to +13.5 ps; eco_wire -54.3 (after the shift hold repair) to
+                              -28.0 ps; eco_skew -16.7 to +32.9 ps; eco_slew -28.7 ps, 28 cells out, 11 nets split
+fuling_tcc, fifth round       edits 3 min (04:56 to 04:59); incremental route attempt 1 stopped at DRT-1231 on
+                              ``u_intensity_acc.u_ifft.u_row.bypass4[3]$_DFF_P_/D`` after 25 min (1,553 and 322
+                              violations in its first two iterations); attempt 2, with that pin's net ``_01930_`` routed
+                              anew, stopped at DRT-1231 on ``u_rx_fifo.read_gray[4]$_SDFFE_PN0P_/SI`` after 26 min, the
+                              pin that stopped the first attempt of the stage-by-stage build too; attempt 3, with both
+                              nets routed anew, was running from 05:51
+not run                       the rest of the fifth round, the last round and the finish stage, the top's signoff run
+                              and the top's own checks: the session ended during the third route attempt
+============================  =========================================================================================
+
+None of the legalization fallbacks that a428e2c adds ran in this build: every legalization found its sites with the
+kept cells locked. The fifth round's first two attempts stopped at DRT-1231 on named pins, which the recipe handled
+as before.
+
+The run gives no verdict on the top. Its figures up to the fifth round are within the range of the stage-by-stage
+build (eco_skew_12 routed -41.4 ps there, -28.7 ps here), and the partition signed off with the recorded figures.
+The fifth round's incremental route took 25 to 26 minutes an attempt on this machine against 16 to 21 in the
+stage-by-stage build, so with three attempts and the full route after them the round alone can take two hours.
+
 Release 1.0
 ===========
 

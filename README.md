@@ -20,6 +20,20 @@ register again where it now runs, so that the stage's slew repair buffers its sc
 its data nets. The last round reads setup +2.1 ps at SS and hold +4.6 ps at FF with no pin over the slew limit
 ([runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst)).
 
+**Clean checkout.** `make signoff` with an empty build folder on the files of commit a428e2c (run release_6,
+[runs/release.rst](runs/release.rst)) built the partition and signed it off with the recorded figures (SIGNOFF PASS,
+29 checks, record 21 of 21), and built the top through its eco stage and first four repair rounds with no stage
+stopped (setup -28.7 ps at SS on the fourth round's routed wires, as the fifth round read them). The fifth round's
+first two incremental route attempts stopped at DRT-1231, and the session ended during the third, so the top of a
+clean checkout has no finish, no sign-off verdict and no own checks yet. At a428e2c the top's stages go on where a
+layout other than the tuned one meets a case that the tuned one did not: the eco stage's last setup repair keeps its
+buffers (GRT-0703 under the incremental global route), a legalization with the kept cells locked that finds no site
+(DPL-0036) runs again with every cell free in the rounds that route every wire again (eco_shift, eco, eco_round) or
+with a wider reach where the wires or the tree stay (grt, eco_slew), the eco stage's register move keeps a buffer that
+drives a port or nothing, and the fifth round falls back to the full route on every kind of failed incremental
+attempt (DRT-1231 again at a pin already routed anew, DRT-0218, a net left open). None of these fallbacks ran in
+release_6 up to where it ended. The figures below are those of the build made stage by stage in one folder.
+
 **The top is signed off on this build.** Its whole sign-off run with `--record` (fuling_tcc_signoff_21, on
 finish_23) gives **SIGNOFF PASS**: 29 checks pass, among them slack (setup +2.1 ps at SS, `ctl_shift[2]` into
 `u_part3`; hold +4.6 ps at FF, in the pixel queue; both modes, every corner), electrical (no pin over the slew or
@@ -139,7 +153,9 @@ earlier (`make LEVEL=fuling_tcc eco_skew`) follow the eco stage, each with a ful
 (`make LEVEL=fuling_tcc eco_slew`) takes out buffers that drive nothing, splits each net whose load's slew at SS is
 over 280 ps with a buffer at the middle of its routed path, and routes only the nets that it changes and their
 neighbours' nets among the kept wires; where the detailed router stops at DRT-1231 (a pin without an access point in
-its window), every wire is routed anew on its guides after `ECOSLEW_ROUTE_ATTEMPTS` (3) such attempts, each routing the pin's net that stopped the one before anew. The last round (`make LEVEL=fuling_tcc eco_final`)
+its window), the next attempt routes that pin's net anew, and every wire is routed anew on its guides after
+`ECOSLEW_ROUTE_ATTEMPTS` (3) such attempts, or sooner when an attempt stops again at a pin already routed anew, at
+DRT-0218 or with a net left open. The last round (`make LEVEL=fuling_tcc eco_final`)
 changes no wire at all: it swaps cells for their variants of another threshold voltage, which have the same size and
 pin shapes, to close setup on the final wires, to clock the pixel registers later and the partitions earlier, and it
 reads its input's extraction from a session of its own, since extraction drops the detailed router's patches from
@@ -203,7 +219,10 @@ What is still open:
 - The last round times the partitions through their views; flat timing of both levels is the acceptance check and
   passes on this build, but a miss into a partition that only flat timing sees would not be repaired by the flow
   (release_4r: `ctl_term_words[0]`, -1.2 ps).
-- The clean-checkout `make signoff` has not given the signed-off figures in one run. Every stage runs OpenROAD
+- The clean-checkout `make signoff` has not given the signed-off figures in one run. Run release_6 (a428e2c, an
+  empty build folder) signed off the partition and reached the top's fifth round, whose incremental route attempts
+  took 25 to 26 min each and stopped at DRT-1231 twice; it ended with the session, without the top's finish, sign-off
+  or own checks. A whole run from an empty folder takes longer than one session leaves after the work on it. Every stage runs OpenROAD
   through `flow/openroad.sh` (fixed address-space layout, only the flow's variables), two runs of the top's first
   global placement repeat (`make check-repeat-place`, repeat_1 to repeat_4), and the top's stages from floorplan to
   placement, run a second time in the same folder, gave a byte-identical placed database (place_21); a checkout in
