@@ -130,18 +130,23 @@ the own checks beside them 32 min: about 4 h 30 min in all on this machine, whic
 stops it. The flow now repeats in one folder (check-repeat-place); whether a whole second run gives this build's bytes
 has not been run.
 
-Run release_6: ``make signoff`` with an empty build folder on the files of commit a428e2c (RTL of 77b062d), from
-00:27 on 28 December, on a new machine with nothing else running but one CI run under ``nice 19`` (00:50 to 01:08).
-The run started from af50bad, whose files for the partition's stages up to routing and for the top's synthesis are
-those of a428e2c; every later stage read the files of a428e2c.
+Run release_6: ``make signoff`` with an empty build folder on the files of commit a428e2c (RTL of 77b062d), in
+the working folder on a new machine, in two parts: from 00:27 to 06:15 on 28 December, when the session ended
+during the top's fifth round, and, as release_6r, ``make signoff`` again in the same folder on the same files from
+06:39 to 08:50, with nothing else running. The first part started from af50bad, whose files for the partition's
+stages up to routing and for the top's synthesis are those of a428e2c; every later stage read the files of a428e2c.
+In release_6r every stage whose stamp matched (the partition's whole flow, the top's stages to eco_skew) was taken
+as built, and the fifth round, which had written no database, ran again from its start; the partition's sign-off,
+the top's sign-off and every own check ran in release_6r.
 
 ============================  =========================================================================================
 step                          result
 ============================  =========================================================================================
-RTL checks                    reset unknowns, gather latency, clock gating: pass, within 21 s
+RTL checks                    reset unknowns, gather latency, clock gating: pass, within 21 s (again in release_6r,
+                              within 11 s)
 tcc_part, flow to finish      42 min (00:27 to 01:09)
 tcc_part, signoff run         **SIGNOFF PASS**, 29 checks pass, record 21 of 21 (setup +12.2 ps, hold +5.6 ps), 24 min;
-                              scan shift passes
+                              scan shift passes; both again in release_6r with the same figures (27 min)
 fuling_tcc, synthesis         34 s, beside the partition's flow
 fuling_tcc, floorplan to      77 min (01:09 to 02:26): placement -156.0 ps, tree -78.2 ps, global route -313.7 ps
 detailed route                before repair and -185.9 ps after it (TNS -12.66 ns), detailed route 31 min (peak
@@ -151,24 +156,45 @@ fuling_tcc, eco stage         eco_shift 2 min; eco 36 min: ``a_q4`` moved 198.9 
 fuling_tcc, repair rounds     setup at SS as each round read its input's extracted wires, then its estimate after
                               repair: eco_round -33.9 to +13.5 ps; eco_wire -54.3 (after the shift hold repair) to
                               -28.0 ps; eco_skew -16.7 to +32.9 ps; eco_slew -28.7 ps, 28 cells out, 11 nets split
-fuling_tcc, fifth round       edits 3 min (04:56 to 04:59); incremental route attempt 1 stopped at DRT-1231 on
+fuling_tcc, fifth round       in both parts alike: edits 3 min; incremental route attempt 1 stopped at DRT-1231 on
                               ``u_intensity_acc.u_ifft.u_row.bypass4[3]$_DFF_P_/D`` after 25 min (1,553 and 322
-                              violations in its first two iterations); attempt 2, with that pin's net ``_01930_`` routed
-                              anew, stopped at DRT-1231 on ``u_rx_fifo.read_gray[4]$_SDFFE_PN0P_/SI`` after 26 min, the
-                              pin that stopped the first attempt of the stage-by-stage build too; attempt 3, with both
-                              nets routed anew, was running from 05:51
-not run                       the rest of the fifth round, the last round and the finish stage, the top's signoff run
-                              and the top's own checks: the session ended during the third route attempt
+                              violations in its first two iterations); attempt 2, with that pin's net ``_01930_``
+                              routed anew, stopped at DRT-1231 on ``u_rx_fifo.read_gray[4]$_SDFFE_PN0P_/SI`` after
+                              22 to 26 min, the pin that stopped the first attempt of the stage-by-stage build too. In
+                              release_6r attempt 3, with both nets routed anew, routed with 0 violations after 7
+                              iterations (07:28 to 07:53), so the full route was not needed
+fuling_tcc, last round and    eco_final read -22.4 ps at SS (``pix_ready``) and hold +7.9 ps on the fifth round's
+finish                        extracted wires; the pixel registers' clock set 36.9 to 40.3 ps after the mean, 9 of 15
+                              partition clock stages to the super-low threshold, 107 driver swaps: setup +5.2 ps at SS,
+                              hold +4.9 ps at FF, 0 pins over the slew limit (07:59); finish and GDS to 08:01. The top
+                              from the fifth round to GDS took 81 min in release_6r
+fuling_tcc, signoff run       **SIGNOFF PASS**, 30 checks pass (29 and levels), record 28 of 28 against
+                              ``runs/signoff.csv``, 49 min (08:01 to 08:50): setup +5.2 ps at SS
+                              (``ctl_term_words[8]`` into ``u_part3``), hold +4.9 ps at FF (the pixel queue), port skew
+                              40.3 ps at SS against 50 ps (``pix_data[0]``), clock pin slew 40.2 ps, electrical 0 pins
+                              over in either mode at any corner, IR VDD 1.53%, VSS 1.38%, VDDPHY 1.85%, drc 0, lvs
+                              passes, mutants 93.3% and 95% (survivors 12, 19 and 95 as before); the run with
+                              ``--record`` on the same build (fuling_tcc_signoff_22, 44 min) gave SIGNOFF PASS with
+                              the same figures and wrote them to ``runs/signoff.csv``
+fuling_tcc, own checks        flat timing of both levels passes, 0 unconstrained endpoints (setup +10.6 ps at SS,
+                              ``u_part3`` control inputs; the pixel inputs +30.2 ps; hold +4.9 ps at FF, the pixel
+                              queue; shift +880.0 ps at SS); scan shift passes (4,961 to 4,966 flops a chain); SLVT
+                              2.51% (5,042 of 201,040 cells); idle power 1.35% (3.32 of 245.6 mW, estimate); summed
+                              drop 1.88% at most. ``make signoff passed``
 ============================  =========================================================================================
 
 None of the legalization fallbacks that a428e2c adds ran in this build: every legalization found its sites with the
 kept cells locked. The fifth round's first two attempts stopped at DRT-1231 on named pins, which the recipe handled
-as before.
+as before, and its third attempt routed clean.
 
-The run gives no verdict on the top. Its figures up to the fifth round are within the range of the stage-by-stage
-build (eco_skew_12 routed -41.4 ps there, -28.7 ps here), and the partition signed off with the recorded figures.
-The fifth round's incremental route took 25 to 26 minutes an attempt on this machine against 16 to 21 in the
-stage-by-stage build, so with three attempts and the full route after them the round alone can take two hours.
+A clean checkout of a428e2c in this folder thus builds and signs off both levels by ``make signoff``, here in two
+invocations of 5 h 48 min and 2 h 11 min. Without the part of the fifth round that ran twice (04:56 to 06:15), a
+whole build with both sign-off runs and the checks takes about 6 h 40 min here, of which the fifth round's three
+route attempts take 70 min. The top's figures differ from those of the stage-by-stage build (finish_23, signoff_21:
+setup +2.1 ps, hold +4.6 ps, port skew 44.2 ps; flat timing +5.6 ps) by less than the record check's bar, and its
+margins are as thin: setup +5.2 ps in sign-off, hold +4.9 ps. A checkout in another folder or on another machine
+places otherwise (det_2), so these figures need not repeat there, and whether the flow's stages meet there was not
+run.
 
 Release 1.0
 ===========

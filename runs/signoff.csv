@@ -12,19 +12,19 @@ fuling_tcc,bench_tile_cycles_after_second_join,1320
 fuling_tcc,bench_tile_cycles_after_third_loss,1320
 fuling_tcc,bench_tile_cycles_after_two_losses,1320
 fuling_tcc,bench_wideband_tile_cycles,1491
-fuling_tcc,cell_area_um2,8743.66
+fuling_tcc,cell_area_um2,8735.42
 fuling_tcc,core_area_um2,132334
 fuling_tcc,die_area_um2,133997
 fuling_tcc,excepted_endpoints,498
 fuling_tcc,exceptions,26
-fuling_tcc,hold_slack_ns,0.004554
+fuling_tcc,hold_slack_ns,0.004911
 fuling_tcc,max_delays_ns,11
 fuling_tcc,period_ns,1
-fuling_tcc,power_mw,158.533
-fuling_tcc,setup_slack_ns,0.002115
+fuling_tcc,power_mw,158.522
+fuling_tcc,setup_slack_ns,0.005246
 fuling_tcc,synth_cells,47240
 fuling_tcc,timed_endpoints,36106
-fuling_tcc,wire_length_um,542873
+fuling_tcc,wire_length_um,542062
 tcc_part,bench_busy_from_ns,988444
 tcc_part,bench_busy_to_ns,996361
 tcc_part,bench_idle_from_ns,997730

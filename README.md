@@ -10,38 +10,41 @@ copies of the hardened partition `tcc_part`, with 53 SRAM macros and the receive
 
 Commit 77b062d changes the receive path of the top: each frame header carries the sender's frame number, so that
 STATUS.RELEASED counts every frame that the sender starts once, also after a frame that the link splits, joins to
-another, corrupts or loses whole (interface, Sender rule). The partition's files are unchanged. The top of this RTL
-is built from synthesis from the files of commit aae730e (runs fuling_tcc_place_23 to fuling_tcc_route_22 on the files
-of cd2af5e, whose stages up to detailed routing are unchanged since; fuling_tcc_eco_9
-to fuling_tcc_eco_final_14 and fuling_tcc_finish_23), around the partition built from its unchanged files
-(tcc_part_finish_5). The eco stage moves a register that starts a setup miss far from its loads to them (here the row
-engine's stage-4 select `a_q4`, which the placer puts 200 um from its loads), and estimates every net of the moved
+another, corrupts or loses whole (interface, Sender rule). The partition's files are unchanged. The figures below
+come from `make signoff` with an empty build folder on the files of commit a428e2c (runs release_6 and its
+resumption release_6r, [runs/release.rst](runs/release.rst)), which builds the partition from its unchanged files and
+the top from synthesis. The eco stage moves a register that starts a setup miss far from its loads to them (here the
+row engine's stage-4 select `a_q4`, which the placer puts 199 um from its loads), and estimates every net of the moved
 register again where it now runs, so that the stage's slew repair buffers its scan enable and scan links as well as
-its data nets. The last round reads setup +2.1 ps at SS and hold +4.6 ps at FF with no pin over the slew limit
-([runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst)).
+its data nets. The last round reads setup +5.2 ps at SS and hold +4.9 ps at FF with no pin over the slew limit.
 
-**Clean checkout.** `make signoff` with an empty build folder on the files of commit a428e2c (run release_6,
-[runs/release.rst](runs/release.rst)) built the partition and signed it off with the recorded figures (SIGNOFF PASS,
-29 checks, record 21 of 21), and built the top through its eco stage and first four repair rounds with no stage
-stopped (setup -28.7 ps at SS on the fourth round's routed wires, as the fifth round read them). The fifth round's
-first two incremental route attempts stopped at DRT-1231, and the session ended during the third, so the top of a
-clean checkout has no finish, no sign-off verdict and no own checks yet. At a428e2c the top's stages go on where a
-layout other than the tuned one meets a case that the tuned one did not: the eco stage's last setup repair keeps its
-buffers (GRT-0703 under the incremental global route), a legalization with the kept cells locked that finds no site
-(DPL-0036) runs again with every cell free in the rounds that route every wire again (eco_shift, eco, eco_round) or
-with a wider reach where the wires or the tree stay (grt, eco_slew), the eco stage's register move keeps a buffer that
-drives a port or nothing, and the fifth round falls back to the full route on every kind of failed incremental
-attempt (DRT-1231 again at a pin already routed anew, DRT-0218, a net left open). None of these fallbacks ran in
-release_6 up to where it ended. The figures below are those of the build made stage by stage in one folder.
+**Clean checkout.** `make signoff` with an empty build folder on the files of commit a428e2c passes: the first
+invocation (release_6) built the partition and the top up to the top's fifth repair round and ended with the session
+during that round, and a second `make signoff` in the same folder on the same files (release_6r) took every stage
+whose stamp matched as built, ran the fifth round again from its start, and finished the top, with every sign-off run
+and own check running in release_6r. It printed `make signoff passed`. The fifth round's first two incremental route
+attempts stopped at DRT-1231 on named pins and its third routed with 0 violations. None of the fallbacks that a428e2c
+adds for a layout other than the tuned one ran (legalization with every cell free or a wider reach after DPL-0036,
+the full route after a failed incremental attempt). A whole build with both sign-off runs and the checks takes about
+6 h 40 min on this machine. It was run in this folder only; a checkout in another folder places otherwise (det_2),
+and how the flow's stages fare there was not run.
 
-**The top is signed off on this build.** Its whole sign-off run with `--record` (fuling_tcc_signoff_21, on
-finish_23) gives **SIGNOFF PASS**: 29 checks pass, among them slack (setup +2.1 ps at SS, `ctl_shift[2]` into
-`u_part3`; hold +4.6 ps at FF, in the pixel queue; both modes, every corner), electrical (no pin over the slew or
-capacitance limit at any corner in either mode), clocks (port skew 44.2 ps at SS against 50 ps, clock pin slew
-40.1 ps against 60 ps), drc, lvs, routing, ir, rtl, equiv, bench, coverage and mutants. **Flat timing of both levels
-passes**, the specification's acceptance check (run fuling_tcc_flat_16: setup +5.6 ps at SS, `pix_ready` into the
-pixel queue; hold +4.6 ps at FF; func and shift, every endpoint timed), and the project's own checks pass on it (scan
-shift, SLVT share, idle power, summed drop; runs scan_13, vt_14, idle_12, summed_ir_10). `signoff/pending` is empty.
+**The top is signed off on this build.** Its sign-off run in release_6r gives **SIGNOFF PASS**: 30 checks pass (29 and
+levels), record 28 of 28 against `runs/signoff.csv`, among them slack (setup +5.2 ps at SS, `ctl_term_words[8]` into
+`u_part3`; hold +4.9 ps at FF, in the pixel queue; both modes, every corner), electrical (no pin over the slew or
+capacitance limit at any corner in either mode), clocks (port skew 40.3 ps at SS against 50 ps, clock pin slew
+40.2 ps against 60 ps), drc, lvs, routing, ir, rtl, equiv, bench, coverage and mutants. The run with `--record` on the
+same build, fuling_tcc_signoff_22, wrote these figures to `runs/signoff.csv`. **Flat timing of both levels passes**,
+the specification's acceptance check (release_6r: setup +10.6 ps at SS, into `u_part3`'s control inputs; the pixel
+inputs +30.2 ps; hold +4.9 ps at FF; func and shift, every endpoint timed), and the project's own checks pass on it
+(scan shift, SLVT share, idle power, summed drop). `signoff/pending` is empty.
+
+The build before it, made stage by stage in one folder from the files of commit aae730e (fuling_tcc_place_23 to
+fuling_tcc_eco_final_14, fuling_tcc_finish_23), was signed off too: fuling_tcc_signoff_21 gave SIGNOFF PASS with setup
++2.1 ps at SS (`ctl_shift[2]` into `u_part3`), hold +4.6 ps at FF and port skew 44.2 ps, and flat timing passed
+(fuling_tcc_flat_16: setup +5.6 ps at SS, `pix_ready` into the pixel queue), with the own checks passing (scan_13,
+vt_14, idle_12, summed_ir_10). The two builds place the top otherwise, since the build folder's path is on the
+heap (det_2), and from the eco stage on they differ by a428e2c's changes to the top's stages too.
 
 The partition `tcc_part` gives **SIGNOFF PASS** on the 1.5:1 outline (170.1 x 141.48 um): at commit 0ebb18d in run
 tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at 25eb4eb (tcc_part_signoff_4), at a61e742
@@ -49,11 +52,11 @@ tcc_part_signoff_3 (setup +12.2 ps at SS, hold +5.6 ps at FF), at 25eb4eb (tcc_p
 of b60e1f4 (tcc_part_finish_4, tcc_part_signoff_6), with the bench and top RTL of 77b062d (tcc_part_signoff_7), and
 rebuilt again on the new machine from the same files (tcc_part_finish_5, tcc_part_signoff_8: SIGNOFF PASS, 29 checks,
 record 21 of 21; and again with `--record`, tcc_part_signoff_9: SIGNOFF PASS, 28 checks), each with the same
-figures. The picture above is the routed top of finish_23 (`make
+figures, and again in release_6 and release_6r. The picture above is the routed top of release_6r (`make
 LEVEL=fuling_tcc image IMAGE_STAGE=final`); the routed partition is pictured in
 [doc/images/tcc_part_routed.png](doc/images/tcc_part_routed.png).
 
-The build before it, the RTL of b60e1f4 from the files of commit 1e5db6e (place_21 to eco_final_11, finish_20), was
+An earlier build, the RTL of b60e1f4 from the files of commit 1e5db6e (place_21 to eco_final_11, finish_20), was
 **signed off at both levels**: the top's whole sign-off run (fuling_tcc_signoff_19) gave SIGNOFF PASS with setup
 +1.2 ps at SS and hold +5.3 ps at FF, and flat timing of both levels passed (fuling_tcc_flat_14: setup +5.1 ps at SS,
 hold +5.3 ps at FF), with the own checks passing (scan_11, vt_12, idle_10, summed_ir_8).
@@ -87,12 +90,11 @@ counts), for the bench tests `split_frame`, `joined_frames`, `lost_frame`, `lost
 ## Targets and measured results
 
 Figures of the partition come from its sign-off run at commit 0ebb18d (run tcc_part_signoff_3, `runs/signoff.csv`),
-repeated in each partition sign-off run since, the last on the new machine (tcc_part_signoff_8). Figures of the top's
-layout come from its build of the RTL of 77b062d on the 441.36 x 303.60 um outline from the files of commit aae730e
-(runs fuling_tcc_place_23 to fuling_tcc_eco_final_14): runs fuling_tcc_finish_23, fuling_tcc_signoff_21,
-fuling_tcc_flat_16 and the own checks recorded in [runs/checks_impl.rst](runs/checks_impl.rst). The bench figures
-(throughput, coverage, mutants) come from the RTL of 77b062d with the bench of 54952bc (fuling_tcc_function_2, and
-again in fuling_tcc_signoff_21), with the same tile intervals as at b60e1f4, and 1,320 cycles a tile again after each
+repeated in each partition sign-off run since, the last in release_6r. Figures of the top's layout come from its
+build of the RTL of 77b062d on the 441.36 x 303.60 um outline by `make signoff` from an empty build folder on the
+files of commit a428e2c (runs release_6 and release_6r; sign-off, flat timing and the own checks in release_6r,
+[runs/release.rst](runs/release.rst)). The bench figures (throughput, coverage, mutants) come from the RTL of 77b062d
+with the bench of 54952bc (fuling_tcc_function_2, and again in fuling_tcc_signoff_21 and release_6r), with the same tile intervals as at b60e1f4, and 1,320 cycles a tile again after each
 link error of the bench (`bench_tile_cycles_after_join` and the others). Every figure that rests on the kit's
 abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 
@@ -100,25 +102,25 @@ abstract, typical-only SRAM views or on the project's PHY views is an estimate.
 |---|---|---|---|
 | Throughput, workload of 8,192 terms | 1,400 cycles a tile | 1,320 cycles, and 1,320 after a split, joined, corrupted or lost frame | bench `test=workload`, `bench_tile_cycles`; tests `joined_frames`, `lost_frame`, `lost_two`, `corrupted_header` ([runs/bench.rst](runs/bench.rst)) |
 | Throughput, band of 32 rows | stated in the specification (1,491 with the wideband list) | 1,491 cycles | bench `test=wideband`; cause in [runs/bench.rst](runs/bench.rst) |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +2.1 ps at SS in func in sign-off (signoff_21, `ctl_shift[2]` into `u_part3`) and in the flow (eco_final_14); flat timing of both levels +5.6 ps (`pix_ready` into the pixel queue; the partitions' control inputs +7.0 ps; flat_16), 0 unconstrained endpoints | [runs/fuling_tcc_signoff.rst](runs/fuling_tcc_signoff.rst), [runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst) |
-| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +4.6 ps at FF in func and in shift (signoff_21; flat timing +4.6 ps, flat_16, the pixel queue) |  as above |
-| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (flat_16); shift setup passes at SS (+873.1 ps) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| Pixel port budget | 550 ps in and out | setup +5.6 ps at SS, +146.8 ps at FF; hold +58.4 ps at SS, +45.2 ps at FF (flat_16); port skew 44.2 ps at SS against sign-off's 50 ps (signoff_21) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| APB budget | 4 ns in and out | setup +5.15 ns at SS, hold +58.5 ps at FF in func (flat_16) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.63 ns at SS, hold +10.1 ps at FF, no exception (flat_16; estimate, PHY views) | [runs/checks_impl.rst](runs/checks_impl.rst) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | partition +12.2 ps; top +5.2 ps at SS in func in sign-off (release_6r, `ctl_term_words[8]` into `u_part3`) and in the flow (release_6r's eco_final); flat timing of both levels +10.6 ps (`u_part3`'s control inputs; the pixel inputs +30.2 ps; release_6r), 0 unconstrained endpoints | [runs/release.rst](runs/release.rst) |
+| Hold at FF, 10 ps | 0 ps | partition +5.6 ps; top +4.9 ps at FF in func and in shift (release_6r's sign-off and flat timing, the pixel queue) |  as above |
+| Shift mode | every register timed | 0 unconstrained endpoints in shift at SS and FF at both levels (release_6r); shift setup passes at SS (+880.0 ps) | [runs/release.rst](runs/release.rst) |
+| Pixel port budget | 550 ps in and out | setup +30.2 ps at SS, +163.6 ps at FF; hold +29.7 ps at SS, +28.9 ps at FF (release_6r's flat timing); port skew 40.3 ps at SS against sign-off's 50 ps (release_6r's sign-off) | [runs/release.rst](runs/release.rst) |
+| APB budget | 4 ns in and out | setup +5.15 ns at SS, hold +59.6 ps at FF in func (release_6r) | [runs/release.rst](runs/release.rst) |
+| PHY capture at both corners, no exception | closed | `rx_capture` registers: setup +1.63 ns at SS, hold +12.0 ps at FF, no exception (release_6r; estimate, PHY views) | [runs/release.rst](runs/release.rst) |
 | Outline | about 1.5:1, PHY west, pixels east, APB north | 441.36 x 303.60 um, 1.454:1, 133,997 um2 (goal at most 137,000); partition 24,066 um2 (goal at most 24,500); sides as planned, the scan inputs on the north edge above `u_part0` from a8b825e | `make check-floorplan` on the placed top (place_19, place_20, place_21) |
 | Starting utilization | 52% | partition 51.9% (54.0% routed); top 51.1% outside the partition array (place_19); 50.5% with the RTL of b60e1f4 (place_21's floorplan log) | flow floorplan logs |
 | Channels between partitions | at most 12 um | 12 um | `flow/fuling_tcc/settings.mk` |
 | Layers | partition M1-M6, top M7, M8/M9 power | partition routed on M2 to M6 with its supply pins on M6; top clock nets on M5 to M7, signals M2 to M7 | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_8); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (signoff_21); top plus partition at each copy 1.88% at most (`make check-summed-ir`, summed_ir_10) (estimates) | [runs/checks_impl.rst](runs/checks_impl.rst) |
-| SLVT share | at most 35% of cells | 2.34% (4,701 of 201,147, four copies; vt_14) | `make check-vt-share` |
-| Idle standard-cell power | at most 15% of full load | 1.35% (3.32 of 245.6 mW) on the final databases of both levels with the top's clock tree (estimate; idle_12) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
+| Static IR drop | 3% per rail (2.2% top, 0.8% partition) | partition 0.36% fed at the top's strap crossings (tcc_part_signoff_8); top VDD 1.53%, VSS 1.38%, VDDPHY 1.85% (release_6r's sign-off); top plus partition at each copy 1.88% at most (`make check-summed-ir` in release_6r) (estimates) | [runs/release.rst](runs/release.rst) |
+| SLVT share | at most 35% of cells | 2.51% (5,042 of 201,040, four copies; release_6r) | `make check-vt-share` |
+| Idle standard-cell power | at most 15% of full load | 1.35% (3.32 of 245.6 mW) on the final databases of both levels with the top's clock tree (estimate; release_6r) | `make check-idle-power` ([runs/checks_impl.rst](runs/checks_impl.rst)) |
 | Term fetch to both operands registered | at most 4 cycles without contention | 4 cycles | `make check-gather-latency` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Control outputs after reset | none unknown | 0 of 101 (Icarus, four-state) | `make check-reset-unknowns` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
 | Clock gating rule | as specified | passes: partition, gather and lane gates closed between swaths (0 edges in the idle window) | `make check-clock-gating` ([runs/checks_sim.rst](runs/checks_sim.rst)) |
-| Scan chains | four, every chain shifts | shift through all four on the final top: 4,961 to 4,966 flops a chain (scan_13) | `make LEVEL=fuling_tcc check-scan-shift` |
+| Scan chains | four, every chain shifts | shift through all four on the final top: 4,961 to 4,966 flops a chain (release_6r) | `make LEVEL=fuling_tcc check-scan-shift` |
 | Partition cells | 22,000 estimated, 44,000 in the limits | 31,864 after synthesis, 35,076 placed | [runs/tcc_part_signoff.rst](runs/tcc_part_signoff.rst) |
-| Top cells | 16,000 estimated, 94,000 in the limits | 47,250 after synthesis (47,240 in signoff_21's count) | `build/fuling_tcc/reports/synth_stat.txt` |
+| Top cells | 16,000 estimated, 94,000 in the limits | 47,250 after synthesis (47,240 in release_6r's sign-off count), 60,736 placed | `build/fuling_tcc/reports/synth_stat.txt` |
 
 `LANES` is 2. One lane gives 16,480 partition cells, nearer the 22,000 estimate than the 31,876 of two lanes, but a
 single lane takes about 2,100 cycles a tile and would miss the 1,400-cycle throughput target, so the two-lane partition
@@ -189,23 +191,26 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and 
 
 What is still open:
 
-- The hand-off views (`make handoff`) have not been written from finish_23: those of `build/*/handoff` in the last
+- The hand-off views (`make handoff`) have not been written from release_6r's build or from finish_23: those of `build/*/handoff` in the last
   record (fuling_tcc_views_4) are of the build of b60e1f4. Release 1.0 stays the build of c860c83.
-- The top's margins are thin: setup +2.1 ps at SS in sign-off (signoff_21, `ctl_shift[2]` into `u_part3`) and
-  +5.6 ps in flat timing (flat_16, `pix_ready` into the pixel queue; the partitions' control inputs +7.0 ps); hold
-  +4.6 ps at FF in both (the pixel queue); port skew 44.2 ps at SS against 50 ps (`u_pix_out.tail[1]`). The last round
-  moves stages of the partitions' clock delay line to the super-low threshold while the top's setup stays positive in
-  its session (8 of 15 in this build), which takes setup margin from the partitions' control inputs, and sets the
-  pixel registers' clock up to 45 ps after the mean to mend `pix_ready`'s setup, which takes port skew margin. The
-  shift hold repair after the fourth round put a buffer on `pix_ready` (`hold19805`, 43.4 ps at SS in func), which
-  the fourth round's own edit had taken off such paths before it (eco_skew_12).
-- The fifth round's incremental route stops at DRT-1231 on a pin of a net that it did not touch
-  (`u_rx_fifo.read_gray[4]/SI` in fuling_tcc_eco_slew_8 and fuling_tcc_eco_slew_9); its second attempt, with that net routed anew, routed
-  clean in fuling_tcc_eco_slew_9. Where every attempt stops, the round routes every wire anew, and that moved four pins of one
-  net from under the split bound to 321.1 ps in fuling_tcc_eco_slew_8, which the last round could not mend.
+- The top's margins are thin: setup +5.2 ps at SS in sign-off (release_6r, `ctl_term_words[8]` into `u_part3`) and
+  +10.6 ps in flat timing (release_6r, `u_part3`'s control inputs; the pixel inputs +30.2 ps); hold +4.9 ps at FF in
+  both (the pixel queue); port skew 40.3 ps at SS against 50 ps (`pix_data[0]`). The last round moves stages of the
+  partitions' clock delay line to the super-low threshold while the top's setup stays positive in its session (9 of
+  15 in this build), which takes setup margin from the partitions' control inputs, and sets the pixel registers'
+  clock up to 45 ps after the mean to mend `pix_ready`'s setup (36.9 to 40.3 ps in this build), which takes port skew
+  margin. In the stage-by-stage build (finish_23) the shift hold repair after the fourth round put a buffer on
+  `pix_ready` (`hold19805`, 43.4 ps at SS in func), which the fourth round's own edit had taken off such paths before
+  it (eco_skew_12).
+- The fifth round's incremental route stops at DRT-1231 on pins of nets that it did not touch
+  (`u_rx_fifo.read_gray[4]/SI` in fuling_tcc_eco_slew_8 and fuling_tcc_eco_slew_9, and in release_6 and release_6r
+  after `u_ifft.u_row.bypass4[3]/D`); an attempt with those nets routed anew routed clean in fuling_tcc_eco_slew_9
+  (second attempt) and release_6r (third attempt, 25 min), and each attempt takes 22 to 26 min here. Where every
+  attempt stops, the round routes every wire anew, and that moved four pins of one net from under the split bound to
+  321.1 ps in fuling_tcc_eco_slew_8, which the last round could not mend.
 - The top's placement and tree repeated on a new machine to the picosecond (place_23, cts_22 against place_22,
   cts_21), but its global route did not (grt_22 -126.2 ps after repair against grt_21 -199.9 ps), so a rebuild
-  elsewhere need not give the figures of this build.
+  elsewhere need not give the figures of a build here.
 - The top's closure depends on its placement and on chance in its full reroutes. Each repair round that routes every
   wire again read worse than its estimate: on place_21 by 67 ps (eco_6), 44 ps (eco_round_4), 44 ps (eco_skew_10);
   eco_wire_8 read better (-30.6 ps against -42.7 ps on M2 estimates). Repeaters that split long wires made the routed
@@ -214,30 +219,30 @@ What is still open:
   of the slow wire ahead of a repeater at its point (eco_wire_7, `net6114`: 74 ps where the whole wire took 49 ps) was
   not read further ([runs/fuling_tcc_eco.rst](runs/fuling_tcc_eco.rst)). The legalizer still finds no site for a few
   of the slew repair's buffers in eco_wire (DPL-0036 on two in eco_wire_8), and the round then legalizes with every
-  cell free (15.3 um at most). The fifth round's incremental route stopped at DRT-1231 at the same pin in eco_slew_5
-  and eco_slew_6, so the stage routes every wire anew after one attempt.
+  cell free (15.3 um at most); in release_6 every legalization found its sites with the kept cells locked.
 - The last round times the partitions through their views; flat timing of both levels is the acceptance check and
   passes on this build, but a miss into a partition that only flat timing sees would not be repaired by the flow
   (release_4r: `ctl_term_words[0]`, -1.2 ps).
-- The clean-checkout `make signoff` has not given the signed-off figures in one run. Run release_6 (a428e2c, an
-  empty build folder) signed off the partition and reached the top's fifth round, whose incremental route attempts
-  took 25 to 26 min each and stopped at DRT-1231 twice; it ended with the session, without the top's finish, sign-off
-  or own checks. A whole run from an empty folder takes longer than one session leaves after the work on it. Every stage runs OpenROAD
-  through `flow/openroad.sh` (fixed address-space layout, only the flow's variables), two runs of the top's first
-  global placement repeat (`make check-repeat-place`, repeat_1 to repeat_4), and the top's stages from floorplan to
-  placement, run a second time in the same folder, gave a byte-identical placed database (place_21); a checkout in
-  another folder still places otherwise (det_2). The clean-checkout run release_4 with its resumption release_4r
-  (36e64d8, the RTL before b60e1f4) finished both levels: the partition signed off with the recorded figures, and the
-  top passed 29 checks and failed record alone (setup +0.3 ps against the released 30.1 ps), with flat timing at -1.2
-  ps ([runs/release.rst](runs/release.rst)). With the RTL of b60e1f4 the flow's stages ran in one folder, in two
-  parts with a pause between them; a whole build from an empty machine with sign-off takes about 6 h here.
+- The clean-checkout `make signoff` passed in this folder only, and in two invocations: release_6 (a428e2c, an empty
+  build folder) ended with the session during the top's fifth round, and release_6r, `make signoff` again in the same
+  folder, resumed from the stamps and passed. A whole build from an empty folder takes about 6 h 40 min here, more
+  than one session leaves after other work. Every stage runs OpenROAD through `flow/openroad.sh` (fixed address-space
+  layout, only the flow's variables), two runs of the top's first global placement repeat (`make check-repeat-place`,
+  repeat_1 to repeat_4), and the top's stages from floorplan to placement, run a second time in the same folder, gave a
+  byte-identical placed database (place_21); a checkout in another folder still places otherwise (det_2), so a clean
+  checkout elsewhere builds another layout, whose closure was not run. The fallbacks that a428e2c adds for such a
+  layout (legalization after DPL-0036, the register move with a buffer that drives a port or nothing, the full route
+  after a failed incremental attempt) did not run in release_6, so only the fifth round's loop among them was run, on a
+  stub. The clean-checkout run release_4 with its resumption release_4r (36e64d8, the RTL before b60e1f4) had
+  finished both levels with the top failing record alone (setup +0.3 ps against the released 30.1 ps) and flat timing
+  at -1.2 ps ([runs/release.rst](runs/release.rst)).
 - Flat timing takes its reference register for the port budget nearest the mean over every register of both
-  levels, and `pix_ready`'s setup paths there are +5.6 ps at SS (flat_16). The path itself (`pix_ready` through cells
+  levels, and `pix_ready`'s setup paths there are +30.2 ps at SS in release_6r (+5.6 ps in flat_16). The path itself (`pix_ready` through cells
   of the super-low threshold to the pixel queue) is not restructured.
 - Mutants that survive the bench in sign-off's draw: the clock gate hold (`tile_sched.gate_hold[1]` stuck at 1) and,
   at b60e1f4, a lane's clock-gate enable stuck at 1, both of which `make check-clock-gating` catches outside sign-off,
   and `apb_bridge.held_write` inverted, which is equivalent at the specified clocks (fuling_tcc_function_1 and, at
-  77b062d, fuling_tcc_function_2 and fuling_tcc_signoff_21; [runs/bench.rst](runs/bench.rst)).
+  77b062d, fuling_tcc_function_2, fuling_tcc_signoff_21 and release_6r; [runs/bench.rst](runs/bench.rst)).
 - Known weaknesses of the receive path and its status, found by reading the RTL and not changed: a payload word after
   a gap inside a frame that passes every header check (magic, length, complement and a frame number of N or N + 1,
   2^-47 for a random word) is taken as a header, and RELEASED can then run one frame ahead; a receive reset that loses
